@@ -1,0 +1,176 @@
+=============
+cfp interface
+=============
+
+This note specifies what is seen at the ports and in the configuration
+registers of the cfp block, fully enough to verify the block from. Arithmetic
+is given in *cfp: blood-flow decorrelation processor*, section Arithmetic, and
+in the reference model.
+
+Ports
+=====
+
+All ``iq_``, ``hb_`` and ``out_`` ports belong to ``clk_core``, the ``ring_``
+ports to ``ring_clk``. A beat moves on a rising edge where valid and ready are
+both 1. ``out_`` has no ready.
+
+.. table:: Ports (LANES = 6)
+
+   ================ ===== ========== ======= ===========================================================
+   port             dir   width      edge    meaning
+   ================ ===== ========== ======= ===========================================================
+   ``clk_core``     in    1          south   core clock, 680 ps
+   ``core_rst_n``   in    1          south   core reset, active low, asserted asynchronously
+   ``iq_valid``     in    1          west    a sample beat is offered
+   ``iq_first``     in    1          west    the beat is frame 0, pixel 0 of a group
+   ``iq_data``      in    32 x LANES west    lane l at [32l+31:32l]: I at [15:0], Q at [31:16], signed
+   ``iq_ready``     out   1          west    the block takes the beat
+   ``hb_valid``     in    1          north   a history beat is offered
+   ``hb_data``      in    18         north   history at [9:0], B-mode at [17:10], unsigned
+   ``hb_ready``     out   1          north   the block takes the beat
+   ``out_valid``    out   1          east    a pixel leaves
+   ``out_data``     out   20         east    display at [9:0], updated history at [19:10]
+   ``ring_clk``     in    1          south   ring clock, 20 ns, asynchronous to ``clk_core``
+   ``ring_rst_n``   in    1          south   ring reset, active low, asserted asynchronously
+   ``ring_in``      in    1          south   serial configuration in
+   ``ring_load``    in    1          south   copy the segment, one ``ring_clk`` cycle high
+   ``ring_out``     out   1          south   serial configuration out
+   ``scan_en``      in    1          south   scan shift enable (0 in functional use)
+   ``test_mode``    in    1          south   test mode (0 in functional use)
+   ``scan_in``      in    17         south   chains 0 to 15 on ``clk_core``, chain 16 on ``ring_clk``
+   ``scan_out``     out   17         south   chain outputs
+   ================ ===== ========== ======= ===========================================================
+
+``iq_ready``, ``hb_ready``, ``out_valid`` and ``ring_out`` come from registers.
+The first three are also forced low, without waiting for a clock edge, while
+the core reset is asserted.
+
+Normal operation
+================
+
+A group is N frames (the ensemble length, 8 to 16) of 256 samples on every
+lane, sent frame by frame in pixel order. The first beat of a group carries
+``iq_first``. At full rate the block takes one beat per cycle, 256 cycles per
+frame, and holds ``iq_ready`` low only in the cases listed under Collisions.
+
+After the last frame of a group, the block outputs LANES x 256 pixels: lane 0
+pixels 0 to 255, then lane 1, and so on. Each lane's 256 pixels leave in 256
+consecutive cycles. History and B-mode for those pixels must arrive on ``hb_``
+in the same order, one beat per pixel. The history FIFO holds 64 beats, and a
+lane's output starts only when 32 of its beats have arrived. The display and
+history of pixel p leave exactly 35 cycles after the drain read of pixel p.
+
+Configuration registers
+=======================
+
+The ring segment is 69 bits. On every ``ring_clk`` edge outside reset and
+without ``ring_load`` the segment shifts one place towards ``ring_out``:
+``ring_out`` shows bit 0 and ``ring_in`` enters bit 68. On an edge with
+``ring_load`` high the segment does not shift. Its bits 58 to 0 are copied to
+the staging register, and bits 68 to 59 take the status.
+
+.. table:: Ring segment
+
+   ======== ================== ========= ==========================================================
+   bits     field              default   rule
+   ======== ================== ========= ==========================================================
+   [4:0]    ``ens_len``        8         ensemble length, clamped to 8 to 16 in the core
+   [10:5]   ``noise_floor``    16        noise floor, log2 of the window power
+   [22:11]  ``knee_step``      1024      knee step per unit of power margin (D units of 2^-18)
+   [32:23]  ``sigma_thr``      64        sigma filter threshold
+   [40:33]  ``persist_alpha``  64        persistence weight of the new value, /256
+   [50:41]  ``blend_thr``      96        display threshold of the persistent value
+   [58:51]  ``blend_weight``   192       blend weight of the flow value, /256
+   [59]     underrun           0         read only: a history underrun happened since core reset
+   [60]     ``iq_first`` error 0         read only: an ``iq_first`` came early or was missing
+   [68:61]  load count         0         read only: ``ring_load`` pulses since ring reset, this one
+                                         included
+   ======== ================== ========= ==========================================================
+
+The defaults are those of the core's copies after a core reset. The segment
+itself resets to zero.
+
+Transfer to the core
+--------------------
+
+The staging register enters the shadow when no transfer is in progress, which
+also marks the shadow valid. The core polls the shadow without pause under a
+level request and acknowledge, and takes it into its pending copy when it is
+valid. A new value therefore reaches the pending copy within about three
+``ring_clk`` cycles of its ``ring_load`` (two handshake round trips at most).
+
+- The ensemble length of a group is the pending value at its first accepted
+  beat.
+- The back-end fields of a group are the pending values at its first accepted
+  beat, and hold for all pixels of that group, whenever they leave.
+- The status bits are those that the core sent with its last request before
+  the ``ring_load`` edge.
+
+Resets
+======
+
+.. table:: Resets
+
+   ================ ================================ ======================================================
+   reset            minimum length                   effect
+   ================ ================================ ======================================================
+   ``core_rst_n``   8 ``clk_core`` cycles, with      Every ``clk_core`` register returns to its reset value.
+                    ``clk_core`` running             Configuration copies return to their defaults, the
+                                                     history FIFO and drain queue empty, the sticky status
+                                                     clears. ``iq_ready``, ``hb_ready`` and ``out_valid``
+                                                     are low from assertion until two edges after release.
+   ``ring_rst_n``   4 ``ring_clk`` cycles, with      The segment, staging register, handshake, load count
+                    ``ring_clk`` running             and shadow-valid flag clear. The shadow bits keep
+                                                     their value but are not used until the next
+                                                     ``ring_load``. The core keeps its configuration.
+   ================ ================================ ======================================================
+
+After ``core_rst_n`` the core fetches the shadow again. ``iq_ready`` stays low
+until that first transfer completes, so the first group after a reset uses the
+programmed configuration, or the defaults if the shadow is not valid. The
+transfer needs ``ring_clk`` running and the ring out of reset. The block then
+takes beats and discards them until one carries ``iq_first``.
+
+When ``core_rst_n`` is asserted, the frame-memory controller must restart its
+history stream with the group that begins at the first ``iq_first`` beat taken
+after the reset. Both are on the SoC's reset, so this holds when the clutter
+filter also restarts at a group start.
+
+At power-up both resets must be asserted together. Until the first
+``ring_load`` the core uses the defaults.
+
+Collisions and order
+====================
+
+.. table:: Requests that meet on one address or resource
+
+   ================================== ============================================================================
+   case                               outcome
+   ================================== ============================================================================
+   seam buffer and SRAM at a frame    The last D addresses of every frame but the last are written to the seam
+   seam                               buffer and read from it by the next frame. No SRAM access collides, for any
+                                      pattern of input bubbles.
+   drain bank and write bank at a     A group's first beat waits (``iq_ready`` low) until no running or waiting
+   group seam                         drain uses a bank of the new pair and fewer than two groups wait to drain.
+   back-pressure at a group boundary  As above. With full-rate history and N ≥ LANES the wait never occurs.
+   ring_load during a transfer        The segment is copied at the ``ring_load`` edge. The copy enters the shadow
+                                      when the transfer ends. A second ``ring_load`` before then replaces it.
+   ring_load while the core is in     As during a transfer. The core takes the value after its reset.
+   reset
+   core reset in any cycle of a       The core's request restarts after the reset. A transfer cut short is
+   transfer                           completed or repeated, and the shadow is taken whole.
+   ring reset in any cycle of a       The acknowledge and shadow-valid flag clear. A transfer in progress
+   transfer                           completes from the frozen shadow, or the next one finds it not valid and
+                                      the core keeps its configuration.
+   both resets together               As the two rows above. The core uses the defaults until the first
+                                      ``ring_load``.
+   ``iq_first`` missing at a group    The beat is discarded, the ``iq_first`` error bit sets, and beats are
+   start                              discarded until one carries ``iq_first``.
+   ``iq_first`` early (inside a       The running group is abandoned and the error bit sets. This beat starts a
+   group)                             new group. The abandoned group outputs nothing, but LANES x 256 history
+                                      beats are still taken for it, in its place in the order, and dropped.
+   history underrun                   A pixel whose history has not arrived uses history 0 and B-mode 0, and the
+                                      underrun bit sets. The late beat is taken and dropped when it arrives, so
+                                      later pixels stay aligned.
+   history ahead of the drain         ``hb_ready`` falls when 64 beats wait.
+   ================================== ============================================================================

@@ -1,0 +1,285 @@
+==========================================
+cfp: blood-flow decorrelation processor
+==========================================
+
+The cfp block turns clutter-filtered IQ samples of one beam group into a flow
+display for the cart ultrasound SoC. For every pixel it accumulates the lag-one
+autocorrelation R1 and the power R0 over an ensemble of 8 to 16 frames, forms
+the decorrelation 1 - \|R1\|/R0, maps it through a contrast curve, smooths it
+in range, applies persistence against the pixel's history and blends the result
+into B-mode. The SoC carries two instances, one for each half of the probe
+aperture.
+
+The block is one flat level in ASAP7 at 1.47 GHz (``clk_core``, 680 ps), with
+18 single-port 256x128 SRAMs (``fakeram_256x128``) and about 85,000 standard
+cells. The sizing parameter ``LANES`` (planned 6, accepted 3 to 6) sets the
+number of beam lanes. The Python model (``model/cfp_model.py``) is the
+reference for every arithmetic rule below. Ports, registers, resets and the
+outcome of colliding requests are specified in *cfp interface*.
+
+Data flow
+=========
+
+Samples enter on the west edge, one 32-bit sample (16-bit I, 16-bit Q) per
+lane per cycle. Each lane correlates its sample with the previous frame's
+sample of the same pixel, which it reads from its frame-pair store, and writes
+the updated word back. After the last frame of a group, the drain sequencer
+reads each lane's finished bank as one burst of 256 pixels, lane 0 first, into
+one shared back end: window, normalizer, contrast, sigma filter, persistence
+and blend. History and B-mode arrive on the north edge into a 64-entry FIFO.
+The display pixel and the updated history leave on the east edge. The
+configuration ring enters on the south edge on its own clock.
+
+.. table:: Units
+
+   ================== ====================== =========================================================
+   unit               module                 function
+   ================== ====================== =========================================================
+   IQ input           ``cfp_iq_in``          skid buffer, sample and frame counters, ``iq_first`` rules
+   bank control       ``cfp_bank_ctrl``      bank rotation, drain queue, group start permission
+   correlation lane   ``cfp_lane``           lag-one product and power, accumulation, seam buffer, 3 banks
+   SRAM wrapper       ``cfp_sram_256x128``   wraps ``fakeram_256x128``
+   drain sequencer    ``cfp_drain``          bursts of 256 reads per lane, transport to the back end
+   normalizer         ``cfp_norm``           five-sample window, decorrelation with 18-bit mantissas
+   contrast           ``cfp_contrast``       16-segment curve with a power-tracking knee
+   sigma filter       ``cfp_sigma``          five-tap range sigma filter
+   persistence        ``cfp_persist``        history FIFO, persistence, blend into B-mode
+   configuration      ``cfp_cfg_ring``,      ring segment and shadow (ring domain), handshake,
+                      ``cfp_cfg_core``       pending and per-group copies (core domain)
+   wrappers           ``cfp_clock_gate``,    ICG, two-flop synchronizer, reset synchronizer
+                      ``cfp_sync``,
+                      ``cfp_reset_sync``
+   ================== ====================== =========================================================
+
+Arithmetic
+==========
+
+Every narrowing rounds half to even. We write RNE(x, k) for x / 2^k rounded
+half to even, computed as (x + 2^(k-1) - 1 + ((x >> k) & 1)) >> k with an
+arithmetic shift.
+
+Correlation
+-----------
+
+For pixel a of a lane and frame n, with x_n = I_n + jQ_n:
+
+- Frame 0 writes R1 = 0 and R0 = RNE(I0² + Q0², 3).
+- Frame n ≥ 1 adds RNE(I_n I_n-1 + Q_n Q_n-1, 3) to Re R1,
+  RNE(Q_n I_n-1 - I_n Q_n-1, 3) to Im R1 and RNE(I_n² + Q_n², 3) to R0.
+- Re R1 and Im R1 saturate at the signed 32-bit range, R0 at the unsigned
+  32-bit range. Full-scale samples reach saturation within an ensemble of 16.
+
+.. table:: SRAM word
+
+   ========== ===================================
+   bits       field
+   ========== ===================================
+   [31:0]     previous sample ({Q, I})
+   [63:32]    Re R1, signed
+   [95:64]    Im R1, signed
+   [127:96]   R0, unsigned
+   ========== ===================================
+
+Window and normalizer
+---------------------
+
+For pixel p the window sums SR, SI and S0 of Re R1, Im R1 and R0 over pixels
+p-2 to p+2 of the same lane. A tap outside 0 to 255 counts as zero, so the
+window restarts at each lane boundary.
+
+The normalizer computes D = 1 - \|R1\|/R0 on 18-bit mantissas:
+
+1. a = \|SR\|, b = \|SI\|, c = S0. If c is zero, D is zero.
+2. c is normalized to an 18-bit mantissa cm in [2^17, 2^18) by the shift s
+   of its leading one, rounding half to even. If rounding carries out, cm is
+   2^17 and s grows by one. a and b take the same shift (am, bm) and clamp
+   at 2^18 - 1.
+3. m2 = am² + bm² is shifted left by the smallest even t that brings it into
+   [2^35, 2^37). The top six bits index the square-root table, whose 49
+   entries are sqrt(k · 2^31) for k = 16 to 64, and the next 31 bits, rounded
+   to 12, interpolate linearly. The result is rounded right by t/2 to give
+   the magnitude.
+4. The reciprocal of cm comes from a 65-entry table of 2^35/(2^17 + k · 2^11),
+   indexed by bits 16 to 11 of cm and interpolated by bits 10 to 0.
+5. q = RNE(mag · rc, 17) is the ratio with 18 fraction bits, and
+   D = 2^18 - q, clamped to [0, 2^18 - 1].
+
+The tables are generated from the model into ``rtl/cfp_tables_pkg.sv`` by
+``model/gen_tables.py``.
+
+Contrast, sigma filter, persistence and blend
+---------------------------------------------
+
+- The power margin is the position of the leading one of S0 less the
+  programmed noise floor, clamped to 0 to 15. The knee sits at
+  (15 - margin) · knee_step, so weak echoes need more decorrelation to show.
+  D above the knee indexes a 16-segment curve of 17 points (1023 · (k/16)^0.5)
+  with 14 interpolation bits, giving the 10-bit contrast value C.
+- The sigma filter averages C of pixel p with those of pixels p-2 to p+2 in
+  the same lane that differ from it by at most sigma_thr, rounding the
+  quotient half to even.
+- Persistence takes the filtered value F when it is not below the history h,
+  and otherwise decays towards it: RNE(alpha · F + (256 - alpha) · h, 8).
+  The result Pn is the updated history.
+- Below blend_thr the display is the B-mode value scaled to 10 bits. At or
+  above it, the display is RNE(w · Pn + (256 - w) · 4b, 8).
+
+Frame-pair store
+================
+
+Each lane owns banks 0, 1 and 2. Within a group two banks alternate: frame n
+writes bank P when n is even and bank Q when n is odd, and reads the other
+one. Frame 0 reads nothing. The bank written by the last frame becomes the
+drain bank of the next group, and the next pair is the other bank of the pair
+(as P) and the old drain bank (as Q). The rotation therefore depends on the
+parity of the ensemble length. The three rotation registers (``rot_*``) steer
+every bank of every lane.
+
+A word is read at SRAM edge k, registered in the lane at k+1 and written back
+D cycles after its read. The write-side bank select and the first-frame and
+last-frame flags travel with the word, so the write never follows the live
+rotation or frame index. At a frame seam the tail writes of frame n and the
+head reads of frame n+1 would meet on one single-port bank. We avoid that with
+a seam buffer of D words per lane:
+
+- In every frame but the last, writes of addresses 256-D to 255 go to the seam
+  buffer instead of the SRAM.
+- In every frame but the first, reads of those addresses come from the seam
+  buffer.
+- The last frame writes all 256 words to the SRAM, and frame 0 of the next
+  group reads nothing, so the drain bank is complete.
+
+A frame cannot start before its predecessor's last sample, so every SRAM write
+of frame n below address 256-D lands before the first read of frame n+1,
+whatever bubbles the input stream has.
+
+Drain, latency and stage fill
+=============================
+
+The drain queue holds up to two finished groups. An entry starts when the back
+end is empty and, for a real group, its bank is complete. The back-end
+configuration of that group is loaded at the start. Each lane is read as one
+burst of 256 consecutive cycles, because the output of pixel p depends on
+pixels p-4 to p+4 at fixed offsets. A burst starts when the previous one has
+ended and the history FIFO can supply its first 32 values.
+
+With ensemble N ≥ LANES, the LANES x 256 drain cycles fit in the next group's
+N x 256 input cycles with a margin of (N - LANES) x 256 cycles, 512 at
+LANES = 6 and N = 8. The start of a drain waits for the back end to empty (at
+most 35 cycles) and for the last write of the group (D cycles), both well
+inside that margin. The sustained rate is therefore one sample per lane per
+cycle, 256 cycles per ensemble frame.
+
+The latency from the drain-bank read edge to the output port is exactly 35
+cycles for every pixel, because the frame-memory controller prefetches history
+and B-mode that far ahead. The back end never stalls.
+
+.. table:: Latency budget (register stage = edges after the drain read)
+
+   ========= ================================ ===========
+   stages    segment                          computing
+   ========= ================================ ===========
+   1         lane drain register              no
+   2-3       transport and lane select        yes
+   4-5       window look-ahead                no (delay)
+   6         window sums                      yes
+   7-18      normalizer                       yes
+   19-22     contrast                         yes
+   23-24     sigma look-ahead                 no (delay)
+   25-27     sigma filter                     yes
+   28-29     persistence                      yes
+   30-31     blend                            yes
+   32-34     pad                              no (delay)
+   35        output register                  no (delay)
+   ========= ================================ ===========
+
+Pipeline registers from the window on carry their stage number
+(``p12_mag``). Every computing stage from the normalizer to the output must
+use at least 60% of the period (408 ps) on its worst routed path at the slow
+corner and still close at 680 ps. Look-ahead and pad stages are pure delays
+and are exempt. The split above is a first one. The stage-fill check on the
+routed design decides the final counts, and the pad stages keep the total
+at 35.
+
+Clocks, resets and configuration
+================================
+
+Clocks
+------
+
+``clk_core`` (680 ps) drives everything except the ring segment, which runs on
+``ring_clk`` (20 ns, asynchronous). In the shift mode both clocks come from
+the tester at 10 ns with ``scan_en`` and ``test_mode`` high. Clock gates sit
+behind ``cfp_clock_gate`` (ICG with its test enable on ``scan_en``). We gate
+each lane's pipeline and seam buffer, the back end while no token is in
+flight, and the configuration registers. The synchronized reset is ORed into
+every gate's enable, so gated registers see their reset.
+
+The SRAM clock pins are clocked about 60 ps ahead of the lane registers. This
+buys time on the 218 ps read path and removes most of the hold fixing on the
+SRAM inputs.
+
+Resets
+------
+
+ASAP7 scan flops have no asynchronous reset, so every flop resets
+synchronously and both clocks must run during reset. Each reset is asserted
+asynchronously into its ``cfp_reset_sync``, whose output also forces
+``iq_ready``, ``hb_ready`` and ``out_valid`` low at once. A reset clears only
+its own domain. The effect and minimum length of each reset are given in the
+*cfp interface*, section Resets.
+
+Configuration
+-------------
+
+The ring is a daisy chain of 69-bit segments shared with the SoC's other DSP
+blocks. A ``ring_load`` pulse copies the segment into a staging register,
+which enters the shadow once the handshake to the core is idle. The core polls
+the shadow continuously under a level request and acknowledge, each through a
+two-flop synchronizer, and the shadow is frozen while either is high. Status
+travels the other way with the request.
+
+Configuration takes effect by group. The ensemble length is latched at a
+group's first sample. The back-end fields are captured at the same sample into
+a copy that belongs to the group, queued with the group, and loaded into the
+back end when that group's drain starts.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.4 times as wide as it is tall. Starting
+utilization is 62%, counted as the synthesized standard cells with their scan
+flops plus the macros, over the core. The first estimate, 10,600 um² of cells
+and 18 x 1,404 um² of macros, gives a core of 57,900 um², near 285 x 204 um.
+The synthesized area replaces the estimate, and the outline is frozen at RTL
+freeze.
+
+- Macros stand upright (16.72 x 84 um, pins on one long side on M4). Lanes 0
+  to 2 use a row flush with the north edge and lanes 3 to 5 a row flush with
+  the south edge, mirrored about x, which leaves a band of 204 - 2 x 84 = 36 um
+  between the rows.
+- A lane tile is bank 0 with its pins east, a channel of about 10 um, bank 1
+  with its pins west, bank 2 with its pins east and a second channel, about
+  70 um in all. Three tiles span about 210 um, starting about 20 um from the
+  west edge, which leaves about 55 um at the east for the back end.
+- Each lane's correlator and seam buffer sit in the band and its two channels.
+  The IQ bus is registered at the west edge and pipelined east along the band.
+  The drain buses run east along the band to the normalizer.
+- ``hb_`` pins lie on the north edge above the persistence unit, ``out_`` pins
+  on the east edge, ``iq_`` pins on the west edge. Ring, scan, clock and reset
+  pins lie on the south edge in the east region and at channel mouths, never
+  in front of a macro. ``clk_core`` enters at the channel mouth nearest the
+  middle of the edge.
+- Signal routing uses M1 to M7. Every third M7 track across the outline is
+  kept free for the chip's beamformer bus, and the block draws routing
+  obstructions on those tracks.
+- Power uses M1 and M2 rails, M5 and M6 straps (M5 also over the macros to
+  reach their M4 pins) and an M8 and M9 mesh. M6 joins M8 through via stacks
+  on free M7 tracks. The chip's bumps are modelled as 16 um pads at a 50 um
+  pitch for each rail, fed as points across each footprint on the M9 straps.
+  At about 100 mW on 0.058 mm² (1.7 W/mm²) the static drop must stay within 3%
+  of the supply on each rail, with 2.0 mW for each SRAM.
+- LVT serves flops, the clock tree and most logic, SLVT only critical paths
+  (at most 28% of cells), RVT hold buffers.
+
+Figures that rest on the SRAM's typical-only timing model are estimates.
