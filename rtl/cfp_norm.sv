@@ -330,13 +330,19 @@ module cfp_norm
   // SQUARED MAGNITUDE (p10, p11)
   // ---------------------------------------------------------------------------
 
+  logic [35:0] a_square;
+  logic [35:0] b_square;
+
+  assign a_square = p09_am * p09_am;
+  assign b_square = p09_bm * p09_bm;
+
   logic        p10_valid;
   logic        p10_drop;
   logic [7:0]  p10_pix;
   logic        p10_zero;
   logic [5:0]  p10_z;
-  logic [35:0] p10_a_sq;
-  logic [35:0] p10_b_sq;
+  logic [34:0] p10_a_sq;  // bit 1 of a square is always zero and is not stored
+  logic [34:0] p10_b_sq;
 
   logic        p11_valid;
   logic        p11_drop;
@@ -360,13 +366,13 @@ module cfp_norm
     p10_pix  <= p09_pix;
     p10_zero <= p09_zero;
     p10_z    <= p09_z;
-    p10_a_sq <= p09_am * p09_am;
-    p10_b_sq <= p09_bm * p09_bm;
+    p10_a_sq <= {34'(a_square >> 2), a_square[0]};
+    p10_b_sq <= {34'(b_square >> 2), b_square[0]};
     p11_drop <= p10_drop;
     p11_pix  <= p10_pix;
     p11_zero <= p10_zero;
     p11_z    <= p10_z;
-    p11_m2   <= 37'(p10_a_sq) + 37'(p10_b_sq);
+    p11_m2   <= 37'({p10_a_sq[34:1], 1'b0, p10_a_sq[0]}) + 37'({p10_b_sq[34:1], 1'b0, p10_b_sq[0]});
   end
 
   // ---------------------------------------------------------------------------
@@ -397,6 +403,15 @@ module cfp_norm
   logic [4:0]  p12_half;
   logic [36:0] p12_m2;
 
+  // Shift, then round the interpolation fraction to 12 bits
+  logic [36:0] m2_norm;
+  logic        frac_up;
+  logic [12:0] frac_round;
+
+  assign m2_norm    = p12_m2 << {p12_half, 1'b0};
+  assign frac_up    = m2_norm[18] & (m2_norm[19] | (|m2_norm[17:0]));
+  assign frac_round = {1'b0, m2_norm[30:19]} + 13'(frac_up);
+
   logic        p13_valid;
   logic        p13_drop;
   logic [7:0]  p13_pix;
@@ -404,7 +419,8 @@ module cfp_norm
   logic [5:0]  p13_z;
   logic        p13_m2_zero;
   logic [4:0]  p13_half;
-  logic [36:0] p13_mn;
+  logic [5:0]  p13_index;  // mn >> 31
+  logic [12:0] p13_frac;
   logic [18:0] p13_rc;
 
   always_ff @(posedge clk) begin
@@ -431,19 +447,14 @@ module cfp_norm
     p13_z       <= p12_z;
     p13_m2_zero <= p12_m2_zero;
     p13_half    <= p12_half;
-    p13_mn      <= p12_m2 << {p12_half, 1'b0};
+    p13_index   <= m2_norm[36:31];
+    p13_frac    <= frac_round;
     p13_rc      <= p12_rc;
   end
 
   // ---------------------------------------------------------------------------
   // SQUARE ROOT (p14..p16)
   // ---------------------------------------------------------------------------
-
-  logic        frac_up;
-  logic [12:0] frac_round;
-
-  assign frac_up    = p13_mn[18] & (p13_mn[19] | (|p13_mn[17:0]));
-  assign frac_round = {1'b0, p13_mn[30:19]} + 13'(frac_up);
 
   logic        p14_valid;
   logic        p14_drop;
@@ -485,9 +496,9 @@ module cfp_norm
     p14_z          <= p13_z;
     p14_m2_zero    <= p13_m2_zero;
     p14_half       <= p13_half;
-    p14_sqrt_base  <= sqrt_base(p13_mn[36:31]);
-    p14_sqrt_slope <= sqrt_slope(p13_mn[36:31]);
-    p14_frac       <= frac_round;
+    p14_sqrt_base  <= sqrt_base(p13_index);
+    p14_sqrt_slope <= sqrt_slope(p13_index);
+    p14_frac       <= p13_frac;
     p14_rc         <= p13_rc;
     p15_drop       <= p14_drop;
     p15_pix        <= p14_pix;
