@@ -1,0 +1,205 @@
+// Bank rotation and drain queue for the correlation SRAMs.
+module cfp_bank_ctrl #(
+  parameter int LANES = 6
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       vld_s,
+  input  logic       s_frame_odd,
+  input  logic       s_frame_first,
+  input  logic       grp_start,
+  input  logic       grp_end,
+  input  logic       grp_abandon,
+  input  logic       wr_last,
+  input  logic       drain_start,
+  input  logic       drain_done,
+  output logic [1:0] s_rd_bank,
+  output logic [1:0] s_wr_bank,
+  output logic       grp_start_ok,
+  output logic       q_valid,
+  output logic       q_discard,
+  output logic [1:0] q_bank,
+  output logic       q_complete
+);
+
+  // BANK ROTATION
+  logic [1:0] rot_p;
+  logic [1:0] rot_q;
+  logic [1:0] rot_dr;
+  logic [1:0] rot_p_next;
+  logic [1:0] rot_q_next;
+  logic [1:0] rot_dr_next;
+  logic       push_real;
+  logic       push_discard;
+
+  assign s_wr_bank = s_frame_odd ? rot_q : rot_p;
+  assign s_rd_bank = s_frame_odd ? rot_p : rot_q;
+
+  assign push_real = vld_s & grp_end;
+  assign push_discard = vld_s & grp_abandon;
+
+  // The bank that frame N-1 did not write becomes the next P.
+  always_comb begin
+    rot_p_next = rot_p;
+    rot_q_next = rot_q;
+    rot_dr_next = rot_dr;
+    if (push_real) begin
+      rot_p_next = s_frame_odd ? rot_p : rot_q;
+      rot_q_next = rot_dr;
+      rot_dr_next = s_wr_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rot_p <= 2'd0;
+      rot_q <= 2'd1;
+      rot_dr <= 2'd2;
+    end else begin
+      rot_p <= rot_p_next;
+      rot_q <= rot_q_next;
+      rot_dr <= rot_dr_next;
+    end
+  end
+
+  // GROUP TRACKING
+  logic in_group;
+  logic in_group_next;
+
+  always_comb begin
+    in_group_next = in_group;
+    if (vld_s & grp_start) begin
+      in_group_next = 1'b1;
+    end
+    if (vld_s & grp_end) begin
+      in_group_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_group <= 1'b0;
+    end else begin
+      in_group <= in_group_next;
+    end
+  end
+
+  // DRAIN QUEUE
+  // Entry 0 is the head. A discard entry is complete from the start.
+  logic [1:0] ent_valid;
+  logic [1:0] ent_discard;
+  logic [1:0] ent_complete;
+  logic [1:0] ent_bank [2];
+  logic [1:0] ent_valid_next;
+  logic [1:0] ent_discard_next;
+  logic [1:0] ent_complete_next;
+  logic [1:0] ent_bank_next [2];
+  logic       run_valid;
+  logic       run_discard;
+  logic [1:0] run_bank;
+  logic       run_valid_next;
+  logic       run_discard_next;
+  logic [1:0] run_bank_next;
+  logic       push;
+  logic       push_slot;
+
+  assign push = push_real | push_discard;
+
+  always_comb begin
+    ent_valid_next = ent_valid;
+    ent_discard_next = ent_discard;
+    ent_complete_next = ent_complete | {2{wr_last}};
+    ent_bank_next = ent_bank;
+    run_valid_next = run_valid;
+    run_discard_next = run_discard;
+    run_bank_next = run_bank;
+
+    if (drain_done) begin
+      run_valid_next = 1'b0;
+    end
+
+    if (drain_start) begin
+      run_valid_next = ent_valid[0];
+      run_discard_next = ent_discard[0];
+      run_bank_next = ent_bank[0];
+      ent_valid_next[0] = ent_valid[1];
+      ent_discard_next[0] = ent_discard[1];
+      ent_complete_next[0] = ent_complete_next[1];
+      ent_bank_next[0] = ent_bank[1];
+      ent_valid_next[1] = 1'b0;
+    end
+
+    push_slot = ent_valid_next[0];
+    if (push) begin
+      ent_valid_next[push_slot] = 1'b1;
+      ent_discard_next[push_slot] = push_discard;
+      ent_complete_next[push_slot] = push_discard;
+      ent_bank_next[push_slot] = s_wr_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ent_valid <= 2'b00;
+      ent_discard <= 2'b00;
+      ent_complete <= 2'b00;
+      ent_bank[0] <= 2'd0;
+      ent_bank[1] <= 2'd0;
+      run_valid <= 1'b0;
+      run_discard <= 1'b0;
+      run_bank <= 2'd0;
+    end else begin
+      ent_valid <= ent_valid_next;
+      ent_discard <= ent_discard_next;
+      ent_complete <= ent_complete_next;
+      ent_bank[0] <= ent_bank_next[0];
+      ent_bank[1] <= ent_bank_next[1];
+      run_valid <= run_valid_next;
+      run_discard <= run_discard_next;
+      run_bank <= run_bank_next;
+    end
+  end
+
+  assign q_valid = ent_valid[0];
+  assign q_discard = ent_discard[0];
+  assign q_bank = ent_bank[0];
+  assign q_complete = ent_complete[0];
+
+  // GROUP START PERMISSION
+  // Judged on the state after this cycle's events, because the sample that
+  // closes a group and the first sample of the next one can be adjacent.
+  // A start inside a running group also pushes its discard entry.
+  logic [1:0] waiting;
+  logic       busy0;
+  logic       busy1;
+  logic       busy_run;
+  logic       clash;
+
+  assign waiting = {1'b0, ent_valid_next[0]} + {1'b0, ent_valid_next[1]} + {1'b0, in_group_next};
+  assign busy0 = ent_valid_next[0] & ~ent_discard_next[0];
+  assign busy1 = ent_valid_next[1] & ~ent_discard_next[1];
+  assign busy_run = run_valid_next & ~run_discard_next;
+
+  always_comb begin
+    clash = 1'b0;
+    if (busy0 & ((ent_bank_next[0] == rot_p_next) | (ent_bank_next[0] == rot_q_next))) begin
+      clash = 1'b1;
+    end
+    if (busy1 & ((ent_bank_next[1] == rot_p_next) | (ent_bank_next[1] == rot_q_next))) begin
+      clash = 1'b1;
+    end
+    if (busy_run & ((run_bank_next == rot_p_next) | (run_bank_next == rot_q_next))) begin
+      clash = 1'b1;
+    end
+  end
+
+  assign grp_start_ok = (waiting < 2'd2) & ~clash;
+
+  // The sample bus and the lane count are common to every unit of the
+  // input side, but the queue needs neither s_frame_first nor LANES.
+  logic unused_first;
+  localparam int unused_lanes = LANES;
+
+  assign unused_first = s_frame_first;
+
+endmodule
