@@ -1,0 +1,405 @@
+// Correlation lane: lag-one correlation and power accumulated in three SRAM banks.
+module cfp_lane (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        vld_s,
+  input  logic [31:0] s_data,
+  input  logic [7:0]  s_addr,
+  input  logic        s_frame_first,
+  input  logic        s_frame_last,
+  input  logic [1:0]  s_rd_bank,
+  input  logic [1:0]  s_wr_bank,
+  input  logic        d_read,
+  input  logic [7:0]  d_addr,
+  input  logic [1:0]  d_bank,
+  output logic [95:0] p01_word,
+  output logic        wr_last
+);
+
+  // The write of a word lands SEAM cycles after its read. The last SEAM
+  // addresses of a frame go to the seam buffer instead of the bank, because
+  // the next frame reads that bank while those writes are still due.
+  localparam int SEAM = 5;
+  localparam int SEAM_BITS = 3;
+  localparam logic [7:0] SEAM_BASE = 8'(256 - SEAM);
+
+  // CLOCK GATES
+  logic gclk;
+  logic pipe_busy;
+  logic vld_in;
+  logic vld_rq;
+  logic vld_rd;
+  logic vld_mul;
+  logic vld_sum;
+  logic vld_wr;
+
+  assign pipe_busy = vld_s | vld_in | vld_rq | vld_rd | vld_mul | vld_sum | vld_wr;
+
+  cfp_clock_gate u_gate_pipe (
+    .clk     (clk),
+    .en      (pipe_busy | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // INPUT REGISTERS
+  logic [31:0] in_data;
+  logic [7:0]  in_addr;
+  logic        in_frame_first;
+  logic        in_frame_last;
+  logic [1:0]  in_rd_bank;
+  logic [1:0]  in_wr_bank;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      vld_in <= 1'b0;
+    end else begin
+      vld_in <= vld_s;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    in_data <= s_data;
+    in_addr <= s_addr;
+    in_frame_first <= s_frame_first;
+    in_frame_last <= s_frame_last;
+    in_rd_bank <= s_rd_bank;
+    in_wr_bank <= s_wr_bank;
+  end
+
+  // READ REQUEST
+  logic                 read_req;
+  logic                 in_seam;
+  logic [2:0]           rd_hit;
+  logic [31:0]          rq_x;
+  logic [7:0]           rq_addr;
+  logic                 rq_frame_last;
+  logic [1:0]           rq_wr_bank;
+  logic [2:0]           rq_sel;
+  logic                 rq_seam;
+  logic [SEAM_BITS-1:0] rq_seam_index;
+
+  assign read_req = vld_in & ~in_frame_first;
+  assign in_seam = (in_addr >= SEAM_BASE);
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      rd_hit[b] = read_req & ~in_seam & (in_rd_bank == 2'(b));
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      vld_rq <= 1'b0;
+      rq_sel <= 3'b000;
+      rq_seam <= 1'b0;
+    end else begin
+      vld_rq <= vld_in;
+      rq_sel <= rd_hit;
+      rq_seam <= read_req & in_seam;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    rq_x <= in_data;
+    rq_addr <= in_addr;
+    rq_frame_last <= in_frame_last;
+    rq_wr_bank <= in_wr_bank;
+    rq_seam_index <= SEAM_BITS'(in_addr - SEAM_BASE);
+  end
+
+  // READ DATA
+  // Unselected sources are masked to zero, so the first frame starts from an
+  // all-zero word and needs no special case in the arithmetic.
+  logic [127:0] bank_rdata [3];
+  logic [127:0] seam_word [SEAM];
+  logic [127:0] read_word;
+  logic [31:0]  rd_x;
+  logic [7:0]   rd_addr;
+  logic         rd_frame_last;
+  logic [1:0]   rd_wr_bank;
+  logic [127:0] rd_word;
+
+  always_comb begin
+    read_word = {128{rq_seam}} & seam_word[rq_seam_index];
+    for (int b = 0; b < 3; b++) begin
+      read_word = read_word | ({128{rq_sel[b]}} & bank_rdata[b]);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      vld_rd <= 1'b0;
+    end else begin
+      vld_rd <= vld_rq;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    rd_x <= rq_x;
+    rd_addr <= rq_addr;
+    rd_frame_last <= rq_frame_last;
+    rd_wr_bank <= rq_wr_bank;
+    rd_word <= read_word;
+  end
+
+  // PARTIAL PRODUCTS
+  // Every 16x16 product is split on the byte boundary of its second operand
+  // and completed in the next stage to fit the cycle.
+  logic signed [15:0] cur_i;
+  logic signed [15:0] cur_q;
+  logic signed [7:0]  prev_i_hi;
+  logic signed [7:0]  prev_q_hi;
+  logic signed [8:0]  prev_i_lo;
+  logic signed [8:0]  prev_q_lo;
+  logic signed [7:0]  cur_i_hi;
+  logic signed [7:0]  cur_q_hi;
+  logic signed [8:0]  cur_i_lo;
+  logic signed [8:0]  cur_q_lo;
+
+  assign cur_i = rd_x[15:0];
+  assign cur_q = rd_x[31:16];
+  assign prev_i_hi = rd_word[15:8];
+  assign prev_q_hi = rd_word[31:24];
+  assign prev_i_lo = {1'b0, rd_word[7:0]};
+  assign prev_q_lo = {1'b0, rd_word[23:16]};
+  assign cur_i_hi = rd_x[15:8];
+  assign cur_q_hi = rd_x[31:24];
+  assign cur_i_lo = {1'b0, rd_x[7:0]};
+  assign cur_q_lo = {1'b0, rd_x[23:16]};
+
+  logic signed [23:0] mul_ii_hi;
+  logic signed [23:0] mul_ii_lo;
+  logic signed [23:0] mul_qq_hi;
+  logic signed [23:0] mul_qq_lo;
+  logic signed [23:0] mul_qi_hi;
+  logic signed [23:0] mul_qi_lo;
+  logic signed [23:0] mul_iq_hi;
+  logic signed [23:0] mul_iq_lo;
+  logic signed [23:0] mul_pi_hi;
+  logic signed [23:0] mul_pi_lo;
+  logic signed [23:0] mul_pq_hi;
+  logic signed [23:0] mul_pq_lo;
+  logic [31:0]        mul_x;
+  logic [7:0]         mul_addr;
+  logic               mul_frame_last;
+  logic [1:0]         mul_wr_bank;
+  logic [95:0]        mul_acc;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      vld_mul <= 1'b0;
+    end else begin
+      vld_mul <= vld_rd;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    mul_ii_hi <= cur_i * prev_i_hi;
+    mul_ii_lo <= cur_i * prev_i_lo;
+    mul_qq_hi <= cur_q * prev_q_hi;
+    mul_qq_lo <= cur_q * prev_q_lo;
+    mul_qi_hi <= cur_q * prev_i_hi;
+    mul_qi_lo <= cur_q * prev_i_lo;
+    mul_iq_hi <= cur_i * prev_q_hi;
+    mul_iq_lo <= cur_i * prev_q_lo;
+    mul_pi_hi <= cur_i * cur_i_hi;
+    mul_pi_lo <= cur_i * cur_i_lo;
+    mul_pq_hi <= cur_q * cur_q_hi;
+    mul_pq_lo <= cur_q * cur_q_lo;
+    mul_x <= rd_x;
+    mul_addr <= rd_addr;
+    mul_frame_last <= rd_frame_last;
+    mul_wr_bank <= rd_wr_bank;
+    mul_acc <= rd_word[127:32];
+  end
+
+  // PRODUCT SUMS
+  function automatic logic [32:0] widen(input logic [23:0] value);
+    return {{9{value[23]}}, value};
+  endfunction
+
+  logic [32:0] sum_re;
+  logic [32:0] sum_im;
+  logic [32:0] sum_pw;
+  logic [31:0] sum_x;
+  logic [7:0]  sum_addr;
+  logic        sum_frame_last;
+  logic [1:0]  sum_wr_bank;
+  logic [95:0] sum_acc;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      vld_sum <= 1'b0;
+    end else begin
+      vld_sum <= vld_mul;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    sum_re <= ((widen(mul_ii_hi) + widen(mul_qq_hi)) << 8) + widen(mul_ii_lo) + widen(mul_qq_lo);
+    sum_im <= ((widen(mul_qi_hi) - widen(mul_iq_hi)) << 8) + widen(mul_qi_lo) - widen(mul_iq_lo);
+    sum_pw <= ((widen(mul_pi_hi) + widen(mul_pq_hi)) << 8) + widen(mul_pi_lo) + widen(mul_pq_lo);
+    sum_x <= mul_x;
+    sum_addr <= mul_addr;
+    sum_frame_last <= mul_frame_last;
+    sum_wr_bank <= mul_wr_bank;
+    sum_acc <= mul_acc;
+  end
+
+  // ACCUMULATE
+  // Round half to even by 3 bits is folded into the accumulator add as a carry in.
+  function automatic logic round_up(input logic [3:0] value);
+    return value[2] & (value[3] | value[1] | value[0]);
+  endfunction
+
+  function automatic logic [31:0] sat_signed(input logic [32:0] value);
+    logic [31:0] result;
+    result = value[31:0];
+    if (value[32] != value[31]) begin
+      result = {value[32], {31{~value[32]}}};
+    end
+    return result;
+  endfunction
+
+  logic [32:0]  acc_re;
+  logic [32:0]  acc_im;
+  logic [32:0]  acc_r0;
+  logic [127:0] wr_word;
+  logic [7:0]   wr_addr;
+  logic         wr_frame_last;
+  logic [1:0]   wr_bank;
+
+  assign acc_re = {sum_acc[31], sum_acc[31:0]} + {{3{sum_re[32]}}, sum_re[32:3]} + 33'(round_up(sum_re[3:0]));
+  assign acc_im = {sum_acc[63], sum_acc[63:32]} + {{3{sum_im[32]}}, sum_im[32:3]} + 33'(round_up(sum_im[3:0]));
+  assign acc_r0 = {1'b0, sum_acc[95:64]} + {3'b000, sum_pw[32:3]} + 33'(round_up(sum_pw[3:0]));
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      vld_wr <= 1'b0;
+      wr_last <= 1'b0;
+    end else begin
+      vld_wr <= vld_sum;
+      wr_last <= vld_sum & sum_frame_last & (sum_addr == 8'd255);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    wr_word[31:0] <= sum_x;
+    wr_word[63:32] <= sat_signed(acc_re);
+    wr_word[95:64] <= sat_signed(acc_im);
+    wr_word[127:96] <= acc_r0[32] ? 32'hffff_ffff : acc_r0[31:0];
+    wr_addr <= sum_addr;
+    wr_frame_last <= sum_frame_last;
+    wr_bank <= sum_wr_bank;
+  end
+
+  // WRITE STEERING
+  logic       seam_write;
+  logic       bank_write;
+  logic [2:0] wr_hit;
+
+  assign bank_write = vld_wr & (wr_frame_last | (wr_addr < SEAM_BASE));
+  assign seam_write = vld_wr & ~wr_frame_last & (wr_addr >= SEAM_BASE);
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      wr_hit[b] = bank_write & (wr_bank == 2'(b));
+    end
+  end
+
+  // SEAM BUFFER
+  for (genvar k = 0; k < SEAM; k++) begin : g_seam
+    logic         seam_clk;
+    logic [127:0] entry;
+
+    cfp_clock_gate u_gate_seam (
+      .clk     (clk),
+      .en      ((seam_write & (wr_addr == SEAM_BASE + 8'(k))) | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (seam_clk)
+    );
+
+    always_ff @(posedge seam_clk) begin
+      entry <= wr_word;
+    end
+
+    assign seam_word[k] = entry;
+  end
+
+  // BANK PORTS
+  logic [2:0] dr_hit;
+  logic [2:0] bank_ce;
+  logic [7:0] bank_addr [3];
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      dr_hit[b] = d_read & (d_bank == 2'(b));
+      bank_ce[b] = rd_hit[b] | wr_hit[b] | dr_hit[b];
+      bank_addr[b] = ({8{rd_hit[b]}} & in_addr) | ({8{wr_hit[b]}} & wr_addr) | ({8{dr_hit[b]}} & d_addr);
+    end
+  end
+
+  cfp_sram_256x128 u_bank0 (
+    .clk   (clk),
+    .ce    (bank_ce[0]),
+    .we    (wr_hit[0]),
+    .addr  (bank_addr[0]),
+    .wdata (wr_word),
+    .rdata (bank_rdata[0])
+  );
+
+  cfp_sram_256x128 u_bank1 (
+    .clk   (clk),
+    .ce    (bank_ce[1]),
+    .we    (wr_hit[1]),
+    .addr  (bank_addr[1]),
+    .wdata (wr_word),
+    .rdata (bank_rdata[1])
+  );
+
+  cfp_sram_256x128 u_bank2 (
+    .clk   (clk),
+    .ce    (bank_ce[2]),
+    .we    (wr_hit[2]),
+    .addr  (bank_addr[2]),
+    .wdata (wr_word),
+    .rdata (bank_rdata[2])
+  );
+
+  // One access per bank and cycle
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int b = 0; b < 3; b++) begin
+        assert (!(rd_hit[b] & wr_hit[b]));
+        assert (!(rd_hit[b] & dr_hit[b]));
+        assert (!(wr_hit[b] & dr_hit[b]));
+      end
+    end
+  end
+
+  // DRAIN READ
+  logic [2:0] dr_sel;
+  logic [95:0] drain_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dr_sel <= 3'b000;
+    end else begin
+      dr_sel <= dr_hit;
+    end
+  end
+
+  always_comb begin
+    drain_word = '0;
+    for (int b = 0; b < 3; b++) begin
+      drain_word = drain_word | ({96{dr_sel[b]}} & bank_rdata[b][127:32]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p01_word <= drain_word;
+  end
+
+endmodule
