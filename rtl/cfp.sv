@@ -170,7 +170,8 @@ module cfp #(
   logic [7:0]          d_addr;
   logic [1:0]          d_bank;
   logic [96*LANES-1:0] p01_word;
-  logic [LANES-1:0]    wr_last_unused;
+  logic [LANES-1:0]    lane_wr_last;
+  logic [LANES-2:0]    wr_last_unused;
 
   // Every lane writes its last word in the same cycle, so lane 0 alone
   // reports it.
@@ -190,11 +191,12 @@ module cfp #(
       .d_addr        (d_addr),
       .d_bank        (d_bank),
       .p01_word      (p01_word[96*l +: 96]),
-      .wr_last       (wr_last_unused[l])
+      .wr_last       (lane_wr_last[l])
     );
   end
 
-  assign wr_last = wr_last_unused[0];
+  assign wr_last = lane_wr_last[0];
+  assign wr_last_unused = lane_wr_last[LANES-1:1];
 
   // DRAIN
   logic        hist_ok;
@@ -319,6 +321,7 @@ module cfp #(
     .clk           (clk_core),
     .clk_be        (be_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .hb_valid      (hb_valid),
     .hb_data       (hb_data),
     .claim         (claim),

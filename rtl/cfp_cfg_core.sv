@@ -175,7 +175,9 @@ module cfp_cfg_core (
   // Entries follow the drain queue one for one, which never holds more than two.
   assign queue_push = grp_end | grp_abandon;
   assign queue_pop = drain_start & (queue_count != 2'd0);
-  assign head_load = (queue_push & (queue_count == 2'd0)) | (queue_push & queue_pop & (queue_count == 2'd1)) | (queue_pop & (queue_count == 2'd2));
+  assign head_load = (queue_push & (queue_count == 2'd0))
+                   | (queue_push & queue_pop & (queue_count == 2'd1))
+                   | (queue_pop & (queue_count == 2'd2));
   assign tail_load = queue_push & (queue_pop ? (queue_count == 2'd2) : (queue_count == 2'd1));
 
   always_ff @(posedge clk) begin
