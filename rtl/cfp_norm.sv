@@ -18,9 +18,7 @@ module cfp_norm
   output logic        p18_zero
 );
 
-  // ---------------------------------------------------------------------------
   // WINDOW LOOK-AHEAD
-  // ---------------------------------------------------------------------------
 
   logic        p04_valid;
   logic        p04_drop;
@@ -79,11 +77,11 @@ module cfp_norm
     p07_tap2_r0 <= p06_tap1_r0;
   end
 
-  // ---------------------------------------------------------------------------
   // WINDOW SUMS (p06)
-  // ---------------------------------------------------------------------------
 
-  // Tap enables, a neighbour outside 0..255 of this lane counts as zero
+  // A tap outside pixels 0..255 of the lane counts as zero. The drain reads a
+  // lane as one burst without gaps, so a valid neighbour is the adjacent pixel
+  // whenever the centre's index leaves room for it.
   logic use_next2;
   logic use_next1;
   logic use_prev1;
@@ -143,9 +141,7 @@ module cfp_norm
     p06_s0   <= 35'(p05_r0) + tap_r0_next1 + tap_r0_next2 + tap_r0_prev1 + tap_r0_prev2;
   end
 
-  // ---------------------------------------------------------------------------
   // MANTISSAS (p07..p09)
-  // ---------------------------------------------------------------------------
 
   // Magnitudes and leading one of the power
   logic [5:0]  lead_c;
@@ -301,9 +297,7 @@ module cfp_norm
     p09_bm   <= b_mant;
   end
 
-  // ---------------------------------------------------------------------------
   // RECIPROCAL OF CM (p10..p12)
-  // ---------------------------------------------------------------------------
 
   logic [18:0] p10_recip_base;
   logic [11:0] p10_recip_slope;
@@ -326,9 +320,7 @@ module cfp_norm
 
   assign recip_up = p11_recip_prod[10] & (p11_recip_prod[11] | (|p11_recip_prod[9:0]));
 
-  // ---------------------------------------------------------------------------
   // SQUARED MAGNITUDE (p10, p11)
-  // ---------------------------------------------------------------------------
 
   logic [35:0] a_square;
   logic [35:0] b_square;
@@ -375,9 +367,7 @@ module cfp_norm
     p11_m2   <= 37'({p10_a_sq[34:1], 1'b0, p10_a_sq[0]}) + 37'({p10_b_sq[34:1], 1'b0, p10_b_sq[0]});
   end
 
-  // ---------------------------------------------------------------------------
   // EVEN NORMALIZATION OF M2 (p12, p13)
-  // ---------------------------------------------------------------------------
 
   // Half of the even left shift that brings m2 into [2^35, 2^37)
   logic [4:0] half_m2;
@@ -452,9 +442,7 @@ module cfp_norm
     p13_rc      <= p12_rc;
   end
 
-  // ---------------------------------------------------------------------------
   // SQUARE ROOT (p14..p16)
-  // ---------------------------------------------------------------------------
 
   logic        p14_valid;
   logic        p14_drop;
@@ -549,9 +537,7 @@ module cfp_norm
     p16_rc   <= p15_rc;
   end
 
-  // ---------------------------------------------------------------------------
   // DECORRELATION (p17, p18)
-  // ---------------------------------------------------------------------------
 
   logic        p17_valid;
   logic        p17_drop;
