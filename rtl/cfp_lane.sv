@@ -20,8 +20,7 @@ module cfp_lane (
   // The write of a word lands SEAM cycles after its read. The last SEAM
   // addresses of a frame go to the seam buffer instead of the bank, because
   // the next frame reads that bank while those writes are still due.
-  localparam int SEAM = 5;
-  localparam int SEAM_BITS = 3;
+  localparam int SEAM = 6;
   localparam logic [7:0] SEAM_BASE = 8'(256 - SEAM);
 
   // CLOCK GATES
@@ -31,10 +30,11 @@ module cfp_lane (
   logic vld_rq;
   logic vld_rd;
   logic vld_mul;
+  logic vld_prod;
   logic vld_sum;
   logic vld_wr;
 
-  assign pipe_busy = vld_s | vld_in | vld_rq | vld_rd | vld_mul | vld_sum | vld_wr;
+  assign pipe_busy = vld_s | vld_in | vld_rq | vld_rd | vld_mul | vld_prod | vld_sum | vld_wr;
 
   cfp_clock_gate u_gate_pipe (
     .clk     (clk),
@@ -69,16 +69,16 @@ module cfp_lane (
   end
 
   // READ REQUEST
-  logic                 read_req;
-  logic                 in_seam;
-  logic [2:0]           rd_hit;
-  logic [31:0]          rq_x;
-  logic [7:0]           rq_addr;
-  logic                 rq_frame_last;
-  logic [1:0]           rq_wr_bank;
-  logic [2:0]           rq_sel;
-  logic                 rq_seam;
-  logic [SEAM_BITS-1:0] rq_seam_index;
+  logic            read_req;
+  logic            in_seam;
+  logic [2:0]      rd_hit;
+  logic [SEAM-1:0] seam_hit;
+  logic [31:0]     rq_x;
+  logic [7:0]      rq_addr;
+  logic            rq_frame_last;
+  logic [1:0]      rq_wr_bank;
+  logic [2:0]      rq_sel;
+  logic [SEAM-1:0] rq_seam_sel;
 
   assign read_req = vld_in & ~in_frame_first;
   assign in_seam = (in_addr >= SEAM_BASE);
@@ -87,17 +87,20 @@ module cfp_lane (
     for (int b = 0; b < 3; b++) begin
       rd_hit[b] = read_req & ~in_seam & (in_rd_bank == 2'(b));
     end
+    for (int k = 0; k < SEAM; k++) begin
+      seam_hit[k] = read_req & (in_addr == SEAM_BASE + 8'(k));
+    end
   end
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       vld_rq <= 1'b0;
       rq_sel <= 3'b000;
-      rq_seam <= 1'b0;
+      rq_seam_sel <= '0;
     end else begin
       vld_rq <= vld_in;
       rq_sel <= rd_hit;
-      rq_seam <= read_req & in_seam;
+      rq_seam_sel <= seam_hit;
     end
   end
 
@@ -106,7 +109,6 @@ module cfp_lane (
     rq_addr <= in_addr;
     rq_frame_last <= in_frame_last;
     rq_wr_bank <= in_wr_bank;
-    rq_seam_index <= SEAM_BITS'(in_addr - SEAM_BASE);
   end
 
   // READ DATA
@@ -122,9 +124,12 @@ module cfp_lane (
   logic [127:0] rd_word;
 
   always_comb begin
-    read_word = {128{rq_seam}} & seam_word[rq_seam_index];
+    read_word = '0;
     for (int b = 0; b < 3; b++) begin
       read_word = read_word | ({128{rq_sel[b]}} & bank_rdata[b]);
+    end
+    for (int k = 0; k < SEAM; k++) begin
+      read_word = read_word | ({128{rq_seam_sel[k]}} & seam_word[k]);
     end
   end
 
@@ -144,43 +149,34 @@ module cfp_lane (
     rd_word <= read_word;
   end
 
-  // PARTIAL PRODUCTS
-  // Every 16x16 product is split on the byte boundary of its second operand
-  // and completed in the next stage to fit the cycle.
+  // NIBBLE PRODUCTS
+  // Every 16x16 product is cut into four 16x4 products of its second
+  // operand, which are summed in the next stage, to fit the cycle.
+  function automatic logic signed [4:0] nibble(input logic [15:0] value, input int k);
+    logic signed [4:0] result;
+    result = {1'b0, value[4*k +: 4]};
+    if (k == 3) begin
+      result = {value[15], value[15:12]};
+    end
+    return result;
+  endfunction
+
   logic signed [15:0] cur_i;
   logic signed [15:0] cur_q;
-  logic signed [7:0]  prev_i_hi;
-  logic signed [7:0]  prev_q_hi;
-  logic signed [8:0]  prev_i_lo;
-  logic signed [8:0]  prev_q_lo;
-  logic signed [7:0]  cur_i_hi;
-  logic signed [7:0]  cur_q_hi;
-  logic signed [8:0]  cur_i_lo;
-  logic signed [8:0]  cur_q_lo;
+  logic [15:0]        prev_i;
+  logic [15:0]        prev_q;
 
   assign cur_i = rd_x[15:0];
   assign cur_q = rd_x[31:16];
-  assign prev_i_hi = rd_word[15:8];
-  assign prev_q_hi = rd_word[31:24];
-  assign prev_i_lo = {1'b0, rd_word[7:0]};
-  assign prev_q_lo = {1'b0, rd_word[23:16]};
-  assign cur_i_hi = rd_x[15:8];
-  assign cur_q_hi = rd_x[31:24];
-  assign cur_i_lo = {1'b0, rd_x[7:0]};
-  assign cur_q_lo = {1'b0, rd_x[23:16]};
+  assign prev_i = rd_word[15:0];
+  assign prev_q = rd_word[31:16];
 
-  logic signed [23:0] mul_ii_hi;
-  logic signed [23:0] mul_ii_lo;
-  logic signed [23:0] mul_qq_hi;
-  logic signed [23:0] mul_qq_lo;
-  logic signed [23:0] mul_qi_hi;
-  logic signed [23:0] mul_qi_lo;
-  logic signed [23:0] mul_iq_hi;
-  logic signed [23:0] mul_iq_lo;
-  logic signed [23:0] mul_pi_hi;
-  logic signed [23:0] mul_pi_lo;
-  logic signed [23:0] mul_pq_hi;
-  logic signed [23:0] mul_pq_lo;
+  logic signed [19:0] mul_ii [4];     // I * Iprev
+  logic signed [19:0] mul_qq [4];     // Q * Qprev
+  logic signed [19:0] mul_qi [4];     // Q * Iprev
+  logic signed [19:0] mul_iq [4];     // I * Qprev
+  logic signed [19:0] mul_i2 [4];     // I * I
+  logic signed [19:0] mul_q2 [4];     // Q * Q
   logic [31:0]        mul_x;
   logic [7:0]         mul_addr;
   logic               mul_frame_last;
@@ -196,18 +192,14 @@ module cfp_lane (
   end
 
   always_ff @(posedge gclk) begin
-    mul_ii_hi <= cur_i * prev_i_hi;
-    mul_ii_lo <= cur_i * prev_i_lo;
-    mul_qq_hi <= cur_q * prev_q_hi;
-    mul_qq_lo <= cur_q * prev_q_lo;
-    mul_qi_hi <= cur_q * prev_i_hi;
-    mul_qi_lo <= cur_q * prev_i_lo;
-    mul_iq_hi <= cur_i * prev_q_hi;
-    mul_iq_lo <= cur_i * prev_q_lo;
-    mul_pi_hi <= cur_i * cur_i_hi;
-    mul_pi_lo <= cur_i * cur_i_lo;
-    mul_pq_hi <= cur_q * cur_q_hi;
-    mul_pq_lo <= cur_q * cur_q_lo;
+    for (int k = 0; k < 4; k++) begin
+      mul_ii[k] <= cur_i * nibble(prev_i, k);
+      mul_qq[k] <= cur_q * nibble(prev_q, k);
+      mul_qi[k] <= cur_q * nibble(prev_i, k);
+      mul_iq[k] <= cur_i * nibble(prev_q, k);
+      mul_i2[k] <= cur_i * nibble(rd_x[15:0], k);
+      mul_q2[k] <= cur_q * nibble(rd_x[31:16], k);
+    end
     mul_x <= rd_x;
     mul_addr <= rd_addr;
     mul_frame_last <= rd_frame_last;
@@ -215,11 +207,51 @@ module cfp_lane (
     mul_acc <= rd_word[127:32];
   end
 
-  // PRODUCT SUMS
-  function automatic logic [32:0] widen(input logic [23:0] value);
-    return {{9{value[23]}}, value};
+  // PRODUCTS
+  function automatic logic [31:0] join_nibbles(input logic signed [19:0] part [4]);
+    logic [31:0] result;
+    result = {{12{part[0][19]}}, part[0]};
+    for (int k = 1; k < 4; k++) begin
+      result = result + ({{12{part[k][19]}}, part[k]} << (4 * k));
+    end
+    return result;
   endfunction
 
+  logic [31:0] prod_ii;
+  logic [31:0] prod_qq;
+  logic [31:0] prod_qi;
+  logic [31:0] prod_iq;
+  logic [31:0] prod_i2;
+  logic [31:0] prod_q2;
+  logic [31:0] prod_x;
+  logic [7:0]  prod_addr;
+  logic        prod_frame_last;
+  logic [1:0]  prod_wr_bank;
+  logic [95:0] prod_acc;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      vld_prod <= 1'b0;
+    end else begin
+      vld_prod <= vld_mul;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    prod_ii <= join_nibbles(mul_ii);
+    prod_qq <= join_nibbles(mul_qq);
+    prod_qi <= join_nibbles(mul_qi);
+    prod_iq <= join_nibbles(mul_iq);
+    prod_i2 <= join_nibbles(mul_i2);
+    prod_q2 <= join_nibbles(mul_q2);
+    prod_x <= mul_x;
+    prod_addr <= mul_addr;
+    prod_frame_last <= mul_frame_last;
+    prod_wr_bank <= mul_wr_bank;
+    prod_acc <= mul_acc;
+  end
+
+  // PRODUCT SUMS
   logic [32:0] sum_re;
   logic [32:0] sum_im;
   logic [32:0] sum_pw;
@@ -233,19 +265,19 @@ module cfp_lane (
     if (!rst_n) begin
       vld_sum <= 1'b0;
     end else begin
-      vld_sum <= vld_mul;
+      vld_sum <= vld_prod;
     end
   end
 
   always_ff @(posedge gclk) begin
-    sum_re <= ((widen(mul_ii_hi) + widen(mul_qq_hi)) << 8) + widen(mul_ii_lo) + widen(mul_qq_lo);
-    sum_im <= ((widen(mul_qi_hi) - widen(mul_iq_hi)) << 8) + widen(mul_qi_lo) - widen(mul_iq_lo);
-    sum_pw <= ((widen(mul_pi_hi) + widen(mul_pq_hi)) << 8) + widen(mul_pi_lo) + widen(mul_pq_lo);
-    sum_x <= mul_x;
-    sum_addr <= mul_addr;
-    sum_frame_last <= mul_frame_last;
-    sum_wr_bank <= mul_wr_bank;
-    sum_acc <= mul_acc;
+    sum_re <= {prod_ii[31], prod_ii} + {prod_qq[31], prod_qq};
+    sum_im <= {prod_qi[31], prod_qi} - {prod_iq[31], prod_iq};
+    sum_pw <= {1'b0, prod_i2} + {1'b0, prod_q2};
+    sum_x <= prod_x;
+    sum_addr <= prod_addr;
+    sum_frame_last <= prod_frame_last;
+    sum_wr_bank <= prod_wr_bank;
+    sum_acc <= prod_acc;
   end
 
   // ACCUMULATE
