@@ -96,8 +96,9 @@ Transfer to the core
 The staging register enters the shadow when no transfer is in progress, which
 also marks the shadow valid. The core polls the shadow without pause under a
 level request and acknowledge, and takes it into its pending copy when it is
-valid. A new value therefore reaches the pending copy within about three
-``ring_clk`` cycles of its ``ring_load`` (two handshake round trips at most).
+valid. One round trip of the handshake takes about five ``ring_clk`` cycles,
+so a new value reaches the pending copy within eight ``ring_clk`` cycles of its
+``ring_load``.
 
 - The ensemble length of a group is the pending value at its first accepted
   beat.
