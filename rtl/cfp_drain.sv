@@ -129,19 +129,19 @@ module cfp_drain #(
   logic             tok2_valid;
   logic             tok2_drop;
   logic [7:0]       tok2_pix;
-  logic [LANES-1:0] tok2_sel;
+  logic [LANES-1:0] vld_lane;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tok1_valid <= 1'b0;
       tok2_valid <= 1'b0;
       tok1_sel <= '0;
-      tok2_sel <= '0;
+      vld_lane <= '0;
     end else begin
       tok1_valid <= claim;
       tok2_valid <= tok1_valid;
       tok1_sel <= d_read;
-      tok2_sel <= tok1_sel;
+      vld_lane <= tok1_sel;
     end
   end
 
@@ -163,7 +163,7 @@ module cfp_drain #(
   always_comb begin
     lane_word = '0;
     for (int l = 0; l < LANES; l++) begin
-      lane_word = lane_word | ({96{tok2_sel[l]}} & p01_word[96*l +: 96]);
+      lane_word = lane_word | ({96{vld_lane[l]}} & p01_word[96*l +: 96]);
     end
   end
 

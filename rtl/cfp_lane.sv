@@ -77,8 +77,8 @@ module cfp_lane (
   logic [7:0]      rq_addr;
   logic            rq_frame_last;
   logic [1:0]      rq_wr_bank;
-  logic [2:0]      rq_sel;
-  logic [SEAM-1:0] rq_seam_sel;
+  logic [2:0]      vld_rd_bank;
+  logic [SEAM-1:0] vld_rd_seam;
 
   assign read_req = vld_in & ~in_frame_first;
   assign in_seam = (in_addr >= SEAM_BASE);
@@ -95,12 +95,12 @@ module cfp_lane (
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       vld_rq <= 1'b0;
-      rq_sel <= 3'b000;
-      rq_seam_sel <= '0;
+      vld_rd_bank <= 3'b000;
+      vld_rd_seam <= '0;
     end else begin
       vld_rq <= vld_in;
-      rq_sel <= rd_hit;
-      rq_seam_sel <= seam_hit;
+      vld_rd_bank <= rd_hit;
+      vld_rd_seam <= seam_hit;
     end
   end
 
@@ -126,10 +126,10 @@ module cfp_lane (
   always_comb begin
     read_word = '0;
     for (int b = 0; b < 3; b++) begin
-      read_word = read_word | ({128{rq_sel[b]}} & bank_rdata[b]);
+      read_word = read_word | ({128{vld_rd_bank[b]}} & bank_rdata[b]);
     end
     for (int k = 0; k < SEAM; k++) begin
-      read_word = read_word | ({128{rq_seam_sel[k]}} & seam_word[k]);
+      read_word = read_word | ({128{vld_rd_seam[k]}} & seam_word[k]);
     end
   end
 
@@ -412,21 +412,21 @@ module cfp_lane (
   end
 
   // DRAIN READ
-  logic [2:0] dr_sel;
+  logic [2:0] vld_drain_bank;
   logic [95:0] drain_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dr_sel <= 3'b000;
+      vld_drain_bank <= 3'b000;
     end else begin
-      dr_sel <= dr_hit;
+      vld_drain_bank <= dr_hit;
     end
   end
 
   always_comb begin
     drain_word = '0;
     for (int b = 0; b < 3; b++) begin
-      drain_word = drain_word | ({96{dr_sel[b]}} & bank_rdata[b][127:32]);
+      drain_word = drain_word | ({96{vld_drain_bank[b]}} & bank_rdata[b][127:32]);
     end
   end
 
