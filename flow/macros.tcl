@@ -37,7 +37,7 @@ set orients {north {MY R0 MY} south {R180 MX R180}}
 
 foreach inst $macros {
   set name [$inst getName]
-  if {![regexp {g_lane\\?\[(\d+)\\?\]} $name -> lane] || ![regexp {u_bank(\d)} $name -> bank]} {
+  if {![regexp {g_lane\D*?(\d+)} $name -> lane] || ![regexp {u_bank(\d)} $name -> bank]} {
     error "macros: no lane or bank in $name"
   }
   set side [expr {$lane < 3 ? "north" : "south"}]

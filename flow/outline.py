@@ -22,7 +22,7 @@ ROW_PHASE = 4
 
 SCAN_FLOP = "SDFHx1"
 SCANNED = re.compile(r"^(DFFHQNx\d|DFFHQx\d)_(ASAP7_75t_\w+)$")
-VT_TAGS = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
+VT_TAGS = ("L", "R", "SL")
 
 
 def lef_sizes(paths):
@@ -41,8 +41,8 @@ def lef_sizes(paths):
     return sizes
 
 
-def platform_lefs(platform, vts, macros):
-    lefs = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{VT_TAGS[vt]}_1x_220121a.lef") for vt in vts]
+def platform_lefs(platform, macros):
+    lefs = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in VT_TAGS]
     lefs += [os.path.join(platform, "lef", f"{name}.lef") for name in macros]
     return lefs
 
@@ -52,13 +52,15 @@ def scan_master(master):
     return f"{SCAN_FLOP}_{match.group(2)}" if match else master
 
 
-def netlist_masters(path, known):
+def netlist_masters(path):
+    """Instance count of each master in a flat netlist."""
     counts = {}
     statement = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+    keywords = {"module", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
     with open(path) as netlist:
         for line in netlist:
             match = statement.match(line)
-            if match and match.group(1) in known:
+            if match and match.group(1) not in keywords:
                 counts[match.group(1)] = counts.get(match.group(1), 0) + 1
     return counts
 
@@ -112,15 +114,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
-    parser.add_argument("--vt", nargs="+", default=["LVT", "SLVT"])
     parser.add_argument("--macro", nargs="+", default=["fakeram_256x128"])
     parser.add_argument("--update", metavar="CONFIG", help="rewrite DIE_AREA and CORE_AREA in this config.mk")
     args = parser.parse_args()
 
-    sizes = lef_sizes(platform_lefs(args.platform, args.vt, args.macro))
-    counts = netlist_masters(args.netlist, sizes)
-    if not counts:
-        sys.exit(f"outline: no known cell in {args.netlist}")
+    sizes = lef_sizes(platform_lefs(args.platform, args.macro))
+    counts = netlist_masters(args.netlist)
+    unknown = sorted(master for master in counts if master not in sizes)
+    if not counts or unknown:
+        sys.exit(f"outline: {args.netlist} has no cells, or cells of no known size: {' '.join(unknown[:10])}")
     cells, macros = cell_areas(counts, sizes, lambda master: master in args.macro)
     die, core, rows, sites = outline(cells, macros)
     core_area = (core[2] - core[0]) * (core[3] - core[1])

@@ -172,10 +172,9 @@ def main():
     try:
         layout = Layout(args.def_file)
         settings = read_config(args.config)
-        vts = settings.get("ASAP7_USE_VT", "LVT").split()
-        sizes = outline.lef_sizes(outline.platform_lefs(args.platform, vts, [MACRO]))
+        sizes = outline.lef_sizes(outline.platform_lefs(args.platform, [MACRO]))
         if args.netlist:
-            counts = outline.netlist_masters(args.netlist, sizes)
+            counts = outline.netlist_masters(args.netlist)
         else:
             counts = {}
             for component in layout.components:
@@ -224,7 +223,7 @@ def main():
         misses.append(f"{len(rams)} {MACRO}, expected {3 * LANES}")
     placed = {}
     for component in rams:
-        lane = re.search(r"g_lane\\?\[(\d+)\\?\]", component[0])
+        lane = re.search(r"g_lane\D*?(\d+)", component[0])
         bank = re.search(r"u_bank(\d)", component[0])
         if not lane or not bank or component[2] is None:
             misses.append(f"{component[0]} has no lane, bank or place")
