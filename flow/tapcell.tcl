@@ -1,6 +1,8 @@
 # TAPS
-# ASAP7 needs a tap within 30 um along both wells. Taps stand 25 um apart and
-# every row segment, the short ones in the SRAM channels too, ends in a tap.
+# ASAP7 needs a tap within 30 um along both wells. With a distance of 25 a row
+# gets a tap every 50 um and the next row is shifted by 25 um, so each well,
+# shared by two rows, has one every 25 um. Every row segment also ends in a
+# tap, the short rows of the SRAM channels too.
 tapcell \
   -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
