@@ -152,8 +152,15 @@ class Check:
             print(f"ok   {name}")
 
 
+def on_track(value, tracks):
+    if len(tracks) < 2:
+        return True
+    steps = (value - tracks[0]) / (tracks[1] - tracks[0])
+    return abs(steps - round(steps)) < 0.01
+
+
 def macro_box(component, sizes):
-    name, master, x, y, orient = component
+    _, master, x, y, orient = component
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
@@ -165,7 +172,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--config", default=os.path.join(root, "flow", "config.mk"))
-    parser.add_argument("--netlist", help="synthesized netlist to count the cells from; default the DEF's cells")
+    parser.add_argument("--netlist", help="synthesized netlist to count the cells from; "
+                        "default the DEF's cells, which holds only before repair adds buffers")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     args = parser.parse_args()
 
@@ -241,8 +249,7 @@ def main():
         if abs(round((box[1] - core[1]) / row_height) * row_height - (box[1] - core[1])) > 0.0005:
             misses.append(f"{component[0]} is off the placement rows")
         pin_y = box[1] + 0.060 if component[4] in ("N", "FN") else box[3] - 0.060
-        m4 = layout.tracks.get(("M4", "Y"), [])
-        if m4 and abs((pin_y - m4[0]) / (m4[1] - m4[0]) - round((pin_y - m4[0]) / (m4[1] - m4[0]))) > 0.01:
+        if not on_track(pin_y, layout.tracks.get(("M4", "Y"), [])):
             misses.append(f"{component[0]} has its pins off the M4 tracks")
     for row in ("north", "south"):
         lanes = range(3) if row == "north" else range(3, 6)
@@ -322,7 +329,7 @@ def main():
             misses.append(f"{name} is on {layer}, expected {wanted_layer}")
         tracks = layout.tracks.get((layer, "Y" if edge in ("west", "east") else "X"), [])
         along = y if edge in ("west", "east") else x
-        if tracks and abs((along - tracks[0]) / (tracks[1] - tracks[0]) - round((along - tracks[0]) / (tracks[1] - tracks[0]))) > 0.01:
+        if not on_track(along, tracks):
             misses.append(f"{name} at ({x:.3f}, {y:.3f}) is off the {layer} tracks")
         for (lane, bank), box in placed.items():
             shadowed = {"west": box[0] - die[0], "east": die[2] - box[2],
