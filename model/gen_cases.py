@@ -1,0 +1,330 @@
+#!/usr/bin/env python3
+import argparse
+import cmath
+import filecmp
+import math
+import random
+import sys
+import tempfile
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import cfp_model as model  # noqa: E402
+
+LANES = 6
+PIXELS = LANES * 256
+MAX_FRAMES = 16
+HEADER = "// written by model/gen_cases.py\n"
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+# Schedule entry kinds, as tb/cfp_tb.sv reads them
+CHECKED = 0       # every output compared
+ABANDONED = 1     # cut short by an early iq_first, history consumed, no output
+MISSING = 2       # streamed without iq_first, discarded, no history
+EITHER = 3        # the whole group matches the expected or the alternative configuration
+UNDERRUN = 4      # each pixel matches the expected or the zero-history word
+CUT = 5           # may be cut short by a core reset
+
+# History pacing
+HIST_FULL = 0
+HIST_GAPS = 1
+HIST_CHUNKS = 2
+HIST_STARVED = 3
+
+# Events before a group
+EVENT_NONE = 0
+EVENT_LOAD = 1
+EVENT_SWEEP_CORE = 2
+EVENT_SWEEP_RING = 3
+
+# Schedule word, most significant field first (160 bits)
+FIELDS = (
+    ("spare", 1), ("event", 4), ("arg", 8), ("hist", 4), ("kind", 4), ("cut", 12),
+    ("pool", 4), ("frames", 5), ("alt", 59), ("cfg", 59),
+)
+
+
+# STIMULUS
+
+def clamp16(value):
+    return max(-32768, min(32767, int(round(value))))
+
+
+def scene(rng):
+    # One group of sixteen frames: tones of random amplitude, Doppler step and noise per pixel
+    frames = [[[0] * 256 for _ in range(LANES)] for _ in range(MAX_FRAMES)]
+    for lane in range(LANES):
+        silent = set()
+        for _ in range(2):
+            start = rng.randrange(256)
+            silent.update(range(start, min(256, start + rng.randrange(1, 9))))
+        for a in range(256):
+            if a in silent:
+                continue
+            amplitude = 2.0 ** rng.uniform(0.0, 14.9)
+            step = rng.choice((0.0, rng.uniform(-0.3, 0.3), rng.uniform(-3.1, 3.1)))
+            noise = amplitude * rng.choice((0.0, 0.05, 0.3, 1.0))
+            phase = rng.uniform(0, 2 * math.pi)
+            for n in range(MAX_FRAMES):
+                x = amplitude * cmath.exp(1j * (phase + n * step))
+                i = clamp16(x.real + rng.gauss(0, noise))
+                q = clamp16(x.imag + rng.gauss(0, noise))
+                frames[n][lane][a] = model.sample_join(i, q)
+    return frames
+
+
+def full_scale(rng):
+    # Extreme samples in patterns that drive R1re, R1im and R0 into both saturation limits
+    top, bottom = 32767, -32768
+    frames = [[[0] * 256 for _ in range(LANES)] for _ in range(MAX_FRAMES)]
+    for lane in range(LANES):
+        for a in range(256):
+            pattern = rng.randrange(6)
+            for n in range(MAX_FRAMES):
+                if pattern == 0:
+                    i, q = bottom, bottom
+                elif pattern == 1:
+                    i, q = (top, top) if n % 2 else (bottom, bottom)
+                elif pattern in (2, 3):
+                    turn = n if pattern == 2 else -n
+                    i, q = ((top, bottom), (top, top), (bottom, top), (bottom, bottom))[turn % 4]
+                elif pattern == 4:
+                    i, q = rng.choice((top, bottom)), rng.choice((top, bottom))
+                else:
+                    i, q = top, rng.choice((top, bottom, 0))
+                frames[n][lane][a] = model.sample_join(i, q)
+    return frames
+
+
+def make_pool():
+    rng = random.Random(2024)
+    pool = [scene(rng) for _ in range(4)]
+    pool.append(full_scale(rng))
+    return pool
+
+
+def random_history(rng):
+    return [(rng.getrandbits(10), rng.getrandbits(8)) for _ in range(PIXELS)]
+
+
+def random_config(rng, ens_len):
+    return {
+        "ens_len": ens_len,
+        "noise_floor": rng.randrange(0, 40),
+        "knee_step": rng.randrange(0, 4096),
+        "sigma_thr": rng.choice((0, rng.randrange(1, 200), rng.randrange(0, 1024))),
+        "persist_alpha": rng.randrange(0, 256),
+        "blend_thr": rng.randrange(0, 1024),
+        "blend_weight": rng.randrange(0, 256),
+    }
+
+
+# CASES
+
+def entry(cfg, pool, **extra):
+    item = {"cfg": dict(cfg), "alt": None, "pool": pool, "kind": CHECKED, "cut": 0,
+            "hist": HIST_FULL, "event": EVENT_NONE, "arg": 0}
+    item.update(extra)
+    return item
+
+
+def case_workload(rng):
+    return [entry(model.DEFAULTS, g % 4) for g in range(6)]
+
+
+def case_parity(rng):
+    items = []
+    for g, ens in enumerate((9, 9, 16, 16, 9)):
+        event = EVENT_LOAD if g in (0, 2, 4) else EVENT_NONE
+        items.append(entry(random_config(rng, ens) if event else items[-1]["cfg"], g % 4, event=event))
+    return items
+
+
+def case_gaps(rng):
+    cfg = random_config(rng, 8)
+    return [entry(cfg, g % 4, hist=HIST_GAPS, event=EVENT_LOAD if g == 0 else EVENT_NONE) for g in range(6)]
+
+
+def case_underrun(rng):
+    cfg = random_config(rng, 8)
+    items = [entry(cfg, 0, event=EVENT_LOAD)]
+    items += [entry(cfg, g, kind=UNDERRUN, hist=HIST_STARVED) for g in (1, 2)]
+    items += [entry(cfg, g) for g in (3, 0)]
+    return items
+
+
+def case_config(rng):
+    items = []
+    for g, ens in enumerate((12, 5, 20, 8, 10, 31)):
+        items.append(entry(random_config(rng, ens), g % 4, hist=HIST_CHUNKS, event=EVENT_LOAD))
+    return items
+
+
+def case_reset(rng):
+    defaults = dict(model.DEFAULTS)
+    first = random_config(rng, 8)
+    # Programmed in the first ring cycle after a ring reset, so ens_len keeps its two low bits at zero
+    after_ring = random_config(rng, 12)
+    items = [
+        entry(defaults, 0),                                   # power-up, no ring load
+        entry(first, 1, event=EVENT_LOAD),
+        entry(first, 2, kind=CUT),                            # core reset mid-stream
+        entry(first, 3),                                      # after junk samples
+        entry(after_ring, 0),                                 # ring reset mid-stream, then loaded
+        entry(after_ring, 1),                                 # core reset, offered at release
+        entry(defaults, 2),                                   # both resets
+    ]
+    for ens in (8, 9, 10, 11):                                # ring resets after even and odd loads
+        items.append(entry(random_config(rng, ens), 3, event=EVENT_LOAD))
+    for event in (EVENT_SWEEP_CORE, EVENT_SWEEP_RING):
+        for delay in range(12):
+            base = random_config(rng, 8)
+            cfg = random_config(rng, 8)
+            items.append(entry(cfg, (delay + event) % 4, kind=EITHER, alt=base, event=event, arg=delay))
+    return items
+
+
+def case_drainreset(rng):
+    cfg = random_config(rng, 8)
+    return [entry(cfg, 0, event=EVENT_LOAD), entry(cfg, 1, kind=CUT), entry(cfg, 2, kind=CUT), entry(cfg, 3)]
+
+
+def case_fullscale(rng):
+    loud = dict(model.DEFAULTS, ens_len=16, noise_floor=0)
+    return [
+        entry(loud, 4, event=EVENT_LOAD),
+        entry(random_config(rng, 8), 4, event=EVENT_LOAD),
+        entry(dict(random_config(rng, 16), knee_step=0, sigma_thr=1023), 4, event=EVENT_LOAD),
+    ]
+
+
+def case_first(rng):
+    cfg = random_config(rng, 8)
+    return [
+        entry(cfg, 0, event=EVENT_LOAD),
+        entry(cfg, 1, kind=ABANDONED, cut=3 * 256 + 100),
+        entry(cfg, 2, kind=ABANDONED, cut=17),
+        entry(cfg, 3),                                        # mismatch read back, then a core reset
+        entry(cfg, 0),
+        entry(cfg, 1, kind=MISSING),
+        entry(cfg, 2),
+        entry(cfg, 3, kind=ABANDONED, cut=8 * 256 - 1),
+        entry(cfg, 0),
+    ]
+
+
+CASES = {
+    "workload": case_workload,
+    "parity": case_parity,
+    "gaps": case_gaps,
+    "underrun": case_underrun,
+    "config": case_config,
+    "reset": case_reset,
+    "drainreset": case_drainreset,
+    "fullscale": case_fullscale,
+    "first": case_first,
+}
+
+
+# EXPECTED OUTPUTS
+
+def outputs(pool, item, cfg, hist):
+    frames = pool[item["pool"]][:model.clamp_ens(item["cfg"]["ens_len"])]
+    return [model.out_word(pn, display) for pn, display in model.process_group(frames, hist, cfg, LANES)]
+
+
+def schedule_word(item):
+    values = dict(item)
+    values["cfg"] = model.ring_segment(item["cfg"])
+    values["alt"] = model.ring_segment(item["alt"]) if item["alt"] else 0
+    values["frames"] = model.clamp_ens(item["cfg"]["ens_len"])
+    values["spare"] = 0
+    word = 0
+    for name, width in FIELDS:
+        assert 0 <= values[name] < 1 << width, name
+        word = word << width | values[name]
+    return word
+
+
+def write_hex(path, digits, values):
+    with open(path, "w") as handle:
+        handle.write(HEADER)
+        for value in values:
+            handle.write(f"{value:0{digits}x}\n")
+
+
+def generate(folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    pool = make_pool()
+    write_hex(folder / "iq_pool.hex", 48,
+              (sum(group[n][lane][a] << 32 * lane for lane in range(LANES))
+               for group in pool for n in range(MAX_FRAMES) for a in range(256)))
+    zero_history = [(0, 0)] * PIXELS
+    for index, (name, build) in enumerate(CASES.items()):
+        rng = random.Random(100 + index)
+        items = build(rng)
+        schedule, history, expected, alternative = [], [], [], []
+        for item in items:
+            hist = random_history(rng)
+            schedule.append(schedule_word(item))
+            history += [model.hb_word(h, b) for h, b in hist]
+            if item["kind"] in (ABANDONED, MISSING):
+                expected += [0] * PIXELS
+            else:
+                expected += outputs(pool, item, item["cfg"], hist)
+            if item["kind"] == EITHER:
+                alternative += outputs(pool, item, item["alt"], hist)
+            elif item["kind"] == UNDERRUN:
+                alternative += outputs(pool, item, item["cfg"], zero_history)
+            else:
+                alternative += [0] * PIXELS
+        write_hex(folder / f"{name}_sched.hex", 40, [len(items)] + schedule)
+        write_hex(folder / f"{name}_hist.hex", 5, history)
+        write_hex(folder / f"{name}_out.hex", 5, expected)
+        if any(item["kind"] in (EITHER, UNDERRUN) for item in items):
+            write_hex(folder / f"{name}_alt.hex", 5, alternative)
+
+
+def saturation_reached():
+    pool = make_pool()
+    limits = {"r1re": set(), "r1im": set(), "r0": False}
+    for lane in range(LANES):
+        words = model.correlate([frame[lane] for frame in pool[4][:16]])
+        for _, r1re, r1im, r0 in words:
+            if r1re in (-(1 << 31), (1 << 31) - 1):
+                limits["r1re"].add(r1re > 0)
+            if r1im in (-(1 << 31), (1 << 31) - 1):
+                limits["r1im"].add(r1im > 0)
+            limits["r0"] |= r0 == model.MASK32
+    return limits["r1re"] == {False, True} and limits["r1im"] == {False, True} and limits["r0"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vectors into tests/cases.")
+    parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    args = parser.parse_args()
+
+    if not saturation_reached():
+        sys.exit("full-scale group does not reach every accumulator limit")
+
+    if not args.check:
+        generate(args.out)
+        return
+
+    with tempfile.TemporaryDirectory() as scratch:
+        fresh = Path(scratch)
+        generate(fresh)
+        names = sorted(p.name for p in fresh.iterdir())
+        stored = sorted(p.name for p in args.out.glob("*.hex")) if args.out.is_dir() else []
+        _, mismatch, errors = filecmp.cmpfiles(fresh, args.out, names, shallow=False)
+        extra = sorted(set(stored) - set(names))
+        for name in mismatch + errors + extra:
+            print(f"differs: tests/cases/{name}")
+        if mismatch or errors or extra:
+            sys.exit(1)
+        print(f"{len(names)} files match")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,801 @@
+module cfp_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LANES = 6;
+  localparam int PIXELS = LANES * 256;
+  localparam int POOL_FRAMES = 16;
+  localparam int POOL_WORDS = 5 * POOL_FRAMES * 256;
+  localparam int MAX_ENTRIES = 40;
+  localparam int SEGMENT_BITS = 69;
+  localparam longint WATCHDOG_CYCLES = 30000;
+  localparam longint MAX_CYCLES = 3000000;
+  localparam longint FETCH_MIN_CYCLES = 4;
+  localparam int SETTLE_RING_CYCLES = 32;
+  localparam int DRAIN_TRIGGER = 700 - 35;    // output index seen when pixel 700 is read
+
+  // schedule kinds and events, as model/gen_cases.py writes them
+  localparam int KIND_CHECKED = 0;
+  localparam int KIND_ABANDONED = 1;
+  localparam int KIND_MISSING = 2;
+  localparam int KIND_EITHER = 3;
+  localparam int KIND_UNDERRUN = 4;
+  localparam int KIND_CUT = 5;
+  localparam int HIST_FULL = 0;
+  localparam int HIST_GAPS = 1;
+  localparam int HIST_CHUNKS = 2;
+  localparam int HIST_STARVED = 3;
+  localparam int EVENT_LOAD = 1;
+  localparam int EVENT_SWEEP_CORE = 2;
+  localparam int EVENT_SWEEP_RING = 3;
+
+  typedef struct packed {
+    logic        spare;
+    logic [3:0]  event_kind;
+    logic [7:0]  arg;
+    logic [3:0]  hist;
+    logic [3:0]  kind;
+    logic [11:0] cut;
+    logic [3:0]  pool;
+    logic [4:0]  frames;
+    logic [58:0] alt;
+    logic [58:0] cfg;
+  } entry_t;
+
+  // CLOCKS
+  logic clk_core = 1'b0;
+  logic ring_clk = 1'b0;
+  real period_ns = 0.68;
+  real half_period_ns = 0.34;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.68;
+    half_period_ns = period_ns / 2.0;
+    forever begin
+      /* verilator lint_off ZERODLY */
+      #(half_period_ns);
+      /* verilator lint_on ZERODLY */
+      clk_core = ~clk_core;
+    end
+  end
+
+  // ring_clk starts off phase so that its edges rarely meet clk_core edges
+  initial begin
+    #3.1;
+    forever begin
+      #10.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // DUT
+  logic                   core_rst_n = 1'b0;
+  logic                   ring_rst_n = 1'b0;
+  logic                   iq_valid = 1'b0;
+  logic                   iq_first = 1'b0;
+  logic [32*LANES-1:0]    iq_data = '0;
+  wire                    iq_ready;
+  logic                   hb_valid = 1'b0;
+  logic [17:0]            hb_data = '0;
+  wire                    hb_ready;
+  wire                    out_valid;
+  wire [19:0]             out_data;
+  logic                   ring_in = 1'b0;
+  logic                   ring_load = 1'b0;
+  wire                    ring_out;
+  logic                   scan_en = 1'b0;
+  logic                   test_mode = 1'b0;
+  logic [16:0]            scan_in = '0;
+  wire [16:0]             scan_out;
+
+  cfp dut (
+    .clk_core   (clk_core),
+    .core_rst_n (core_rst_n),
+    .iq_valid   (iq_valid),
+    .iq_first   (iq_first),
+    .iq_data    (iq_data),
+    .iq_ready   (iq_ready),
+    .hb_valid   (hb_valid),
+    .hb_data    (hb_data),
+    .hb_ready   (hb_ready),
+    .out_valid  (out_valid),
+    .out_data   (out_data),
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .ring_in    (ring_in),
+    .ring_load  (ring_load),
+    .ring_out   (ring_out),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // VECTORS
+  string        test_name = "";
+  int           seed = 1;
+  logic [191:0] iq_pool [POOL_WORDS];
+  logic [159:0] schedule_words [MAX_ENTRIES + 1];
+  entry_t       schedule [MAX_ENTRIES];
+  logic [17:0]  hist_mem [MAX_ENTRIES * PIXELS];
+  logic [19:0]  out_mem [MAX_ENTRIES * PIXELS];
+  logic [19:0]  alt_mem [MAX_ENTRIES * PIXELS];
+  int           entry_count = 0;
+
+  // BENCH STATE
+  int           errors = 0;
+  bit           live = 1'b0;                  // power-up reset has acted
+  bit           ring_live = 1'b0;
+  int           reset_cycles = 0;
+  longint       release_cycle = 0;
+  longint       last_progress = 0;
+  int unsigned  iq_random = 1;
+  int unsigned  hb_random = 1;
+  bit           iq_gaps = 1'b0;
+  bit           iq_abort = 1'b0;
+
+  int           mon_entry = 0;
+  int           mon_pixel = 0;
+  bit           match_main = 1'b1;
+  bit           match_alt = 1'b1;
+  int           zero_history_pixels = 0;
+  int           alt_groups = 0;
+  bit           entry_started [MAX_ENTRIES];
+  bit           entry_done [MAX_ENTRIES];
+  bit           load_done [MAX_ENTRIES];
+  longint       first_accept [MAX_ENTRIES];
+
+  int           hb_generation = 0;
+  int           hb_restart_entry = 0;
+  int           hb_position_entry = 0;
+
+  logic [68:0]  segment_model = '0;
+  logic [68:0]  segment_known = '1;
+  logic [58:0]  loaded_cfg = '0;
+  int           load_count = 0;
+  int           ring_hold = 0;
+  bit           fetch_blocked = 1'b0;
+  int           expect_mismatch = 0;          // -1 when not known
+  int           expect_underrun = 0;
+
+  initial begin
+    for (int e = 0; e < MAX_ENTRIES; e++) begin
+      entry_started[e] = 1'b0;
+      entry_done[e] = 1'b0;
+      load_done[e] = 1'b0;
+      first_accept[e] = 0;
+      schedule[e] = '0;
+    end
+  end
+
+  // REPORTING
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0t ns cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= 12)
+      finish_run();
+  endtask
+
+  function automatic int unsigned xorshift(input int unsigned state);
+    int unsigned next = state;
+    next ^= next << 13;
+    next ^= next >> 17;
+    next ^= next << 5;
+    return next;
+  endfunction
+
+  function automatic int kind_of(input int e);
+    return int'(schedule[e].kind);
+  endfunction
+
+  function automatic int next_output_entry(input int from);
+    int e = from;
+    while (e < entry_count && (kind_of(e) == KIND_ABANDONED || kind_of(e) == KIND_MISSING))
+      e++;
+    return e;
+  endfunction
+
+  // OUTPUT MONITOR
+  task automatic check_output();
+    int index;
+    logic [19:0] expected;
+    logic [19:0] alternative;
+    int kind;
+
+    if (mon_entry >= entry_count) begin
+      fail($sformatf("output %05x beyond the schedule", out_data));
+      return;
+    end
+    index = mon_entry * PIXELS + mon_pixel;
+    expected = out_mem[index];
+    alternative = alt_mem[index];
+    kind = int'(schedule[mon_entry].kind);
+
+    if (kind == KIND_UNDERRUN) begin
+      if (out_data != expected) begin
+        if (out_data == alternative)
+          zero_history_pixels++;
+        else
+          fail($sformatf("group %0d lane %0d pixel %0d: out_data %05x, expected %05x or %05x without history",
+                         mon_entry, mon_pixel / 256, mon_pixel % 256, out_data, expected, alternative));
+      end
+    end else if (kind == KIND_EITHER) begin
+      if (out_data != expected)
+        match_main = 1'b0;
+      if (out_data != alternative)
+        match_alt = 1'b0;
+      if (!match_main && !match_alt)
+        fail($sformatf("group %0d lane %0d pixel %0d: out_data %05x matches neither configuration (%05x, %05x)",
+                       mon_entry, mon_pixel / 256, mon_pixel % 256, out_data, expected, alternative));
+    end else if (out_data != expected) begin
+      fail($sformatf("group %0d lane %0d pixel %0d: out_data %05x, expected %05x",
+                     mon_entry, mon_pixel / 256, mon_pixel % 256, out_data, expected));
+    end
+
+    mon_pixel++;
+    if (mon_pixel == PIXELS) begin
+      if (kind == KIND_EITHER && !match_main)
+        alt_groups++;
+      entry_done[mon_entry] = 1'b1;
+      mon_entry = next_output_entry(mon_entry + 1);
+      mon_pixel = 0;
+      match_main = 1'b1;
+      match_alt = 1'b1;
+    end
+  endtask
+
+  always @(negedge clk_core) begin
+    if (!core_rst_n) begin
+      reset_cycles++;
+      if (live && reset_cycles >= 2 && (iq_ready !== 1'b0 || hb_ready !== 1'b0 || out_valid !== 1'b0))
+        fail($sformatf("iq_ready %b hb_ready %b out_valid %b during core reset", iq_ready, hb_ready, out_valid));
+    end else if (live) begin
+      reset_cycles = 0;
+      if ($isunknown({iq_ready, hb_ready, out_valid}))
+        fail($sformatf("unknown control output: iq_ready %b hb_ready %b out_valid %b", iq_ready, hb_ready, out_valid));
+      // A transfer cut by the core reset can leave ack high, so a fetch may end within a few cycles
+      if (iq_ready === 1'b1 && cycle - release_cycle < FETCH_MIN_CYCLES)
+        fail($sformatf("iq_ready %0d cycles after core reset, before a configuration fetch", cycle - release_cycle));
+      if (iq_ready === 1'b1 && fetch_blocked)
+        fail("iq_ready while the ring domain is in reset after a core reset");
+      if (out_valid === 1'b1) begin
+        last_progress = cycle;
+        if ($isunknown(out_data))
+          fail($sformatf("unknown out_data %05x", out_data));
+        else
+          check_output();
+      end
+    end
+  end
+
+  // RING MODEL
+  // The segment shifts on every ring_clk edge except a load edge. The reset synchronizer holds
+  // the ring domain in reset for two edges after ring_rst_n rises.
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      segment_model = '0;
+      segment_known = '1;
+      load_count = 0;
+      ring_hold = 2;
+    end else if (ring_hold > 0) begin
+      ring_hold--;
+    end else if (ring_load) begin
+      load_count++;
+      segment_model[68:61] = load_count[7:0];
+      segment_model[60] = expect_mismatch == 1;
+      segment_model[59] = expect_underrun == 1;
+      segment_known[68:61] = '1;
+      segment_known[60] = expect_mismatch >= 0;
+      segment_known[59] = expect_underrun >= 0;
+    end else begin
+      segment_model = {ring_in, segment_model[68:1]};
+      segment_known = {1'b1, segment_known[68:1]};
+    end
+  end
+
+  always @(negedge ring_clk)
+    if (ring_live && ring_rst_n) begin
+      if ($isunknown(ring_out))
+        fail("unknown ring_out");
+      else if (segment_known[0] && ring_out !== segment_model[0])
+        fail($sformatf("ring_out %b, expected %b (segment bits %b, load count %0d)",
+                       ring_out, segment_model[0], segment_model, load_count));
+    end
+
+  // WATCHDOG
+  always @(negedge clk_core) begin
+    if (cycle - last_progress > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: no progress for %0d cycles (next output: group %0d pixel %0d)",
+                     WATCHDOG_CYCLES, mon_entry, mon_pixel));
+      $display("iq_valid %b iq_ready %b hb_valid %b hb_ready %b, history at group %0d",
+               iq_valid, iq_ready, hb_valid, hb_ready, hb_position_entry);
+      finish_run();
+    end
+    if (cycle > MAX_CYCLES) begin
+      fail("watchdog: run too long");
+      finish_run();
+    end
+  end
+
+  // HISTORY DRIVER
+  function automatic int history_gap(input int e, input int k);
+    int gap = 0;
+    int unsigned draw;
+    hb_random = xorshift(hb_random);
+    draw = hb_random;
+    case (int'(schedule[e].hist))
+      HIST_GAPS: begin
+        if (draw % 16 == 0)
+          gap = 1 + (draw >> 8) % 2;
+        if ((k % 256 >= 252 || k % 256 < 4) && (draw >> 12) % 4 == 0)
+          gap += 1 + (draw >> 16) % 2;
+      end
+      HIST_CHUNKS:
+        if (k % 256 == 0)
+          gap = 200 + (draw >> 4) % 1300;
+      HIST_STARVED:
+        gap = 3;
+      default:
+        gap = 0;
+    endcase
+    return gap;
+  endfunction
+
+  initial begin : history_driver
+    automatic int seen = 0;
+    automatic int e = 0;
+    automatic int k = 0;
+    automatic int gap = 0;
+    automatic bit go = 1'b0;
+    automatic bit fresh = 1'b1;
+
+    forever begin
+      @(negedge clk_core);
+      if (seen != hb_generation) begin
+        seen = hb_generation;
+        e = hb_restart_entry;
+        k = 0;
+        go = 1'b0;
+        fresh = 1'b1;
+      end else if (go) begin
+        last_progress = cycle;
+        k++;
+        if (k == PIXELS) begin
+          e++;
+          k = 0;
+        end
+        fresh = 1'b1;
+      end
+      while (e < entry_count && kind_of(e) == KIND_MISSING)
+        e++;
+      hb_position_entry = e;
+      if (e >= entry_count) begin
+        hb_valid = 1'b0;
+        go = 1'b0;
+      end else begin
+        if (fresh) begin
+          gap = history_gap(e, k);
+          fresh = 1'b0;
+        end
+        if (gap > 0) begin
+          gap--;
+          hb_valid = 1'b0;
+        end else begin
+          hb_valid = 1'b1;
+          hb_data = hist_mem[e * PIXELS + k];
+        end
+        go = hb_valid && hb_ready === 1'b1;
+      end
+    end
+  end
+
+  // IQ DRIVER
+  function automatic int iq_gap(input int s);
+    int gap = 0;
+    int unsigned draw;
+    if (!iq_gaps)
+      return 0;
+    iq_random = xorshift(iq_random);
+    draw = iq_random;
+    if (draw % 8 == 0)
+      gap = 1 + (draw >> 8) % 3;
+    if ((s % 256 >= 252 || s % 256 < 4) && (draw >> 12) % 3 == 0)
+      gap += 1 + (draw >> 16) % 2;
+    return gap;
+  endfunction
+
+  // Called at a clk_core falling edge; returns at one after the last sample is taken
+  task automatic send_samples(input int e, input int count, input bit mark_first);
+    int s = 0;
+    int gap;
+    bit go;
+    int base = int'(schedule[e].pool) * POOL_FRAMES * 256;
+
+    gap = iq_gap(0);
+    while (s < count && !iq_abort) begin
+      if (gap > 0) begin
+        gap--;
+        iq_valid = 1'b0;
+        iq_first = 1'b0;
+      end else begin
+        iq_valid = 1'b1;
+        iq_first = mark_first && s == 0;
+        iq_data = iq_pool[base + s];
+      end
+      go = iq_valid && iq_ready === 1'b1;
+      @(negedge clk_core);
+      if (go) begin
+        last_progress = cycle;
+        if (s == 0) begin
+          first_accept[e] = cycle;
+          entry_started[e] = 1'b1;
+        end
+        s++;
+        gap = iq_gap(s);
+      end
+    end
+    iq_valid = 1'b0;
+    iq_first = 1'b0;
+  endtask
+
+  task automatic send_entry(input int e);
+    int samples = int'(schedule[e].frames) * 256;
+    case (int'(schedule[e].kind))
+      KIND_ABANDONED:
+        send_samples(e, int'(schedule[e].cut), 1'b1);
+      KIND_MISSING:
+        send_samples(e, samples, 1'b0);
+      default:
+        send_samples(e, samples, 1'b1);
+    endcase
+  endtask
+
+  task automatic wait_outputs(input int through);
+    while (mon_entry <= through && mon_entry < entry_count)
+      @(negedge clk_core);
+  endtask
+
+  // RESETS
+  // Cuts every group in flight. History restarts with the group that begins next.
+  task automatic core_reset(input int next_entry);
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    for (int e = mon_entry; e < next_entry && e < entry_count; e++)
+      if (!entry_done[e] && entry_started[e] && kind_of(e) != KIND_CUT
+          && kind_of(e) != KIND_ABANDONED && kind_of(e) != KIND_MISSING)
+        fail($sformatf("core reset cut group %0d, which the schedule checks in full", e));
+    mon_entry = next_output_entry(next_entry);
+    mon_pixel = 0;
+    match_main = 1'b1;
+    match_alt = 1'b1;
+    hb_restart_entry = next_entry;
+    hb_generation++;
+    repeat (8) @(posedge clk_core);
+    @(negedge clk_core);
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    last_progress = cycle;
+  endtask
+
+  task automatic ring_reset();
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // RING ACCESS
+  // Shifts a segment in, the previous one coming out at ring_out, and optionally loads it
+  task automatic ring_access(input logic [58:0] cfg, input bit load);
+    logic [68:0] word;
+    word = {10'd0, cfg};
+    for (int i = 0; i < SEGMENT_BITS; i++) begin
+      ring_in = word[i];
+      ring_load = 1'b0;
+      @(negedge ring_clk);
+    end
+    ring_in = 1'b0;
+    if (load) begin
+      ring_load = 1'b1;
+      @(negedge ring_clk);
+      ring_load = 1'b0;
+      loaded_cfg = cfg;
+    end
+  endtask
+
+  task automatic settle();
+    repeat (SETTLE_RING_CYCLES) @(negedge ring_clk);
+  endtask
+
+  task automatic load_config(input logic [58:0] cfg);
+    @(negedge ring_clk);
+    ring_access(cfg, 1'b1);
+    settle();
+  endtask
+
+  // The load writes the sticky flags into the segment and the second pass shifts them out
+  task automatic read_status(input int mismatch, input int underrun);
+    settle();
+    expect_mismatch = mismatch;
+    expect_underrun = underrun;
+    @(negedge ring_clk);
+    ring_access(loaded_cfg, 1'b1);
+    ring_access(loaded_cfg, 1'b0);
+    @(negedge clk_core);
+  endtask
+
+  // Each load starts once the group before has taken its first sample
+  task automatic run_loads();
+    for (int e = 0; e < entry_count; e++) begin
+      if (int'(schedule[e].event_kind) == EVENT_LOAD) begin
+        if (e > 0)
+          wait (entry_started[e - 1]);
+        load_config(schedule[e].cfg);
+      end
+      load_done[e] = 1'b1;
+    end
+  endtask
+
+  task automatic wait_load(input int e);
+    while (!load_done[e])
+      @(negedge clk_core);
+  endtask
+
+  // TESTS
+  task automatic run_stream();
+    fork
+      run_loads();
+      for (int e = 0; e < entry_count; e++) begin
+        wait_load(e);
+        send_entry(e);
+      end
+    join
+  endtask
+
+  task automatic run_underrun();
+    load_config(schedule[0].cfg);
+    @(negedge clk_core);
+    send_entry(0);
+    wait_outputs(0);
+    read_status(0, 0);
+
+    // Which pixels see an empty FIFO depends on timing, so each pixel of a starved group may carry
+    // zero history. The flag must stick and groups fed at full rate afterwards are exact.
+    expect_underrun = -1;
+    for (int e = 1; e < entry_count; e++)
+      send_entry(e);
+    wait_outputs(entry_count - 1);
+    read_status(0, 1);
+    if (zero_history_pixels == 0)
+      fail("starved history produced no underrun");
+    $display("underrun pixels %0d", zero_history_pixels);
+  endtask
+
+  task automatic run_first();
+    load_config(schedule[0].cfg);
+    @(negedge clk_core);
+    send_entry(0);
+    wait_outputs(0);
+    read_status(0, 0);
+
+    expect_mismatch = -1;
+    for (int e = 1; e <= 3; e++)
+      send_entry(e);
+    wait_outputs(3);
+    read_status(1, 0);
+
+    core_reset(4);
+    read_status(0, 0);
+
+    // a missing iq_first is judged only after a complete group, not after a reset
+    send_entry(4);
+    expect_mismatch = -1;
+    send_entry(5);
+    send_entry(6);
+    wait_outputs(6);
+    read_status(1, 0);
+
+    send_entry(7);
+    send_entry(8);
+    wait_outputs(8);
+    read_status(1, 0);
+  endtask
+
+  task automatic run_drainreset();
+    load_config(schedule[0].cfg);
+    @(negedge clk_core);
+    send_entry(0);
+    send_entry(1);
+    fork
+      send_entry(2);
+      begin
+        wait (mon_entry == 1 && mon_pixel >= DRAIN_TRIGGER);
+        iq_abort = 1'b1;
+      end
+    join
+    if (entry_done[1] || !entry_started[2])
+      fail("drain reset missed its point");
+    core_reset(3);
+    iq_abort = 1'b0;
+    send_entry(3);
+    wait_outputs(3);
+  endtask
+
+  task automatic run_reset();
+    // power-up without a ring load runs on the defaults
+    send_entry(0);
+    wait_outputs(0);
+    load_config(schedule[1].cfg);
+    @(negedge clk_core);
+    send_entry(1);
+
+    // core reset in the middle of group 2, junk samples before the next iq_first
+    send_samples(2, 7 * 256 + 100, 1'b1);
+    wait_outputs(1);
+    expect_mismatch = -1;
+    core_reset(3);
+    send_samples(3, 300, 1'b0);
+
+    // ring reset while group 3 streams, loaded from the first ring cycle after release
+    fork
+      send_entry(3);
+      begin
+        wait (entry_started[3]);
+        repeat (20) @(negedge ring_clk);
+        ring_reset();
+        ring_access(schedule[4].cfg, 1'b1);
+        ring_access(schedule[4].cfg, 1'b0);
+        settle();
+        load_done[4] = 1'b1;
+      end
+    join
+    wait_load(4);
+    send_entry(4);
+    wait_outputs(4);
+
+    // core reset alone, group offered in the first cycle after release
+    core_reset(5);
+    send_entry(5);
+    wait_outputs(5);
+
+    // both resets together bring back the defaults
+    @(negedge clk_core);
+    fetch_blocked = 1'b1;
+    fork
+      begin
+        ring_reset();
+        fetch_blocked = 1'b0;
+      end
+      core_reset(6);
+    join
+    send_entry(6);
+    wait_outputs(6);
+
+    // ring resets after an even and an odd number of loads
+    for (int e = 7; e <= 10; e++) begin
+      if (e >= 9) begin
+        @(negedge ring_clk);
+        ring_access(loaded_cfg, 1'b0);
+        @(negedge ring_clk);
+        ring_reset();
+      end
+      load_config(schedule[e].cfg);
+      @(negedge clk_core);
+      send_entry(e);
+      wait_outputs(e);
+    end
+
+    // a reset in each ring cycle of a transfer: the group then runs on the old or the new configuration
+    for (int e = 11; e < entry_count; e++) begin
+      load_config(schedule[e].alt);
+      @(negedge ring_clk);
+      ring_access(schedule[e].cfg, 1'b1);
+      repeat (int'(schedule[e].arg)) @(negedge ring_clk);
+      if (int'(schedule[e].event_kind) == EVENT_SWEEP_RING)
+        ring_reset();
+      else
+        core_reset(e);
+      send_entry(e);
+      wait_outputs(e);
+    end
+    $display("groups on the configuration before the reset: %0d", alt_groups);
+  endtask
+
+  // FIGURE
+  task automatic report_frame_cycles();
+    longint span;
+    int groups;
+    longint frames;
+    span = first_accept[entry_count - 1] - first_accept[1];
+    groups = entry_count - 2;
+    frames = groups * int'(schedule[1].frames);
+    if (span % frames == 0)
+      $display("FIGURE frame_cycles %0d", span / frames);
+    else
+      $display("FIGURE frame_cycles %0.3f", real'(span) / real'(frames));
+  endtask
+
+  // MAIN
+  initial begin : main
+    automatic string folder = "tests/cases/";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    iq_random = xorshift(32'h9e3779b9 ^ seed);
+    hb_random = xorshift(32'h7f4a7c15 ^ (seed * 3));
+
+    $readmemh({folder, "iq_pool.hex"}, iq_pool);
+    $readmemh({folder, test_name, "_sched.hex"}, schedule_words);
+    entry_count = int'(schedule_words[0]);
+    if (test_name == "" || entry_count < 1 || entry_count > MAX_ENTRIES) begin
+      fail($sformatf("no schedule for test '%s'", test_name));
+      finish_run();
+    end
+    for (int e = 0; e < entry_count; e++)
+      schedule[e] = schedule_words[e + 1];
+    $readmemh({folder, test_name, "_hist.hex"}, hist_mem, 0, entry_count * PIXELS - 1);
+    $readmemh({folder, test_name, "_out.hex"}, out_mem, 0, entry_count * PIXELS - 1);
+    for (int i = 0; i < entry_count * PIXELS; i++)
+      alt_mem[i] = '0;
+    if (test_name == "reset" || test_name == "underrun")
+      $readmemh({folder, test_name, "_alt.hex"}, alt_mem, 0, entry_count * PIXELS - 1);
+    mon_entry = next_output_entry(0);
+    iq_gaps = test_name == "parity" || test_name == "gaps";
+    $display("test %s seed %0d: %0d groups", test_name, seed, entry_count);
+
+    // power-up
+    repeat (2) @(posedge clk_core);
+    live = 1'b1;
+    repeat (16) @(posedge clk_core);
+    @(negedge ring_clk);
+    ring_reset();
+    ring_live = 1'b1;
+    @(negedge clk_core);
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    last_progress = cycle;
+
+    case (test_name)
+      "workload", "parity", "gaps", "config", "fullscale":
+        run_stream();
+      "underrun":
+        run_underrun();
+      "first":
+        run_first();
+      "drainreset":
+        run_drainreset();
+      "reset":
+        run_reset();
+      default: begin
+        fail($sformatf("unknown test '%s'", test_name));
+        finish_run();
+      end
+    endcase
+
+    // drain and stay quiet
+    wait_outputs(entry_count - 1);
+    repeat (300) @(negedge clk_core);
+    if (mon_entry < entry_count)
+      fail($sformatf("missing outputs from group %0d pixel %0d", mon_entry, mon_pixel));
+    if (hb_position_entry < entry_count)
+      fail($sformatf("history of group %0d not taken", hb_position_entry));
+    if (test_name == "config" || test_name == "gaps" || test_name == "fullscale" || test_name == "parity")
+      read_status(0, 0);
+    if (test_name == "workload")
+      report_frame_cycles();
+    finish_run();
+  end
+
+endmodule
