@@ -86,14 +86,14 @@ module cfp_bank_ctrl #(
 
   // DRAIN QUEUE
   // Entry 0 is the head. A discard entry is complete from the start.
-  logic [1:0] ent_valid;
-  logic [1:0] ent_discard;
-  logic [1:0] ent_complete;
-  logic [1:0] ent_bank [2];
-  logic [1:0] ent_valid_next;
-  logic [1:0] ent_discard_next;
-  logic [1:0] ent_complete_next;
-  logic [1:0] ent_bank_next [2];
+  logic [1:0] entry_valid;
+  logic [1:0] entry_discard;
+  logic [1:0] entry_complete;
+  logic [1:0] entry_bank [2];
+  logic [1:0] entry_valid_next;
+  logic [1:0] entry_discard_next;
+  logic [1:0] entry_complete_next;
+  logic [1:0] entry_bank_next [2];
   logic       run_valid;
   logic       run_discard;
   logic [1:0] run_bank;
@@ -106,10 +106,10 @@ module cfp_bank_ctrl #(
   assign push = push_real | push_discard;
 
   always_comb begin
-    ent_valid_next = ent_valid;
-    ent_discard_next = ent_discard;
-    ent_complete_next = ent_complete | {2{wr_last}};
-    ent_bank_next = ent_bank;
+    entry_valid_next = entry_valid;
+    entry_discard_next = entry_discard;
+    entry_complete_next = entry_complete | {2{wr_last}};
+    entry_bank_next = entry_bank;
     run_valid_next = run_valid;
     run_discard_next = run_discard;
     run_bank_next = run_bank;
@@ -119,51 +119,51 @@ module cfp_bank_ctrl #(
     end
 
     if (drain_start) begin
-      run_valid_next = ent_valid[0];
-      run_discard_next = ent_discard[0];
-      run_bank_next = ent_bank[0];
-      ent_valid_next[0] = ent_valid[1];
-      ent_discard_next[0] = ent_discard[1];
-      ent_complete_next[0] = ent_complete_next[1];
-      ent_bank_next[0] = ent_bank[1];
-      ent_valid_next[1] = 1'b0;
+      run_valid_next = entry_valid[0];
+      run_discard_next = entry_discard[0];
+      run_bank_next = entry_bank[0];
+      entry_valid_next[0] = entry_valid[1];
+      entry_discard_next[0] = entry_discard[1];
+      entry_complete_next[0] = entry_complete_next[1];
+      entry_bank_next[0] = entry_bank[1];
+      entry_valid_next[1] = 1'b0;
     end
 
-    push_slot = ent_valid_next[0];
+    push_slot = entry_valid_next[0];
     if (push) begin
-      ent_valid_next[push_slot] = 1'b1;
-      ent_discard_next[push_slot] = push_discard;
-      ent_complete_next[push_slot] = push_discard;
-      ent_bank_next[push_slot] = s_wr_bank;
+      entry_valid_next[push_slot] = 1'b1;
+      entry_discard_next[push_slot] = push_discard;
+      entry_complete_next[push_slot] = push_discard;
+      entry_bank_next[push_slot] = s_wr_bank;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ent_valid <= 2'b00;
-      ent_discard <= 2'b00;
-      ent_complete <= 2'b00;
-      ent_bank[0] <= 2'd0;
-      ent_bank[1] <= 2'd0;
+      entry_valid <= 2'b00;
+      entry_discard <= 2'b00;
+      entry_complete <= 2'b00;
+      entry_bank[0] <= 2'd0;
+      entry_bank[1] <= 2'd0;
       run_valid <= 1'b0;
       run_discard <= 1'b0;
       run_bank <= 2'd0;
     end else begin
-      ent_valid <= ent_valid_next;
-      ent_discard <= ent_discard_next;
-      ent_complete <= ent_complete_next;
-      ent_bank[0] <= ent_bank_next[0];
-      ent_bank[1] <= ent_bank_next[1];
+      entry_valid <= entry_valid_next;
+      entry_discard <= entry_discard_next;
+      entry_complete <= entry_complete_next;
+      entry_bank[0] <= entry_bank_next[0];
+      entry_bank[1] <= entry_bank_next[1];
       run_valid <= run_valid_next;
       run_discard <= run_discard_next;
       run_bank <= run_bank_next;
     end
   end
 
-  assign q_valid = ent_valid[0];
-  assign q_discard = ent_discard[0];
-  assign q_bank = ent_bank[0];
-  assign q_complete = ent_complete[0];
+  assign q_valid = entry_valid[0];
+  assign q_discard = entry_discard[0];
+  assign q_bank = entry_bank[0];
+  assign q_complete = entry_complete[0];
 
   // GROUP START PERMISSION
   // Judged on the state after this cycle's events, because the sample that
@@ -175,17 +175,17 @@ module cfp_bank_ctrl #(
   logic       busy_run;
   logic       clash;
 
-  assign waiting = {1'b0, ent_valid_next[0]} + {1'b0, ent_valid_next[1]} + {1'b0, in_group_next};
-  assign busy0 = ent_valid_next[0] & ~ent_discard_next[0];
-  assign busy1 = ent_valid_next[1] & ~ent_discard_next[1];
+  assign waiting = {1'b0, entry_valid_next[0]} + {1'b0, entry_valid_next[1]} + {1'b0, in_group_next};
+  assign busy0 = entry_valid_next[0] & ~entry_discard_next[0];
+  assign busy1 = entry_valid_next[1] & ~entry_discard_next[1];
   assign busy_run = run_valid_next & ~run_discard_next;
 
   always_comb begin
     clash = 1'b0;
-    if (busy0 & ((ent_bank_next[0] == rot_p_next) | (ent_bank_next[0] == rot_q_next))) begin
+    if (busy0 & ((entry_bank_next[0] == rot_p_next) | (entry_bank_next[0] == rot_q_next))) begin
       clash = 1'b1;
     end
-    if (busy1 & ((ent_bank_next[1] == rot_p_next) | (ent_bank_next[1] == rot_q_next))) begin
+    if (busy1 & ((entry_bank_next[1] == rot_p_next) | (entry_bank_next[1] == rot_q_next))) begin
       clash = 1'b1;
     end
     if (busy_run & ((run_bank_next == rot_p_next) | (run_bank_next == rot_q_next))) begin

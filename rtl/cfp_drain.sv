@@ -122,34 +122,34 @@ module cfp_drain #(
 
   // TOKEN DELAY
   // Matches the SRAM read edge and the lane drain register.
-  logic             tok1_valid;
-  logic             tok1_drop;
-  logic [7:0]       tok1_pix;
-  logic [LANES-1:0] tok1_sel;
-  logic             tok2_valid;
-  logic             tok2_drop;
-  logic [7:0]       tok2_pix;
+  logic             p00_valid;
+  logic             p00_drop;
+  logic [7:0]       p00_pix;
+  logic [LANES-1:0] p00_lane;
+  logic             p01_valid;
+  logic             p01_drop;
+  logic [7:0]       p01_pix;
   logic [LANES-1:0] vld_lane;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tok1_valid <= 1'b0;
-      tok2_valid <= 1'b0;
-      tok1_sel <= '0;
+      p00_valid <= 1'b0;
+      p01_valid <= 1'b0;
+      p00_lane <= '0;
       vld_lane <= '0;
     end else begin
-      tok1_valid <= claim;
-      tok2_valid <= tok1_valid;
-      tok1_sel <= d_read;
-      vld_lane <= tok1_sel;
+      p00_valid <= claim;
+      p01_valid <= p00_valid;
+      p00_lane <= d_read;
+      vld_lane <= p00_lane;
     end
   end
 
   always_ff @(posedge clk) begin
-    tok1_drop <= drop;
-    tok1_pix <= d_addr;
-    tok2_drop <= tok1_drop;
-    tok2_pix <= tok1_pix;
+    p00_drop <= drop;
+    p00_pix <= d_addr;
+    p01_drop <= p00_drop;
+    p01_pix <= p00_pix;
   end
 
   // LANE SELECT AND TRANSPORT
@@ -172,14 +172,14 @@ module cfp_drain #(
       p02_valid <= 1'b0;
       p03_valid <= 1'b0;
     end else begin
-      p02_valid <= tok2_valid;
+      p02_valid <= p01_valid;
       p03_valid <= p02_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    p02_drop <= tok2_drop;
-    p02_pix <= tok2_pix;
+    p02_drop <= p01_drop;
+    p02_pix <= p01_pix;
     p02_word <= lane_word;
     p03_drop <= p02_drop;
     p03_pix <= p02_pix;

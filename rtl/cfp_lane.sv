@@ -27,14 +27,14 @@ module cfp_lane (
   logic gclk;
   logic pipe_busy;
   logic vld_in;
-  logic vld_rq;
+  logic vld_req;
   logic vld_rd;
   logic vld_mul;
   logic vld_prod;
   logic vld_sum;
   logic vld_wr;
 
-  assign pipe_busy = vld_s | vld_in | vld_rq | vld_rd | vld_mul | vld_prod | vld_sum | vld_wr;
+  assign pipe_busy = vld_s | vld_in | vld_req | vld_rd | vld_mul | vld_prod | vld_sum | vld_wr;
 
   cfp_clock_gate u_gate_pipe (
     .clk     (clk),
@@ -73,10 +73,10 @@ module cfp_lane (
   logic            in_seam;
   logic [2:0]      rd_hit;
   logic [SEAM-1:0] seam_hit;
-  logic [31:0]     rq_x;
-  logic [7:0]      rq_addr;
-  logic            rq_frame_last;
-  logic [1:0]      rq_wr_bank;
+  logic [31:0]     req_x;
+  logic [7:0]      req_addr;
+  logic            req_frame_last;
+  logic [1:0]      req_wr_bank;
   logic [2:0]      vld_rd_bank;
   logic [SEAM-1:0] vld_rd_seam;
 
@@ -94,21 +94,21 @@ module cfp_lane (
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      vld_rq <= 1'b0;
+      vld_req <= 1'b0;
       vld_rd_bank <= 3'b000;
       vld_rd_seam <= '0;
     end else begin
-      vld_rq <= vld_in;
+      vld_req <= vld_in;
       vld_rd_bank <= rd_hit;
       vld_rd_seam <= seam_hit;
     end
   end
 
   always_ff @(posedge gclk) begin
-    rq_x <= in_data;
-    rq_addr <= in_addr;
-    rq_frame_last <= in_frame_last;
-    rq_wr_bank <= in_wr_bank;
+    req_x <= in_data;
+    req_addr <= in_addr;
+    req_frame_last <= in_frame_last;
+    req_wr_bank <= in_wr_bank;
   end
 
   // READ DATA
@@ -137,15 +137,15 @@ module cfp_lane (
     if (!rst_n) begin
       vld_rd <= 1'b0;
     end else begin
-      vld_rd <= vld_rq;
+      vld_rd <= vld_req;
     end
   end
 
   always_ff @(posedge gclk) begin
-    rd_x <= rq_x;
-    rd_addr <= rq_addr;
-    rd_frame_last <= rq_frame_last;
-    rd_wr_bank <= rq_wr_bank;
+    rd_x <= req_x;
+    rd_addr <= req_addr;
+    rd_frame_last <= req_frame_last;
+    rd_wr_bank <= req_wr_bank;
     rd_word <= read_word;
   end
 
@@ -361,15 +361,15 @@ module cfp_lane (
   end
 
   // BANK PORTS
-  logic [2:0] dr_hit;
+  logic [2:0] drain_hit;
   logic [2:0] bank_ce;
   logic [7:0] bank_addr [3];
 
   always_comb begin
     for (int b = 0; b < 3; b++) begin
-      dr_hit[b] = d_read & (d_bank == 2'(b));
-      bank_ce[b] = rd_hit[b] | wr_hit[b] | dr_hit[b];
-      bank_addr[b] = ({8{rd_hit[b]}} & in_addr) | ({8{wr_hit[b]}} & wr_addr) | ({8{dr_hit[b]}} & d_addr);
+      drain_hit[b] = d_read & (d_bank == 2'(b));
+      bank_ce[b] = rd_hit[b] | wr_hit[b] | drain_hit[b];
+      bank_addr[b] = ({8{rd_hit[b]}} & in_addr) | ({8{wr_hit[b]}} & wr_addr) | ({8{drain_hit[b]}} & d_addr);
     end
   end
 
@@ -405,8 +405,8 @@ module cfp_lane (
     if (rst_n) begin
       for (int b = 0; b < 3; b++) begin
         assert (!(rd_hit[b] & wr_hit[b]));
-        assert (!(rd_hit[b] & dr_hit[b]));
-        assert (!(wr_hit[b] & dr_hit[b]));
+        assert (!(rd_hit[b] & drain_hit[b]));
+        assert (!(wr_hit[b] & drain_hit[b]));
       end
     end
   end
@@ -419,7 +419,7 @@ module cfp_lane (
     if (!rst_n) begin
       vld_drain_bank <= 3'b000;
     end else begin
-      vld_drain_bank <= dr_hit;
+      vld_drain_bank <= drain_hit;
     end
   end
 
