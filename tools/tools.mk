@@ -1,0 +1,127 @@
+# THREADS
+SYNTH_THREADS := 8
+EQUIV_THREADS := 8
+FLOW_CORES := 8
+
+# LAYOUT OF build/cfp
+BUILD := build/cfp
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/cfp.v
+FLOW_WORK := $(abspath $(BUILD)/flow)
+RESULTS := $(FLOW_WORK)/results/asap7/cfp/base
+FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
+PLACE_DB := $(RESULTS)/3_place.odb
+CTS_DB := $(RESULTS)/4_cts.odb
+ROUTE_DB := $(RESULTS)/5_route.odb
+FINAL_DB := $(RESULTS)/6_final.odb
+FLOORPLAN_DEF := $(BUILD)/floorplan.def
+EQUIV_PASS := $(BUILD)/equiv/pass
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/cfp_tables_pkg.sv $(filter-out rtl/cfp_tables_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# CONTENT STAMPS
+# A stamp holds the hash of its inputs and of the tool's version, and is
+# rewritten only when that hash changes. Targets depend on stamps, never on the
+# inputs' dates, so a fresh checkout or a touched file redoes nothing.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+$(STAMPS)/synth.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) constraints/cfp_func.sdc tools/synth.tcl,gatesyn --version)
+
+$(NETLIST): $(STAMPS)/synth.sha256
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(abspath $(SYNTH_DIR)) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  gatesyn tools/synth.tcl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/units.rpt
+
+# EQUIVALENCE OF THE SYNTHESIZED NETLIST
+# The checker refuses inputs through a link and in its working folder, so it
+# runs in the real build folder with the inputs one level down. The reference
+# holds constant x (see synth/reference.found), which the netlist may fill.
+SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+$(EQUIV_PASS): $(NETLIST)
+	@mkdir -p $(@D)
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['synth/reference.v', 'synth/reference.v.boxes']" \
+	  "  - ['synth/cfp.v', 'synth/reference.v.boxes']" \
+	  "verilog_design1_top: 'cfp'" \
+	  "verilog_design2_top: 'cfp'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "clock: [clk_core, ring_clk]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "hints: ['synth/stages']" \
+	  "threads: $(EQUIV_THREADS)" \
+	  "budget_wall_s: 3600" \
+	  "report_json: equiv/report.json" \
+	  "log_file: equiv/eqcheck.log" > $(@D)/job.yaml
+	cd $(realpath $(BUILD)) && eqcheck --config equiv/job.yaml
+	@touch $@
+
+# LAYOUT
+# The flow takes the netlist as it is (SYNTH_NETLIST_FILES) and runs on
+# laypnr. Its own synthesis files are copied in here and marked old (-o), or
+# every call of the flow would redo every stage. When the netlist, the
+# constraints or the flow settings change, the flow's folder starts afresh.
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(FLOW_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+FLOW_INPUTS := $(sort $(wildcard constraints/*.sdc flow/*.mk flow/*.tcl flow/*.py))
+
+$(STAMPS)/flow.sha256: $(NETLIST) FORCE
+	$(call content_stamp,$(NETLIST) $(FLOW_INPUTS),laypnr --version)
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/flow.sha256
+	rm -rf $(FLOW_WORK)
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/cfp_func.sdc $(RESULTS)/1_2_yosys.sdc
+
+$(FLOORPLAN_DB): $(RESULTS)/1_2_yosys.v
+	$(FLOW) floorplan
+
+$(PLACE_DB): $(FLOORPLAN_DB)
+	$(FLOW) place
+
+$(CTS_DB): $(PLACE_DB)
+	$(FLOW) cts
+
+$(ROUTE_DB): $(CTS_DB)
+	$(FLOW) route
+
+$(FINAL_DB): $(ROUTE_DB)
+	$(FLOW) finish
+
+$(FLOORPLAN_DEF): $(FLOORPLAN_DB)
+	DB=$< DEF=$(abspath $@) laypnr -exit -no_splash tools/write_def.tcl > $(BUILD)/floorplan_def.log 2>&1 \
+	  || { tail -20 $(BUILD)/floorplan_def.log; exit 1; }
