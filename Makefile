@@ -1,0 +1,26 @@
+.DELETE_ON_ERROR:
+
+.PHONY: all synth equiv floorplan place cts route final signoff early bench model clean
+all: final
+
+include tools/tools.mk
+-include tools/sim.mk
+
+# IMPLEMENTATION
+synth: $(NETLIST)
+equiv: $(EQUIV_PASS)
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACE_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
+
+# SIGN-OFF
+signoff: $(FINAL_DB)
+	signoff run signoff/cfp.toml
+
+early: $(FLOORPLAN_DEF)
+	signoff run signoff/cfp.toml --early $(FLOORPLAN_DEF)
+
+clean:
+	rm -rf $(BUILD)
