@@ -34,27 +34,28 @@ module cfp_norm
   logic [31:0] p05_im;
   logic [31:0] p05_r0;
 
-  // Trailing taps, one and two pixels behind the centre in p05
-  logic        p06_tap1_valid;
+  // Trailing taps, one and two pixels behind the centre in p05. Their valid
+  // bits are p06_valid and p07_valid.
+  logic        p06_valid;
+  logic        p07_valid;
   logic [31:0] p06_tap1_re;
   logic [31:0] p06_tap1_im;
   logic [31:0] p06_tap1_r0;
-  logic        p07_tap2_valid;
   logic [31:0] p07_tap2_re;
   logic [31:0] p07_tap2_im;
   logic [31:0] p07_tap2_r0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p04_valid      <= 1'b0;
-      p05_valid      <= 1'b0;
-      p06_tap1_valid <= 1'b0;
-      p07_tap2_valid <= 1'b0;
+      p04_valid <= 1'b0;
+      p05_valid <= 1'b0;
+      p06_valid <= 1'b0;
+      p07_valid <= 1'b0;
     end else begin
-      p04_valid      <= p03_valid;
-      p05_valid      <= p04_valid;
-      p06_tap1_valid <= p05_valid;
-      p07_tap2_valid <= p06_tap1_valid;
+      p04_valid <= p03_valid;
+      p05_valid <= p04_valid;
+      p06_valid <= p05_valid;
+      p07_valid <= p06_valid;
     end
   end
 
@@ -89,8 +90,8 @@ module cfp_norm
 
   assign use_next2 = p03_valid & (p05_pix[7:1] != 7'h7f);
   assign use_next1 = p04_valid & (p05_pix != 8'hff);
-  assign use_prev1 = p06_tap1_valid & (p05_pix != 8'h00);
-  assign use_prev2 = p07_tap2_valid & (p05_pix[7:1] != 7'h00);
+  assign use_prev1 = p06_valid & (p05_pix != 8'h00);
+  assign use_prev2 = p07_valid & (p05_pix[7:1] != 7'h00);
 
   logic signed [34:0] tap_re_next2;
   logic signed [34:0] tap_re_next1;
@@ -118,20 +119,11 @@ module cfp_norm
   assign tap_r0_prev1 = use_prev1 ? 35'(p06_tap1_r0) : '0;
   assign tap_r0_prev2 = use_prev2 ? 35'(p07_tap2_r0) : '0;
 
-  logic               p06_valid;
   logic               p06_drop;
   logic [7:0]         p06_pix;
   logic signed [34:0] p06_sr;
   logic signed [34:0] p06_si;
   logic [34:0]        p06_s0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p06_valid <= 1'b0;
-    end else begin
-      p06_valid <= p05_valid;
-    end
-  end
 
   always_ff @(posedge clk) begin
     p06_drop <= p05_drop;
@@ -144,16 +136,13 @@ module cfp_norm
   // MANTISSAS (p07..p09)
 
   // Magnitudes and leading one of the power
-  logic [5:0]  lead_c;
   logic [5:0]  shift_c;
   logic [33:0] smear_c;
 
   always_comb begin
-    lead_c  = '0;
     shift_c = '0;
     for (int k = 0; k < 35; k++) begin
       if (p06_s0[k]) begin
-        lead_c  = 6'(k);
         shift_c = 6'(34 - k);
       end
     end
@@ -165,35 +154,22 @@ module cfp_norm
     end
   end
 
-  logic        p07_valid;
   logic        p07_drop;
   logic [7:0]  p07_pix;
-  logic        p07_zero;   // c == 0
-  logic [5:0]  p07_z;
   logic [5:0]  p07_shift;  // 34 - z
   logic [33:0] p07_smear;  // ones from the leading one of c down
   logic [33:0] p07_a;
   logic [33:0] p07_b;
-  logic [34:0] p07_c;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p07_valid <= 1'b0;
-    end else begin
-      p07_valid <= p06_valid;
-    end
-  end
+  logic [33:0] p07_c;
 
   always_ff @(posedge clk) begin
     p07_drop  <= p06_drop;
     p07_pix   <= p06_pix;
-    p07_zero  <= ~smear_c[0];
-    p07_z     <= lead_c;
     p07_shift <= shift_c;
     p07_smear <= smear_c;
     p07_a     <= p06_sr[34] ? 34'(-p06_sr) : 34'(p06_sr);
     p07_b     <= p06_si[34] ? 34'(-p06_si) : 34'(p06_si);
-    p07_c     <= p06_s0;
+    p07_c     <= p06_s0[33:0];
   end
 
   // Shift the leading one of c to bit 34. A magnitude with a one above bit z
@@ -222,9 +198,9 @@ module cfp_norm
   always_ff @(posedge clk) begin
     p08_drop     <= p07_drop;
     p08_pix      <= p07_pix;
-    p08_zero     <= p07_zero;
-    p08_z        <= p07_z;
-    p08_c        <= 34'(p07_c << p07_shift);
+    p08_zero     <= ~p07_smear[0];
+    p08_z        <= 6'd34 - p07_shift;
+    p08_c        <= p07_c << p07_shift;
     p08_a        <= 36'(p07_a) << p07_shift;
     p08_b        <= 36'(p07_b) << p07_shift;
     p08_a_over17 <= |(p07_a & ~p07_smear);
@@ -299,23 +275,23 @@ module cfp_norm
 
   // RECIPROCAL OF CM (p10..p12)
 
-  logic [18:0] p10_recip_base;
+  logic [17:0] p10_recip_base;  // bit 18 is set only where bit 17 is clear
   logic [11:0] p10_recip_slope;
   logic [10:0] p10_recip_frac;
 
-  logic [18:0] p11_recip_base;
+  logic [17:0] p11_recip_base;
   logic [22:0] p11_recip_prod;
 
   logic        recip_up;
   logic [18:0] p12_rc;
 
   always_ff @(posedge clk) begin
-    p10_recip_base  <= recip_base(p09_cm[16:11]);
+    p10_recip_base  <= 18'(recip_base(p09_cm[16:11]));
     p10_recip_slope <= recip_slope(p09_cm[16:11]);
     p10_recip_frac  <= p09_cm[10:0];
     p11_recip_base  <= p10_recip_base;
     p11_recip_prod  <= p10_recip_slope * p10_recip_frac;
-    p12_rc          <= p11_recip_base - {7'b0, p11_recip_prod[22:11]} - 19'(recip_up);
+    p12_rc          <= {~p11_recip_base[17], p11_recip_base} - {7'b0, p11_recip_prod[22:11]} - 19'(recip_up);
   end
 
   assign recip_up = p11_recip_prod[10] & (p11_recip_prod[11] | (|p11_recip_prod[9:0]));
@@ -444,6 +420,8 @@ module cfp_norm
 
   // SQUARE ROOT (p14..p16)
 
+  // From index 32 up the base is at least 2^18 and the slope below 4096, so
+  // bits 18..17 of the base and 12..11 of the slope follow from index bit 5.
   logic        p14_valid;
   logic        p14_drop;
   logic [7:0]  p14_pix;
@@ -451,8 +429,9 @@ module cfp_norm
   logic [5:0]  p14_z;
   logic        p14_m2_zero;
   logic [4:0]  p14_half;
-  logic [18:0] p14_sqrt_base;
-  logic [12:0] p14_sqrt_slope;
+  logic        p14_sqrt_high;  // index >= 32
+  logic [16:0] p14_sqrt_base;
+  logic [10:0] p14_sqrt_slope;
   logic [12:0] p14_frac;
   logic [18:0] p14_rc;
 
@@ -463,7 +442,8 @@ module cfp_norm
   logic [5:0]  p15_z;
   logic        p15_m2_zero;
   logic [4:0]  p15_half;
-  logic [18:0] p15_sqrt_base;
+  logic        p15_sqrt_high;
+  logic [16:0] p15_sqrt_base;
   logic [24:0] p15_sqrt_prod;  // slope * frac < 2^25
   logic [18:0] p15_rc;
 
@@ -484,8 +464,9 @@ module cfp_norm
     p14_z          <= p13_z;
     p14_m2_zero    <= p13_m2_zero;
     p14_half       <= p13_half;
-    p14_sqrt_base  <= sqrt_base(p13_index);
-    p14_sqrt_slope <= sqrt_slope(p13_index);
+    p14_sqrt_high  <= p13_index[5];
+    p14_sqrt_base  <= 17'(sqrt_base(p13_index));
+    p14_sqrt_slope <= 11'(sqrt_slope(p13_index));
     p14_frac       <= p13_frac;
     p14_rc         <= p13_rc;
     p15_drop       <= p14_drop;
@@ -494,8 +475,9 @@ module cfp_norm
     p15_z          <= p14_z;
     p15_m2_zero    <= p14_m2_zero;
     p15_half       <= p14_half;
+    p15_sqrt_high  <= p14_sqrt_high;
     p15_sqrt_base  <= p14_sqrt_base;
-    p15_sqrt_prod  <= 25'(p14_sqrt_slope * p14_frac);
+    p15_sqrt_prod  <= 25'({~p14_sqrt_high, p14_sqrt_high, p14_sqrt_slope} * p14_frac);
     p15_rc         <= p14_rc;
   end
 
@@ -507,7 +489,7 @@ module cfp_norm
   logic [18:0] mag;
 
   assign sqrt_up      = p15_sqrt_prod[11] & (p15_sqrt_prod[12] | (|p15_sqrt_prod[10:0]));
-  assign sqrt_value   = p15_sqrt_base + {6'b0, p15_sqrt_prod[24:12]} + 19'(sqrt_up);
+  assign sqrt_value   = {p15_sqrt_high, ~p15_sqrt_high, p15_sqrt_base} + {6'b0, p15_sqrt_prod[24:12]} + 19'(sqrt_up);
   assign sqrt_shifted = {sqrt_value, 19'b0} >> p15_half;
   assign mag_up       = sqrt_shifted[18] & (sqrt_shifted[19] | (|sqrt_shifted[17:0]));
   assign mag          = sqrt_shifted[37:19] + 19'(mag_up);
