@@ -57,19 +57,19 @@ module cfp_contrast
   assign knee_scale = 4'd15 - margin;
 
   always_ff @(posedge clk) begin
-    p19_drop <= p18_drop;
-    p19_pix  <= p18_pix;
-    p19_d    <= p18_d;
+    p19_drop      <= p18_drop;
+    p19_pix       <= p18_pix;
+    p19_d         <= p18_d;
     p19_knee_low  <= 14'(knee_scale[1:0]) * 14'(knee_step);
     p19_knee_high <= 14'(knee_scale[3:2]) * 14'(knee_step);
   end
 
   // CURVE SEGMENT
 
-  logic       p20_drop;
-  logic [7:0] p20_pix;
-  logic [9:0] p20_base;
-  logic [8:0] p20_slope;
+  logic        p20_drop;
+  logic [7:0]  p20_pix;
+  logic [9:0]  p20_base;
+  logic [8:0]  p20_slope;
   logic [13:0] p20_fraction;
 
   logic [18:0] above;
