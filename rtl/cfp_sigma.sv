@@ -13,8 +13,9 @@ module cfp_sigma (
   output logic [9:0] p27_f
 );
 
-  // Reciprocals for the odd tap counts. Both are exact for every sum of
-  // 0..5115, so the odd cases need no remainder correction.
+  // Odd tap counts have no ties, so the rounded quotient is the floor of
+  // (sum + (n - 1) / 2) / n. Both reciprocals give that floor exactly for
+  // every sum of 0..5115, so no remainder correction is needed.
   localparam logic [11:0] RECIP3 = 12'd2731;  // ceil(2^13 / 3)
   localparam logic [11:0] RECIP5 = 12'd3277;  // ceil(2^14 / 5)
 
