@@ -166,34 +166,58 @@ module cfp_bank_ctrl #(
   assign q_complete = entry_complete[0];
 
   // GROUP START PERMISSION
-  // Judged on the state after this cycle's events, because the sample that
-  // closes a group and the first sample of the next one can be adjacent.
-  // A start inside a running group also pushes its discard entry.
+  // The permission is registered for each event that the sample bus can show
+  // in the next cycle and picked by that event, to keep the drain handshake
+  // out of the path into the input buffer. A drain start or end therefore
+  // frees a start one cycle later. A start inside a running group also
+  // pushes its discard entry, so it needs an empty queue.
+  logic [2:0] in_use;
   logic [1:0] waiting;
-  logic       busy0;
-  logic       busy1;
-  logic       busy_run;
-  logic       clash;
-
-  assign waiting = {1'b0, entry_valid_next[0]} + {1'b0, entry_valid_next[1]} + {1'b0, in_group_next};
-  assign busy0 = entry_valid_next[0] & ~entry_discard_next[0];
-  assign busy1 = entry_valid_next[1] & ~entry_discard_next[1];
-  assign busy_run = run_valid_next & ~run_discard_next;
+  logic       ok_none;
+  logic       ok_start;
+  logic       ok_end_even;
+  logic       ok_end_odd;
 
   always_comb begin
-    clash = 1'b0;
-    if (busy0 & ((entry_bank_next[0] == rot_p_next) | (entry_bank_next[0] == rot_q_next))) begin
-      clash = 1'b1;
-    end
-    if (busy1 & ((entry_bank_next[1] == rot_p_next) | (entry_bank_next[1] == rot_q_next))) begin
-      clash = 1'b1;
-    end
-    if (busy_run & ((run_bank_next == rot_p_next) | (run_bank_next == rot_q_next))) begin
-      clash = 1'b1;
+    in_use = 3'b000;
+    for (int b = 0; b < 3; b++) begin
+      if (entry_valid_next[0] & ~entry_discard_next[0] & (entry_bank_next[0] == 2'(b))) begin
+        in_use[b] = 1'b1;
+      end
+      if (entry_valid_next[1] & ~entry_discard_next[1] & (entry_bank_next[1] == 2'(b))) begin
+        in_use[b] = 1'b1;
+      end
+      if (run_valid_next & ~run_discard_next & (run_bank_next == 2'(b))) begin
+        in_use[b] = 1'b1;
+      end
     end
   end
 
-  assign grp_start_ok = (waiting < 2'd2) & ~clash;
+  assign waiting = {1'b0, entry_valid_next[0]} + {1'b0, entry_valid_next[1]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ok_none <= 1'b1;
+      ok_start <= 1'b1;
+      ok_end_even <= 1'b1;
+      ok_end_odd <= 1'b1;
+    end else begin
+      ok_none <= (waiting + {1'b0, in_group_next} < 2'd2) & ~in_use[rot_p_next] & ~in_use[rot_q_next];
+      ok_start <= (waiting == 2'd0) & ~in_use[rot_p_next] & ~in_use[rot_q_next];
+      ok_end_even <= (waiting == 2'd0) & ~in_use[rot_q_next] & ~in_use[rot_dr_next];
+      ok_end_odd <= (waiting == 2'd0) & ~in_use[rot_p_next] & ~in_use[rot_dr_next];
+    end
+  end
+
+  always_comb begin
+    grp_start_ok = ok_none;
+    if (vld_s & grp_start) begin
+      grp_start_ok = ok_start & ~grp_abandon;
+    end
+    if (vld_s & grp_end) begin
+      grp_start_ok = s_frame_odd ? ok_end_odd : ok_end_even;
+    end
+  end
 
   // The sample bus and the lane count are common to every unit of the
   // input side, but the queue needs neither s_frame_first nor LANES.
