@@ -136,7 +136,8 @@ parity of the ensemble length. The three rotation registers (``rot_*``) steer
 every bank of every lane.
 
 A word is read at SRAM edge k, registered in the lane at k+1 and written back
-D cycles after its read. The write-side bank select and the first-frame and
+D = 6 cycles after its read (products in two steps, the sums, then rounding
+and the saturating accumulation). The write-side bank select and the first-frame and
 last-frame flags travel with the word, so the write never follows the live
 rotation or frame index. At a frame seam the tail writes of frame n and the
 head reads of frame n+1 would meet on one single-port bank. We avoid that with
@@ -219,6 +220,29 @@ The SRAM clock pins are clocked about 60 ps ahead of the lane registers. This
 buys time on the 218 ps read path and removes most of the hold fixing on the
 SRAM inputs.
 
+Port budgets count from the mean clock arrival at the registers, as the SoC
+balances its own clock to that point. The registers on port paths must lie
+within 30 ps of the mean, so the tree keeps them on ordinary branches near
+their pins. Every port register has no logic in front of it (``iq_``,
+``hb_``) or behind it (``out_``, ``iq_ready``, ``hb_ready``).
+
+.. table:: Clock gates
+
+   ===================== =================================================== ============
+   gated registers       enable                                              count
+   ===================== =================================================== ============
+   lane pipeline         a sample in flight in the lane, reset               one a lane
+   seam buffer word      a write of that word, reset                         six a lane
+   back end (p04-p35)    a drain entry running or a token within 37 cycles   one
+                         of its read, reset
+   history FIFO entry    a push into that entry                              64
+   configuration         a transfer or group event, reset                    in the core
+   ===================== =================================================== ============
+
+The history FIFO's pointers and counters, ``hb_ready``, the drain sequencer
+and the lane drain registers run on the free clock, so history is taken while
+no token is in flight and the last group drains while no sample arrives.
+
 Resets
 ------
 
@@ -256,8 +280,13 @@ freeze.
 
 - Macros stand upright (16.72 x 84 um, pins on one long side on M4). Lanes 0
   to 2 use a row flush with the north edge and lanes 3 to 5 a row flush with
-  the south edge, mirrored about x, which leaves a band of 204 - 2 x 84 = 36 um
-  between the rows.
+  the south edge, which leaves a band of 204 - 2 x 84 = 36 um between the rows.
+- Along the pin side the read data lies at one end (0 to 37 um) and the
+  address, enables and clock at the other (78 to 84 um). The north row is
+  mirrored about x so that, in both rows, the clock and address end faces the
+  band. The SRAM clock pins then sit within a few um of the lane registers,
+  which keeps the early SRAM clock branch local. The read data crosses about
+  80 um of wire (about 95 ps), well inside the read path's slack.
 - A lane tile is bank 0 with its pins east, a channel of about 10 um, bank 1
   with its pins west, bank 2 with its pins east and a second channel, about
   70 um in all. Three tiles span about 210 um, starting about 20 um from the
