@@ -157,6 +157,8 @@ def main():
     parser.add_argument("chains")
     parser.add_argument("--top", default="cfp")
     parser.add_argument("--work", default="build/scan_shift")
+    parser.add_argument("--models", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "../tb/models"),
+                        help="folder of the project's own models for cells that the kit's models lack")
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
 
@@ -194,15 +196,26 @@ def main():
             if not cells[flop].startswith("SDFH"):
                 fail(f"chain {chain['index']}: {flop} is a {cells[flop]}, not a scan flop")
 
-    # SIMULATION
+    # MODELS
     os.makedirs(arguments.work, exist_ok=True)
     models = model_copies(os.path.join(verilog, "stdcell"), arguments.work)
+    defined = set()
+    for path in models:
+        with open(path) as stream:
+            defined.update(re.findall(r"^module\s+(\w+)", stream.read(), re.MULTILINE))
+    for cell in sorted(set(cells.values()) - defined):
+        candidates = [os.path.join(arguments.models, cell + suffix) for suffix in (".sv", ".v")]
+        found = [path for path in candidates if os.path.isfile(path)]
+        if not found:
+            fail(f"no model for cell {cell} (looked for {candidates[0]})")
+        models.append(found[0])
+
+    # SIMULATION
     cycles = max(chain["length"] for chain in chains) + EXTRA_CYCLES
     bench = os.path.join(arguments.work, "scan_shift_tb.v")
     testbench(bench, arguments.top, ports, chains, cycles)
     image = os.path.join(arguments.work, "scan_shift.vvp")
-    compile_command = ["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb",
-                       "-y", verilog, "-Y", ".v", "-Y", ".sv", bench, arguments.netlist, *models]
+    compile_command = ["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb", bench, arguments.netlist, *models]
     print("scan_shift:", " ".join(compile_command))
     try:
         result = subprocess.run(compile_command, capture_output=True, text=True, timeout=arguments.timeout)
