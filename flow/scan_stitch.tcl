@@ -280,15 +280,22 @@ if { [info exists ::env(SCAN_CHAIN_FILE)] } {
 } else {
   set chain_file $::env(RESULTS_DIR)/scan_chains.txt
 }
+set dbu [$block getDbUnitsPerMicron]
 set stream [open $chain_file w]
 set chain 0
 foreach flops $ordered_chains {
   set clock [expr { $chain == $ring_chain ? "ring_clk" : "clk_core" }]
   puts $stream "chain $chain $clock scan_in\[$chain\] scan_out\[$chain\] [llength $flops]"
+  set span 0
+  lassign [[lindex $flops 0] getLocation] last_x last_y
   foreach inst $flops {
     puts $stream [string map {\\ {}} [$inst getName]]
+    lassign [$inst getLocation] x y
+    incr span [expr { abs($x - $last_x) + abs($y - $last_y) }]
+    lassign [list $x $y] last_x last_y
   }
-  puts [format "scan stitch: chain %2d on %-8s %5d flops" $chain $clock [llength $flops]]
+  puts [format "scan stitch: chain %2d on %-8s %5d flops, %6.0f um from flop to flop" \
+    $chain $clock [llength $flops] [expr { double($span) / $dbu }]]
   incr chain
 }
 close $stream
