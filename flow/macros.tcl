@@ -51,26 +51,3 @@ foreach inst $macros {
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
 }
-
-# CHANNEL BLOCKAGES
-# The channels carry up to 534 SRAM pins each, so the placer may fill them
-# only half way to leave room for the pin escapes. Each blockage stops 0.5 um
-# inside the row ends, where tapcell puts its endcap taps, because the
-# placement check refuses fixed cells under a blockage.
-set inset [expr {round(($::env(MACRO_ROWS_HALO_X) + 0.5) * $dbu)}]
-foreach inst $macros {
-  set box [$inst getBBox]
-  set neighbour_x [expr {[$box xMax] + 2 * $channel}]
-  foreach other $macros {
-    set other_box [$other getBBox]
-    if {[$other_box yMin] == [$box yMin] && [$other_box xMin] >= [$box xMax]} {
-      set neighbour_x [expr {min($neighbour_x, [$other_box xMin])}]
-    }
-  }
-  if {$neighbour_x == [$box xMax]} {
-    continue
-  }
-  set right_end [expr {min($neighbour_x - $inset, [$box xMax] + $channel)}]
-  set blockage [odb::dbBlockage_create $block [expr {[$box xMax] + $inset}] [$box yMin] $right_end [$box yMax]]
-  $blockage setMaxDensity 50
-}

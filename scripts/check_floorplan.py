@@ -32,7 +32,6 @@ class Layout:
         self.components = []
         self.pins = {}
         self.obstructions = {}
-        self.placement_blockages = []
         self.special_wires = {}
         section = None
         statement = ""
@@ -95,13 +94,11 @@ class Layout:
         self.pins[words[1]] = (layer, placed)
 
     def add_blockages(self, words):
+        if words[1] != "LAYER":
+            return
         boxes = [tuple(self.um(words[index + offset]) for offset in (2, 3, 6, 7))
                  for index, word in enumerate(words) if word == "RECT"]
-        if words[1] == "LAYER":
-            self.obstructions.setdefault(words[2], []).extend(boxes)
-        elif words[1] == "PLACEMENT":
-            partial = float(words[words.index("PARTIAL") + 1]) if "PARTIAL" in words else 100
-            self.placement_blockages.extend((box, partial) for box in boxes)
+        self.obstructions.setdefault(words[2], []).extend(boxes)
 
     def special(self, words):
         match = re.search(r"(?:ROUTED|NEW) (\w+) (\d+) .*?\( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", " ".join(words))
@@ -279,9 +276,6 @@ def main():
         keep_out = (box[0] - halo_x + 0.0005, box[1] - halo_y + 0.0005, box[2] + halo_x - 0.0005, box[3] + halo_y - 0.0005)
         if any(overlaps(row, keep_out) for row in layout.rows):
             misses.append(f"lane {lane} bank {bank} has a placement row inside its halo")
-    channels = [box for box, partial in layout.placement_blockages if partial < 100]
-    if len(channels) < 4 * LANES // 2:
-        misses.append(f"{len(channels)} partial placement blockages, expected one in each of the {4 * LANES // 2} channels")
     check.judge("keep-outs", misses)
 
     # PINS
