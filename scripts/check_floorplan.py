@@ -298,7 +298,8 @@ def main():
         distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
         edge = min(distances, key=distances.get)
         if distances[edge] > PIN_DEPTH:
-            edge = None
+            misses.append(f"{name} at ({x:.3f}, {y:.3f}) lies on no die edge")
+            continue
         if name.startswith("iq_"):
             wanted = edge == "west" and band[0] < y < band[1]
             where = "on the west edge in the band"
