@@ -16,6 +16,8 @@ CTS_DB := $(RESULTS)/4_cts.odb
 ROUTE_DB := $(RESULTS)/5_route.odb
 FINAL_DB := $(RESULTS)/6_final.odb
 FLOORPLAN_DEF := $(BUILD)/floorplan.def
+FINAL_DEF := $(BUILD)/final/cfp.def
+FINAL_GDS := $(BUILD)/final/cfp.gds
 EQUIV_PASS := $(BUILD)/equiv/pass
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -121,6 +123,14 @@ $(ROUTE_DB): $(CTS_DB)
 
 $(FINAL_DB): $(ROUTE_DB)
 	$(FLOW) finish
+
+$(FINAL_DEF): $(FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.def $@
+
+$(FINAL_GDS): $(FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.gds $@
 
 $(FLOORPLAN_DEF): $(FLOORPLAN_DB)
 	DB=$< DEF=$(abspath $@) laypnr -exit -no_splash tools/write_def.tcl > $(BUILD)/floorplan_def.log 2>&1 \
