@@ -13,10 +13,10 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
-final: $(FINAL_DB)
+final: $(FINAL_DEF) $(FINAL_GDS)
 
 # SIGN-OFF
-signoff: $(FINAL_DB)
+signoff: final
 	signoff run signoff/cfp.toml
 
 early: $(FLOORPLAN_DEF)
