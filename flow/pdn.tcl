@@ -22,7 +22,7 @@ while {$m7_first % 3 != 1} {
   incr m7_first
 }
 set m7_offset [expr {double([lindex $m7_tracks $m7_first] - [$core xMin]) / $dbu}]
-set m7_pitch [expr {56 * 3 * double([lindex $m7_tracks 1] - [lindex $m7_tracks 0]) / $dbu}]
+set m7_pitch [expr {28 * 3 * double([lindex $m7_tracks 1] - [lindex $m7_tracks 0]) / $dbu}]
 
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -31,8 +31,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+
+# M8 and M9 carry no signals and M9 is thin, so their straps stand at the
+# deck's 1 um wide-metal spacing.
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0
 
 # Cut pitches above M6 keep the via arrays to the deck's V6 and V8 spacing.
 add_pdn_connect -grid core -layers {M1 M2}
