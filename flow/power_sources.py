@@ -8,13 +8,13 @@ import sys
 BUMP_PITCH = 50.0      # um between bumps of one rail
 BUMP_SIZE = 16.0       # um, square pad
 POINT_STEP = 2.0       # um between feed points along a strap
-FIRST_BUMP = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+NETS = ("VDD", "VSS")  # VSS sits half a pitch off VDD in x and y
 LAYER = "M9"
 
 
 def straps(path):
     """M9 straps of each supply net as (x low, y low, x high, y high) in um."""
-    found = {net: [] for net in FIRST_BUMP}
+    found = {net: [] for net in NETS}
     dbu = die = net = None
     with open(path) as def_file:
         for line in def_file:
@@ -36,29 +36,39 @@ def straps(path):
             elif words[:2] == ["END", "SPECIALNETS"]:
                 break
     if die is None or not all(found.values()):
-        raise ValueError(f"{path} has no die area or no {LAYER} straps on {' and '.join(FIRST_BUMP)}")
+        raise ValueError(f"{path} has no die area or no {LAYER} straps on {' and '.join(NETS)}")
     return die, found
+
+
+def bump_centres(die):
+    """Bump centres of each rail, the whole array centred on the die."""
+    half = BUMP_PITCH / 2
+    columns = int((die[2] - die[0] - BUMP_SIZE) // half) + 1
+    rows = int((die[3] - die[1] - BUMP_SIZE) // half) + 1
+    first_x = (die[0] + die[2] - (columns - 1) * half) / 2
+    first_y = (die[1] + die[3] - (rows - 1) * half) / 2
+    centres = {net: [] for net in NETS}
+    for row in range(rows):
+        net = NETS[row % 2]
+        for column in range(row % 2, columns, 2):
+            centres[net].append((first_x + column * half, first_y + row * half))
+    return centres
 
 
 def feed_points(die, found):
     points = {}
-    for net, (first_x, first_y) in FIRST_BUMP.items():
+    for net, centres in bump_centres(die).items():
         points[net] = []
-        center_y = first_y
-        while center_y + BUMP_SIZE / 2 <= die[3]:
-            center_x = first_x
-            while center_x + BUMP_SIZE / 2 <= die[2]:
-                pad = (center_x - BUMP_SIZE / 2, center_y - BUMP_SIZE / 2, center_x + BUMP_SIZE / 2, center_y + BUMP_SIZE / 2)
-                for strap in found[net]:
-                    x = (strap[0] + strap[2]) / 2
-                    if not pad[0] <= x <= pad[2]:
-                        continue
-                    y = max(pad[1], strap[1]) + POINT_STEP / 2
-                    while y <= min(pad[3], strap[3]):
-                        points[net].append((x, y))
-                        y += POINT_STEP
-                center_x += BUMP_PITCH
-            center_y += BUMP_PITCH
+        for center_x, center_y in centres:
+            pad = (center_x - BUMP_SIZE / 2, center_y - BUMP_SIZE / 2, center_x + BUMP_SIZE / 2, center_y + BUMP_SIZE / 2)
+            for strap in found[net]:
+                x = (strap[0] + strap[2]) / 2
+                if not pad[0] <= x <= pad[2]:
+                    continue
+                y = max(pad[1], strap[1]) + POINT_STEP / 2
+                while y <= min(pad[3], strap[3]):
+                    points[net].append((x, y))
+                    y += POINT_STEP
     return points
 
 
