@@ -1,4 +1,4 @@
-// IQ input buffer, group framing and sample counters.
+// IQ input register, skid buffer, group framing and sample counters.
 module cfp_iq_in #(
   parameter int LANES = 6
 ) (
@@ -23,58 +23,72 @@ module cfp_iq_in #(
   output logic                  mismatch_set
 );
 
-  // SKID BUFFER
-  logic                head_valid;
-  logic                head_first;
-  logic [32*LANES-1:0] head_data;
-  logic                skid_valid;
-  logic                skid_first;
-  logic [32*LANES-1:0] skid_data;
-  logic                in_fire;
-  logic                take;
-  logic                head_load;
-  logic                skid_valid_next;
-
-  assign in_fire = iq_valid & iq_ready;
-  assign head_load = ~head_valid | take;
-
-  always_comb begin
-    skid_valid_next = skid_valid;
-    if (head_load) begin
-      skid_valid_next = 1'b0;
-    end else if (in_fire) begin
-      skid_valid_next = 1'b1;
-    end
-  end
+  // INPUT REGISTER
+  // The port goes straight into flops that load every cycle, to keep the
+  // late port arrival away from any enable.
+  logic                in_valid;
+  logic                in_first;
+  logic [32*LANES-1:0] in_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      iq_ready <= 1'b0;
+      in_valid <= 1'b0;
     end else begin
-      if (head_load) begin
-        head_valid <= skid_valid | in_fire;
-      end
-      skid_valid <= skid_valid_next;
-      iq_ready <= cfg_ready & ~skid_valid_next;
+      in_valid <= iq_valid & iq_ready;
     end
   end
 
-  // Data registers hold their value when idle, so they need no reset.
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      if (skid_valid) begin
-        head_first <= skid_first;
-        head_data <= skid_data;
+    in_first <= iq_first;
+    in_data <= iq_data;
+  end
+
+  // SKID BUFFER
+  // Two entries, because iq_ready reacts to a held beat one cycle late and
+  // the input register cannot hold. The oldest beat is presented to the
+  // framing logic, from entry 0 or else from the input register.
+  logic                skid_first [2];
+  logic [32*LANES-1:0] skid_data [2];
+  logic [1:0]          skid_count;
+  logic [1:0]          skid_count_next;
+  logic                skid_empty;
+  logic                head_valid;
+  logic                head_first;
+  logic [32*LANES-1:0] head_data;
+  logic                take;
+
+  assign skid_empty = (skid_count == 2'd0);
+  assign head_valid = ~skid_empty | in_valid;
+  assign head_first = skid_empty ? in_first : skid_first[0];
+  assign head_data = skid_empty ? in_data : skid_data[0];
+  assign skid_count_next = skid_count + 2'(in_valid) - 2'(take);
+
+  // A beat offered while iq_ready is high reaches the buffer one cycle after
+  // the ready decision, so ready is raised only if that beat and the next one
+  // still fit when nothing is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= 2'd0;
+      iq_ready <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      iq_ready <= cfg_ready & ((skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~iq_ready));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take | skid_empty) begin
+      if (skid_count == 2'd2) begin
+        skid_first[0] <= skid_first[1];
+        skid_data[0] <= skid_data[1];
       end else begin
-        head_first <= iq_first;
-        head_data <= iq_data;
+        skid_first[0] <= in_first;
+        skid_data[0] <= in_data;
       end
     end
-    if (~head_load & in_fire) begin
-      skid_first <= iq_first;
-      skid_data <= iq_data;
+    if (take | (skid_count != 2'd2)) begin
+      skid_first[1] <= in_first;
+      skid_data[1] <= in_data;
     end
   end
 
@@ -94,6 +108,7 @@ module cfp_iq_in #(
   assign take = head_valid & (~head_first | grp_start_ok);
   assign accept = take & (head_first | running);
 
+  // SAMPLE COUNTERS
   always_comb begin
     if (start) begin
       addr_next = 8'd0;
