@@ -27,6 +27,24 @@ module cfp_persist (
 
   localparam int DEPTH = 64;
 
+  // INPUT REGISTER
+  // The port goes straight into flops, and the FIFO works from the beat held
+  // here one cycle later.
+  logic        in_valid;
+  logic [17:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= hb_valid & hb_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= hb_data;
+  end
+
   // HISTORY FIFO CONTROL
 
   logic [6:0]         wr_ptr;      // one wrap bit above the entry index
@@ -44,8 +62,9 @@ module cfp_persist (
   logic [6:0] wr_ptr_next;
   logic [6:0] rd_ptr_next;
   logic signed [11:0] hist_avail_next;
+  logic [6:0] stored_next;
 
-  assign push     = hb_valid & hb_ready;
+  assign push     = in_valid;
   assign pop      = p27_valid;
   assign empty    = wr_ptr == rd_ptr;
   assign underrun = pop & empty;
@@ -62,6 +81,11 @@ module cfp_persist (
   // owed and errs on the safe side for the drain.
   assign hist_avail_next = hist_avail + 12'(push) - 12'(claim);
 
+  // A beat taken at the port is written one cycle later, so hb_ready stays
+  // high only while the entries after this edge leave room for a beat still
+  // in the input register and one more.
+  assign stored_next = wr_ptr_next - rd_ptr_next;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_ptr       <= 7'd0;
@@ -77,7 +101,7 @@ module cfp_persist (
       owed         <= owed + 11'(underrun) - 11'(push_drop);
       hist_avail   <= hist_avail_next;
       hist_ok      <= hist_avail_next >= 12'sd32;
-      hb_ready     <= (wr_ptr_next[5:0] != rd_ptr_next[5:0]) | (wr_ptr_next[6] == rd_ptr_next[6]);
+      hb_ready     <= (stored_next + 7'(hb_ready)) < 7'(DEPTH);
       underrun_set <= underrun;
     end
   end
@@ -98,7 +122,7 @@ module cfp_persist (
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= hb_data;
+      value <= in_data;
     end
 
     assign entry[i] = value;
