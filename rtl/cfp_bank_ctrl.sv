@@ -35,8 +35,10 @@ module cfp_bank_ctrl #(
   assign s_wr_bank = s_frame_odd ? rot_q : rot_p;
   assign s_rd_bank = s_frame_odd ? rot_p : rot_q;
 
+  // A lost group after a missing iq_first pushes its discard entry with no
+  // sample on the bus, so grp_abandon is taken alone.
   assign push_real = vld_s & grp_end;
-  assign push_discard = vld_s & grp_abandon;
+  assign push_discard = grp_abandon;
 
   // The bank that frame N-1 did not write becomes the next P.
   always_comb begin
@@ -209,8 +211,18 @@ module cfp_bank_ctrl #(
     end
   end
 
+  // A lost group pushes a discard entry like a start inside a group, so it
+  // needs the same room. While vld_s is low, s_frame_first marks the beat on
+  // offer that would close a lost group, and grp_abandon shows its push.
+  logic lost_mark;
+
+  assign lost_mark = ~vld_s & (s_frame_first | grp_abandon);
+
   always_comb begin
     grp_start_ok = ok_none;
+    if (lost_mark) begin
+      grp_start_ok = ok_start;
+    end
     if (vld_s & grp_start) begin
       grp_start_ok = ok_start & ~grp_abandon;
     end
@@ -219,11 +231,8 @@ module cfp_bank_ctrl #(
     end
   end
 
-  // The sample bus and the lane count are common to every unit of the
-  // input side, but the queue needs neither s_frame_first nor LANES.
-  logic unused_first;
+  // The lane count is common to every unit of the input side, but the
+  // queue does not need it.
   localparam int unused_lanes = LANES;
-
-  assign unused_first = s_frame_first;
 
 endmodule

@@ -93,20 +93,72 @@ module cfp_iq_in #(
   end
 
   // GROUP FRAMING
+  logic       hunting;        // after reset, discarding until iq_first
   logic       running;        // inside a group
-  logic       hunting;        // discarding until iq_first
+  logic       missing;        // iq_first missing, counting lost groups
+  logic       expecting;      // the next beat must carry iq_first
   logic [3:0] fidx_frame;
   logic [4:0] fidx_len;
   logic [3:0] frame_next;
   logic [7:0] addr_next;
   logic       start;
+  logic       closing;
   logic       accept;
   logic       last_next;
   logic       end_next;
 
+  assign expecting = ~hunting & ~running & ~missing;
+
+  // LOST GROUP COUNT
+  // Beats discarded after a missing iq_first are counted in groups of the
+  // length pending when the discard began. The beat that completes one
+  // pushes a discard entry, so it needs the same room as a group start.
+  logic [3:0]  lost_frames;     // N - 1 of the lost groups
+  logic [11:0] lost_left;       // beats before the closing one
+  logic        lost_due;        // the next discarded beat closes a group
+  logic        missing_next;
+  logic [11:0] lost_left_next;
+  logic        lost_due_next;
+
   assign start = head_valid & head_first;
-  assign take = head_valid & (~head_first | grp_start_ok);
+  assign closing = head_valid & ~head_first & missing & lost_due;
+  assign take = head_valid & (~(head_first | closing) | grp_start_ok);
   assign accept = take & (head_first | running);
+
+  always_comb begin
+    missing_next = missing;
+    lost_left_next = lost_left;
+    lost_due_next = lost_due;
+    if (take & start) begin
+      missing_next = 1'b0;
+    end else if (take & expecting) begin
+      missing_next = 1'b1;
+      lost_left_next = {4'(ens_len - 5'd1), 8'hfe};
+      lost_due_next = 1'b0;
+    end else if (take & closing) begin
+      lost_left_next = {lost_frames, 8'hff};
+      lost_due_next = 1'b0;
+    end else if (take & missing) begin
+      lost_left_next = lost_left - 12'd1;
+      lost_due_next = (lost_left == 12'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      missing <= 1'b0;
+      lost_left <= 12'd0;
+      lost_due <= 1'b0;
+      lost_frames <= 4'd7;
+    end else begin
+      missing <= missing_next;
+      lost_left <= lost_left_next;
+      lost_due <= lost_due_next;
+      if (take & expecting & ~start) begin
+        lost_frames <= 4'(ens_len - 5'd1);
+      end
+    end
+  end
 
   // SAMPLE COUNTERS
   always_comb begin
@@ -126,6 +178,8 @@ module cfp_iq_in #(
 
   assign end_next = ~start & last_next & (addr_next == 8'd255);
 
+  // While vld_s is low, s_frame_first tells the queue that the beat on offer
+  // would close a lost group. The lanes ignore it then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -145,8 +199,8 @@ module cfp_iq_in #(
       vld_s <= accept;
       grp_start <= take & start;
       grp_end <= accept & end_next;
-      grp_abandon <= take & start & running;
-      mismatch_set <= take & ((start & running) | (~head_first & ~running & ~hunting));
+      grp_abandon <= take & ((start & running) | closing);
+      mismatch_set <= take & ((start & running) | (~head_first & expecting));
 
       if (take & start) begin
         running <= 1'b1;
@@ -154,16 +208,19 @@ module cfp_iq_in #(
         fidx_len <= ens_len;
       end else if (accept & end_next) begin
         running <= 1'b0;
-      end else if (take & ~running) begin
-        hunting <= 1'b1;
       end
 
       if (accept) begin
         fidx_frame <= frame_next;
         s_addr <= addr_next;
-        s_frame_first <= (frame_next == 4'd0);
         s_frame_last <= last_next;
         s_frame_odd <= frame_next[0];
+      end
+
+      if (accept) begin
+        s_frame_first <= (frame_next == 4'd0);
+      end else begin
+        s_frame_first <= missing_next & lost_due_next;
       end
     end
   end
