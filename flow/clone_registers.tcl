@@ -1,6 +1,7 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
-set clone_limit 28
+set fanout_limit 32
+set clone_limit 28 ;# leaves room for the scan link added later
 
 # LEAF SINKS THROUGH BUFFERS AND INVERTERS
 proc ::clone_leaf_sinks { net inverted } {
@@ -104,7 +105,7 @@ foreach inst $candidates {
   set ::clone_port_sinks {}
   set sinks [::clone_leaf_sinks $net 0]
   set fanout [expr { [llength $sinks] + [llength $::clone_port_sinks] }]
-  if { $fanout <= 32 } {
+  if { $fanout <= $fanout_limit } {
     continue
   }
 
