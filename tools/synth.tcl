@@ -57,7 +57,13 @@ set_keep_hierarchy -all -across
 read_rtl -top cfp $sources
 read_sdc -read_dir /opt/signoff $root/constraints/cfp_func.sdc
 
-synthesize -stages $out/stages
+# The port budgets count from the mean clock arrival once the tree is built, so
+# the clocks are taken as ideal here. With its own tree estimate, synthesis
+# would credit the tree's delay to every input path and charge it to every
+# output path.
+set_clock_latency 0 [all_clocks]
+
+synthesize -effort high -stages $out/stages
 
 # RESULTS
 write_netlist -flat -paths $out/cfp.v
