@@ -4,7 +4,14 @@
 all: final
 
 include tools/tools.mk
--include tools/sim.mk
+
+# The testbench and model rules come with the simulator's own make include.
+ifneq ($(wildcard tools/sim.mk),)
+include tools/sim.mk
+else
+bench model:
+	@echo "$@: tools/sim.mk is missing" >&2; exit 1
+endif
 
 # IMPLEMENTATION
 synth: $(NETLIST)
