@@ -469,10 +469,8 @@ module cfp_tb;
   endtask
 
   // RESETS
-  // Cuts every group in flight. History restarts with the group that begins next.
-  task automatic core_reset(input int next_entry);
-    @(negedge clk_core);
-    core_rst_n = 1'b0;
+  // A core reset cuts every group in flight, and history restarts with the group that begins next
+  task automatic begin_core_reset(input int next_entry);
     for (int e = mon_entry; e < next_entry && e < entry_count; e++)
       if (!entry_done[e] && entry_started[e] && kind_of(e) != KIND_CUT
           && kind_of(e) != KIND_ABANDONED && kind_of(e) != KIND_MISSING)
@@ -483,11 +481,21 @@ module cfp_tb;
     match_alt = 1'b1;
     hb_restart_entry = next_entry;
     hb_generation++;
-    repeat (8) @(posedge clk_core);
-    @(negedge clk_core);
+  endtask
+
+  task automatic end_core_reset();
     core_rst_n = 1'b1;
     release_cycle = cycle;
     last_progress = cycle;
+  endtask
+
+  task automatic core_reset(input int next_entry);
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    begin_core_reset(next_entry);
+    repeat (8) @(posedge clk_core);
+    @(negedge clk_core);
+    end_core_reset();
   endtask
 
   task automatic ring_reset();
@@ -671,16 +679,21 @@ module cfp_tb;
     send_entry(5);
     wait_outputs(5);
 
-    // both resets together bring back the defaults
+    // Both resets together bring back the defaults. The ring flops reset only on ring_clk edges, so
+    // the core is held as long as the ring to keep a stale ack from finishing a fetch early.
     @(negedge clk_core);
     fetch_blocked = 1'b1;
-    fork
-      begin
-        ring_reset();
-        fetch_blocked = 1'b0;
-      end
-      core_reset(6);
-    join
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    begin_core_reset(6);
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk_core);
+    end_core_reset();
+    @(negedge ring_clk);
+    fetch_blocked = 1'b0;
+    @(negedge clk_core);
     send_entry(6);
     wait_outputs(6);
 
