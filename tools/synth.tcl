@@ -54,7 +54,7 @@ if {![llength $sources]} {
 # Logic is optimised across the module borders and only then grouped back into
 # its modules, so that the flat netlist names every cell after its unit.
 set_keep_hierarchy -all -across
-read_rtl -top cfp $sources
+read_rtl -top cfp -include $root/rtl $sources
 read_sdc -read_dir /opt/signoff $root/constraints/cfp_func.sdc
 
 # The port budgets count from the mean clock arrival once the tree is built, so
