@@ -11,6 +11,8 @@ module cfp_tb;
   localparam longint WATCHDOG_CYCLES = 30000;
   localparam longint MAX_CYCLES = 3000000;
   localparam longint FETCH_MIN_CYCLES = 4;
+  // A transfer needs at most two handshakes of two synchronizer crossings each way, about 12 ring
+  // cycles, so a load is taken as pending in the core after 32
   localparam int SETTLE_RING_CYCLES = 32;
   localparam int DRAIN_TRIGGER = 700 - 35;    // output index seen when pixel 700 is read
 
