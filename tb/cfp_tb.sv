@@ -63,9 +63,10 @@ module cfp_tb;
     end
   end
 
-  // ring_clk starts off phase so that its edges rarely meet clk_core edges
+  // At 680 ps this phase keeps ring_clk edges off every clk_core edge, so no simulator has to order
+  // two clock edges of one time step
   initial begin
-    #3.1;
+    #3.13;
     forever begin
       #10.0;
       ring_clk = ~ring_clk;
