@@ -31,12 +31,14 @@ module cfp #(
   cfp_reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
     .rst_out_n (core_rst_sync_n)
   );
 
   cfp_reset_sync u_ring_reset_sync (
     .clk       (ring_clk),
     .rst_in_n  (ring_rst_n),
+    .test_mode (test_mode),
     .rst_out_n (ring_rst_sync_n)
   );
 
@@ -394,6 +396,6 @@ module cfp #(
   logic scan_unused;
 
   assign scan_out = '0;
-  assign scan_unused = &{1'b0, test_mode, scan_in};
+  assign scan_unused = &{1'b0, scan_in};
 
 endmodule

@@ -2,10 +2,12 @@
 module cfp_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
+  input  logic test_mode,
   output logic rst_out_n
 );
 
   logic first_qn;
+  logic synced_n;
 
   // The cell stores the complement of D and offers only QN. SETN low forces
   // QN to 0 and RESETN low forces QN to 1, so the first stage is preset through
@@ -26,7 +28,12 @@ module cfp_reset_sync (
     .D      (first_qn),
     .RESETN (1'b1),
     .SETN   (rst_in_n),
-    .QN     (rst_out_n)
+    .QN     (synced_n)
   );
+
+  // In test mode the reset pin drives the domain directly, so the tester
+  // controls it in step with the shift clock and the two off-chain flops
+  // never hold the logic in an unknown reset state.
+  assign rst_out_n = test_mode ? rst_in_n : synced_n;
 
 endmodule
