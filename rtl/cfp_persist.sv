@@ -46,62 +46,96 @@ module cfp_persist (
   end
 
   // HISTORY FIFO CONTROL
+  // The fill level, the empty flag and a zero flag of owed are kept in
+  // registers, so the pointers and the wide counters stay out of the paths
+  // that decide a write, a read or hb_ready.
 
-  logic [6:0]         wr_ptr;      // one wrap bit above the entry index
-  logic [6:0]         rd_ptr;
+  logic [5:0]         wr_ptr;
+  logic [5:0]         rd_ptr;
+  logic [6:0]         stored;      // entries held, 0 to 64
+  logic               empty;
   logic [10:0]        owed;        // late values still to be dropped
+  logic               owed_none;
   logic signed [11:0] hist_avail;  // pushed minus claimed, negative during a burst
 
   logic       push;
   logic       pop;
-  logic       empty;
   logic       underrun;
   logic       push_drop;
   logic       write;
   logic       read;
-  logic [6:0] wr_ptr_next;
-  logic [6:0] rd_ptr_next;
-  logic signed [11:0] hist_avail_next;
+  logic       ready_next;
   logic [6:0] stored_next;
+  logic [10:0] owed_next;
+  logic signed [11:0] hist_avail_next;
 
   assign push     = in_valid;
   assign pop      = p27_valid;
-  assign empty    = wr_ptr == rd_ptr;
   assign underrun = pop & empty;
   assign read     = pop & ~empty;
 
   // A value pushed on the cycle of an underrun is the one that token missed,
   // so it is dropped at once and owed is left unchanged.
-  assign push_drop = push & ((owed != 11'd0) | underrun);
+  assign push_drop = push & (~owed_none | underrun);
   assign write     = push & ~push_drop;
 
-  assign wr_ptr_next     = wr_ptr + 7'(write);
-  assign rd_ptr_next     = rd_ptr + 7'(read);
+  assign stored_next = stored + 7'(write) - 7'(read);
+  assign owed_next   = owed + 11'(underrun) - 11'(push_drop);
   // Dropped values count as pushed, so hist_avail trails the true supply by
   // owed and errs on the safe side for the drain.
-  assign hist_avail_next = hist_avail + 12'(push) - 12'(claim);
+  always_comb begin
+    unique case ({push, claim})
+      2'b10: hist_avail_next = hist_avail + 12'sd1;
+      2'b01: hist_avail_next = hist_avail - 12'sd1;
+      default: hist_avail_next = hist_avail;
+    endcase
+  end
+
+  // The compare with 32 is made on the registered count and picked by the
+  // change, to keep the sum out of the path from claim.
+  logic supply_ok;
+
+  always_comb begin
+    unique case ({push, claim})
+      2'b10: supply_ok = hist_avail >= 12'sd31;
+      2'b01: supply_ok = hist_avail >= 12'sd33;
+      default: supply_ok = hist_avail >= 12'sd32;
+    endcase
+  end
 
   // A beat taken at the port is written one cycle later, so hb_ready stays
   // high only while the entries after this edge leave room for a beat still
   // in the input register and one more.
-  assign stored_next = wr_ptr_next - rd_ptr_next;
+  always_comb begin
+    unique case ({write, hb_ready})
+      2'b00: ready_next = read | (stored <= 7'd63);
+      2'b11: ready_next = read ? (stored <= 7'd62) : (stored <= 7'd61);
+      default: ready_next = read ? (stored <= 7'd63) : (stored <= 7'd62);
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_ptr       <= 7'd0;
-      rd_ptr       <= 7'd0;
+      wr_ptr       <= 6'd0;
+      rd_ptr       <= 6'd0;
+      stored       <= 7'd0;
+      empty        <= 1'b1;
       owed         <= 11'd0;
+      owed_none    <= 1'b1;
       hist_avail   <= 12'sd0;
       hist_ok      <= 1'b0;
       hb_ready     <= 1'b0;
       underrun_set <= 1'b0;
     end else begin
-      wr_ptr       <= wr_ptr_next;
-      rd_ptr       <= rd_ptr_next;
-      owed         <= owed + 11'(underrun) - 11'(push_drop);
+      wr_ptr       <= wr_ptr + 6'(write);
+      rd_ptr       <= rd_ptr + 6'(read);
+      stored       <= stored_next;
+      empty        <= stored_next == 7'd0;
+      owed         <= owed_next;
+      owed_none    <= owed_next == 11'd0;
       hist_avail   <= hist_avail_next;
-      hist_ok      <= hist_avail_next >= 12'sd32;
-      hb_ready     <= (stored_next + 7'(hb_ready)) < 7'(DEPTH);
+      hist_ok      <= supply_ok;
+      hb_ready     <= ready_next;
       underrun_set <= underrun;
     end
   end
@@ -116,7 +150,7 @@ module cfp_persist (
 
     cfp_clock_gate u_gate (
       .clk     (clk),
-      .en      (write && (wr_ptr[5:0] == 6'(i))),
+      .en      (write && (wr_ptr == 6'(i))),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -139,7 +173,7 @@ module cfp_persist (
 
   logic [17:0] head;
 
-  assign head = empty ? 18'd0 : entry[rd_ptr[5:0]];
+  assign head = empty ? 18'd0 : entry[rd_ptr];
 
   always_ff @(posedge clk_be) begin
     p28_drop     <= p27_drop;
