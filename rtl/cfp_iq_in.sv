@@ -117,7 +117,6 @@ module cfp_iq_in #(
   logic [11:0] lost_left;       // beats before the closing one
   logic        lost_due;        // the next discarded beat closes a group
   logic        missing_next;
-  logic [11:0] lost_left_next;
   logic        lost_due_next;
 
   assign start = head_valid & head_first;
@@ -125,22 +124,32 @@ module cfp_iq_in #(
   assign take = head_valid & (~(head_first | closing) | grp_start_ok);
   assign accept = take & (head_first | running);
 
+  // The count moves on every beat taken outside a group. Its next value does
+  // not depend on the beat, which keeps take on the enable alone, and a
+  // value left by a start is reloaded when a discard begins.
+  logic [11:0] lost_left_load;
+  logic        lost_step;
+
+  assign lost_step = take & ~running;
+
+  always_comb begin
+    lost_left_load = lost_left - 12'd1;
+    lost_due_next = (lost_left == 12'd1);
+    if (expecting) begin
+      lost_left_load = {4'(ens_len - 5'd1), 8'hfe};
+      lost_due_next = 1'b0;
+    end else if (lost_due) begin
+      lost_left_load = {lost_frames, 8'hff};
+      lost_due_next = 1'b0;
+    end
+  end
+
   always_comb begin
     missing_next = missing;
-    lost_left_next = lost_left;
-    lost_due_next = lost_due;
     if (take & start) begin
       missing_next = 1'b0;
     end else if (take & expecting) begin
       missing_next = 1'b1;
-      lost_left_next = {4'(ens_len - 5'd1), 8'hfe};
-      lost_due_next = 1'b0;
-    end else if (take & closing) begin
-      lost_left_next = {lost_frames, 8'hff};
-      lost_due_next = 1'b0;
-    end else if (take & missing) begin
-      lost_left_next = lost_left - 12'd1;
-      lost_due_next = (lost_left == 12'd1);
     end
   end
 
@@ -152,8 +161,10 @@ module cfp_iq_in #(
       lost_frames <= 4'd7;
     end else begin
       missing <= missing_next;
-      lost_left <= lost_left_next;
-      lost_due <= lost_due_next;
+      if (lost_step) begin
+        lost_left <= lost_left_load;
+        lost_due <= lost_due_next;
+      end
       if (take & expecting & ~start) begin
         lost_frames <= 4'(ens_len - 5'd1);
       end
@@ -220,15 +231,15 @@ module cfp_iq_in #(
       if (accept) begin
         s_frame_first <= (frame_next == 4'd0);
       end else begin
-        s_frame_first <= missing_next & lost_due_next;
+        s_frame_first <= missing_next & (lost_step ? lost_due_next : lost_due);
       end
     end
   end
 
+  // The lanes read s_data only with vld_s, so it loads every cycle and keeps
+  // the acceptance decision off its 192 enables.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      s_data <= head_data;
-    end
+    s_data <= head_data;
   end
 
 endmodule
