@@ -27,3 +27,31 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously into its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode routes each reset pin straight to its domain, and the tester drives it in step with the shift clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_core.req*", "u_cfg_ring.ack*"]
+reason = "level request and acknowledge of the configuration handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_ring.shadow*"]
+reason = "the shadow and its valid flag are frozen while the request or acknowledge is high and are captured only under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_core.status*"]
+reason = "the status is held while the request is high and is captured in the ring domain only under the synchronized request"
