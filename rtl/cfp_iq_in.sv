@@ -189,6 +189,12 @@ module cfp_iq_in #(
 
   assign end_next = ~start & last_next & (addr_next == 8'd255);
 
+  // Written out by case, so the start permission enters at the last gate.
+  // A beat inside a group is never held, because no discard count runs then.
+  logic running_next;
+
+  assign running_next = start ? (running | grp_start_ok) : (running & ~(head_valid & end_next));
+
   // While vld_s is low, s_frame_first tells the queue that the beat on offer
   // would close a lost group. The lanes ignore it then.
   always_ff @(posedge clk) begin
@@ -213,12 +219,10 @@ module cfp_iq_in #(
       grp_abandon <= take & ((start & running) | closing);
       mismatch_set <= take & ((start & running) | (~head_first & expecting));
 
+      running <= running_next;
       if (take & start) begin
-        running <= 1'b1;
         hunting <= 1'b0;
         fidx_len <= ens_len;
-      end else if (accept & end_next) begin
-        running <= 1'b0;
       end
 
       if (accept) begin
