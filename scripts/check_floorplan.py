@@ -17,7 +17,8 @@ CHANNEL = (8.0, 12.0)              # um between bank 0 and bank 1, and after ban
 FRONT_DEPTH = 30.0                 # um; a macro this close to an edge shadows its pins
 PIN_DEPTH = 0.1                    # um from a pin's placed point to its die edge
 SHOWN = 20                         # misses printed for each check
-ORIENTS = {"north": ("FN", "N", "FN"), "south": ("S", "FS", "S")}
+ORIENTS = {"north": ("S", "FS", "S"), "south": ("FN", "N", "FN")}
+PIN_SHIFT = 0.024                  # um a row may stand off the row grid to keep its pins on the M4 tracks
 EAST_SOUTH_PORTS = ("ring_", "scan_", "test_mode", "core_rst_n")
 
 
@@ -241,10 +242,11 @@ def main():
             misses.append(f"{component[0]} is {component[4]}, expected {ORIENTS[side][bank]}")
         if side == "north" and not 0 <= core[3] - box[3] < row_height:
             misses.append(f"{component[0]} top {box[3]:.3f} is not flush with the core top {core[3]:.3f}")
-        if side == "south" and not close(box[1], core[1]):
-            misses.append(f"{component[0]} bottom {box[1]:.3f} is not on the core bottom {core[1]:.3f}")
-        if abs(round((box[1] - core[1]) / row_height) * row_height - (box[1] - core[1])) > 0.0005:
-            misses.append(f"{component[0]} is off the placement rows")
+        if side == "south" and not -0.0005 <= box[1] - core[1] <= PIN_SHIFT + 0.0005:
+            misses.append(f"{component[0]} bottom {box[1]:.3f} is not within {PIN_SHIFT} um above the core bottom {core[1]:.3f}")
+        off_grid = box[1] - core[1] - round((box[1] - core[1]) / row_height) * row_height
+        if not (close(off_grid, 0) or close(abs(off_grid), PIN_SHIFT)):
+            misses.append(f"{component[0]} stands {off_grid:.3f} um off the placement rows")
         pin_y = box[1] + 0.060 if component[4] in ("N", "FN") else box[3] - 0.060
         if not on_track(pin_y, layout.tracks.get(("M4", "Y"), [])):
             misses.append(f"{component[0]} has its pins off the M4 tracks")
