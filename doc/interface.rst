@@ -130,7 +130,8 @@ After ``core_rst_n`` the core fetches the shadow again. ``iq_ready`` stays low
 until that first transfer completes, so the first group after a reset uses the
 programmed configuration, or the defaults if the shadow is not valid. The
 transfer needs ``ring_clk`` running and the ring out of reset. The block then
-takes beats and discards them until one carries ``iq_first``.
+takes beats and discards them until one carries ``iq_first``. These beats set
+no error bit and take no history.
 
 When ``core_rst_n`` is asserted, the frame-memory controller must restart its
 history stream with the group that begins at the first ``iq_first`` beat taken
@@ -166,12 +167,17 @@ Collisions and order
    both resets together               As the two rows above. The core uses the defaults until the first
                                       ``ring_load``.
    ``iq_first`` missing at a group    The beat is discarded, the ``iq_first`` error bit sets, and beats are
-   start                              discarded until one carries ``iq_first``.
+   start                              discarded until one carries ``iq_first``. They are counted as if a group
+                                      of the pending ensemble length were running. Every full N x 256 beats
+                                      counts as a lost group, for which LANES x 256 history beats are taken in
+                                      its place in the order and dropped. A partial count takes no history, so
+                                      the surplus frames of a longer group are simply discarded.
    ``iq_first`` early (inside a       The running group is abandoned and the error bit sets. This beat starts a
    group)                             new group. The abandoned group outputs nothing, but LANES x 256 history
                                       beats are still taken for it, in its place in the order, and dropped.
    history underrun                   A pixel whose history has not arrived uses history 0 and B-mode 0, and the
                                       underrun bit sets. The late beat is taken and dropped when it arrives, so
                                       later pixels stay aligned.
-   history ahead of the drain         ``hb_ready`` falls when 64 beats wait.
+   history ahead of the drain         ``hb_ready`` falls when the 64 entries of the FIFO, counting a beat
+                                      taken in the same cycle, are full.
    ================================== ============================================================================
