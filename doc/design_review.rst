@@ -69,3 +69,31 @@ stage of the flow says so.
    S6   At power-up the core loads an             medium   A shadow-valid flag, cleared by the ring      ``reset`` (power-up with no load)
         uninitialized shadow over its defaults.            reset and set by ``ring_load``.
    ==== ========================================= ======== ============================================= ===================================
+
+.. table:: Third review
+
+   ==== ========================================= ======== ============================================= ===================================
+   id   failing case                              severity fix                                           covered by
+   ==== ========================================= ======== ============================================= ===================================
+   T1   A balanced tree of about 300 ps makes the high     None needed. Port budgets count from the      sign-off clocks and slack checks
+        far output registers miss their budgets            mean clock arrival at the registers, and      (first full pass)
+        by 60 to 90 ps.                                    port registers must lie within 30 ps of it.
+   T2   With the read pins towards the band, all  medium   North row mirrored about x, so in both rows   floorplan check in CI, placement
+        18 SRAM clock pins sit at the die edges,           the clock and address end faces the band and  run record
+        80 um from the lane registers, which               the early SRAM clock branch stays local. The
+        stretches the early SRAM clock branch.             read data crosses 80 um in about 95 ps.
+   T3   A group whose ``iq_first`` is lost is     medium   Every full N x 256 discarded beats count as a ``first``
+        discarded without taking its history, so           lost group whose history is taken and
+        every later group is blended with the              dropped. A partial count takes none.
+        previous group's history.
+   T4   Clock-gate enables were unstated. A gated medium   Each gate's enable is specified. The FIFO's   ``underrun``, ``workload`` (the last
+        FIFO would lose history between groups,            counters, ``hb_ready``, the drain sequencer   group drains with no input)
+        and a lane drain register gated by input           and the lane drain registers run on the
+        beats would read frozen data.                      free clock.
+   ==== ========================================= ======== ============================================= ===================================
+
+The third review also asked for figures that a verifier needs, which the
+specification and *cfp interface* now give: the seam depth (D = 6), the
+release of the ready outputs two or three edges after a reset, the
+configuration transfer time, which beats set the ``iq_first`` error bit, and
+the FIFO's ready rule.
