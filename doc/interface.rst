@@ -119,7 +119,7 @@ Resets
                     ``clk_core`` running             Configuration copies return to their defaults, the
                                                      history FIFO and drain queue empty, the sticky status
                                                      clears. ``iq_ready``, ``hb_ready`` and ``out_valid``
-                                                     are low from assertion until two edges after release.
+                                                     are low from assertion until the second or third edge after release.
    ``ring_rst_n``   4 ``ring_clk`` cycles, with      The segment, staging register, handshake, load count
                     ``ring_clk`` running             and shadow-valid flag clear. The shadow bits keep
                                                      their value but are not used until the next
