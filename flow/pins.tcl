@@ -1,7 +1,8 @@
 # PIN REGIONS
 # The regions follow the placed SRAMs. Pins keep 2 um clear of the band's
 # edges, the east region's edges and the channel walls, so none lies in front
-# of a macro.
+# of a macro. The pins are placed and fixed here, before global placement, so
+# that scan stitching finds every scan port where it stays.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -17,7 +18,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set macros_east [expr {max($macros_east, [$box xMax])}]
-  if {[$box yMin] == [$core yMin]} {
+  if {[$box yMin] + [$box yMax] < [$core yMin] + [$core yMax]} {
     set south_top [expr {max($south_top, [$box yMax])}]
     lappend south_boxes [list [$box xMin] [$box xMax]]
   } else {
@@ -80,3 +81,11 @@ if {$best eq ""} {
 lassign $best distance mouth_low mouth_high
 set_io_pin_constraint -pin_names [port_names clk_core] \
   -region [span bottom [expr {$mouth_low + $clearance}] [expr {$mouth_high - $clearance}]]
+
+# PLACEMENT
+place_pins -hor_layers M4 -ver_layers M5
+foreach port [$block getBTerms] {
+  foreach pin [$port getBPins] {
+    $pin setPlacementStatus FIRM
+  }
+}
