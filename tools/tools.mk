@@ -107,7 +107,7 @@ $(RESULTS)/1_2_yosys.v: $(STAMPS)/flow.sha256
 	rm -rf $(FLOW_WORK)
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/cfp_func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp constraints/cfp_flow.sdc $(RESULTS)/1_2_yosys.sdc
 
 $(FLOORPLAN_DB): $(RESULTS)/1_2_yosys.v
 	$(FLOW) floorplan
