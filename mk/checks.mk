@@ -1,0 +1,20 @@
+# LAYOUT UNDER CHECK
+# The final DEF once it exists, before that the newest placed DEF.
+CHECK_DIR := build/checks
+CHECK_PLACED_DEF := $(firstword $(shell ls -t $(wildcard build/cfp/*/place.def build/cfp/*/*/3_place.def) 2>/dev/null))
+CHECK_DEF ?= $(or $(wildcard $(FINAL_DEF)),$(CHECK_PLACED_DEF))
+CHECK_NETLIST ?= $(NETLIST)
+
+.PHONY: checks check-vt check-m7
+
+checks: check-vt check-m7
+
+# VT MIX
+check-vt:
+	@test -n "$(CHECK_DEF)" || { echo "vt: FAIL, no layout under build/cfp"; exit 1; }
+	python3 scripts/check_vt.py $(CHECK_DEF)
+
+# M7 RESERVATION
+check-m7:
+	@test -n "$(CHECK_DEF)" || { echo "m7: FAIL, no layout under build/cfp"; exit 1; }
+	python3 scripts/check_m7_reserved.py $(CHECK_DEF)
