@@ -1,3 +1,7 @@
+# SIMULATOR
+# tools/xcheck.mk sets CHECK_SIM. Without it the simulation checks fail.
+-include tools/xcheck.mk
+
 # LAYOUT UNDER CHECK
 # The final DEF once it exists, before that the newest placed DEF.
 CHECK_DIR := build/checks
@@ -5,9 +9,16 @@ CHECK_PLACED_DEF := $(firstword $(shell ls -t $(wildcard build/cfp/*/place.def b
 CHECK_DEF ?= $(or $(wildcard $(FINAL_DEF)),$(CHECK_PLACED_DEF))
 CHECK_NETLIST ?= $(NETLIST)
 
-.PHONY: checks check-vt check-m7
+.PHONY: checks check-latency check-vt check-m7
 
-checks: check-vt check-m7
+checks: check-latency check-vt check-m7
+
+# LATENCY
+LATENCY_RUNS := workload gaps-1 underrun-1 first-1
+
+check-latency:
+	@test -n "$(CHECK_SIM)" || { echo "latency: FAIL, no simulator command (CHECK_SIM)"; exit 1; }
+	python3 scripts/check_latency.py --simulator "$(CHECK_SIM)" --runs $(LATENCY_RUNS) --out $(CHECK_DIR)/latency
 
 # VT MIX
 check-vt:
