@@ -20,10 +20,11 @@ CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 # Schedule entry kinds, as tb/cfp_tb.sv reads them
 CHECKED = 0       # every output compared
 ABANDONED = 1     # cut short by an early iq_first, history consumed, no output
-MISSING = 2       # streamed without iq_first, discarded, no history
+MISSING = 2       # cut beats (a whole group when 0) without iq_first, discarded
 EITHER = 3        # the whole group matches the expected or the alternative configuration
 UNDERRUN = 4      # each pixel matches the expected or the zero-history word
 CUT = 5           # may be cut short by a core reset
+LONG = 6          # checked, then cut surplus beats of the same group arrive without iq_first
 
 # History pacing
 HIST_FULL = 0
@@ -39,8 +40,8 @@ EVENT_SWEEP_RING = 3
 
 # Schedule word, most significant field first (160 bits)
 FIELDS = (
-    ("spare", 1), ("event", 4), ("arg", 8), ("hist", 4), ("kind", 4), ("cut", 12),
-    ("pool", 4), ("frames", 5), ("alt", 59), ("cfg", 59),
+    ("spare", 3), ("held", 1), ("history", 1), ("event", 4), ("arg", 4), ("hist", 4), ("kind", 4),
+    ("cut", 12), ("pool", 4), ("frames", 5), ("alt", 59), ("cfg", 59),
 )
 
 
@@ -123,9 +124,20 @@ def random_config(rng, ens_len):
 
 def entry(cfg, pool, **extra):
     item = {"cfg": dict(cfg), "alt": None, "pool": pool, "kind": CHECKED, "cut": 0,
-            "hist": HIST_FULL, "event": EVENT_NONE, "arg": 0}
+            "hist": HIST_FULL, "event": EVENT_NONE, "arg": 0, "held": 0}
     item.update(extra)
     return item
+
+
+def lost_groups(item):
+    # Discarded beats count in groups of the pending length, and only a full count is a lost group
+    # that takes its history. The remainder before the next iq_first takes none.
+    if item["kind"] != MISSING:
+        return 1
+    group = model.clamp_ens(item["cfg"]["ens_len"]) * 256
+    beats = item["cut"] or group
+    assert beats // group <= 1, "one lost group per entry"
+    return beats // group
 
 
 def case_workload(rng):
@@ -206,10 +218,15 @@ def case_first(rng):
         entry(cfg, 2, kind=ABANDONED, cut=17),
         entry(cfg, 3),                                        # mismatch read back, then a core reset
         entry(cfg, 0),
-        entry(cfg, 1, kind=MISSING),
+        entry(cfg, 1, kind=MISSING),                          # one lost group
         entry(cfg, 2),
         entry(cfg, 3, kind=ABANDONED, cut=8 * 256 - 1),
-        entry(cfg, 0),
+        entry(cfg, 0),                                        # core reset after it
+        entry(cfg, 1, kind=LONG, cut=4 * 256),                # twelve frames into a block of eight
+        entry(cfg, 2),                                        # core reset after it
+        entry(cfg, 3),
+        entry(cfg, 0, kind=MISSING, cut=8 * 256 + 5 * 256 + 77),   # a lost group and a partial count
+        entry(cfg, 1),
     ]
 
 
@@ -238,7 +255,10 @@ def schedule_word(item):
     values["cfg"] = model.ring_segment(item["cfg"])
     values["alt"] = model.ring_segment(item["alt"]) if item["alt"] else 0
     values["frames"] = model.clamp_ens(item["cfg"]["ens_len"])
+    values["history"] = lost_groups(item)
     values["spare"] = 0
+    streamed = values["frames"] * 256 + item["cut"] if item["kind"] == LONG else item["cut"]
+    assert streamed <= MAX_FRAMES * 256, "stream longer than the pool"
     word = 0
     for name, width in FIELDS:
         assert 0 <= values[name] < 1 << width, name

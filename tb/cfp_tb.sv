@@ -23,6 +23,7 @@ module cfp_tb;
   localparam int KIND_EITHER = 3;
   localparam int KIND_UNDERRUN = 4;
   localparam int KIND_CUT = 5;
+  localparam int KIND_LONG = 6;
   localparam int HIST_FULL = 0;
   localparam int HIST_GAPS = 1;
   localparam int HIST_CHUNKS = 2;
@@ -32,9 +33,11 @@ module cfp_tb;
   localparam int EVENT_SWEEP_RING = 3;
 
   typedef struct packed {
-    logic        spare;
+    logic [2:0]  spare;
+    logic        held;                        // first beat waits for the drain of the group two before
+    logic        history;                     // takes LANES x 256 history beats
     logic [3:0]  event_kind;
-    logic [7:0]  arg;
+    logic [3:0]  arg;
     logic [3:0]  hist;
     logic [3:0]  kind;
     logic [11:0] cut;
@@ -382,7 +385,7 @@ module cfp_tb;
         end
         fresh = 1'b1;
       end
-      while (e < entry_count && kind_of(e) == KIND_MISSING)
+      while (e < entry_count && !schedule[e].history)
         e++;
       hb_position_entry = e;
       if (e >= entry_count) begin
@@ -460,7 +463,9 @@ module cfp_tb;
       KIND_ABANDONED:
         send_samples(e, int'(schedule[e].cut), 1'b1);
       KIND_MISSING:
-        send_samples(e, samples, 1'b0);
+        send_samples(e, schedule[e].cut != 0 ? int'(schedule[e].cut) : samples, 1'b0);
+      KIND_LONG:
+        send_samples(e, samples + int'(schedule[e].cut), 1'b1);
       default:
         send_samples(e, samples, 1'b1);
     endcase
@@ -622,6 +627,23 @@ module cfp_tb;
     send_entry(7);
     send_entry(8);
     wait_outputs(8);
+    read_status(1, 0);
+
+    // surplus frames of a longer group are discarded without history
+    core_reset(9);
+    read_status(0, 0);
+    send_entry(9);
+    send_entry(10);
+    wait_outputs(10);
+    read_status(1, 0);
+
+    // a lost group followed by a partial count
+    core_reset(11);
+    read_status(0, 0);
+    send_entry(11);
+    send_entry(12);
+    send_entry(13);
+    wait_outputs(13);
     read_status(1, 0);
   endtask
 
