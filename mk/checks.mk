@@ -9,9 +9,9 @@ CHECK_PLACED_DEF := $(firstword $(shell ls -t $(wildcard build/cfp/*/place.def b
 CHECK_DEF ?= $(or $(wildcard $(FINAL_DEF)),$(CHECK_PLACED_DEF))
 CHECK_NETLIST ?= $(NETLIST)
 
-.PHONY: checks check-latency check-vt check-m7
+.PHONY: checks check-latency check-xreset check-vt check-m7
 
-checks: check-latency check-vt check-m7
+checks: check-latency check-xreset check-vt check-m7
 
 # LATENCY
 LATENCY_RUNS := workload gaps-1 underrun-1 first-1
@@ -19,6 +19,11 @@ LATENCY_RUNS := workload gaps-1 underrun-1 first-1
 check-latency:
 	@test -n "$(CHECK_SIM)" || { echo "latency: FAIL, no simulator command (CHECK_SIM)"; exit 1; }
 	python3 scripts/check_latency.py --simulator "$(CHECK_SIM)" --runs $(LATENCY_RUNS) --out $(CHECK_DIR)/latency
+
+# FOUR-STATE RESET
+check-xreset:
+	@test -n "$(CHECK_SIM)" || { echo "xcheck: FAIL, no simulator command (CHECK_SIM)"; exit 1; }
+	python3 scripts/check_xreset.py --simulator "$(CHECK_SIM)" --out $(CHECK_DIR)/xcheck
 
 # VT MIX
 check-vt:
