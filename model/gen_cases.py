@@ -31,6 +31,7 @@ HIST_FULL = 0
 HIST_GAPS = 1
 HIST_CHUNKS = 2
 HIST_STARVED = 3
+HIST_SLOW = 4
 
 # Events before a group
 EVENT_NONE = 0
@@ -169,7 +170,15 @@ def case_config(rng):
     items = []
     for g, ens in enumerate((12, 5, 20, 8, 10, 31)):
         items.append(entry(random_config(rng, ens), g % 4, hist=HIST_CHUNKS, event=EVENT_LOAD))
-    return items
+
+    # The first group drains on slow history past the end of the second, so the third waits for
+    # its bank and starts while the first group's last pixels are in the back end
+    queued = [
+        entry(random_config(rng, 8), 0, hist=HIST_SLOW, event=EVENT_LOAD),
+        entry(random_config(rng, 8), 1, event=EVENT_LOAD),
+        entry(random_config(rng, 8), 2, event=EVENT_LOAD, held=1),
+    ]
+    return queued + items
 
 
 def case_reset(rng):

@@ -28,6 +28,8 @@ module cfp_tb;
   localparam int HIST_GAPS = 1;
   localparam int HIST_CHUNKS = 2;
   localparam int HIST_STARVED = 3;
+  localparam int HIST_SLOW = 4;
+  localparam int SLOW_GAP_CYCLES = 1200;
   localparam int EVENT_LOAD = 1;
   localparam int EVENT_SWEEP_CORE = 2;
   localparam int EVENT_SWEEP_RING = 3;
@@ -155,6 +157,7 @@ module cfp_tb;
   bit           entry_done [MAX_ENTRIES];
   bit           load_done [MAX_ENTRIES];
   longint       first_accept [MAX_ENTRIES];
+  bit           first_waited [MAX_ENTRIES];   // first beat offered while iq_ready was low
 
   int           hb_generation = 0;
   int           hb_restart_entry = 0;
@@ -175,6 +178,7 @@ module cfp_tb;
       entry_done[e] = 1'b0;
       load_done[e] = 1'b0;
       first_accept[e] = 0;
+      first_waited[e] = 1'b0;
       schedule[e] = '0;
     end
   end
@@ -256,6 +260,8 @@ module cfp_tb;
       if (kind == KIND_EITHER && !match_main)
         alt_groups++;
       entry_done[mon_entry] = 1'b1;
+      if (mon_entry + 2 < entry_count && schedule[mon_entry + 2].held && !entry_started[mon_entry + 2])
+        fail($sformatf("group %0d not started before the last pixel of group %0d left", mon_entry + 2, mon_entry));
       mon_entry = next_output_entry(mon_entry + 1);
       mon_pixel = 0;
       match_main = 1'b1;
@@ -354,6 +360,9 @@ module cfp_tb;
           gap = 200 + (draw >> 4) % 1300;
       HIST_STARVED:
         gap = 3;
+      HIST_SLOW:
+        if (k % 256 == 0)
+          gap = SLOW_GAP_CYCLES;
       default:
         gap = 0;
     endcase
@@ -442,12 +451,18 @@ module cfp_tb;
         iq_data = iq_pool[base + s];
       end
       go = iq_valid && iq_ready === 1'b1;
+      if (s == 0 && iq_valid && !go)
+        first_waited[e] = 1'b1;
       @(negedge clk_core);
       if (go) begin
         last_progress = cycle;
         if (s == 0) begin
           first_accept[e] = cycle;
           entry_started[e] = 1'b1;
+          // the drain of the group two before still owns a bank of this group's pair
+          if (schedule[e].held && !first_waited[e])
+            fail($sformatf("group %0d: first beat taken at once, next output group %0d pixel %0d",
+                           e, mon_entry, mon_pixel));
         end
         s++;
         gap = iq_gap(s);
