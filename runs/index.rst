@@ -1,0 +1,16 @@
+Runs
+====
+
+Each run that decided something has a record of its own in this folder. Slack
+is read at the slow corner and hold at the fast one, both with the SDC's
+derates and uncertainty. Synthesis figures are under ideal clocks, and its
+area counts standard cells alone.
+
+====================== ============= ========= ======== ========== ========== ====== ============
+Run                    Stage reached WNS ps    TNS ps   Hold ps    Overflow   DRC    Area um2
+====================== ============= ========= ======== ========== ========== ====== ============
+synth_first            synthesis     -187.4    n/a      n/a        n/a        n/a    11,775
+synth_ideal_clocks     synthesis     -30       n/a      n/a        n/a        n/a    11,763
+place_scan_vt          placement     -2.2      -2.2     n/a        2 tracks   n/a    39,425
+cts_sram_lead          global route  +6.8      0        +10.0      1 track    n/a    40,411
+====================== ============= ========= ======== ========== ========== ====== ============
