@@ -85,6 +85,7 @@ module cfp #(
   logic                grp_end;
   logic                grp_abandon;
   logic                grp_start_ok;
+  logic                end_start_ok;
   logic [1:0]          s_rd_bank;
   logic [1:0]          s_wr_bank;
   logic                wr_last;
@@ -106,6 +107,7 @@ module cfp #(
     .cfg_ready     (cfg_ready),
     .ens_len       (ens_len),
     .grp_start_ok  (grp_start_ok),
+    .end_start_ok  (end_start_ok),
     .iq_ready      (iq_ready_q),
     .vld_s         (vld_s),
     .s_data        (s_data),
@@ -136,6 +138,7 @@ module cfp #(
     .s_rd_bank     (s_rd_bank),
     .s_wr_bank     (s_wr_bank),
     .grp_start_ok  (grp_start_ok),
+    .end_start_ok  (end_start_ok),
     .q_valid       (q_valid),
     .q_discard     (q_discard),
     .q_bank        (q_bank),

@@ -16,6 +16,7 @@ module cfp_bank_ctrl #(
   output logic [1:0] s_rd_bank,
   output logic [1:0] s_wr_bank,
   output logic       grp_start_ok,
+  output logic       end_start_ok,
   output logic       q_valid,
   output logic       q_discard,
   output logic [1:0] q_bank,
@@ -210,6 +211,9 @@ module cfp_bank_ctrl #(
       ok_end_odd <= (waiting == 2'd0) & ~in_use[rot_p_next] & ~in_use[rot_dr_next];
     end
   end
+
+  // Start right after the running group, whose last frame is on the bus
+  assign end_start_ok = s_frame_odd ? ok_end_odd : ok_end_even;
 
   // A lost group pushes a discard entry like a start inside a group, so it
   // needs the same room. While vld_s is low, s_frame_first marks the beat on

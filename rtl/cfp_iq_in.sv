@@ -10,6 +10,7 @@ module cfp_iq_in #(
   input  logic                  cfg_ready,
   input  logic [4:0]            ens_len,
   input  logic                  grp_start_ok,
+  input  logic                  end_start_ok,
   output logic                  iq_ready,
   output logic                  vld_s,
   output logic [32*LANES-1:0]   s_data,
@@ -56,6 +57,7 @@ module cfp_iq_in #(
   logic                head_first;
   logic [32*LANES-1:0] head_data;
   logic                take;
+  logic                first_blocked;
 
   assign skid_empty = (skid_count == 2'd0);
   assign head_valid = ~skid_empty | in_valid;
@@ -72,7 +74,7 @@ module cfp_iq_in #(
       iq_ready <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      iq_ready <= cfg_ready & ((skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~iq_ready));
+      iq_ready <= cfg_ready & ~first_blocked & ((skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~iq_ready));
     end
   end
 
@@ -188,6 +190,20 @@ module cfp_iq_in #(
   end
 
   assign end_next = ~start & last_next & (addr_next == 8'd255);
+
+  // FIRST BEAT HOLD
+  // The first beat of the next group must wait at the port while its start
+  // is not allowed. Ready is decided before the beats in flight are counted
+  // by the framing, so it falls as soon as the beat on offer could follow the
+  // last beat of the running group.
+  logic [1:0] in_flight;
+  logic [8:0] end_reach;
+  logic       end_near;
+
+  assign in_flight = skid_count + 2'(in_valid);
+  assign end_reach = {1'b0, s_addr} + 9'(in_flight);
+  assign end_near = s_frame_last & (end_reach >= 9'd254);
+  assign first_blocked = running ? (end_near & ~end_start_ok) : (expecting & ~grp_start_ok);
 
   // Written out by case, so the start permission enters at the last gate.
   // A beat inside a group is never held, because no discard count runs then.
