@@ -38,6 +38,7 @@ EVENT_NONE = 0
 EVENT_LOAD = 1
 EVENT_SWEEP_CORE = 2
 EVENT_SWEEP_RING = 3
+EVENT_LOAD_SHIFT = 4
 
 # Schedule word, most significant field first (160 bits)
 FIELDS = (
@@ -202,12 +203,19 @@ def case_reset(rng):
             base = random_config(rng, 8)
             cfg = random_config(rng, 8)
             items.append(entry(cfg, (delay + event) % 4, kind=EITHER, alt=base, event=event, arg=delay))
+
+    # Loads in each ring cycle of a transfer round trip, each followed at once by another segment
+    # whose bits must not reach the group
+    for delay in range(8):
+        cfg = random_config(rng, 8)
+        items.append(entry(cfg, delay % 4, alt=random_config(rng, 8), event=EVENT_LOAD_SHIFT, arg=delay))
     return items
 
 
 def case_drainreset(rng):
     cfg = random_config(rng, 8)
-    return [entry(cfg, 0, event=EVENT_LOAD), entry(cfg, 1, kind=CUT), entry(cfg, 2, kind=CUT), entry(cfg, 3)]
+    return [entry(cfg, 0, event=EVENT_LOAD), entry(cfg, 1, kind=CUT), entry(cfg, 2, kind=CUT), entry(cfg, 3),
+            entry(cfg, 0)]                                    # offered at the release of a core reset
 
 
 def case_fullscale(rng):

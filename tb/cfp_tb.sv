@@ -6,11 +6,12 @@ module cfp_tb;
   localparam int PIXELS = LANES * 256;
   localparam int POOL_FRAMES = 16;
   localparam int POOL_WORDS = 5 * POOL_FRAMES * 256;
-  localparam int MAX_ENTRIES = 40;
+  localparam int MAX_ENTRIES = 48;
   localparam int SEGMENT_BITS = 69;
   localparam longint WATCHDOG_CYCLES = 30000;
   localparam longint MAX_CYCLES = 3000000;
   localparam longint FETCH_MIN_CYCLES = 4;
+  localparam int FETCH_MAX_RING_CYCLES = 24;
   // A transfer needs at most two handshakes of two synchronizer crossings each way, about 12 ring
   // cycles, so a load is taken as pending in the core after 32
   localparam int SETTLE_RING_CYCLES = 32;
@@ -33,6 +34,7 @@ module cfp_tb;
   localparam int EVENT_LOAD = 1;
   localparam int EVENT_SWEEP_CORE = 2;
   localparam int EVENT_SWEEP_RING = 3;
+  localparam int EVENT_LOAD_SHIFT = 4;
 
   typedef struct packed {
     logic [2:0]  spare;
@@ -169,6 +171,7 @@ module cfp_tb;
   int           load_count = 0;
   int           ring_hold = 0;
   bit           fetch_blocked = 1'b0;
+  bit           fetched = 1'b0;               // iq_ready seen high since the last core reset
   int           expect_mismatch = 0;          // -1 when not known
   int           expect_underrun = 0;
 
@@ -269,6 +272,14 @@ module cfp_tb;
     end
   endtask
 
+  // The ports fall with the reset itself, not at the next clock edge
+  always @(negedge core_rst_n)
+    if (live) begin
+      #0.001;
+      if (iq_ready !== 1'b0 || hb_ready !== 1'b0 || out_valid !== 1'b0)
+        fail($sformatf("iq_ready %b hb_ready %b out_valid %b at core reset assertion", iq_ready, hb_ready, out_valid));
+    end
+
   always @(negedge clk_core) begin
     if (!core_rst_n) begin
       reset_cycles++;
@@ -278,11 +289,21 @@ module cfp_tb;
       reset_cycles = 0;
       if ($isunknown({iq_ready, hb_ready, out_valid}))
         fail($sformatf("unknown control output: iq_ready %b hb_ready %b out_valid %b", iq_ready, hb_ready, out_valid));
+      if (cycle - release_cycle < 2 && (iq_ready !== 1'b0 || hb_ready !== 1'b0 || out_valid !== 1'b0))
+        fail($sformatf("iq_ready %b hb_ready %b out_valid %b on the first edge after core reset",
+                       iq_ready, hb_ready, out_valid));
       // A transfer cut by the core reset can leave ack high, so a fetch may end within a few cycles
       if (iq_ready === 1'b1 && cycle - release_cycle < FETCH_MIN_CYCLES)
         fail($sformatf("iq_ready %0d cycles after core reset, before a configuration fetch", cycle - release_cycle));
       if (iq_ready === 1'b1 && fetch_blocked)
         fail("iq_ready while the ring domain is in reset after a core reset");
+      if (iq_ready === 1'b1) begin
+        fetched = 1'b1;
+      end else if (!fetched && !fetch_blocked
+                   && real'(cycle - release_cycle) * period_ns > FETCH_MAX_RING_CYCLES * 20.0) begin
+        fail($sformatf("iq_ready still low %0d cycles after core reset", cycle - release_cycle));
+        fetched = 1'b1;
+      end
       if (out_valid === 1'b1) begin
         last_progress = cycle;
         if ($isunknown(out_data))
@@ -472,6 +493,24 @@ module cfp_tb;
     iq_first = 1'b0;
   endtask
 
+  // Beats without iq_first that belong to no group of the schedule
+  task automatic send_junk(input int count);
+    int s = 0;
+    bit go;
+    while (s < count) begin
+      iq_valid = 1'b1;
+      iq_first = 1'b0;
+      iq_data = iq_pool[(s * 37 + 1000) % POOL_WORDS];
+      go = iq_ready === 1'b1;
+      @(negedge clk_core);
+      if (go) begin
+        last_progress = cycle;
+        s++;
+      end
+    end
+    iq_valid = 1'b0;
+  endtask
+
   task automatic send_entry(input int e);
     int samples = int'(schedule[e].frames) * 256;
     case (int'(schedule[e].kind))
@@ -510,6 +549,7 @@ module cfp_tb;
     core_rst_n = 1'b1;
     release_cycle = cycle;
     last_progress = cycle;
+    fetched = 1'b0;
   endtask
 
   task automatic core_reset(input int next_entry);
@@ -676,10 +716,32 @@ module cfp_tb;
     join
     if (entry_done[1] || !entry_started[2])
       fail("drain reset missed its point");
+
+    // A mid-group beat is held over the reset. It and the beats after it are discarded without
+    // an error until iq_first, and history restarts with that group.
+    iq_valid = 1'b1;
+    iq_first = 1'b0;
+    iq_data = iq_pool[int'(schedule[2].pool) * POOL_FRAMES * 256 + 3 * 256 + 17];
     core_reset(3);
     iq_abort = 1'b0;
+    send_junk(300);
     send_entry(3);
     wait_outputs(3);
+    read_status(0, 0);
+
+    // first group offered at release runs on the programmed configuration
+    core_reset(4);
+    send_entry(4);
+    wait_outputs(4);
+  endtask
+
+  // A load in a given ring cycle, then the next segment shifted in straight after the pulse
+  task automatic load_then_shift(input int e);
+    @(negedge ring_clk);
+    repeat (int'(schedule[e].arg)) @(negedge ring_clk);
+    ring_access(schedule[e].cfg, 1'b1);
+    ring_access(schedule[e].alt, 1'b0);
+    settle();
   endtask
 
   task automatic run_reset();
@@ -752,7 +814,7 @@ module cfp_tb;
     end
 
     // a reset in each ring cycle of a transfer: the group then runs on the old or the new configuration
-    for (int e = 11; e < entry_count; e++) begin
+    for (int e = 11; e < entry_count && int'(schedule[e].event_kind) != EVENT_LOAD_SHIFT; e++) begin
       load_config(schedule[e].alt);
       @(negedge ring_clk);
       ring_access(schedule[e].cfg, 1'b1);
@@ -765,6 +827,14 @@ module cfp_tb;
       wait_outputs(e);
     end
     $display("groups on the configuration before the reset: %0d", alt_groups);
+
+    // loads with the next segment shifted in at once
+    for (int e = 0; e < entry_count; e++)
+      if (int'(schedule[e].event_kind) == EVENT_LOAD_SHIFT) begin
+        load_then_shift(e);
+        @(negedge clk_core);
+        send_entry(e);
+      end
   endtask
 
   // FIGURE
@@ -816,9 +886,7 @@ module cfp_tb;
     ring_reset();
     ring_live = 1'b1;
     @(negedge clk_core);
-    core_rst_n = 1'b1;
-    release_cycle = cycle;
-    last_progress = cycle;
+    end_core_reset();
 
     case (test_name)
       "workload", "parity", "gaps", "config", "fullscale":
