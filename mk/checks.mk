@@ -7,11 +7,11 @@
 CHECK_DIR := build/checks
 CHECK_PLACED_DEF := $(firstword $(shell ls -t $(wildcard build/cfp/*/place.def build/cfp/*/*/3_place.def) 2>/dev/null))
 CHECK_DEF ?= $(or $(wildcard $(FINAL_DEF)),$(CHECK_PLACED_DEF))
-CHECK_NETLIST ?= $(NETLIST)
+CHECK_SPEF ?= $(if $(wildcard $(FINAL_DEF)),$(wildcard $(RESULTS)/6_final.spef))
 
-.PHONY: checks check-latency check-xreset check-vt check-m7
+.PHONY: checks check-latency check-xreset check-stage-fill check-vt check-m7
 
-checks: check-latency check-xreset check-vt check-m7
+checks: check-latency check-xreset check-stage-fill check-vt check-m7
 
 # LATENCY
 LATENCY_RUNS := workload gaps-1 underrun-1 first-1
@@ -24,6 +24,11 @@ check-latency:
 check-xreset:
 	@test -n "$(CHECK_SIM)" || { echo "xcheck: FAIL, no simulator command (CHECK_SIM)"; exit 1; }
 	python3 scripts/check_xreset.py --simulator "$(CHECK_SIM)" --out $(CHECK_DIR)/xcheck
+
+# STAGE FILL
+check-stage-fill:
+	@test -n "$(CHECK_DEF)" || { echo "stage fill: FAIL, no layout under build/cfp"; exit 1; }
+	python3 scripts/check_stage_fill.py $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --out $(CHECK_DIR)/stage_fill
 
 # VT MIX
 check-vt:
