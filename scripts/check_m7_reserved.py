@@ -80,7 +80,7 @@ def def_statements(path):
             stripped = line.strip()
             if section is None:
                 words = stripped.split()
-                if words[:1] in (["VIAS"], ["NETS"], ["SPECIALNETS"], ["PINS"]) and len(words) >= 2:
+                if words[:1] in (["VIAS"], ["NONDEFAULTRULES"], ["NETS"], ["SPECIALNETS"], ["PINS"]) and len(words) >= 2:
                     section = words[0]
                     continue
                 yield None, stripped
@@ -144,9 +144,19 @@ def def_via_shapes(statement, dbu):
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)")
 
 
-def routed_shapes(statement, special, dbu, layers, vias):
+SPECIAL_RECT = re.compile(r"\+\s*RECT\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+
+
+def routed_shapes(statement, special, dbu, layers, vias, widths):
     # Every routed wire and via of one net, as (layer, x1, y1, x2, y2) in microns.
+    # Wires of a non-default rule take their width from widths.
     shapes = []
+    if special:
+        if re.search(r"\+\s*(POLYGON|SHIELD)\b", statement):
+            raise InputError(f"polygon or shield wiring is not read: {statement[:120]}")
+        for match in SPECIAL_RECT.finditer(statement):
+            x1, y1, x2, y2 = (int(value) / dbu for value in match.group(2, 3, 4, 5))
+            shapes.append((match.group(1), min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
     text = re.sub(r"\+\s*(ROUTED|FIXED|COVER|NOSHIELD)\b", r" NEW ", statement)
     text = text.replace(";", " ")
     parts = re.split(r"\bNEW\b", text)[1:]
@@ -159,13 +169,14 @@ def routed_shapes(statement, special, dbu, layers, vias):
         position = 1
         if layer not in layers:
             raise InputError(f"unknown routing layer '{layer}' in: {statement[:120]}")
-        width = layers[layer][0]
+        width = widths.get(layer, layers[layer][0])
         if special:
             if position >= len(tokens) or not tokens[position].lstrip("-").isdigit():
                 raise InputError(f"special wire without width in: {statement[:120]}")
             width = int(tokens[position]) / dbu
             position += 1
         previous = None
+        virtual = False
         while position < len(tokens):
             token = tokens[position]
             position += 1
@@ -187,7 +198,7 @@ def routed_shapes(statement, special, dbu, layers, vias):
                     raise InputError(f"cannot read point {token}")
                 x = previous[0] if match.group(1) == "*" else int(match.group(1)) / dbu
                 y = previous[1] if match.group(2) == "*" else int(match.group(2)) / dbu
-                if previous is not None and width:
+                if previous is not None and width and not virtual:
                     extension = 0.0 if special else width / 2
                     half = width / 2
                     x1, x2 = sorted((previous[0], x))
@@ -197,10 +208,11 @@ def routed_shapes(statement, special, dbu, layers, vias):
                     else:
                         shapes.append((layer, x1 - extension, y1 - half, x2 + extension, y2 + half))
                 previous = (x, y)
+                virtual = False
             elif token == "RECT":
                 continue
             elif token == "VIRTUAL":
-                continue
+                virtual = True
             elif token in vias:
                 if previous is None:
                     raise InputError(f"via {token} before any point")
@@ -221,7 +233,7 @@ def routed_shapes(statement, special, dbu, layers, vias):
                 other = {shape[0] for shape in vias[token] if shape[0] in layers} - {layer}
                 if not special and len(other) == 1:
                     layer = other.pop()
-                    width = layers[layer][0]
+                    width = widths.get(layer, layers[layer][0])
             else:
                 raise InputError(f"cannot read '{token}' in: {statement[:160]}")
     return shapes
@@ -247,6 +259,7 @@ def main():
         reach = width / 2 + spacing
 
         dbu = None
+        rules = {}
         tracks = set()
         reserved = None
         counts = {"NETS": 0, "SPECIALNETS": 0, "PINS": 0}
@@ -270,6 +283,12 @@ def main():
                 name, shapes = def_via_shapes(statement, dbu)
                 vias[name] = shapes
                 continue
+            if section == "NONDEFAULTRULES":
+                rule = {}
+                for match in re.finditer(r"\+ LAYER (\S+) WIDTH (\d+)(?: DIAGWIDTH \d+)?(?: SPACING (\d+))?", statement):
+                    rule[match.group(1)] = (int(match.group(2)) / dbu, int(match.group(3) or 0) / dbu)
+                rules[statement.split()[1]] = rule
+                continue
             if reserved is None:
                 if not tracks:
                     raise InputError(f"no TRACKS X for {RESERVED_LAYER}")
@@ -283,15 +302,26 @@ def main():
                     violations.append((name, "pin", None))
                 continue
 
-            for layer, x1, y1, x2, y2 in routed_shapes(statement, section == "SPECIALNETS", dbu, layers, vias):
+            # A net of a non-default rule keeps its own, wider spacing from the reserved wire.
+            rule = {}
+            match = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
+            if match:
+                if match.group(1) not in rules:
+                    raise InputError(f"net {name}: unknown rule {match.group(1)}")
+                rule = rules[match.group(1)]
+            net_reach = width / 2 + max(spacing, rule.get(RESERVED_LAYER, (0, 0))[1])
+            widths = {layer: value[0] for layer, value in rule.items()}
+            for layer, x1, y1, x2, y2 in routed_shapes(statement, section == "SPECIALNETS", dbu, layers, vias, widths):
                 if section == "NETS" and layer in SUPPLY_LAYERS:
                     supply_signals.append((name, layer))
                 if layer != RESERVED_LAYER:
                     continue
                 shapes_on_m7 += 1
-                low = bisect.bisect_left(reserved, x1 - reach)
-                for centre in reserved[low:low + 2]:
-                    if x1 < centre + reach - 1e-9 and x2 > centre - reach + 1e-9:
+                low = bisect.bisect_left(reserved, x1 - net_reach)
+                for centre in reserved[low:]:
+                    if centre - net_reach + 1e-9 >= x2:
+                        break
+                    if x1 < centre + net_reach - 1e-9:
                         violations.append((name, f"({x1:.3f} {y1:.3f}) ({x2:.3f} {y2:.3f})", centre))
     except (OSError, UnicodeDecodeError, InputError, KeyError, ValueError, IndexError) as error:
         print(f"m7: FAIL, cannot read the layout ({error})")
