@@ -49,6 +49,7 @@ module cfp #(
   logic [58:0] shadow;
   logic        shadow_valid;
   logic        cfg_ready;
+  logic        first_held;
   logic [4:0]  ens_len;
   logic [5:0]  noise_floor;
   logic [11:0] knee_step;
@@ -109,6 +110,7 @@ module cfp #(
     .grp_start_ok  (grp_start_ok),
     .end_start_ok  (end_start_ok),
     .iq_ready      (iq_ready_q),
+    .first_held    (first_held),
     .vld_s         (vld_s),
     .s_data        (s_data),
     .s_addr        (s_addr),
@@ -152,6 +154,7 @@ module cfp #(
     .ack           (ack),
     .shadow        (shadow),
     .shadow_valid  (shadow_valid),
+    .first_held    (first_held),
     .grp_start     (grp_start),
     .grp_end       (grp_end),
     .grp_abandon   (grp_abandon),

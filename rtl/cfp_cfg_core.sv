@@ -6,6 +6,7 @@ module cfp_cfg_core (
   input  logic        ack,
   input  logic [58:0] shadow,
   input  logic        shadow_valid,
+  input  logic        first_held,
   input  logic        grp_start,
   input  logic        grp_end,
   input  logic        grp_abandon,
@@ -51,6 +52,9 @@ module cfp_cfg_core (
   logic        mismatch_flag;
 
   logic [58:0] pending;
+  logic [58:0] start_cfg;         // pending as seen by the beat at the port
+  logic        start_stale;
+  logic        start_load;
   logic [4:0]  shadow_ens_len;
   logic [53:0] group_set;
   logic [53:0] queue_head;
@@ -65,6 +69,7 @@ module cfp_cfg_core (
   logic        tail_load;
 
   logic        pending_clk;
+  logic        start_clk;
   logic        group_clk;
   logic        head_clk;
   logic        tail_clk;
@@ -153,7 +158,39 @@ module cfp_cfg_core (
     end
   end
 
-  assign ens_len = pending[4:0];
+  // START COPY
+  // A first beat takes the value pending in the cycle it crossed the port,
+  // but is framed one or more cycles later. The copy follows pending one edge
+  // late and stands still while a first beat waits, so a load in between
+  // applies only to the groups after it.
+  assign start_load = start_stale & ~first_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_stale <= 1'b0;
+    end else if (pending_load) begin
+      start_stale <= 1'b1;
+    end else if (start_load) begin
+      start_stale <= 1'b0;
+    end
+  end
+
+  cfp_clock_gate u_start_gate (
+    .clk     (clk),
+    .en      (start_load | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    if (!rst_n) begin
+      start_cfg <= CFG_DEFAULT;
+    end else begin
+      start_cfg <= pending;
+    end
+  end
+
+  assign ens_len = start_cfg[4:0];
 
   // GROUP SET
   cfp_clock_gate u_group_gate (
@@ -167,7 +204,7 @@ module cfp_cfg_core (
     if (!rst_n) begin
       group_set <= SET_DEFAULT;
     end else begin
-      group_set <= pending[58:5];
+      group_set <= start_cfg[58:5];
     end
   end
 

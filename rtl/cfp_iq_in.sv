@@ -12,6 +12,7 @@ module cfp_iq_in #(
   input  logic                  grp_start_ok,
   input  logic                  end_start_ok,
   output logic                  iq_ready,
+  output logic                  first_held,
   output logic                  vld_s,
   output logic [32*LANES-1:0]   s_data,
   output logic [7:0]            s_addr,
@@ -190,6 +191,11 @@ module cfp_iq_in #(
   end
 
   assign end_next = ~start & last_next & (addr_next == 8'd255);
+
+  // A first beat taken at the port but not yet framed
+  assign first_held = (in_valid & in_first)
+                    | (~skid_empty & skid_first[0])
+                    | ((skid_count == 2'd2) & skid_first[1]);
 
   // FIRST BEAT HOLD
   // The first beat of the next group must wait at the port while its start
