@@ -110,7 +110,7 @@ class FanIn:
                    for kind, name in sources)
 
     def pure_delay(self, pin):
-        # Returns the register behind the pin, or raises with the first cell that is logic.
+        # The register behind the pin, or (None, reason) at the first cell that is logic.
         while True:
             if pin not in self.fanin:
                 raise CheckError(f"no driver traced for {pin}")

@@ -1,7 +1,5 @@
-# Run by scripts/check_stage_fill.py, which passes its inputs in the environment
-# and reads the table that this script writes.
-
 # LIBRARIES AND LAYOUT
+# Inputs come from the environment that check_stage_fill.py sets.
 foreach lef $::env(STAGE_LEFS) {
   read_lef $lef
 }

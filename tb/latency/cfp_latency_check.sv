@@ -1,4 +1,3 @@
-// Drain-read to output latency monitor, bound into the cfp top.
 module cfp_latency_check #(
   parameter int LANES = 6,
   parameter int LATENCY = 35

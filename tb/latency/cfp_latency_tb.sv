@@ -1,4 +1,3 @@
-// Testbench top that runs the cfp bench with the latency monitor bound in.
 module cfp_latency_tb;
 
   cfp_tb bench ();

@@ -1,4 +1,3 @@
-// Four-state reset testbench: every register starts unknown, and the control outputs must be known after reset.
 module cfp_xcheck_tb;
   timeunit 1ns;
   timeprecision 1ps;
