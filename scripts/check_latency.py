@@ -10,7 +10,7 @@ import sys
 
 LATENCY = 35
 TOP = "cfp_latency_tb"
-MONITOR = ["tb/latency/cfp_latency_check.sv", "tb/latency/cfp_latency_tb.sv"]
+MONITOR = ["tb/latency/cfp_latency_check.sv", "tb/latency/cfp_drain_read_check.sv", "tb/latency/cfp_latency_tb.sv"]
 VERDICT = re.compile(r"^latency: (?:(\d+) pixels, all (\d+) cycles|FAIL, (\d+) misses, first: (.*))$")
 BENCH_END = re.compile(r"^BENCH (PASS|FAIL.*)$")
 
@@ -38,6 +38,9 @@ def run_one(simulator, file_list, plusargs, period, log_path, timeout):
         lines = [line.rstrip("\n") for line in log]
     verdicts = [VERDICT.match(line) for line in lines if line.startswith("latency:")]
     bench = [line for line in lines if BENCH_END.match(line)]
+    sram = [line for line in lines if line.startswith("SRAM MISS")]
+    if sram:
+        return None, sram[0]
     if len(verdicts) != 1 or verdicts[0] is None:
         return None, "no latency verdict in the log"
     if not bench:
