@@ -38,8 +38,10 @@ $(SIM_VERILATOR): $(SIM_SOURCES) design.json
 bench: $(addprefix bench-,$(SIM_RUNS))
 
 $(addprefix bench-,$(SIM_RUNS)): bench-%: $(SIM_VERILATOR) $(SIM_VECTORS)
-	@$(SIM_VERILATOR) $(SIM_ARGS_$*) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/verilator/$*.log 2>&1; \
-	  last=$$(grep -v '^- ' $(SIM_DIR)/verilator/$*.log | tail -1); echo "$*: $$last"; \
+	@start=$$(date +%s%N); \
+	  $(SIM_VERILATOR) $(SIM_ARGS_$*) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/verilator/$*.log 2>&1; \
+	  elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  last=$$(grep -v '^- ' $(SIM_DIR)/verilator/$*.log | tail -1); echo "$*: $$last ($$elapsed ms)"; \
 	  test "$$last" = "BENCH PASS" || { grep -m 5 ERROR $(SIM_DIR)/verilator/$*.log; exit 1; }
 
 # POPPY
