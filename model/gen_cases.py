@@ -179,6 +179,12 @@ def case_config(rng):
         entry(random_config(rng, 8), 1, event=EVENT_LOAD),
         entry(random_config(rng, 8), 2, event=EVENT_LOAD, held=1),
     ]
+
+    # Loads in each ring cycle of a transfer round trip, each followed at once by another segment
+    # whose bits must not reach the group
+    for delay in range(8):
+        cfg = random_config(rng, 8)
+        items.append(entry(cfg, delay % 4, alt=random_config(rng, 8), event=EVENT_LOAD_SHIFT, arg=delay))
     return queued + items
 
 
@@ -203,12 +209,6 @@ def case_reset(rng):
             base = random_config(rng, 8)
             cfg = random_config(rng, 8)
             items.append(entry(cfg, (delay + event) % 4, kind=EITHER, alt=base, event=event, arg=delay))
-
-    # Loads in each ring cycle of a transfer round trip, each followed at once by another segment
-    # whose bits must not reach the group
-    for delay in range(8):
-        cfg = random_config(rng, 8)
-        items.append(entry(cfg, delay % 4, alt=random_config(rng, 8), event=EVENT_LOAD_SHIFT, arg=delay))
     return items
 
 

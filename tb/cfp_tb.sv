@@ -597,6 +597,15 @@ module cfp_tb;
     settle();
   endtask
 
+  // A load in a given ring cycle, then the next segment shifted in straight after the pulse
+  task automatic load_then_shift(input int e);
+    @(negedge ring_clk);
+    repeat (int'(schedule[e].arg)) @(negedge ring_clk);
+    ring_access(schedule[e].cfg, 1'b1);
+    ring_access(schedule[e].alt, 1'b0);
+    settle();
+  endtask
+
   // The load writes the sticky flags into the segment and the second pass shifts them out
   task automatic read_status(input int mismatch, input int underrun);
     settle();
@@ -615,6 +624,9 @@ module cfp_tb;
         if (e > 0)
           wait (entry_started[e - 1]);
         load_config(schedule[e].cfg);
+      end else if (int'(schedule[e].event_kind) == EVENT_LOAD_SHIFT) begin
+        wait (entry_started[e - 1]);
+        load_then_shift(e);
       end
       load_done[e] = 1'b1;
     end
@@ -735,15 +747,6 @@ module cfp_tb;
     wait_outputs(4);
   endtask
 
-  // A load in a given ring cycle, then the next segment shifted in straight after the pulse
-  task automatic load_then_shift(input int e);
-    @(negedge ring_clk);
-    repeat (int'(schedule[e].arg)) @(negedge ring_clk);
-    ring_access(schedule[e].cfg, 1'b1);
-    ring_access(schedule[e].alt, 1'b0);
-    settle();
-  endtask
-
   task automatic run_reset();
     // power-up without a ring load runs on the defaults
     send_entry(0);
@@ -814,7 +817,7 @@ module cfp_tb;
     end
 
     // a reset in each ring cycle of a transfer: the group then runs on the old or the new configuration
-    for (int e = 11; e < entry_count && int'(schedule[e].event_kind) != EVENT_LOAD_SHIFT; e++) begin
+    for (int e = 11; e < entry_count; e++) begin
       load_config(schedule[e].alt);
       @(negedge ring_clk);
       ring_access(schedule[e].cfg, 1'b1);
@@ -827,14 +830,6 @@ module cfp_tb;
       wait_outputs(e);
     end
     $display("groups on the configuration before the reset: %0d", alt_groups);
-
-    // loads with the next segment shifted in at once
-    for (int e = 0; e < entry_count; e++)
-      if (int'(schedule[e].event_kind) == EVENT_LOAD_SHIFT) begin
-        load_then_shift(e);
-        @(negedge clk_core);
-        send_entry(e);
-      end
   endtask
 
   // FIGURE
