@@ -89,7 +89,7 @@ stage of the flow says so.
      - A ``ring_load`` held over a transfer copies a segment that has shifted.
      - high
      - The segment is copied into a staging register at the pulse, and the shadow takes it when the handshake is idle.
-     - ``reset`` (loads in every phase of a transfer)
+     - ``config`` (loads in each of eight ring cycles)
    * - S4
      - With slow history, a third group's first beat overwrites the waiting group's captured fields.
      - high
