@@ -51,7 +51,7 @@ def platform_files():
 
 def read_table(path):
     table = {"register": [], "path": [], "fanin": {}}
-    widths = {"parasitics": 2, "period": 2, "register": 6, "path": 8, "fanin": 5}
+    widths = {"parasitics": 2, "period": 2, "register": 6, "fanin": 5}
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.rstrip("\n").split("\t")
@@ -66,14 +66,53 @@ def read_table(path):
                 table["period"] = float(fields[1])
             elif kind == "register":
                 table["register"].append((fields[1], fields[2], fields[3], fields[5] == "1"))
-            elif kind == "path":
-                table["path"].append((fields[1], fields[2], fields[3], fields[4], fields[5],
-                                      float(fields[6]), float(fields[7])))
             else:
                 table["fanin"][fields[1]] = (fields[2], fields[3], fields[4])
     if "period" not in table or "parasitics" not in table:
         raise CheckError(f"{path}: no period or parasitics line")
     return table
+
+
+ROW = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)\s*$")
+
+
+def read_report(path):
+    # Worst path of every endpoint: (stage, start, start kind, clock, end, data path ps, slack ps).
+    # The data path is the data arrival at D minus the clock arrival at the
+    # launching register's clock pin, both as the report prints them.
+    paths = []
+    stage = None
+    current = None
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    for number, line in enumerate(lines):
+        words = line.split()
+        if line.startswith("STAGE "):
+            stage = words[1]
+        elif line.startswith("Startpoint: "):
+            description = line + " " + (lines[number + 1] if number + 1 < len(lines) else "")
+            clock = re.search(r"clocked by (\S+?)\)", description)
+            current = {"start": words[1], "kind": "port" if "input port" in description else "pin",
+                       "clock": clock.group(1) if clock else "-", "launch": None, "arrival": None}
+        elif line.startswith("Endpoint: ") and current is not None:
+            current["end"] = words[1]
+        elif current is not None and current["arrival"] is None:
+            row = ROW.match(line)
+            # The first row on the launching instance is its clock pin (CLK, or clk on the SRAM).
+            if row and current["launch"] is None and row.group(3).startswith(current["start"] + "/"):
+                current["launch"] = float(row.group(2))
+            elif line.strip().endswith("data arrival time"):
+                current["arrival"] = float(words[0])
+        elif current is not None and line.strip().endswith(("slack (MET)", "slack (VIOLATED)")):
+            if stage is None or "end" not in current:
+                raise CheckError(f"{path} line {number + 1}: path outside a stage")
+            if current["kind"] == "pin" and current["launch"] is None:
+                raise CheckError(f"{path} line {number + 1}: no clock pin of {current['start']} in the path")
+            delay = current["arrival"] - (current["launch"] or 0.0)
+            paths.append((stage, current["start"], current["kind"], current["clock"], current["end"] + "/D",
+                          delay, float(words[0])))
+            current = None
+    return paths
 
 
 def split_pin(pin):
@@ -146,6 +185,7 @@ def main():
 
     os.makedirs(args.out, exist_ok=True)
     table_path = os.path.join(args.out, "table.tsv")
+    report_path = os.path.join(args.out, "paths.rpt")
     log_path = os.path.join(args.out, "timing.log")
     exempt = [f"{stage}:*" for stage in args.delay_stages] + args.delay_taps
     try:
@@ -154,10 +194,11 @@ def main():
                 raise CheckError(f"missing {path}")
         lefs, libs = platform_files()
         environment = dict(os.environ, STAGE_LEFS=" ".join(lefs), STAGE_LIBS=" ".join(libs), STAGE_DEF=args.layout,
-                           STAGE_SDC=args.sdc, STAGE_SPEF=args.spef, STAGE_TABLE=table_path,
+                           STAGE_SDC=args.sdc, STAGE_SPEF=args.spef, STAGE_TABLE=table_path, STAGE_REPORT=report_path,
                            STAGE_SET_RC=os.path.join(PLATFORM, "setRC.tcl"), STAGE_EXEMPT=" ".join(exempt))
-        if os.path.exists(table_path):
-            os.remove(table_path)
+        for stale in (table_path, report_path):
+            if os.path.exists(stale):
+                os.remove(stale)
         script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_stage_fill.tcl")
         command = ["openroad", "-exit", "-no_init", "-threads", str(args.threads), script]
         with open(log_path, "w") as log:
@@ -171,6 +212,7 @@ def main():
                 errors = [line.strip() for line in log if "Error" in line or "ERROR" in line]
             raise CheckError(f"timing exit {result.returncode}: {errors[-1] if errors else 'no table'}")
         table = read_table(table_path)
+        table["path"] = read_report(report_path)
     except (OSError, CheckError, ValueError) as error:
         print(f"stage fill: FAIL, cannot run ({error})")
         return 1

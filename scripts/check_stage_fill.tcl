@@ -63,20 +63,16 @@ foreach cell [all_registers -cells] {
 }
 
 # WORST PATH PER STAGE
-# The data path runs from the clock edge at the launching register's clock pin
-# to the D pin: clock-to-Q and the logic, without clock latency or setup time.
-# The launch edge of clk_core is at 0, and the timer works in seconds.
+# One full report per stage, with the launch clock expanded so that the driver
+# can take the clock arrival at the launching register from it.
+set report $::env(STAGE_REPORT)
+close [open $report w]
 dict for {stage pins} $stage_pins {
-  set ends [find_timing_paths -to $pins -path_delay max -group_path_count [llength $pins] \
-    -endpoint_path_count 1 -unique_paths_to_endpoint]
-  foreach end $ends {
-    set delay [expr {([$end data_arrival_time] - [$end source_clk_latency]) * 1e12}]
-    set start [get_property $end startpoint]
-    set start_kind [expr {[llength [get_ports -quiet [get_full_name $start]]] ? "port" : "pin"}]
-    puts $out [join [list path $stage [get_full_name $start] $start_kind \
-      [get_full_name [get_property $end startpoint_clock]] [get_full_name [get_property $end endpoint]] \
-      [format %.2f $delay] [format %.2f [expr {[$end slack] * 1e12}]]] "\t"]
-  }
+  set marker [open $report a]
+  puts $marker "STAGE $stage"
+  close $marker
+  report_checks -to $pins -path_delay max -group_path_count [llength $pins] -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -format full_clock_expanded -digits 2 >> $report
 }
 
 # FAN-IN OF THE PURE DELAYS
