@@ -21,8 +21,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The platform sets DONT_USE_CELLS outright, so this one is an override. Beside
 # the platform's own bars, no new cell is RVT (hold repair lifts that for its
 # buffers), no flop is SLVT, and DFFHQx4 is out because it has no scan twin.
+# Clock inverters (CKINVDC) stay off data nets, since register cloning and the
+# fanout check count sinks through BUF, INV and HB cells alone.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
-  *_ASAP7_75t_R DFF*_ASAP7_75t_SL DFFHQx4_ASAP7*
+  *_ASAP7_75t_R DFF*_ASAP7_75t_SL DFFHQx4_ASAP7* CKINVDC*
 
 # SYNTHESIS
 export SYNTH_NETLIST_FILES ?= $(CFP_ROOT)/build/cfp/synth/cfp.v
