@@ -71,7 +71,7 @@ foreach net [$block getNets] {
 # them sooner, and its inputs, launched later, keep their hold. Its clock pin
 # (25 fF) gets a buffer of its own beside the macro, fed from a tree net near
 # it. The feed is then moved, in a few passes, to the net whose arrival brings
-# the pin nearest the lead. Each um to the feed point is priced at 0.3 ps, so
+# the pin nearest the lead. Each um to the feed point is priced at 0.2 ps, so
 # that no far net drags a long wire.
 set sram_lead 60.0
 set sram_buffer BUFx4_ASAP7_75t_L
@@ -81,7 +81,7 @@ proc ::nearest_tap {taps want x y} {
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y
     set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
-    set cost [expr {abs($arrival - $want) + 0.3 * $distance}]
+    set cost [expr {abs($arrival - $want) + 0.2 * $distance}]
     if {$best eq "" || $cost < [lindex $best 1]} {
       set best [list $net $cost]
     }
@@ -122,7 +122,7 @@ foreach inst [$block getInsts] {
   incr index
 }
 
-foreach pass {1 2 3} {
+foreach pass {1 2 3 4 5} {
   estimate_parasitics -placement
   set moved 0
   foreach feed $sram_feeds {
