@@ -5,7 +5,8 @@
 # LAYOUT UNDER CHECK
 # The final DEF once it exists, before that the newest placed DEF.
 CHECK_DIR := build/checks
-CHECK_PLACED_DEF := $(firstword $(shell ls -t $(wildcard build/cfp/*/place.def build/cfp/*/*/3_place.def) 2>/dev/null))
+CHECK_PLACED := $(wildcard build/cfp/*/place.def build/cfp/*/*/3_place.def)
+CHECK_PLACED_DEF := $(if $(CHECK_PLACED),$(firstword $(shell ls -t $(CHECK_PLACED))))
 CHECK_DEF ?= $(or $(wildcard $(FINAL_DEF)),$(CHECK_PLACED_DEF))
 CHECK_SPEF ?= $(if $(wildcard $(FINAL_DEF)),$(wildcard $(RESULTS)/6_final.spef))
 
