@@ -13,4 +13,5 @@ synth_first            synthesis     -187.4    n/a      n/a        n/a        n/
 synth_ideal_clocks     synthesis     -30       n/a      n/a        n/a        n/a    11,763
 place_scan_vt          placement     -2.2      -2.2     n/a        2 tracks   n/a    39,425
 cts_sram_lead          global route  +6.8      0        +10.0      1 track    n/a    40,411
+fanout_clock_inverters global route  +7.6      0        +10.0      2 tracks   n/a    40,364
 ====================== ============= ========= ======== ========== ========== ====== ============
