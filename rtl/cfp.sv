@@ -87,6 +87,7 @@ module cfp #(
   logic                grp_abandon;
   logic                grp_start_ok;
   logic                end_start_ok;
+  logic                idle_start_ok;
   logic [1:0]          s_rd_bank;
   logic [1:0]          s_wr_bank;
   logic                wr_last;
@@ -109,6 +110,7 @@ module cfp #(
     .ens_len       (ens_len),
     .grp_start_ok  (grp_start_ok),
     .end_start_ok  (end_start_ok),
+    .idle_start_ok (idle_start_ok),
     .iq_ready      (iq_ready_q),
     .first_held    (first_held),
     .vld_s         (vld_s),
@@ -141,6 +143,7 @@ module cfp #(
     .s_wr_bank     (s_wr_bank),
     .grp_start_ok  (grp_start_ok),
     .end_start_ok  (end_start_ok),
+    .idle_start_ok (idle_start_ok),
     .q_valid       (q_valid),
     .q_discard     (q_discard),
     .q_bank        (q_bank),

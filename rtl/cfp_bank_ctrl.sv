@@ -17,6 +17,7 @@ module cfp_bank_ctrl #(
   output logic [1:0] s_wr_bank,
   output logic       grp_start_ok,
   output logic       end_start_ok,
+  output logic       idle_start_ok,
   output logic       q_valid,
   output logic       q_discard,
   output logic [1:0] q_bank,
@@ -212,8 +213,10 @@ module cfp_bank_ctrl #(
     end
   end
 
-  // Start right after the running group, whose last frame is on the bus
+  // Start right after the running group, whose last frame is on the bus,
+  // and start with no group running
   assign end_start_ok = s_frame_odd ? ok_end_odd : ok_end_even;
+  assign idle_start_ok = ok_none;
 
   // A lost group pushes a discard entry like a start inside a group, so it
   // needs the same room. While vld_s is low, s_frame_first marks the beat on

@@ -11,6 +11,7 @@ module cfp_iq_in #(
   input  logic [4:0]            ens_len,
   input  logic                  grp_start_ok,
   input  logic                  end_start_ok,
+  input  logic                  idle_start_ok,
   output logic                  iq_ready,
   output logic                  first_held,
   output logic                  vld_s,
@@ -192,24 +193,35 @@ module cfp_iq_in #(
 
   assign end_next = ~start & last_next & (addr_next == 8'd255);
 
-  // A first beat taken at the port but not yet framed
-  assign first_held = (in_valid & in_first)
-                    | (~skid_empty & skid_first[0])
-                    | ((skid_count == 2'd2) & skid_first[1]);
+  // FIRST BEAT IN FLIGHT
+  // Set from the input register rather than from the skid buffer, to keep
+  // the buffer count off the configuration path.
+  logic first_wait;
+
+  assign first_held = (in_valid & in_first) | first_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_wait <= 1'b0;
+    end else begin
+      first_wait <= first_held & ~(take & start);
+    end
+  end
 
   // FIRST BEAT HOLD
   // The first beat of the next group must wait at the port while its start
-  // is not allowed. Ready is decided before the beats in flight are counted
-  // by the framing, so it falls as soon as the beat on offer could follow the
-  // last beat of the running group.
-  logic [1:0] in_flight;
-  logic [8:0] end_reach;
-  logic       end_near;
+  // is not allowed. Ready is decided before the framing has seen the beat in
+  // the input register, so it falls as soon as the beat on offer could follow
+  // the last beat of the running group. The skid buffer is empty by then,
+  // because beats inside a group are never held and ready stays low until the
+  // buffer has drained.
+  logic end_near;
 
-  assign in_flight = skid_count + 2'(in_valid);
-  assign end_reach = {1'b0, s_addr} + 9'(in_flight);
-  assign end_near = s_frame_last & (end_reach >= 9'd254);
-  assign first_blocked = running ? (end_near & ~end_start_ok) : (expecting & ~grp_start_ok);
+  assign end_near = s_frame_last & ((s_addr >= 8'd254) | ((s_addr == 8'd253) & in_valid));
+  logic next_start_ok;
+
+  assign next_start_ok = grp_end ? end_start_ok : idle_start_ok;
+  assign first_blocked = running ? (end_near & ~end_start_ok) : (expecting & ~next_start_ok);
 
   // Written out by case, so the start permission enters at the last gate.
   // A beat inside a group is never held, because no discard count runs then.
