@@ -4,6 +4,7 @@
 all: final
 
 include tools/tools.mk
+include mk/checks.mk
 
 # The testbench and model rules come with the simulator's own make include.
 ifneq ($(wildcard tools/sim.mk),)
