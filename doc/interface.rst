@@ -126,6 +126,10 @@ Resets
                                                      ``ring_load``. The core keeps its configuration.
    ================ ================================ ======================================================
 
+Each domain leaves reset on the second or third edge of its clock after the
+pin is released. ``ring_in`` and ``ring_load`` are ignored until then, and the
+IQ and history ports take no beat.
+
 After ``core_rst_n`` the core fetches the shadow again. ``iq_ready`` stays low
 until that first transfer completes, so the first group after a reset uses the
 programmed configuration, or the defaults if the shadow is not valid. The

@@ -566,6 +566,8 @@ module cfp_tb;
     repeat (4) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    // the ring domain leaves reset two edges after the pin
+    repeat (2) @(negedge ring_clk);
   endtask
 
   // RING ACCESS
@@ -776,6 +778,7 @@ module cfp_tb;
       end
     join
     wait_load(4);
+    @(negedge clk_core);
     send_entry(4);
     wait_outputs(4);
 
@@ -826,6 +829,7 @@ module cfp_tb;
         ring_reset();
       else
         core_reset(e);
+      @(negedge clk_core);
       send_entry(e);
       wait_outputs(e);
     end
