@@ -324,7 +324,6 @@ module cfp #(
 
   logic       hb_ready_q;
   logic       p31_valid;
-  logic       p31_drop;
   logic [9:0] p31_hist;
   logic [9:0] p31_disp;
 
@@ -347,20 +346,16 @@ module cfp #(
     .hist_ok       (hist_ok),
     .underrun_set  (underrun_set),
     .p31_valid     (p31_valid),
-    .p31_drop      (p31_drop),
     .p31_hist      (p31_hist),
     .p31_disp      (p31_disp)
   );
 
   // OUTPUT PAD
   logic        p32_valid;
-  logic        p32_drop;
   logic [19:0] p32_data;
   logic        p33_valid;
-  logic        p33_drop;
   logic [19:0] p33_data;
   logic        p34_valid;
-  logic        p34_drop;
   logic [19:0] p34_data;
   logic        p35_valid;
   logic [19:0] p35_data;
@@ -368,27 +363,21 @@ module cfp #(
   always_ff @(posedge be_clk) begin
     if (!core_rst_sync_n) begin
       p32_valid <= 1'b0;
-      p32_drop <= 1'b0;
       p32_data <= '0;
       p33_valid <= 1'b0;
-      p33_drop <= 1'b0;
       p33_data <= '0;
       p34_valid <= 1'b0;
-      p34_drop <= 1'b0;
       p34_data <= '0;
       p35_valid <= 1'b0;
       p35_data <= '0;
     end else begin
       p32_valid <= p31_valid;
-      p32_drop <= p31_drop;
       p32_data <= {p31_hist, p31_disp};
       p33_valid <= p32_valid;
-      p33_drop <= p32_drop;
       p33_data <= p32_data;
       p34_valid <= p33_valid;
-      p34_drop <= p33_drop;
       p34_data <= p33_data;
-      p35_valid <= p34_valid & ~p34_drop;
+      p35_valid <= p34_valid;
       p35_data <= p34_data;
     end
   end

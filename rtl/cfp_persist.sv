@@ -20,7 +20,6 @@ module cfp_persist (
   output logic        hist_ok,
   output logic        underrun_set,
   output logic        p31_valid,
-  output logic        p31_drop,
   output logic [9:0]  p31_hist,
   output logic [9:0]  p31_disp
 );
@@ -243,7 +242,6 @@ module cfp_persist (
   assign blend_round = blend_sum[17:8] + 10'(blend_up);
 
   always_ff @(posedge clk_be) begin
-    p31_drop <= p30_drop;
     p31_hist <= p30_hist;
     p31_disp <= p30_below ? {p30_bmode, 2'd0} : blend_round;
   end
@@ -260,7 +258,7 @@ module cfp_persist (
       p28_valid <= p27_valid;
       p29_valid <= p28_valid;
       p30_valid <= p29_valid;
-      p31_valid <= p30_valid;
+      p31_valid <= p30_valid & ~p30_drop;
     end
   end
 
