@@ -5,3 +5,31 @@ set flow_dir [file dirname [file normalize [info script]]]
 
 source $flow_dir/clone_registers.tcl
 source $flow_dir/scan_stitch.tcl
+
+# PORT BUFFERS
+# Port buffering passes by an input that drives flops alone (ring_rst_n into
+# its reset synchronizer). Such a port gets a buffer here, kept from later
+# repairs.
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$port getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -buffer_name [$port getName]_buffer -net_name [$port getName]_buffered]
+    set_dont_touch $buffer
+    puts "port buffers: [$port getName] buffered"
+  }
+}
