@@ -50,7 +50,10 @@ export POST_GLOBAL_PLACE_TCL = $(CFP_FLOW)/post_global_place.tcl
 
 # CTS
 export PRE_CTS_TCL = $(CFP_FLOW)/pre_cts.tcl
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The tree builder spends skew on timing unless it is bounded, and it had
+# delayed the IQ input registers 33 ps past the mean, where 30 is allowed.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+  -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
 # Port budgets follow the tree, so timing is repaired after it, in
 # post_cts.tcl, once the SDC has been read again.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -60,6 +63,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(CFP_FLOW)/pre_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(CFP_FLOW)/post_detail_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
