@@ -148,6 +148,7 @@ module cfp_tb;
   int unsigned  hb_random = 1;
   bit           iq_gaps = 1'b0;
   bit           iq_abort = 1'b0;
+  bit           iq_full_rate = 1'b0;          // no wait at group starts once the stream runs
 
   int           mon_entry = 0;
   int           mon_pixel = 0;
@@ -474,6 +475,8 @@ module cfp_tb;
       go = iq_valid && iq_ready === 1'b1;
       if (s == 0 && iq_valid && !go)
         first_waited[e] = 1'b1;
+      if (iq_full_rate && iq_valid && !go && (e > 0 || s > 0))
+        fail($sformatf("group %0d beat %0d: iq_ready low with full-rate history", e, s));
       @(negedge clk_core);
       if (go) begin
         last_progress = cycle;
@@ -875,6 +878,8 @@ module cfp_tb;
       $readmemh({folder, test_name, "_alt.hex"}, alt_mem, 0, entry_count * PIXELS - 1);
     mon_entry = next_output_entry(0);
     iq_gaps = test_name == "parity" || test_name == "gaps";
+    // Ensembles of 8 against 6 lanes with history at full rate leave the drain 512 cycles of margin
+    iq_full_rate = test_name == "workload";
     $display("test %s seed %0d: %0d groups", test_name, seed, entry_count);
 
     // power-up
