@@ -244,6 +244,9 @@ def case_first(rng):
         entry(cfg, 3),
         entry(cfg, 0, kind=MISSING, cut=8 * 256 + 5 * 256 + 77),   # a lost group and a partial count
         entry(cfg, 1),
+        entry(dict(cfg, ens_len=9), 2),                       # core reset and a load before it
+        entry(dict(cfg, ens_len=9), 3, kind=ABANDONED, cut=100),
+        entry(dict(cfg, ens_len=9), 0),
     ]
 
 

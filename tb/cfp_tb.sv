@@ -717,6 +717,18 @@ module cfp_tb;
     send_entry(13);
     wait_outputs(13);
     read_status(1, 0);
+
+    // An odd ensemble moves bank 1 into the next pair, so the group cut after it leaves a discard
+    // entry on bank 1. That drain reads nothing, while the next group writes the same bank.
+    core_reset(14);
+    read_status(0, 0);
+    load_config(schedule[14].cfg);
+    @(negedge clk_core);
+    send_entry(14);
+    send_entry(15);
+    send_entry(16);
+    wait_outputs(16);
+    read_status(1, 0);
   endtask
 
   task automatic run_drainreset();
