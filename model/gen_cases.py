@@ -99,10 +99,38 @@ def full_scale(rng):
     return frames
 
 
+def sparse(rng):
+    # Lone weak echoes (one frame of power 9) and loud echoes whose lag-one products are all zero, each
+    # loud one beside a weak one. The windows then reach a power sum of exactly 1 and a magnitude far
+    # below the power, the two ends of the normalizer's shift ranges.
+    frames = [[[0] * 256 for _ in range(LANES)] for _ in range(MAX_FRAMES)]
+    for lane in range(LANES):
+        a = 0
+        while a < 256:
+            pattern = rng.randrange(3)
+            if pattern == 0:
+                frames[0][lane][a] = model.sample_join(rng.choice((3, -3)), 0)
+                if rng.randrange(2):
+                    frames[1][lane][a] = model.sample_join(rng.choice((2, -2)), 0)
+                a += rng.randrange(3, 7)
+            elif pattern == 1:
+                amplitude = rng.randrange(40, 700)
+                for n in range(0, MAX_FRAMES, 2):
+                    frames[n][lane][a] = model.sample_join(*rng.choice(((amplitude, 0), (0, amplitude))))
+                if a + 1 < 256:
+                    frames[0][lane][a + 1] = model.sample_join(3, 0)
+                    frames[1][lane][a + 1] = model.sample_join(*rng.choice(((2, 0), (-2, 0), (0, 2), (0, -2))))
+                a += rng.randrange(2, 6)
+            else:
+                a += rng.randrange(1, 4)
+    return frames
+
+
 def make_pool():
     rng = random.Random(2024)
     pool = [scene(rng) for _ in range(4)]
     pool.append(full_scale(rng))
+    pool.append(sparse(rng))
     return pool
 
 
@@ -224,6 +252,7 @@ def case_fullscale(rng):
         entry(loud, 4, event=EVENT_LOAD),
         entry(random_config(rng, 8), 4, event=EVENT_LOAD),
         entry(dict(random_config(rng, 16), knee_step=0, sigma_thr=1023), 4, event=EVENT_LOAD),
+        entry(dict(random_config(rng, 8), noise_floor=0, persist_alpha=255, blend_thr=0), 5, event=EVENT_LOAD),
     ]
 
 
@@ -339,6 +368,16 @@ def saturation_reached():
     return limits["r1re"] == {False, True} and limits["r1im"] == {False, True} and limits["r0"]
 
 
+def extremes_reached():
+    pool = make_pool()
+    unit = weak = 0
+    for lane in range(LANES):
+        for sr, si, s0 in model.window(model.correlate([frame[lane] for frame in pool[5][:8]])):
+            unit += s0 == 1
+            weak += 0 < max(abs(sr), abs(si)) and max(abs(sr), abs(si)) << 13 < s0
+    return unit >= 20 and weak >= 20
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors into tests/cases.")
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
@@ -347,6 +386,8 @@ def main():
 
     if not saturation_reached():
         sys.exit("full-scale group does not reach every accumulator limit")
+    if not extremes_reached():
+        sys.exit("sparse group does not reach the normalizer's extremes")
 
     if not args.check:
         generate(args.out)

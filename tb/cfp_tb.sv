@@ -5,7 +5,7 @@ module cfp_tb;
   localparam int LANES = 6;
   localparam int PIXELS = LANES * 256;
   localparam int POOL_FRAMES = 16;
-  localparam int POOL_WORDS = 5 * POOL_FRAMES * 256;
+  localparam int POOL_WORDS = 6 * POOL_FRAMES * 256;
   localparam int MAX_ENTRIES = 48;
   localparam int SEGMENT_BITS = 69;
   localparam longint WATCHDOG_CYCLES = 30000;
