@@ -42,7 +42,7 @@ EVENT_LOAD_SHIFT = 4
 
 # Schedule word, most significant field first (160 bits)
 FIELDS = (
-    ("spare", 3), ("held", 1), ("history", 1), ("event", 4), ("arg", 4), ("hist", 4), ("kind", 4),
+    ("spare", 2), ("lone", 1), ("held", 1), ("history", 1), ("event", 4), ("arg", 4), ("hist", 4), ("kind", 4),
     ("cut", 12), ("pool", 4), ("frames", 5), ("alt", 59), ("cfg", 59),
 )
 
@@ -154,7 +154,7 @@ def random_config(rng, ens_len):
 
 def entry(cfg, pool, **extra):
     item = {"cfg": dict(cfg), "alt": None, "pool": pool, "kind": CHECKED, "cut": 0,
-            "hist": HIST_FULL, "event": EVENT_NONE, "arg": 0, "held": 0}
+            "hist": HIST_FULL, "event": EVENT_NONE, "arg": 0, "held": 0, "lone": 0}
     item.update(extra)
     return item
 
@@ -252,7 +252,9 @@ def case_fullscale(rng):
         entry(loud, 4, event=EVENT_LOAD),
         entry(random_config(rng, 8), 4, event=EVENT_LOAD),
         entry(dict(random_config(rng, 16), knee_step=0, sigma_thr=1023), 4, event=EVENT_LOAD),
-        entry(dict(random_config(rng, 8), noise_floor=0, persist_alpha=255, blend_thr=0), 5, event=EVENT_LOAD),
+        # The last beat comes alone after a bubble, and nothing follows it
+        entry(dict(random_config(rng, 8), noise_floor=0, persist_alpha=255, blend_thr=0), 5, event=EVENT_LOAD,
+              lone=1),
     ]
 
 

@@ -31,13 +31,15 @@ module cfp_tb;
   localparam int HIST_STARVED = 3;
   localparam int HIST_SLOW = 4;
   localparam int SLOW_GAP_CYCLES = 1200;
+  localparam int LONE_GAP_CYCLES = 8;
   localparam int EVENT_LOAD = 1;
   localparam int EVENT_SWEEP_CORE = 2;
   localparam int EVENT_SWEEP_RING = 3;
   localparam int EVENT_LOAD_SHIFT = 4;
 
   typedef struct packed {
-    logic [2:0]  spare;
+    logic [1:0]  spare;
+    logic        lone;                        // last beat alone after a bubble
     logic        held;                        // first beat waits for the drain of the group two before
     logic        history;                     // takes LANES x 256 history beats
     logic [3:0]  event_kind;
@@ -490,6 +492,8 @@ module cfp_tb;
         end
         s++;
         gap = iq_gap(s);
+        if (schedule[e].lone && s == count - 1)
+          gap = LONE_GAP_CYCLES;
       end
     end
     iq_valid = 1'b0;
