@@ -9,7 +9,9 @@ source $flow_dir/scan_stitch.tcl
 # PORT BUFFERS
 # Port buffering passes by an input that drives flops alone (ring_rst_n into
 # its reset synchronizer). Such a port gets a buffer here, kept from later
-# repairs.
+# repairs. A scan input gets a delay cell instead: its minimum input delay is
+# 0, and sign-off found its first flop clocked 30 ps after the mean at the
+# fast corner, 21 ps later than the flow's own reading.
 set block [ord::get_db_block]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -27,7 +29,8 @@ foreach port [$block getBTerms] {
     }
   }
   if {$bare} {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+    set cell [expr {[string match scan_in* [$port getName]] ? "HB4xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_L"}]
+    set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
       -buffer_name [$port getName]_buffer -net_name [$port getName]_buffered]
     set_dont_touch $buffer
     puts "port buffers: [$port getName] buffered"
