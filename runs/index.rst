@@ -3,8 +3,9 @@ Runs
 
 Each run that decided something has a record of its own in this folder. Slack
 is read at the slow corner and hold at the fast one, both with the SDC's
-derates and uncertainty. Synthesis figures are under ideal clocks, and its
-area counts standard cells alone.
+derates and uncertainty, and on extracted wires once the layout is routed.
+Synthesis figures are under ideal clocks, and its area counts standard cells
+alone.
 
 ====================== ============= ========= ======== ========== ========== ====== ============
 Run                    Stage reached WNS ps    TNS ps   Hold ps    Overflow   DRC    Area um2
@@ -14,4 +15,5 @@ synth_ideal_clocks     synthesis     -30       n/a      n/a        n/a        n/
 place_scan_vt          placement     -2.2      -2.2     n/a        2 tracks   n/a    39,425
 cts_sram_lead          global route  +6.8      0        +10.0      1 track    n/a    40,411
 fanout_clock_inverters global route  +7.6      0        +10.0      2 tracks   n/a    40,364
+route_first            final         +8.8      0        +7.8       4 tracks   0      40,414
 ====================== ============= ========= ======== ========== ========== ====== ============
