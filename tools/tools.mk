@@ -135,3 +135,51 @@ $(FINAL_GDS): $(FINAL_DB)
 $(FLOORPLAN_DEF): $(FLOORPLAN_DB)
 	DB=$< DEF=$(abspath $@) laypnr -exit -no_splash tools/write_def.tcl > $(BUILD)/floorplan_def.log 2>&1 \
 	  || { tail -20 $(BUILD)/floorplan_def.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Every view is taken from one routed database (VIEWS_DB, VIEWS_GDS). Each
+# Liberty is written by a session of its own with one corner's libraries, and
+# a last session in sta reads both back and compares them.
+VIEWS_DIR := $(BUILD)/views
+VIEWS_DB ?= $(FINAL_DB)
+VIEWS_GDS ?= $(FINAL_GDS)
+VIEWS_THREADS := 2
+VIEWS_SESSION := VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+  laypnr -threads $(VIEWS_THREADS) -exit -no_splash flow/views.tcl
+VIEWS_PLATFORM_LIBS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK)
+VIEWS_LIBS_ss := WC_NLDM_LIB_FILES
+VIEWS_LIBS_ff := BC_NLDM_LIB_FILES
+
+.PHONY: views
+views: $(addprefix $(VIEWS_DIR)/,cfp.gds cfp.lef cfp_ss.lib cfp_ff.lib cfp.v cfp.spef cfp.sdc liberty_check.log)
+
+$(VIEWS_DIR)/cfp.gds: $(VIEWS_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/cfp.sdc: constraints/cfp_func.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/cfp.lef $(VIEWS_DIR)/cfp.v $(VIEWS_DIR)/cfp.spef &: $(VIEWS_DB) flow/views.tcl
+	@mkdir -p $(@D)
+	VIEWS_STEP=layout RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(VIEWS_SESSION) > $(VIEWS_DIR)/layout.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/layout.log; exit 1; }
+	@grep "^views:" $(VIEWS_DIR)/layout.log
+
+# The fakeram model is typical only, so both corners read the same file.
+$(VIEWS_DIR)/cfp_%.lib: $(VIEWS_DIR)/cfp.spef constraints/cfp_views.sdc constraints/cfp_func.sdc
+	VIEWS_STEP=timing VIEWS_CORNER=$* VIEWS_SDC=$(abspath constraints/cfp_views.sdc) \
+	  CFP_CONSTRAINTS=$(abspath constraints) \
+	  VIEWS_LIBS="$$($(VIEWS_PLATFORM_LIBS) print-$(VIEWS_LIBS_$*) print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //')" \
+	  $(VIEWS_SESSION) > $(VIEWS_DIR)/timing_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
+
+$(VIEWS_DIR)/liberty_check.log: $(VIEWS_DIR)/cfp.lef $(VIEWS_DIR)/cfp_ss.lib $(VIEWS_DIR)/cfp_ff.lib
+	VIEWS_STEP=liberty_check VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_OUTPUT=out_valid VIEWS_INPUT=iq_valid \
+	  sta -no_splash -exit flow/views.tcl > $@.new 2>&1 \
+	  || { tail -5 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep "^views:" $@
