@@ -1,0 +1,65 @@
+===============
+cfp integration
+===============
+
+The cfp block is hardened flat on ASAP7, with its 18 SRAMs (fakeram
+``fakeram_256x128``) inside, and is placed at the top as one macro clocked by
+``clk_core`` at 680 ps and ``ring_clk`` at 20 ns. Its ports and their edges
+are given in *cfp interface*, section Ports.
+
+Views
+=====
+
+All views of a release come from one routed database. ``make views`` builds
+them under ``build/cfp/views``, from the final stage of the layout flow by
+default. The make variables ``VIEWS_DB`` and ``VIEWS_GDS`` point it at
+another database and its GDS.
+
+.. table:: Hand-off views
+
+   ================ ============================================================
+   file             contents
+   ================ ============================================================
+   ``cfp.gds``      layout of the block with the standard cells and SRAMs merged
+   ``cfp.lef``      abstract: die size, signal pins on M4 and M5, VDD and VSS
+                    on M9, every layer in use blocked over the die
+   ``cfp_ss.lib``   timing model at the slow corner (SS, 0.63 V, 100 C)
+   ``cfp_ff.lib``   timing model at the fast corner (FF, 0.77 V, 0 C)
+   ``cfp.v``        routed netlist, without fillers, decaps and taps
+   ``cfp.spef``     parasitics of the routed netlist, from one extraction
+   ``cfp.sdc``      functional constraints of the block
+   ================ ============================================================
+
+The build also checks the views before it ends:
+
+- the abstract has the die's size and a pin with a shape for every port;
+- each Liberty file reads back in OpenSTA with the same ports as the
+  abstract, and ``clk_core`` is a clock pin in both;
+- the clock-to-output of ``out_valid`` is smaller in the FF model than in
+  the SS model. Both values, and the setup time of ``iq_valid``, are printed.
+
+Notes on the timing models
+--------------------------
+
+- Each model is written with only its own corner's libraries loaded. With
+  both corners in one session the fast model would carry the slow
+  clock-to-output and hide hold misses at the top.
+- No driving cell is counted into the models. Both are written from the
+  functional constraints with their ``set_driving_cell`` lines left out, so
+  the top must time the drivers of the ports, ``clk_core`` included, with its
+  own cells and wires.
+- The clock tree of the block is inside the model (``min_clock_tree_path``
+  and ``max_clock_tree_path`` on each clock pin). The top's tree must allow
+  for that latency, and no source latency is added to it.
+- The derates of the functional constraints (0.95 early, 1.05 late, and 0.90
+  and 1.10 on the SRAM cells) are already in the arcs. The top should not
+  derate the cfp cell again.
+- The models are in functional mode, with ``scan_en`` and ``test_mode`` at 0.
+  These two ports have no arcs, and shift timing is not modelled. The
+  ``scan_in`` ports keep the setup and hold checks of their flops.
+- Exceptions with ``-to`` or ``-through`` are not carried into the models, so
+  the arcs of the crossings between ``clk_core`` and ``ring_clk`` can be
+  tighter than the block's own constraints.
+- The SRAM model is typical only, and both corners read that one view. Every
+  figure that rests on an SRAM arc, such as a path from an SRAM's read data
+  to an output, is an estimate at both corners.
