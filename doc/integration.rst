@@ -49,17 +49,17 @@ Notes on the timing models
   the top must time the drivers of the ports, ``clk_core`` included, with its
   own cells and wires.
 - The clock tree of the block is inside the model (``min_clock_tree_path``
-  and ``max_clock_tree_path`` on each clock pin). The top's tree must allow
-  for that latency, and no source latency is added to it.
+  and ``max_clock_tree_path`` on each clock pin), with no source latency.
+  The top's tree must allow for that latency.
 - The derates of the functional constraints (0.95 early, 1.05 late, and 0.90
   and 1.10 on the SRAM cells) are already in the arcs. The top should not
   derate the cfp cell again.
 - The models are in functional mode, with ``scan_en`` and ``test_mode`` at 0.
   These two ports have no arcs, and shift timing is not modelled. The
   ``scan_in`` ports keep the setup and hold checks of their flops.
-- Exceptions with ``-to`` or ``-through`` are not carried into the models, so
-  the arcs of the crossings between ``clk_core`` and ``ring_clk`` can be
-  tighter than the block's own constraints.
-- The SRAM model is typical only, and both corners read that one view. Every
-  figure that rests on an SRAM arc, such as a path from an SRAM's read data
-  to an output, is an estimate at both corners.
+- Exceptions with ``-to`` or ``-through`` are not carried into the models.
+  An arc whose path crosses between ``clk_core`` and ``ring_clk`` can
+  therefore be tighter than the block's own constraints.
+- The SRAM model is typical only, and both corners read that one view. Any
+  arc whose worst path starts or ends at an SRAM, or runs through one, is an
+  estimate at both corners.
