@@ -60,6 +60,21 @@ The figures come from the flow's own extraction and the clock arrivals from
 placement estimates. The global-route overflow lies on edges with free
 tracks beside them. Every cloned register stays within 29 leaf sinks.
 
+Sign-off of the last layout passed electrical (13 of 13) and missed one hold
+check by 5.2 ps at the fast corner, in both modes:
+
+::
+
+    fail hold/func/FF: -0.005182 ns (at least 0), scan_in[12] to
+      g_lane[5].u_lane.g_seam[4].entry[33]$_DFF_P_/SI; 1 of 43073 endpoints miss
+
+The flow reads this path as met. At the fast corner sign-off counts the port's
+zero input delay from a register at 191.5 ps and clocks the flop, behind the
+seam buffer's clock gate, at 223.5 ps. The flow reads the port registers'
+offsets and the port hold paths against its own reference, and the two part
+by up to 20 ps on such flops. Until the flow's reference follows sign-off's
+at each corner, the scan inputs need more delay than one HB4xp67 gives.
+
 Unchecked
 ---------
 
@@ -67,4 +82,4 @@ Unchecked
   its default feed. Sign-off's drop check, with the bump feed points, was not
   run.
 - Only slack, clocks and electrical of sign-off were run, on a netlist of
-  older RTL (commit ``6d97ab9``).
+  older RTL (commit ``6d97ab9``). The clocks check did not finish in time.
