@@ -1,0 +1,52 @@
+# PLACED LAYOUT FOR THE EARLY SIGN-OFF AND THE FLOORPLAN CHECK
+PLACE_DEF := $(BUILD)/place.def
+
+$(PLACE_DEF): $(PLACE_DB)
+	DB=$< DEF=$(abspath $@) laypnr -exit -no_splash tools/write_def.tcl > $(BUILD)/place_def.log 2>&1 \
+	  || { tail -20 $(BUILD)/place_def.log; exit 1; }
+
+# EQUIVALENCE OF THE ROUTED NETLIST WITH THE RTL
+# The reference is written from the RTL without scan_out, and the routed
+# netlist loses the same port in a copy, since the chains end there. The
+# checker refuses inputs through a link and in its working folder.
+FINAL_NETLIST := $(RESULTS)/6_final.v
+FINAL_EQUIV_DIR := $(BUILD)/equiv_final
+FINAL_EQUIV := $(FINAL_EQUIV_DIR)/pass
+FINAL_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+$(FINAL_EQUIV): $(FINAL_DB) $(RTL_FILES) scripts/strip_scan_out.py
+	rm -rf $(FINAL_EQUIV_DIR)
+	mkdir -p $(FINAL_EQUIV_DIR)/in
+	gatesyn ref --top cfp -I rtl $(foreach lib,$(FINAL_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(FINAL_EQUIV_DIR)/in/reference.v --findings $(FINAL_EQUIV_DIR)/in/reference.found $(RTL_FILES) \
+	  > $(FINAL_EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(FINAL_EQUIV_DIR)/reference.log; exit 1; }
+	python3 scripts/strip_scan_out.py $(FINAL_NETLIST) $(FINAL_EQUIV_DIR)/in/cfp.v
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/cfp.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: 'cfp'" \
+	  "verilog_design2_top: 'cfp'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(FINAL_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "clock: [clk_core, ring_clk]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "threads: $(EQUIV_THREADS)" \
+	  "budget_wall_s: 3600" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(FINAL_EQUIV_DIR)/job.yaml
+	cd $(realpath $(FINAL_EQUIV_DIR)) && eqcheck --config job.yaml
+	@touch $@
+
+# TOOLS ON THE MACHINE
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+	  command -v $$tool > /dev/null || { echo "missing command: $$tool"; exit 1; }; \
+	done
