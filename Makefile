@@ -4,6 +4,7 @@
 all: final
 
 include tools/tools.mk
+include tools/ci.mk
 include mk/checks.mk
 
 # The testbench and model rules come with the simulator's own make include.
@@ -24,11 +25,44 @@ route: $(ROUTE_DB)
 final: $(FINAL_DEF) $(FINAL_GDS)
 
 # SIGN-OFF
+# The own checks run even when the sign-off command fails, so that every miss
+# of one run is known.
 signoff: final
-	signoff run signoff/cfp.toml
+	signoff run signoff/cfp.toml; status=$$?; $(MAKE) --no-print-directory -k checks || status=1; exit $$status
 
 early: $(FLOORPLAN_DEF)
 	signoff run signoff/cfp.toml --early $(FLOORPLAN_DEF)
 
 clean:
 	rm -rf $(BUILD)
+
+# CI
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-routed ci-equiv
+CI_STEPS := ci-function ci-flow ci-early ci-floorplan ci-routed ci-equiv
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "--- $$step: FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/cfp.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+
+ci-flow: $(FINAL_DEF) $(FINAL_GDS)
+
+ci-early: $(PLACE_DEF)
+	signoff run signoff/cfp.toml --early $(PLACE_DEF) --out build/signoff/ci-early
+
+ci-floorplan: $(PLACE_DEF)
+	python3 scripts/check_floorplan.py $(PLACE_DEF) --netlist $(NETLIST)
+
+ci-routed: $(FINAL_DEF)
+	python3 scripts/check_flow.py --logs $(FLOW_WORK)/logs/asap7/cfp/base --def $(FINAL_DEF)
+	$(MAKE) --no-print-directory check-m7
+
+ci-equiv: $(FINAL_EQUIV)
