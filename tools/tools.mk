@@ -98,7 +98,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-FLOW_INPUTS := $(sort $(wildcard constraints/*.sdc flow/*.mk flow/*.tcl flow/*.py))
+FLOW_INPUTS := $(filter-out flow/views.tcl constraints/cfp_views.sdc,$(sort $(wildcard constraints/*.sdc flow/*.mk flow/*.tcl flow/*.py)))
 
 $(STAMPS)/flow.sha256: $(NETLIST) FORCE
 	$(call content_stamp,$(NETLIST) $(FLOW_INPUTS),laypnr --version)
