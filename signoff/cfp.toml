@@ -1,4 +1,4 @@
-include = "signoff/cfp.limits.toml"
+include = ["signoff/cfp.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -55,3 +55,13 @@ reason = "the shadow and its valid flag are frozen while the request or acknowle
 scheme = "qualified"
 from = ["u_cfg_core.status*"]
 reason = "the status is held while the request is high and is captured in the ring domain only under the synchronized request"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The specification budgets the scan ports in the shift mode only. In the
+# functional mode scan_en is low and the chains carry nothing, so the SDC gives
+# these ports zero delays and these entries record that, not a target.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
