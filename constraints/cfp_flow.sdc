@@ -10,3 +10,10 @@ source $::env(CFP_CONSTRAINTS)/cfp_func.sdc
 # keeps its bound. Sign-off holds both ports by case analysis, once per mode.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+
+# HOLD MARGIN AT THE INPUTS
+# The flow reads each port delay from a reference register of its own, which at
+# the fast corner can lie up to about 20 ps from the one that sign-off uses.
+# Repair therefore sees the inputs 25 ps earlier than the constraints give.
+set_input_delay {*}$core -min -25 [concat $iq_inputs $hb_inputs $core_scan_in]
+set_input_delay {*}$ring -min -25 [concat $ring_inputs [get_ports {scan_in[16]}]]
