@@ -12,9 +12,9 @@ proc ::clone_leaf_sinks { net inverted } {
     }
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]
-    if { [regexp {^(BUF|INV|HB)} $master_name] } {
+    if { [regexp {^(BUF|INV|HB|CKINV)} $master_name] } {
       lappend ::clone_tree $inst
-      set next_inverted [expr { [string match INV* $master_name] ? !$inverted : $inverted }]
+      set next_inverted [expr { [regexp {^(INV|CKINV)} $master_name] ? !$inverted : $inverted }]
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
           lappend sinks {*}[::clone_leaf_sinks [$output getNet] $next_inverted]

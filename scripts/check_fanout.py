@@ -7,7 +7,7 @@ import sys
 
 NAME_RULE = re.compile(r"^(rot|fidx|vld)_")
 FLOP_CELL = re.compile(r"^(DFF|SDF)")
-PASS_CELL = re.compile(r"^(BUF|INV|HB)")
+PASS_CELL = re.compile(r"^(BUF|INV|HB|CKINV)")
 TOKEN = re.compile(r"""
     (?P<space>\s+)
   | (?P<comment>//[^\n]*|/\*.*?\*/)
