@@ -10,9 +10,9 @@ CHECK_PLACED_DEF := $(if $(CHECK_PLACED),$(firstword $(shell ls -t $(CHECK_PLACE
 CHECK_DEF ?= $(or $(wildcard $(FINAL_DEF)),$(CHECK_PLACED_DEF))
 CHECK_SPEF ?= $(if $(wildcard $(FINAL_DEF)),$(wildcard $(RESULTS)/6_final.spef))
 
-.PHONY: checks check-latency check-xreset check-stage-fill check-vt check-m7
+.PHONY: checks check-latency check-xreset check-stage-fill check-vt check-m7 check-fanout check-scan check-outline
 
-checks: check-latency check-xreset check-stage-fill check-vt check-m7
+checks: check-latency check-xreset check-stage-fill check-vt check-m7 check-fanout check-scan check-outline
 
 # LATENCY
 LATENCY_RUNS := workload gaps-1 underrun-1 first-1
@@ -40,3 +40,17 @@ check-vt:
 check-m7:
 	@test -n "$(CHECK_DEF)" || { echo "m7: FAIL, no layout under build/cfp"; exit 1; }
 	python3 scripts/check_m7_reserved.py $(CHECK_DEF)
+
+# FANOUT OF ROTATION, FRAME-INDEX AND VALID REGISTERS
+check-fanout:
+	@test -f $(RESULTS)/6_final.v || { echo "fanout: FAIL, no final netlist"; exit 1; }
+	python3 scripts/check_fanout.py $(RESULTS)/6_final.v
+
+# SCAN SHIFT THROUGH EVERY CHAIN
+check-scan:
+	@test -f $(RESULTS)/6_final.v || { echo "scan: FAIL, no final netlist"; exit 1; }
+	python3 scripts/scan_shift.py $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt --models tb/models --work $(CHECK_DIR)/scan
+
+# OUTLINE, UTILIZATION, PINS AND MACROS
+check-outline: $(PLACE_DEF)
+	python3 scripts/check_floorplan.py $(PLACE_DEF) --netlist $(NETLIST)
