@@ -7,6 +7,40 @@ The cfp block is hardened flat on ASAP7, with its 18 SRAMs (fakeram
 ``clk_core`` at 680 ps and ``ring_clk`` at 20 ns. Its ports and their edges
 are given in *cfp interface*, section Ports.
 
+Clocks and resets
+=================
+
+- ``clk_core`` and ``ring_clk`` must both run while either reset is asserted,
+  because every flop except the two reset synchronizers resets synchronously.
+  At power-up both resets are asserted together.
+- Port budgets count from the mean clock arrival at the block's registers.
+  The top balances its own clock to that point. The mean insertion delay is
+  given by the timing models.
+- When ``core_rst_n`` is asserted, the frame-memory controller must restart
+  its history stream with the group that begins at the first ``iq_first``
+  beat taken after the reset. The clutter filter and the controller share the
+  SoC's reset with the block, so this holds when both restart at a group.
+- The configuration ring enters at ``ring_in`` and leaves at ``ring_out``.
+  The block's segment is 69 bits, laid out in *cfp interface*, section
+  Configuration registers.
+
+Floorplan constraints on the top
+================================
+
+- Pins lie on the edges given in *cfp interface*, section Ports, on M4 and
+  M5. The IQ pins face the clutter filter (west), the history pins the
+  frame-memory controller (north) and the output pins the scan converter
+  (east).
+- Every third M7 track over the whole block is left free for the
+  beamformer bus: the tracks at x = 0.016 + 0.192k um from the block's
+  origin. The block draws routing obstructions on them, and no wire or via of
+  the block, power included, lies there.
+- The block's power pins are its M9 straps (VDD and VSS). The static drop
+  was analysed with the chip's bumps modelled as 16 um pads at a 50 um pitch
+  for each rail, fed as points across each pad on those straps. The top's
+  own drop adds to the block's, so the 3% limit is shared between the
+  levels.
+
 Views
 =====
 
