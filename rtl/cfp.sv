@@ -26,20 +26,26 @@ module cfp #(
 
   // RESETS
   logic core_rst_sync_n;
+  logic core_port_enable;  // synchronizer output, ahead of the test bypass
   logic ring_rst_sync_n;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic ring_synced_n;     // the ring ports need no forcing
+  /* verilator lint_on UNUSEDSIGNAL */
 
   cfp_reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_rst_sync_n)
+    .rst_out_n (core_rst_sync_n),
+    .synced_n  (core_port_enable)
   );
 
   cfp_reset_sync u_ring_reset_sync (
     .clk       (ring_clk),
     .rst_in_n  (ring_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (ring_rst_sync_n)
+    .rst_out_n (ring_rst_sync_n),
+    .synced_n  (ring_synced_n)
   );
 
   // CONFIGURATION
@@ -383,11 +389,12 @@ module cfp #(
   end
 
   // PORTS
-  // The synchronized reset also forces the ready and valid outputs low
-  // without waiting for a clock edge.
-  assign iq_ready = iq_ready_q & core_rst_sync_n;
-  assign hb_ready = hb_ready_q & core_rst_sync_n;
-  assign out_valid = p35_valid & core_rst_sync_n;
+  // The synchronizer's own output forces the ready and valid outputs low
+  // without waiting for a clock edge. It is taken ahead of the test bypass, so
+  // the reset net's large buffer tree stays off these port paths.
+  assign iq_ready = iq_ready_q & core_port_enable;
+  assign hb_ready = hb_ready_q & core_port_enable;
+  assign out_valid = p35_valid & core_port_enable;
   assign out_data = p35_data;
 
   // Scan stitching replaces the tie-off and connects scan_in.

@@ -3,11 +3,11 @@ module cfp_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic synced_n
 );
 
   logic first_qn;
-  logic synced_n;
 
   // The cell stores the complement of D and offers only QN. SETN low forces
   // QN to 0 and RESETN low forces QN to 1, so the first stage is preset through
