@@ -17,3 +17,12 @@ unset_case_analysis [get_ports test_mode]
 # Repair therefore sees the inputs 25 ps earlier than the constraints give.
 set_input_delay {*}$core -min -25 [concat $iq_inputs $hb_inputs $core_scan_in]
 set_input_delay {*}$ring -min -25 [concat $ring_inputs [get_ports {scan_in[16]}]]
+
+# SETUP MARGIN AT THE PORTS
+# The same difference of reference registers applies to setup, so repair sees
+# every clk_core port budget 20 ps tighter than the constraints give.
+set_input_delay {*}$core -max 290 $iq_inputs
+set_input_delay {*}$core -max 360 $hb_inputs
+set_output_delay {*}$core -max 290 [get_ports iq_ready]
+set_output_delay {*}$core -max 360 [get_ports hb_ready]
+set_output_delay {*}$core -max 330 $out_ports

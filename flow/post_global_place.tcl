@@ -30,8 +30,11 @@ foreach port [$block getBTerms] {
   }
   if {$bare} {
     set cell [expr {[string match scan_in* [$port getName]] ? "HB4xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_L"}]
+    # Bus brackets stay out of the new names, since an instance or net named
+    # scan_in[0]_buffer is written escaped in the netlist and not in the SPEF.
+    set base [string map {[ _ ] _} [$port getName]]
     set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
-      -buffer_name [$port getName]_buffer -net_name [$port getName]_buffered]
+      -buffer_name ${base}_buffer -net_name ${base}_buffered]
     set_dont_touch $buffer
     puts "port buffers: [$port getName] buffered"
   }
