@@ -31,9 +31,18 @@ module cfp_reset_sync (
     .QN     (synced_n)
   );
 
+  // A third, synchronous stage feeds the domain's logic, so the asynchronous
+  // assertion reaches only flops and never the clock-gate enables. The ports
+  // are forced from synced_n, which asserts at once.
+  logic held_n;
+
+  always_ff @(posedge clk) begin
+    held_n <= synced_n;
+  end
+
   // In test mode the reset pin drives the domain directly, so the tester
-  // controls it in step with the shift clock and the two off-chain flops
-  // never hold the logic in an unknown reset state.
-  assign rst_out_n = test_mode ? rst_in_n : synced_n;
+  // controls it in step with the shift clock and the off-chain flops never
+  // hold the logic in an unknown reset state.
+  assign rst_out_n = test_mode ? rst_in_n : held_n;
 
 endmodule
