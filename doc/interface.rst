@@ -119,14 +119,14 @@ Resets
                     ``clk_core`` running             Configuration copies return to their defaults, the
                                                      history FIFO and drain queue empty, the sticky status
                                                      clears. ``iq_ready``, ``hb_ready`` and ``out_valid``
-                                                     are low from assertion until the second or third edge after release.
+                                                     are low from assertion until the logic has left reset.
    ``ring_rst_n``   4 ``ring_clk`` cycles, with      The segment, staging register, handshake, load count
                     ``ring_clk`` running             and shadow-valid flag clear. The shadow bits keep
                                                      their value but are not used until the next
                                                      ``ring_load``. The core keeps its configuration.
    ================ ================================ ======================================================
 
-Each domain leaves reset on the second or third edge of its clock after the
+Each domain leaves reset on the third or fourth edge of its clock after the
 pin is released. ``ring_in`` and ``ring_load`` are ignored until then, and the
 IQ and history ports take no beat.
 

@@ -319,13 +319,13 @@ module cfp_tb;
 
   // RING MODEL
   // The segment shifts on every ring_clk edge except a load edge. The reset synchronizer holds
-  // the ring domain in reset for two edges after ring_rst_n rises.
+  // the ring domain in reset for three edges after ring_rst_n rises.
   always @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       segment_model = '0;
       segment_known = '1;
       load_count = 0;
-      ring_hold = 2;
+      ring_hold = 3;
     end else if (ring_hold > 0) begin
       ring_hold--;
     end else if (ring_load) begin
@@ -573,8 +573,8 @@ module cfp_tb;
     repeat (4) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    // the ring domain leaves reset two edges after the pin
-    repeat (2) @(negedge ring_clk);
+    // the ring domain leaves reset three edges after the pin
+    repeat (3) @(negedge ring_clk);
   endtask
 
   // RING ACCESS
