@@ -2,10 +2,13 @@ include = ["signoff/cfp.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build/cfp"
+
 [files]
-synth = "build/cfp/synth/cfp.v"
-def = "build/cfp/final/cfp.def"
-gds = "build/cfp/final/cfp.gds"
+synth = "$build/synth/cfp.v"
+def = "$build/final/cfp.def"
+gds = "$build/final/cfp.gds"
 
 # MACROS
 [[macro]]
