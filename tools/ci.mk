@@ -41,7 +41,7 @@ $(FINAL_EQUIV): $(FINAL_DB) $(RTL_FILES) scripts/strip_scan_out.py
 	  "budget_wall_s: 3600" \
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > $(FINAL_EQUIV_DIR)/job.yaml
-	cd $(realpath $(FINAL_EQUIV_DIR)) && eqcheck --config job.yaml
+	cd "$$(realpath $(FINAL_EQUIV_DIR))" && eqcheck --config job.yaml
 	@touch $@
 
 # TOOLS ON THE MACHINE
