@@ -16,4 +16,5 @@ place_scan_vt          placement     -2.2      -2.2     n/a        2 tracks   n/
 cts_sram_lead          global route  +6.8      0        +10.0      1 track    n/a    40,411
 fanout_clock_inverters global route  +7.6      0        +10.0      2 tracks   n/a    40,364
 route_first            final         +8.8      0        +7.8       4 tracks   0      40,414
+signoff_first          sign-off      -7.4      -11.4    +9.1       n/a        0      40,350
 ====================== ============= ========= ======== ========== ========== ====== ============
