@@ -8,17 +8,21 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(DEF)
 
-# Cells and macros only, without wires, grid or tracks
+# Cells and macros with the placement density, or the routed signal wires
+# when ROUTED is set, without the grid, tracks or blockages
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
 set options {}
-foreach {control value} {
-  Nets/* false
-  Tracks/* false
-  Blockages/* false
-  Instances/Physical/* false
-  Misc/Instances/Names false
-  Misc/Instances/Pins false
-  {Heat Maps/Placement Density} true
-} {
+foreach {control value} [list \
+  Nets/* $routed \
+  Nets/Power false \
+  Nets/Ground false \
+  Tracks/* false \
+  Blockages/* false \
+  Instances/Physical/* false \
+  Misc/Instances/Names false \
+  Misc/Instances/Pins false \
+  {Heat Maps/Placement Density} [expr {!$routed}]] {
   lappend options -display_option [list $control $value]
 }
-save_image -width 900 {*}$options $::env(PNG)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 900}]
+save_image -width $width {*}$options $::env(PNG)
