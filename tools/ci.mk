@@ -31,7 +31,11 @@ $(FINAL_EQUIV): $(FINAL_DB) $(RTL_FILES) scripts/strip_scan_out.py
 	  "verilog_design1_top: 'cfp'" \
 	  "verilog_design2_top: 'cfp'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(FINAL_LIBS)))]" \
-	  "mode: replace" \
+	  "mode: reset" \
+	  "registers: free" \
+	  "reset: {core_rst_n: 0, ring_rst_n: 0}" \
+	  "reset_cycles: 6" \
+	  "settle_on: each_clock" \
 	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: [clk_core, ring_clk]" \

@@ -54,6 +54,10 @@ if {![llength $sources]} {
 # Logic is optimised across the module borders and only then grouped back into
 # its modules, so that the flat netlist names every cell after its unit.
 set_keep_hierarchy -all -across
+# The reset synchronizers keep their borders, so that the test bypass stays a
+# mux of its own and is never merged into the logic that it resets, where the
+# crossing check could not see that test_mode blocks the raw reset.
+set_keep_hierarchy cfp_reset_sync
 read_rtl -top cfp -include $root/rtl $sources
 read_sdc -read_dir /opt/signoff $root/constraints/cfp_func.sdc
 
