@@ -248,10 +248,14 @@ Resets
 
 ASAP7 scan flops have no asynchronous reset, so every flop resets
 synchronously and both clocks must run during reset. Each reset is asserted
-asynchronously into its ``cfp_reset_sync``, whose output also forces
-``iq_ready``, ``hb_ready`` and ``out_valid`` low at once. A reset clears only
-its own domain. The effect and minimum length of each reset are given in the
-*cfp interface*, section Resets.
+asynchronously into its ``cfp_reset_sync``: two flops with asynchronous set
+and reset (the only flops off the scan chains), whose output forces
+``iq_ready``, ``hb_ready`` and ``out_valid`` low at once, and a third,
+synchronous stage that resets the domain's logic. The third stage keeps the
+asynchronous assertion away from the clock-gate enables. In test mode the
+reset pin drives the logic directly, so that the tester controls it. A reset
+clears only its own domain. The effect and minimum length of each reset are
+given in *cfp interface*, section Resets.
 
 Configuration
 -------------
