@@ -316,3 +316,15 @@ freeze.
   (at most 28% of cells), RVT hold buffers.
 
 Figures that rest on the SRAM's typical-only timing model are estimates.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``1dd841c``, after the first whole sign-off run.
+The frozen outline is a die of 303.912 x 217.080 um (65,973 um²) with a core
+of 294.840 x 210.600 um, which the synthesized cells with scan flops
+(13,195 um²) and the 18 SRAMs (25,281 um²) fill to 61.96% at the start. The
+band between the SRAM rows is 42.4 um and the east region about 74 um, both
+wider than the first estimate because the netlist is larger than planned.
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, recorded in its commit message.
