@@ -51,7 +51,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/cfp.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run signoff/cfp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-flow: $(FINAL_DEF) $(FINAL_GDS)
 
