@@ -42,7 +42,22 @@ module cfp_reset_sync (
 
   // In test mode the reset pin drives the domain directly, so the tester
   // controls it in step with the shift clock and the off-chain flops never
-  // hold the logic in an unknown reset state.
-  assign rst_out_n = test_mode ? rst_in_n : held_n;
+  // hold the logic in an unknown reset state. The select is built of kit
+  // cells because synthesis otherwise adds the consensus term of the mux,
+  // which passes the raw reset on structurally even with test_mode low.
+  logic functional;
+
+  INVx1_ASAP7_75t_L u_test_inv (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_L u_test_mux (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional),
+    .B2 (held_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule
