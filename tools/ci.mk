@@ -36,7 +36,6 @@ $(FINAL_EQUIV): $(FINAL_DB) $(RTL_FILES) scripts/strip_scan_out.py
 	  "reset: {core_rst_n: 0, ring_rst_n: 0}" \
 	  "reset_cycles: 6" \
 	  "settle_on: each_clock" \
-	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: [clk_core, ring_clk]" \
 	  "control_rule: off" \
