@@ -57,10 +57,14 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out]
 # Scan ports, with no outside budget here since the chains shift in shift mode only
 set core_scan_in [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[16]}]]
 set core_scan_out [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[16]}]]
-set_input_delay {*}$core 0 $core_scan_in
-set_output_delay {*}$core 0 $core_scan_out
-set_input_delay {*}$ring 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$ring 0 [get_ports {scan_out[16]}]
+set_input_delay {*}$core -max 10 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 10 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 10 [get_ports {scan_in[16]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$ring -max 10 [get_ports {scan_out[16]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[16]}]
 
 # CLOCK CROSSINGS
 # Every path between the domains ends in a two-flop synchronizer (req, ack) or

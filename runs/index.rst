@@ -17,4 +17,6 @@ cts_sram_lead          global route  +6.8      0        +10.0      1 track    n/
 fanout_clock_inverters global route  +7.6      0        +10.0      2 tracks   n/a    40,364
 route_first            final         +8.8      0        +7.8       4 tracks   0      40,414
 signoff_first          sign-off      -7.4      -11.4    +9.1       n/a        0      40,350
+signoff_second         sign-off      pass      0        pass       n/a        0      40,232
+signoff_third          sign-off      +15.7     0        +8.8       n/a        0      40,198
 ====================== ============= ========= ======== ========== ========== ====== ============
