@@ -41,7 +41,7 @@ $(FINAL_EQUIV): $(FINAL_DB) $(RTL_FILES) scripts/strip_scan_out.py
 	  "control_rule: off" \
 	  "constants: {scan_en: 0, test_mode: 0}" \
 	  "threads: $(EQUIV_THREADS)" \
-	  "budget_wall_s: 3600" \
+	  "budget_wall_s: 1800" \
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > $(FINAL_EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(FINAL_EQUIV_DIR))" && eqcheck --config job.yaml
