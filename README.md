@@ -59,7 +59,11 @@ Closed:
 
 Open:
 
-- The items of `signoff/pending`.
+- The items of `signoff/pending`: the proof of the routed netlist against the
+  RTL by the equivalence program was undecided after 25 minutes, while
+  sign-off's own equivalence and RTL checks pass on the same layout.
+- DRC and the record of figures (`runs/signoff.csv`) had not reported from
+  the third run when these figures were written.
 - A whole sign-off run on the layout of the latest RTL has not been made.
 - RTL freeze is declared at commit `1dd841c`, and one later change carries
   its reason from the crossing report.
