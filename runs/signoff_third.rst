@@ -39,8 +39,11 @@ rtl         ERROR      the RTL changed in the working tree during the run
 =========== ========== ===================================================
 
 Lock, design, size, placement, structure, grid, macros, corners,
-constrained and exceptions passed. DRC, mutants, goals and the record had not
-reported when this record was written.
+constrained, exceptions, DRC (3 of 3), mutants and goals passed, and the run
+wrote its figures to ``runs/signoff.csv`` (power 183.5 mW on the workload,
+setup +15.7 ps, hold +8.8 ps). The verdict line read::
+
+    SIGNOFF FAIL cfp (not signed off): 25 passed; failed: rtl, crossings, sdc
 
 Fixes and the check that followed
 ---------------------------------

@@ -39,7 +39,8 @@ SRAM model, so every figure that involves an SRAM is an estimate.
 | fanout | at most 32 sinks | 29 | fanout check |
 | throughput | 256 cycles per ensemble frame | 256 | bench figure `frame_cycles` |
 | scan | 16 chains on clk_core, 1 on ring_clk | all 17 shift | scan shift check (commit `514679f`) |
-| router DRC, LVS | none | 0 router violations, LVS passed | sign-off routing, lvs |
+| DRC, LVS | none | 0 router violations, DRC and LVS passed | sign-off routing, drc, lvs |
+| power | about 100 mW planned | 183.5 mW on the workload | sign-off power (estimate) |
 
 ## Status
 
@@ -52,7 +53,7 @@ Closed:
   bars. Three mutants survive, each explained in `runs/mutants_first.rst`.
 - Timing in both modes at SS, TT and FF, parasitics, electrical rules, clocks,
   constraints, exceptions, power, placement, grid, macros, routing, LVS,
-  structure and equivalence, in the run above.
+  structure, equivalence, DRC, gate simulation and mutants, in the run above.
 - The reset crossing, which failed in that run, passes on the layout of
   commit `8adc9db` (a crossing-only run, recorded with the third run).
 - The own checks listed in the table.
@@ -62,8 +63,8 @@ Open:
 - The items of `signoff/pending`: the proof of the routed netlist against the
   RTL by the equivalence program was undecided after 25 minutes, while
   sign-off's own equivalence and RTL checks pass on the same layout.
-- DRC and the record of figures (`runs/signoff.csv`) had not reported from
-  the third run when these figures were written.
+- The fix of the scan ports' functional-mode delays has not yet been judged
+  by a sign-off run.
 - A whole sign-off run on the layout of the latest RTL has not been made.
 - RTL freeze is declared at commit `1dd841c`, and one later change carries
   its reason from the crossing report.
