@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 170000                  # ceiling: twice the planned 85,000
+cells = 85000                   # planned size; synthesis may reach 1.5 times it
 
 [limits]
 ir_drop_pct = 3                 # static drop on each rail
@@ -70,3 +70,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_frame_cycles"   # sustained workload, cycles per ensemble frame
 max = 256
+
+[[goal]]
+figure = "die_area_um2"         # outline frozen at RTL freeze: 303.912 x 217.080 um
+max = 65974
