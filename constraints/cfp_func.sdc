@@ -54,7 +54,11 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 8000 [get_ports ring_out]
 set_output_delay {*}$ring -min 0 [get_ports ring_out]
 
-# Scan ports, with no outside budget here since the chains shift in shift mode only
+# Scan ports
+# The chains shift in shift mode only, where cfp_shift.sdc budgets these ports.
+# Here scan_in reaches no register, and scan_out follows the last flop of its
+# chain, so a 10 ps maximum (above zero, as sign-off asks) and a zero minimum
+# leave that flop the whole period and keep its hold checked.
 set core_scan_in [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[16]}]]
 set core_scan_out [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[16]}]]
 set_input_delay {*}$core -max 10 $core_scan_in

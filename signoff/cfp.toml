@@ -61,10 +61,13 @@ reason = "the status is held while the request is high and is captured in the ri
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # The specification budgets the scan ports in the shift mode only. In the
-# functional mode scan_en is low and the chains carry nothing, so the SDC gives
-# these ports zero delays and these entries record that, not a target.
+# functional mode scan_en is low, so scan_in reaches no register and scan_out
+# only mirrors the last flop of its chain. The SDC gives these ports a 10 ps
+# maximum (sign-off wants one above zero) and a zero minimum against the mean
+# clock arrival, so the chain ends keep nearly the whole period and their hold,
+# and these entries state exactly that. They set no target of their own.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 0.01]
