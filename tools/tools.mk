@@ -92,16 +92,21 @@ $(EQUIV_PASS): $(NETLIST)
 # laypnr. Its own synthesis files are copied in here and marked old (-o), or
 # every call of the flow would redo every stage. When the netlist, the
 # constraints or the flow settings change, the flow's folder starts afresh.
+# The router pads ends that meet the hold margin narrowly unless told not to.
+# On the first layout with chains ordered by clock arrival, 15 ends that
+# missed by under 1 ps took 3,005 buffers at global route without it.
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(FLOW_CORES) \
+  HOLD_REPAIR_ARGS=-hold_missed_only \
+  POST_DETAIL_ROUTE_TCL=$(abspath tools/hooks/post_detail_route.tcl) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-FLOW_INPUTS := $(filter-out flow/views.tcl constraints/cfp_views.sdc,$(sort $(wildcard constraints/*.sdc flow/*.mk flow/*.tcl flow/*.py)))
+FLOW_INPUTS := $(filter-out flow/views.tcl flow/picture.tcl constraints/cfp_views.sdc,$(sort $(wildcard constraints/*.sdc flow/*.mk flow/*.tcl flow/*.py tools/hooks/*.tcl)))
 
 $(STAMPS)/flow.sha256: $(NETLIST) FORCE
-	$(call content_stamp,$(NETLIST) $(FLOW_INPUTS),laypnr --version)
+	$(call content_stamp,$(NETLIST) $(FLOW_INPUTS),laypnr --version; echo '$(FLOW)')
 
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/flow.sha256
 	rm -rf $(FLOW_WORK)
