@@ -1,5 +1,6 @@
 CFP_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 CFP_ROOT := $(abspath $(CFP_FLOW)/..)
+export CFP_FLOW_DIR = $(CFP_FLOW)
 
 export DESIGN_NAME = cfp
 export DESIGN_NICKNAME = cfp
@@ -58,12 +59,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
 # post_cts.tcl, once the SDC has been read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CFP_FLOW)/post_cts.tcl
-# Hold inside the block reads a few ps worse in flat timing at the top (ps)
-export HOLD_SLACK_MARGIN = 10
+# Hold margin from the gap between the flow's routed hold and sign-off's at
+# the fast corner: the flow read 1.9 and 8.3 ps below sign-off on two layouts
+# and 1.3 ps above it on the first one with reordered chains. 3 ps covers the
+# largest gap with 1.7 ps to spare (ps).
+export HOLD_SLACK_MARGIN = 3
+# The flow passes its own hold margin to the routing stage under this name.
+export CFP_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(CFP_FLOW)/pre_global_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(CFP_FLOW)/post_detail_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

@@ -146,6 +146,7 @@ puts "post_cts: $index SRAM clock pins joined to the register tree"
 estimate_parasitics -placement
 ::report_clock_arrivals
 ::report_port_registers
+source $flow_dir/scan_restitch.tcl
 
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets count from the registers' mean clock arrival, which is known

@@ -10,7 +10,7 @@ CHECK_PLACED_DEF := $(if $(CHECK_PLACED),$(firstword $(shell ls -t $(CHECK_PLACE
 CHECK_DEF ?= $(or $(wildcard $(FINAL_DEF)),$(CHECK_PLACED_DEF))
 CHECK_SPEF ?= $(if $(wildcard $(FINAL_DEF)),$(wildcard $(RESULTS)/6_final.spef))
 
-.PHONY: checks check-latency check-xreset check-stage-fill check-vt check-m7 check-fanout check-scan check-outline
+.PHONY: checks check-latency check-xreset check-stage-fill check-vt check-m7 check-fanout check-scan check-outline hold-census
 
 checks: check-latency check-xreset check-stage-fill check-vt check-m7 check-fanout check-scan check-outline
 
@@ -54,3 +54,9 @@ check-scan:
 # OUTLINE, UTILIZATION, PINS AND MACROS
 check-outline: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py $(PLACE_DEF) --netlist $(NETLIST)
+
+# HOLD BUFFERS BY PATH CLASS
+# A report, not a check: scan input, functional and port paths.
+hold-census:
+	@test -f $(RESULTS)/6_final.v || { echo "hold census: FAIL, no final netlist"; exit 1; }
+	python3 scripts/hold_census.py $(RESULTS)/6_final.v
