@@ -4,8 +4,9 @@ cfp integration
 
 The cfp block is hardened flat on ASAP7, with its 18 SRAMs (fakeram
 ``fakeram_256x128``) inside, and is placed at the top as one macro clocked by
-``clk_core`` at 680 ps and ``ring_clk`` at 20 ns. Its ports and their edges
-are given in *cfp interface*, section Ports.
+``clk_core`` at 680 ps and ``ring_clk`` at 20 ns. The SoC holds two copies,
+one for each half of the probe aperture. Its ports and their edges are given
+in *cfp interface*, section Ports.
 
 Clocks and resets
 =================
@@ -13,9 +14,8 @@ Clocks and resets
 - ``clk_core`` and ``ring_clk`` must both run while either reset is asserted,
   because every flop except the two reset synchronizers resets synchronously.
   At power-up both resets are asserted together.
-- Port budgets count from the mean clock arrival at the block's registers.
-  The top balances its own clock to that point. The mean insertion delay is
-  given by the timing models.
+- Port budgets count from the mean clock arrival at the block's registers
+  (section Port budgets). The top balances its own clock to that point.
 - When ``core_rst_n`` is asserted, the frame-memory controller must restart
   its history stream with the group that begins at the first ``iq_first``
   beat taken after the reset. The clutter filter and the controller share the
@@ -24,53 +24,229 @@ Clocks and resets
   The block's segment is 69 bits, laid out in *cfp interface*, section
   Configuration registers.
 
+Port budgets
+============
+
+A budget is the share of the clock period that the top may use outside the
+block: an input's data arrives at most the budget after the reference edge,
+and an output's data is needed at most the budget before the next one. The
+reference is the mean clock arrival at the block's registers, counted from
+the ideal edge ahead of the port's driving cell. The timer takes a register's
+late arrival for a ``-max`` delay and its early arrival for a ``-min`` delay,
+so we count the ``-max`` budgets from the mean late arrival at SS and the
+``-min`` budgets from the mean early arrival at FF.
+
+.. table:: Budgets (ps)
+
+   ============================================ ========== ============= ============= ==============
+   ports                                        clock      func ``-max`` func ``-min`` shift ``-max``
+   ============================================ ========== ============= ============= ==============
+   ``iq_valid``, ``iq_first``, ``iq_data``      clk_core   270           0             3000
+   ``iq_ready``                                 clk_core   270           0             3000
+   ``hb_valid``, ``hb_data``                    clk_core   340           0             3000
+   ``hb_ready``                                 clk_core   340           0             3000
+   ``out_valid``, ``out_data``                  clk_core   310           0             3000
+   ``ring_in``, ``ring_load``, ``ring_out``     ring_clk   8000          0             3000
+   ``scan_in``, ``scan_out`` [15:0]             clk_core   10            0             3000
+   ``scan_in``, ``scan_out`` [16]               ring_clk   10            0             3000
+   ``scan_en``, ``test_mode``                   clk_core   held          held          3000
+   ============================================ ========== ============= ============= ==============
+
+Every ``-min`` budget in shift mode is 0 as well. The resets have no budget.
+They are bounded inside the block to one ``clk_core`` period.
+
+The hand-off constraints write each budget as a plain number against its
+clock, with the reference added (inputs) or taken off (outputs). The numbers
+come from the routed layout at each build and are listed in the header of
+both files. For cfp4 they are:
+
+.. table:: References of cfp4 (ps)
+
+   ========== ===================== ======================
+   clock      ``-max``: late, SS    ``-min``: early, FF
+   ========== ===================== ======================
+   clk_core   355.6                 184.1
+   ring_clk   187.5                 95.1
+   ========== ===================== ======================
+
+One file serves both corners, so setup must be read at SS and hold at FF. At
+the other corner a budget lies off its reference by the difference of the
+corners' means (on clk_core 119 ps for ``-min`` at SS and 143 ps for ``-max``
+at FF), and a run at SS shows false hold misses at the inputs. In functional
+mode the scan outputs have a budget narrower than the distance between the
+two references (171 ps on clk_core). Their ``-max`` delay is raised to their
+``-min`` delay, which only makes their setup tighter.
+
+Timed with these constraints on the views' netlist and parasitics, the port
+slacks of cfp4 lie within 11 ps of sign-off's for setup at SS and within 6 ps
+for hold at FF.
+
+Clock tree
+==========
+
+``flow/clock_report.tcl`` measures the clock arrival at every register of
+the routed layout, for each mode and corner, in ``clocks_MODE_CORNER.tsv``
+of the views folder. A register's arrival is the midpoint between its early
+and late arrival. The SRAMs and the clock gates are counted apart. The shift
+mode gives the same arrivals as the functional mode.
+
+.. table:: Clock arrival at the registers of cfp4 (ps, both modes)
+
+   ========== ====== =========== ====== ===== ===== ====== ===================
+   clock      corner registers   mean   min   max   skew   SRAM clock pins
+   ========== ====== =========== ====== ===== ===== ====== ===================
+   clk_core   SS     19,978      329.4  317.0 359.6 42.6   272.8 to 289.4
+   clk_core   FF     19,978      198.6  186.7 218.8 32.1   165.1 to 177.5
+   ring_clk   SS     205         174.3  173.1 177.1 4.0
+   ring_clk   FF     205         102.3  100.8 110.8 10.0
+   ========== ====== =========== ====== ===== ===== ====== ===================
+
+The arrivals count from the ideal edge ahead of the port's driving cell
+(``BUFx2_ASAP7_75t_R`` in the constraints). On ``clk_core`` the driving cell
+and the port's wire take 7.5 to 10.3 ps of it at SS and 4.2 to 5.4 ps at FF,
+which the top replaces with its own. The SRAM clock pins rest on the SRAM's typical-only
+model, so their figures are estimates. The closing layout's figures are those
+of its own build.
+
 Floorplan constraints on the top
 ================================
 
-- Pins lie on the edges given in *cfp interface*, section Ports, on M4 and
-  M5. The IQ pins face the clutter filter (west), the history pins the
-  frame-memory controller (north) and the output pins the scan converter
-  (east).
-- Every third M7 track over the whole block is left free for the
-  beamformer bus: the tracks at x = 0.016 + 0.192k um from the block's
-  origin. The block draws routing obstructions on them, and no wire or via of
-  the block, power included, lies there.
-- The block's power pins are its M9 straps (VDD and VSS). The static drop
-  was analysed with the chip's bumps modelled as 16 um pads at a 50 um pitch
-  for each rail, fed as points across each pad on those straps. The top's
-  own drop adds to the block's, so the 3% limit is shared between the
-  levels.
+Pins
+----
+
+.. table:: Pins of cfp4 (um from the block's origin)
+
+   ======================================================= ====== ===== ======================
+   ports                                                   edge   layer span
+   ======================================================= ====== ===== ======================
+   ``iq_valid``, ``iq_first``, ``iq_data``, ``iq_ready``   west   M4    y = 89.3 to 116.1
+   ``hb_valid``, ``hb_data``, ``hb_ready``                 north  M5    x = 247.4 to 252.5
+   ``out_valid``, ``out_data``                             east   M4    y = 125.6 to 127.5
+   clocks, resets, ring, scan and test ports               south  M5    x = 156.8 to 297.3
+   ``VDD``, ``VSS``                                        top    M9    straps over the die
+   ======================================================= ====== ===== ======================
+
+The IQ pins face the clutter filter, the history pins the frame-memory
+controller and the output pins the scan converter. Each signal pin is
+24 nm wide and 84 nm deep, on a track of its layer. The exact places are in
+the abstract.
+
+M7 reservation
+--------------
+
+Every third M7 track over the whole block is left free for the beamformer
+bus: the tracks at x = 0.016 + 0.192k um from the block's origin (k = 0 to
+1582). No wire or via of the block, power included, lies there.
+
+The abstract blocks M1 to M6, M8 and M9 over the whole die, as it does M7
+except for one opening over each reserved track. An opening is 0.096 um
+wide, centred on the track: one M7 wire of minimum width (0.032 um) with the
+minimum spacing (0.032 um) on either side. The obstructions between the
+openings cover the block's own M7 wires and straps on the two free tracks.
+Over the block the bus must run on the reserved tracks alone, straight and
+on M7, with no via.
+
+Placement
+---------
+
+- Each copy is placed in R0 or in MX (mirrored about the x axis). Both keep
+  the reserved tracks at the same x, so the copies' openings line up with
+  the bus.
+- The block's origin must lie on a multiple of 0.192 um in x, so that the
+  reserved tracks fall on the bus tracks and the M5 pins on M5 tracks, and on
+  a multiple of 0.048 um in y, for the M4 pins. This assumes the top keeps the
+  platform's track offsets (M7 from 0.016 um, M4 and M5 from 0.012 um).
+- MY and R180 are not allowed. The die is 303.912 um wide, so a mirrored copy
+  puts its reserved tracks 8 nm off the M7 grid wherever its M5 pins lie on
+  their tracks.
+
+Power
+-----
+
+The block's power pins are its M9 straps (VDD and VSS). The static drop was
+analysed with the chip's bumps modelled as 16 um pads at a 50 um pitch for
+each rail, fed as points across each pad on those straps. The top's own drop
+adds to the block's, so the 3% limit covers both levels together.
 
 Views
 =====
 
-All views of a release come from one routed database. ``make views`` builds
+All views of a release come from one routed layout. ``make views`` builds
 them under ``build/cfp/views``, from the final stage of the layout flow by
-default. The make variables ``VIEWS_DB`` and ``VIEWS_GDS`` point it at
-another database and its GDS.
+default. The make variables ``VIEWS_DB``, ``VIEWS_DEF`` and ``VIEWS_GDS``
+point it at another database with its DEF and GDS, and ``VIEWS_SIGNOFF`` at
+sign-off's run on that DEF.
 
 .. table:: Hand-off views
 
-   ================ ============================================================
-   file             contents
-   ================ ============================================================
-   ``cfp.gds``      layout of the block with the standard cells and SRAMs merged
-   ``cfp.lef``      abstract: die size, signal pins on M4 and M5, VDD and VSS
-                    on M9, every layer in use blocked over the die
-   ``cfp_ss.lib``   timing model at the slow corner (SS, 0.63 V, 100 C)
-   ``cfp_ff.lib``   timing model at the fast corner (FF, 0.77 V, 0 C)
-   ``cfp.v``        routed netlist, without fillers, decaps and taps
-   ``cfp.spef``     parasitics of the routed netlist, from one extraction
-   ``cfp.sdc``      functional constraints of the block
-   ================ ============================================================
+   ================== ==========================================================
+   file               contents
+   ================== ==========================================================
+   ``cfp.gds``        layout of the block with the standard cells and SRAMs
+   ``cfp.lef``        abstract: die size, signal pins on M4 and M5, VDD and VSS
+                      on M9, every layer in use blocked but for the M7 openings
+   ``cfp_ss.lib``     timing model at the slow corner (SS, 0.63 V, 100 C)
+   ``cfp_ff.lib``     timing model at the fast corner (FF, 0.77 V, 0 C)
+   ``cfp.v``          routed netlist, without fillers, decaps and taps
+   ``cfp.spef``       parasitics of the routed netlist, from one extraction
+   ``cfp_func.sdc``   functional constraints, with plain port delays
+   ``cfp_shift.sdc``  scan shift constraints, with plain port delays
+   ================== ==========================================================
 
-The build also checks the views before it ends:
+Both constraint files are generated by ``scripts/write_views_sdc.py`` from
+the constraints that sign-off reads, whose port delays count from a
+reference register. They write each delay as a number, keep every exception
+with its comment, and need nothing but the netlist and the libraries of the
+cells and the SRAM.
 
-- the abstract has the die's size and a pin with a shape for every port;
-- each Liberty file reads back in OpenSTA with the same ports as the
-  abstract, and ``clk_core`` is a clock pin in both;
-- the clock-to-output of ``out_valid`` is smaller in the FF model than in
-  the SS model. Both values, and the setup time of ``iq_valid``, are printed.
+Checks of the build
+-------------------
+
+The build checks the views before it ends, and stops at the first failure:
+
+- The abstract has the die's size and a pin with a shape for every port.
+- Every reserved track is open in the abstract over the whole height, read
+  back from the written LEF, and M7 elsewhere and M1 to M6 stay blocked.
+- Each constraint file reads in OpenSTA with the views' netlist without a
+  single message, and defines both clocks.
+- Each model has the abstract's ports, with ``clk_core`` and ``ring_clk`` as
+  clock pins, and its figures match sign-off's for the same layout (below).
+- The clock report finds a clock at every register.
+
+Each check is also run on a spoilt input, and the build fails if it passes
+there: an abstract with one reserved track blocked for 1 um at mid-height,
+constraints with a misspelt port, the FF model held against the SS figures,
+and constraints that stop ``clk_core``.
+
+Models against sign-off
+-----------------------
+
+Each model is put into a top with the same port names, under the hand-off
+functional constraints, so the top sees the drivers, loads and derates that
+sign-off used. Its figures are the clock-to-output of every ``out_``,
+``iq_ready``, ``hb_ready`` and ``ring_out`` port (early and late), and the
+setup and hold of every ``iq_``, ``hb_``, ``ring_in`` and ``ring_load``
+input. Sign-off's figures come from its worst slack at each port at the same
+corner, with the port's delay and the early and late arrival at its reference
+register.
+
+We allow 20 ps on any figure and 5 ps on the median difference. The views'
+parasitics come from the layout tool's own extraction, which gives 9% more
+wire capacitance in total than sign-off's (17% on the median net). On the
+long IQ input wires that moves a figure of cfp4 by up to 16 ps at SS and
+12 ps at FF, and by under 6 ps elsewhere. The median difference is 0.7 ps at
+both corners. The bounds leave room for that and still catch the faults that
+a model is prone to: the fast model carrying slow delays (the FF model against
+the SS figures differs by 34 ps in the median and 277 ps at worst), a driving
+cell counted into the clock arcs (about 25 ps on every figure), or a derate
+left out or taken twice (5% of a 500 ps arc).
+
+A figure whose worst path in sign-off starts or ends at an SRAM rests on its
+typical-only model and is marked as an estimate. None of the port figures of
+cfp4 does. A figure that sign-off does not give is listed as not judged. In
+cfp4 these are the setup and hold of ``ring_in`` and the hold of ``iq_valid``
+at FF, since every register that they reach has a worse path from another
+port.
 
 Notes on the timing models
 --------------------------
@@ -79,15 +255,19 @@ Notes on the timing models
   both corners in one session the fast model would carry the slow
   clock-to-output and hide hold misses at the top.
 - No driving cell is counted into the models. Both are written from the
-  functional constraints with their ``set_driving_cell`` lines left out, so
-  the top must time the drivers of the ports, ``clk_core`` included, with its
-  own cells and wires.
+  hand-off functional constraints with their ``set_driving_cell`` lines left
+  out, so the top must time the drivers of the ports, ``clk_core`` included,
+  with its own cells and wires.
 - The clock tree of the block is inside the model (``min_clock_tree_path``
   and ``max_clock_tree_path`` on each clock pin), with no source latency.
-  The top's tree must allow for that latency.
-- The derates of the functional constraints (0.95 early, 1.05 late, and 0.90
-  and 1.10 on the SRAM cells) are already in the arcs. The top should not
-  derate the cfp cell again.
+  The top's tree must allow for that latency. The early figure is set by the
+  SRAM clock pins.
+- The delay arcs are written without the derates, and the setup and hold
+  checks with them. The top must apply its 0.95 early and 1.05 late derates
+  to the cfp cell as to any other cell. With those derates the models gave
+  the same port figures as the layout's own timing to within 0.6 ps on the
+  ports that we compared (``out_valid``, ``out_data``, the ready outputs,
+  ``ring_out`` and eight inputs).
 - The models are in functional mode, with ``scan_en`` and ``test_mode`` at 0.
   These two ports have no arcs, and shift timing is not modelled. The
   ``scan_in`` ports keep the setup and hold checks of their flops.
@@ -97,3 +277,21 @@ Notes on the timing models
 - The SRAM model is typical only, and both corners read that one view. Any
   arc whose worst path starts or ends at an SRAM, or runs through one, is an
   estimate at both corners.
+
+What the views leave out
+------------------------
+
+- Power: the models carry no leakage or internal power.
+- Shift timing in the models, and the exceptions noted above.
+- Noise and crosstalk: the parasitics hold the couplings, but no view states
+  a noise limit.
+- Antenna data: ASAP7 has no antenna rules, and the abstract states none.
+- Supply pins in the netlist: ``cfp.v`` has none. Fillers, decaps and taps
+  are only in the GDS.
+- A second RC corner: ASAP7 has one set of extraction rules, so one SPEF
+  serves both corners.
+- In OpenSTA the kit's clock gate passes no clock while its ``SE`` pin is
+  held at 1, which shift mode does. Read with the kit's own Liberty, the
+  shift constraints leave 36,245 endpoints unconstrained. Sign-off times
+  shift mode with a copy of the sequential libraries whose clock gate arcs
+  carry no ``when`` condition, and the top must do the same.

@@ -2,14 +2,61 @@ switch $::env(VIEWS_STEP) {
   layout {
     read_db $::env(VIEWS_DB)
     set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
 
     # ABSTRACT
     write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/cfp.lef
 
+    # M7 OPENINGS
+    # The bloated abstract blocks all of M7. It is opened again over every
+    # track that the layout reserved for the chip's bus, by a gap that holds a
+    # wire of minimum width and the minimum spacing on either side of it.
+    set m7 [[ord::get_db_tech] findLayer M7]
+    set reserved {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] eq $m7 && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+        lappend reserved [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+    if {![llength $reserved]} {
+      error "views: the layout reserves no M7 track"
+    }
+    set reach [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+    set strips {}
+    set x [$die xMin]
+    foreach centre [lsort -integer $reserved] {
+      if {$centre - $reach > $x} {
+        lappend strips [list $x [expr {$centre - $reach}]]
+      }
+      set x [expr {$centre + $reach}]
+    }
+    if {$x < [$die xMax]} {
+      lappend strips [list $x [$die xMax]]
+    }
+    set um [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
+    set rects [lmap strip $strips {
+      format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([lindex $strip 0]) / $dbu}] [lindex $um 1] \
+        [expr {double([lindex $strip 1]) / $dbu}] [lindex $um 3]
+    }]
+    set lef_file [open $::env(VIEWS_DIR)/cfp.lef]
+    set lef_text [read $lef_file]
+    close $lef_file
+    set whole {\n(\s*LAYER M7 ;\n)\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\n}
+    set found [regexp -all -inline $whole $lef_text]
+    if {[llength $found] != 6 || [lmap value [lrange $found 2 5] { expr {double($value)} }] ne $um} {
+      error "views: the abstract has no single M7 obstruction over the die"
+    }
+    set lef_text [regsub $whole $lef_text "\n\\1[join $rects \n]\n"]
+    set lef_file [open $::env(VIEWS_DIR)/cfp.lef w]
+    puts -nonewline $lef_file $lef_text
+    close $lef_file
+    puts "views: M7 open over [llength $reserved] reserved tracks, [format %.3f [expr {2.0 * $reach / $dbu}]] um wide"
+
     # ABSTRACT AGAINST THE LAYOUT
     read_lef -library $::env(VIEWS_DIR)/cfp.lef
     set abstract [[ord::get_db] findMaster cfp]
-    set die [$block getDieArea]
     if {[$abstract getWidth] != [$die dx] || [$abstract getHeight] != [$die dy]} {
       error "views: abstract is [$abstract getWidth] by [$abstract getHeight], die [$die dx] by [$die dy]"
     }
@@ -33,7 +80,6 @@ switch $::env(VIEWS_STEP) {
     if {[llength [$abstract getMTerms]] != [llength [$block getBTerms]]} {
       error "views: abstract has [llength [$abstract getMTerms]] pins, layout [llength [$block getBTerms]] ports"
     }
-    set dbu [$block getDbUnitsPerMicron]
     puts "views: abstract [expr {[$die dx] / double($dbu)}] by [expr {[$die dy] / double($dbu)}] um,\
       [llength [$block getBTerms]] ports with shapes"
 
@@ -70,11 +116,7 @@ switch $::env(VIEWS_STEP) {
       read_liberty $lib_file
     }
 
-    # CONSTRAINTS
-    # The port budgets in the SDC follow the built tree.
-    set ::clock_tree_built 1
     read_sdc $::env(VIEWS_SDC)
-    set_propagated_clock [all_clocks]
     read_spef $::env(VIEWS_DIR)/cfp.spef
 
     # MODEL
@@ -84,60 +126,164 @@ switch $::env(VIEWS_STEP) {
       $::env(VIEWS_DIR)/cfp_$::env(VIEWS_CORNER).lib
   }
 
+  sdc_check {
+    foreach lib_file $::env(VIEWS_LIBS) {
+      read_liberty $lib_file
+    }
+    read_verilog $::env(VIEWS_DIR)/cfp.v
+    link_design cfp
+
+    # CONSTRAINTS AGAINST THE NETLIST
+    # Any message of the timer while the file is read fails the check, names
+    # that match nothing first of all.
+    set sdc_file $::env(VIEWS_CHECK_SDC)
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $sdc_file} message]
+    set messages [lsearch -all -inline -regexp [split [sta::redirect_string_end] \n] {^(Warning|Error)}]
+    if {$failed} {
+      lappend messages $message
+    }
+    foreach line $messages {
+      puts $line
+    }
+    if {[llength $messages]} {
+      error "views: [file tail $sdc_file] gives [llength $messages] messages in the timer"
+    }
+    set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+    if {$clocks ne {clk_core ring_clk}} {
+      error "views: [file tail $sdc_file] defines the clocks {$clocks}"
+    }
+    puts "views: [file tail $sdc_file] reads without a message, clocks $clocks"
+    check_setup -verbose
+  }
+
+  signoff_reference {
+    read_db $::env(VIEWS_DB)
+    foreach lib_file $::env(VIEWS_LIBS) {
+      read_liberty $lib_file
+    }
+    read_sdc $::env(VIEWS_SDC)
+    read_spef $::env(VIEWS_DIR)/cfp.spef
+
+    # SIGN-OFF'S REFERENCE REGISTERS
+    # Sign-off counts its port budgets from these clock pins, and its file
+    # gives only their midpoint arrivals. Their early and late arrivals are
+    # measured here on the same layout.
+    set tsv [open $::env(VIEWS_SIGNOFF_TSV)]
+    set references {}
+    while {[gets $tsv line] >= 0} {
+      set fields [split $line \t]
+      if {[lindex $fields 0] eq "sdc" && [set at [lsearch -exact $fields -reference_pin]] >= 0} {
+        dict set references [string range [lindex $fields $at+1] 5 end] 1
+      }
+    }
+    close $tsv
+    if {![dict size $references]} {
+      error "views: $::env(VIEWS_SIGNOFF_TSV) names no reference pin"
+    }
+    set out [open $::env(VIEWS_REFERENCE) w]
+    foreach name [dict keys $references] {
+      set vertex [lindex [[sta::find_pin $name] vertices] 0]
+      set arrivals {}
+      foreach side {min max} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+        if {$path eq "NULL" || ![string match "*(clock prop)*" [$path tag]]} {
+          error "views: $name sees no propagated clock"
+        }
+        lappend arrivals [format %.3f [sta::time_sta_ui [$path arrival]]]
+      }
+      puts $out "reference\t$name\t[join $arrivals \t]"
+    }
+    close $out
+    puts "views: arrivals at [dict size $references] reference registers of sign-off"
+  }
+
   liberty_check {
     # PORTS OF THE ABSTRACT
     set lef_file [open $::env(VIEWS_DIR)/cfp.lef]
     set lef_text [read $lef_file]
     close $lef_file
     set ports {}
-    foreach {match name use} [regexp -all -inline {PIN (\S+)\s+DIRECTION \S+ ;\s+USE (\S+) ;} $lef_text] {
+    foreach {match name direction use} [regexp -all -inline {PIN (\S+)\s+DIRECTION (\S+) ;\s+USE (\S+) ;} $lef_text] {
       if {$use ni {POWER GROUND}} {
-        lappend ports $name
+        dict set ports $name $direction
       }
     }
 
-    # BOTH CORNERS
-    define_corners ss ff
-    foreach corner {ss ff} {
-      read_liberty -corner $corner $::env(VIEWS_DIR)/cfp_$corner.lib
-      set names [lmap pin [get_lib_pins cfp_$corner/cfp/*] { get_name $pin }]
-      set bits [lmap name $names {
-        if {[lsearch -glob $names "$name\\\[*"] >= 0} continue
-        set name
-      }]
-      set missing [lmap port $ports { if {$port in $bits} continue; set port }]
-      set extra [lmap bit $bits { if {$bit in $ports} continue; set bit }]
-      if {[llength $missing] || [llength $extra]} {
-        error "views: cfp_$corner lacks [llength $missing] of the abstract's ports\
-          ([lrange $missing 0 4]) and has [llength $extra] more ([lrange $extra 0 4])"
-      }
-      if {![get_property [get_lib_pins cfp_$corner/cfp/clk_core] is_clock]} {
-        error "views: clk_core is no clock pin in cfp_$corner"
-      }
-      puts "views: cfp_$corner has [llength $bits] ports and the clock pin clk_core"
+    # MODEL OF ONE CORNER
+    # The cell libraries come along for the driving cell of the constraints.
+    set corner $::env(VIEWS_CORNER)
+    foreach lib_file $::env(VIEWS_LIBS) {
+      read_liberty $lib_file
     }
+    read_liberty $::env(VIEWS_DIR)/cfp_$corner.lib
+    set names [lmap pin [get_lib_pins cfp_$corner/cfp/*] { get_name $pin }]
+    set bits [lmap name $names {
+      if {[lsearch -glob $names "$name\\\[*"] >= 0} continue
+      set name
+    }]
+    set missing [lmap port [dict keys $ports] { if {$port in $bits} continue; set port }]
+    set extra [lmap bit $bits { if {[dict exists $ports $bit]} continue; set bit }]
+    if {[llength $missing] || [llength $extra]} {
+      error "views: cfp_$corner lacks [llength $missing] of the abstract's ports\
+        ([lrange $missing 0 4]) and has [llength $extra] more ([lrange $extra 0 4])"
+    }
+    foreach clock {clk_core ring_clk} {
+      if {![get_property [get_lib_pins cfp_$corner/cfp/$clock] is_clock]} {
+        error "views: $clock is no clock pin in cfp_$corner"
+      }
+    }
+    puts "views: cfp_$corner has [llength $bits] ports and the clock pins clk_core and ring_clk"
 
-    # ARCS AT ZERO SLEW AND NO LOAD
-    set wrapper [open $::env(VIEWS_DIR)/liberty_check.v w]
-    puts $wrapper "module cfp_liberty_check ();\n  cfp u_block ();\nendmodule"
+    # THE MODEL AT THE TOP
+    # A top with the same port names holds one copy. The hand-off constraints
+    # give it the clocks, drivers, loads and derates that sign-off used.
+    set buses {}
+    foreach {name direction} $ports {
+      if {[regexp {^(\w+)\[(\d+)\]$} $name match bus bit]} {
+        set high [expr {[dict exists $buses $bus] ? max($bit, [lindex [dict get $buses $bus] 1]) : $bit}]
+        dict set buses $bus [list $direction $high]
+      } else {
+        dict set buses $name [list $direction -1]
+      }
+    }
+    set wrapper [open $::env(VIEWS_DIR)/liberty_check_$corner.v w]
+    puts $wrapper "module cfp_top ([join [dict keys $buses] {, }]);"
+    dict for {name shape} $buses {
+      lassign $shape direction high
+      puts $wrapper "  [string tolower $direction] [expr {$high < 0 ? {} : "\[$high:0\] "}]$name;"
+    }
+    puts $wrapper "  cfp u_block ([join [lmap name [dict keys $buses] { format ".%s(%s)" $name $name }] {, }]);"
+    puts $wrapper "endmodule"
     close $wrapper
-    read_verilog $::env(VIEWS_DIR)/liberty_check.v
-    link_design cfp_liberty_check
-    foreach corner {ss ff} {
-      foreach {kind port} [list Delay $::env(VIEWS_OUTPUT) Check $::env(VIEWS_INPUT)] {
-        with_output_to_variable text [list report_dcalc -scene $corner -max -from u_block/clk_core -to u_block/$port]
-        set values [lmap {match value} [regexp -all -inline "$kind = (\\S+)" $text] { set value }]
-        if {![llength $values]} {
-          error "views: cfp_$corner has no arc from clk_core to $port"
+    read_verilog $::env(VIEWS_DIR)/liberty_check_$corner.v
+    link_design cfp_top
+    read_sdc $::env(VIEWS_HANDOFF_SDC)
+
+    # FIGURES
+    # Clock-to-output is the arrival at the port. Setup and hold come from
+    # the slack of a port with no input delay and no uncertainty.
+    set_clock_uncertainty 0 [all_clocks]
+    set figures [open $::env(VIEWS_DIR)/liberty_figures_$corner.tsv w]
+    foreach {name direction} $ports {
+      if {![regexp {^(iq_|hb_|out_|ring_(in|load|out)$)} $name]} continue
+      set clock [expr {[string match ring_* $name] ? "ring_clk" : "clk_core"}]
+      set port [get_ports $name]
+      if {$direction eq "OUTPUT"} {
+        foreach side {max min} {
+          set path [lindex [find_timing_paths -to $port -path_delay $side] 0]
+          puts $figures [format "%s\toutput\t%s\t%.3f" $name $side [sta::time_sta_ui [$path data_arrival_time]]]
         }
-        dict set figure $corner $port [tcl::mathfunc::max {*}$values]
+      } else {
+        set_input_delay -clock $clock 0 $port
+        set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
+        set path [lindex [find_timing_paths -from $port -path_delay max] 0]
+        puts $figures [format "%s\tsetup\tmax\t%.3f" $name [expr {$period - [sta::time_sta_ui [$path slack]]}]]
+        set path [lindex [find_timing_paths -from $port -path_delay min] 0]
+        puts $figures [format "%s\thold\tmin\t%.3f" $name [expr {-[sta::time_sta_ui [$path slack]]}]]
       }
-      puts [format "views: cfp_%s clk_core to %s %.1f ps, setup of %s %.1f ps" $corner \
-        $::env(VIEWS_OUTPUT) [dict get $figure $corner $::env(VIEWS_OUTPUT)] \
-        $::env(VIEWS_INPUT) [dict get $figure $corner $::env(VIEWS_INPUT)]]
     }
-    if {[dict get $figure ff $::env(VIEWS_OUTPUT)] >= [dict get $figure ss $::env(VIEWS_OUTPUT)]} {
-      error "views: the fast clock-to-output is no smaller than the slow one"
-    }
+    close $figures
+    puts "views: cfp_$corner figures written"
   }
 }
