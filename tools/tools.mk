@@ -103,7 +103,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-FLOW_INPUTS := $(filter-out flow/views.tcl flow/picture.tcl constraints/cfp_views.sdc,$(sort $(wildcard constraints/*.sdc flow/*.mk flow/*.tcl flow/*.py tools/hooks/*.tcl)))
+FLOW_INPUTS := $(filter-out flow/views.tcl flow/clock_report.tcl flow/layout_units.py flow/picture.tcl constraints/cfp_views.sdc,$(sort $(wildcard constraints/*.sdc flow/*.mk flow/*.tcl flow/*.py tools/hooks/*.tcl)))
 
 $(STAMPS)/flow.sha256: $(NETLIST) FORCE
 	$(call content_stamp,$(NETLIST) $(FLOW_INPUTS),laypnr --version; echo '$(FLOW)')
@@ -142,49 +142,151 @@ $(FLOORPLAN_DEF): $(FLOORPLAN_DB)
 	  || { tail -20 $(BUILD)/floorplan_def.log; exit 1; }
 
 # HAND-OFF VIEWS
-# Every view is taken from one routed database (VIEWS_DB, VIEWS_GDS). Each
-# Liberty is written by a session of its own with one corner's libraries, and
-# a last session in sta reads both back and compares them.
+# Every view is taken from one routed layout: VIEWS_DB, with the DEF and GDS
+# written from it (VIEWS_DEF, VIEWS_GDS), and sign-off's run on that DEF
+# (VIEWS_SIGNOFF). Each Liberty is written by a session of its own with one
+# corner's libraries. The checks of the views run on spoilt copies too, and
+# the build stops if one of them passes there.
 VIEWS_DIR := $(BUILD)/views
 VIEWS_DB ?= $(FINAL_DB)
+VIEWS_DEF ?= $(FINAL_DEF)
 VIEWS_GDS ?= $(FINAL_GDS)
+VIEWS_SIGNOFF ?= build/signoff/$(notdir $(BUILD))
 VIEWS_THREADS := 2
-VIEWS_SESSION := VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-  laypnr -threads $(VIEWS_THREADS) -exit -no_splash flow/views.tcl
+VIEWS_LAYPNR := VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+  laypnr -threads $(VIEWS_THREADS) -exit -no_splash
+VIEWS_STA := VIEWS_DIR=$(abspath $(VIEWS_DIR)) sta -no_splash -exit
 VIEWS_PLATFORM_LIBS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK)
 VIEWS_LIBS_ss := WC_NLDM_LIB_FILES
 VIEWS_LIBS_ff := BC_NLDM_LIB_FILES
+views_libs = VIEWS_LIBS="$$($(VIEWS_PLATFORM_LIBS) print-$(VIEWS_LIBS_$(1)) print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //')"
 
-.PHONY: views
-views: $(addprefix $(VIEWS_DIR)/,cfp.gds cfp.lef cfp_ss.lib cfp_ff.lib cfp.v cfp.spef cfp.sdc liberty_check.log)
+# Tolerances of the models against sign-off (cfp integration, section Views)
+VIEWS_TOLERANCE := 20
+VIEWS_MEDIAN := 5
+
+VIEWS_MODES := func shift
+VIEWS_CORNERS := ss ff
+VIEWS_FILES := cfp.gds cfp.lef cfp.v cfp.spef $(foreach corner,$(VIEWS_CORNERS),cfp_$(corner).lib) \
+  $(foreach mode,$(VIEWS_MODES),cfp_$(mode).sdc)
+VIEWS_REPORTS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),clocks_$(mode)_$(corner).tsv)) \
+  $(foreach corner,$(VIEWS_CORNERS),signoff_reference_$(corner).tsv) \
+  abstract_m7.log $(foreach mode,$(VIEWS_MODES),sdc_check_$(mode).log) $(foreach corner,$(VIEWS_CORNERS),liberty_$(corner).log) \
+  $(addprefix spoilt/,abstract_m7.log sdc_check.log liberty.log clocks.log)
+
+.PHONY: views layout-picture
+views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES) $(VIEWS_REPORTS))
 
 $(VIEWS_DIR)/cfp.gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/cfp.sdc: constraints/cfp_func.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
+# LAYOUT VIEWS
 $(VIEWS_DIR)/cfp.lef $(VIEWS_DIR)/cfp.v $(VIEWS_DIR)/cfp.spef &: $(VIEWS_DB) flow/views.tcl
 	@mkdir -p $(@D)
 	VIEWS_STEP=layout RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  $(VIEWS_SESSION) > $(VIEWS_DIR)/layout.log 2>&1 \
+	  $(VIEWS_LAYPNR) flow/views.tcl > $(VIEWS_DIR)/layout.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/layout.log; exit 1; }
 	@grep "^views:" $(VIEWS_DIR)/layout.log
 
-# The fakeram model is typical only, so both corners read the same file.
-$(VIEWS_DIR)/cfp_%.lib: $(VIEWS_DIR)/cfp.spef constraints/cfp_views.sdc constraints/cfp_func.sdc
-	VIEWS_STEP=timing VIEWS_CORNER=$* VIEWS_SDC=$(abspath constraints/cfp_views.sdc) \
-	  CFP_CONSTRAINTS=$(abspath constraints) \
-	  VIEWS_LIBS="$$($(VIEWS_PLATFORM_LIBS) print-$(VIEWS_LIBS_$*) print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //')" \
-	  $(VIEWS_SESSION) > $(VIEWS_DIR)/timing_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
+$(VIEWS_DIR)/abstract_m7.log: $(VIEWS_DIR)/cfp.lef $(VIEWS_DEF) scripts/check_abstract_m7.py flow/reserve_m7.tcl
+	python3 scripts/check_abstract_m7.py $< --layout $(VIEWS_DEF) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
 
-$(VIEWS_DIR)/liberty_check.log: $(VIEWS_DIR)/cfp.lef $(VIEWS_DIR)/cfp_ss.lib $(VIEWS_DIR)/cfp_ff.lib
-	VIEWS_STEP=liberty_check VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_OUTPUT=out_valid VIEWS_INPUT=iq_valid \
-	  sta -no_splash -exit flow/views.tcl > $@.new 2>&1 \
-	  || { tail -5 $@.new; exit 1; }
+# CLOCK ARRIVALS
+# One session for each mode and corner, named clocks_MODE_CORNER
+$(VIEWS_DIR)/clocks_%.tsv: $(VIEWS_DIR)/cfp.spef flow/clock_report.tcl $(foreach mode,$(VIEWS_MODES),constraints/cfp_$(mode).sdc)
+	CLOCK_MODE=$(firstword $(subst _, ,$*)) CLOCK_CORNER=$(lastword $(subst _, ,$*)) \
+	  CLOCK_SDC=$(abspath constraints/cfp_$(firstword $(subst _, ,$*)).sdc) CLOCK_REPORT=$(abspath $@) \
+	  $(call views_libs,$(lastword $(subst _, ,$*))) \
+	  $(VIEWS_LAYPNR) flow/clock_report.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -5 $(@:.tsv=.log); exit 1; }
+
+# CONSTRAINTS
+# The port budgets count from the clock arrivals of this layout.
+$(VIEWS_DIR)/cfp_%.sdc: constraints/cfp_%.sdc $(VIEWS_DIR)/clocks_%_ss.tsv $(VIEWS_DIR)/clocks_%_ff.tsv \
+    $(VIEWS_DIR)/cfp.v scripts/write_views_sdc.py
+	python3 scripts/write_views_sdc.py $< --netlist $(VIEWS_DIR)/cfp.v --slow $(VIEWS_DIR)/clocks_$*_ss.tsv \
+	  --fast $(VIEWS_DIR)/clocks_$*_ff.tsv --layout $(VIEWS_DB) -o $@
+
+$(VIEWS_DIR)/sdc_check_%.log: $(VIEWS_DIR)/cfp_%.sdc $(VIEWS_DIR)/cfp.v flow/views.tcl
+	VIEWS_STEP=sdc_check VIEWS_CHECK_SDC=$(abspath $<) $(call views_libs,ss) \
+	  $(VIEWS_STA) flow/views.tcl > $@.new 2>&1 \
+	  || { grep -v "^Warning 1212" $@.new | tail -8; exit 1; }
 	@mv $@.new $@
 	@grep "^views:" $@
+
+# TIMING MODELS
+# The fakeram model is typical only, so both corners read the same file.
+$(VIEWS_DIR)/cfp_%.lib: $(VIEWS_DIR)/cfp.spef $(VIEWS_DIR)/cfp_func.sdc constraints/cfp_views.sdc flow/views.tcl
+	VIEWS_STEP=timing VIEWS_CORNER=$* VIEWS_SDC=$(abspath constraints/cfp_views.sdc) \
+	  VIEWS_HANDOFF_SDC=$(abspath $(VIEWS_DIR)/cfp_func.sdc) $(call views_libs,$*) \
+	  $(VIEWS_LAYPNR) flow/views.tcl > $(VIEWS_DIR)/timing_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
+
+# MODELS AGAINST SIGN-OFF
+$(VIEWS_SIGNOFF)/report.json:
+	@echo "views: no sign-off run in $(VIEWS_SIGNOFF); run it on $(VIEWS_DEF) or set VIEWS_SIGNOFF"; exit 1
+
+$(VIEWS_DIR)/signoff_reference_%.tsv: $(VIEWS_DIR)/cfp.spef $(VIEWS_DIR)/cfp_func.sdc flow/views.tcl \
+    $(VIEWS_SIGNOFF)/report.json
+	VIEWS_STEP=signoff_reference VIEWS_SDC=$(abspath $(VIEWS_DIR)/cfp_func.sdc) VIEWS_REFERENCE=$(abspath $@) \
+	  VIEWS_SIGNOFF_TSV=$(abspath $(VIEWS_SIGNOFF))/timing/func/$(subst ss,SS,$(subst ff,FF,$*))/sta.tsv \
+	  $(call views_libs,$*) $(VIEWS_LAYPNR) flow/views.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -5 $(@:.tsv=.log); exit 1; }
+
+$(VIEWS_DIR)/liberty_%.log: $(VIEWS_DIR)/cfp_%.lib $(VIEWS_DIR)/cfp.lef $(VIEWS_DIR)/cfp_func.sdc \
+    $(VIEWS_DIR)/signoff_reference_%.tsv flow/views.tcl scripts/check_views_liberty.py
+	VIEWS_STEP=liberty_check VIEWS_CORNER=$* VIEWS_HANDOFF_SDC=$(abspath $(VIEWS_DIR)/cfp_func.sdc) \
+	  $(call views_libs,$*) $(VIEWS_STA) flow/views.tcl > $(VIEWS_DIR)/liberty_figures_$*.log 2>&1 \
+	  || { grep -v "^Warning 1212" $(VIEWS_DIR)/liberty_figures_$*.log | tail -5; exit 1; }
+	python3 scripts/check_views_liberty.py $(VIEWS_DIR)/liberty_figures_$*.tsv --corner $* \
+	  --signoff $(VIEWS_SIGNOFF) --reference $(VIEWS_DIR)/signoff_reference_$*.tsv --layout-def $(VIEWS_DEF) \
+	  --netlist $(VIEWS_DIR)/cfp.v --tolerance $(VIEWS_TOLERANCE) --median $(VIEWS_MEDIAN) > $@.new \
+	  || { tail -4 $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+
+# CHECKS ON SPOILT VIEWS
+# Each must fail, for the reason shown by the line that grep finds: one
+# reserved track blocked at mid-height, a port name that matches nothing, the
+# fast model held against the slow corner's figures, and a stopped clock.
+$(VIEWS_DIR)/spoilt/abstract_m7.log: $(VIEWS_DIR)/cfp.lef $(VIEWS_DEF) scripts/check_abstract_m7.py
+	@mkdir -p $(@D)
+	sed '/^  OBS/,/^  END/ s/^\( *LAYER M7 ;\)$$/\1\n     RECT  19.200 100.000 19.232 101.000 ;/' $< > $(@D)/cfp.lef
+	! python3 scripts/check_abstract_m7.py $(@D)/cfp.lef --layout $(VIEWS_DEF) > $@.new
+	grep "track at x = 19.216 blocked" $@.new
+	@mv $@.new $@
+
+$(VIEWS_DIR)/spoilt/sdc_check.log: $(VIEWS_DIR)/cfp_func.sdc $(VIEWS_DIR)/cfp.v flow/views.tcl
+	@mkdir -p $(@D)
+	sed 's/\[get_ports iq_ready\]/[get_ports iq_redy]/' $< > $(@D)/misspelt.sdc
+	! VIEWS_STEP=sdc_check VIEWS_CHECK_SDC=$(abspath $(@D))/misspelt.sdc $(call views_libs,ss) \
+	  $(VIEWS_STA) flow/views.tcl > $@.new 2>&1
+	grep "port 'iq_redy' not found" $@.new
+	@mv $@.new $@
+
+$(VIEWS_DIR)/spoilt/liberty.log: $(VIEWS_DIR)/liberty_ss.log $(VIEWS_DIR)/liberty_ff.log
+	@mkdir -p $(@D)
+	! python3 scripts/check_views_liberty.py $(VIEWS_DIR)/liberty_figures_ff.tsv --corner ss \
+	  --signoff $(VIEWS_SIGNOFF) --reference $(VIEWS_DIR)/signoff_reference_ss.tsv --layout-def $(VIEWS_DEF) \
+	  --netlist $(VIEWS_DIR)/cfp.v --tolerance $(VIEWS_TOLERANCE) --median $(VIEWS_MEDIAN) > $@.new
+	grep "liberty ss: FAIL" $@.new
+	@mv $@.new $@
+
+$(VIEWS_DIR)/spoilt/clocks.log: $(VIEWS_DIR)/cfp.spef flow/clock_report.tcl constraints/cfp_func.sdc
+	@mkdir -p $(@D)
+	{ cat constraints/cfp_func.sdc; echo 'set_case_analysis 0 [get_ports clk_core]'; } > $(@D)/stopped_clock.sdc
+	! CLOCK_MODE=func CLOCK_CORNER=ss CLOCK_SDC=$(abspath $(@D))/stopped_clock.sdc CLOCK_REPORT=$(abspath $(@D))/clocks.tsv \
+	  $(call views_libs,ss) $(VIEWS_LAYPNR) flow/clock_report.tcl > $@.new 2>&1
+	grep "register clock pins see no clock" $@.new
+	@mv $@.new $@
+
+# PICTURE OF THE UNITS
+layout-picture: $(VIEWS_DIR)/layout_units.png
+
+$(VIEWS_DIR)/layout_units.png: $(VIEWS_DEF) flow/layout_units.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/layout_units.py $< $@
