@@ -6,9 +6,13 @@ $(PLACE_DEF): $(PLACE_DB)
 	  || { tail -20 $(BUILD)/place_def.log; exit 1; }
 
 # EQUIVALENCE OF THE ROUTED NETLIST WITH THE RTL
-# The reference is written from the RTL without scan_out, and the routed
-# netlist loses the same port in a copy, since the chains end there. The
-# checker refuses inputs through a link and in its working folder.
+# The routed netlist is proved against the synthesized one, which equiv proves
+# against the RTL. Taken straight against the RTL, the checker found no partner
+# for the register copies of flow/clone_registers.tcl and ran out of time. The
+# two proofs chain only if the layout was made from the proved netlist, so the
+# flow's copy of it is compared first. Both netlists lose scan_out in a copy,
+# since the chains end there. The checker refuses inputs through a link and in
+# its working folder.
 FINAL_NETLIST := $(RESULTS)/6_final.v
 FINAL_EQUIV_DIR := $(BUILD)/equiv_final
 FINAL_EQUIV := $(FINAL_EQUIV_DIR)/pass
@@ -17,17 +21,14 @@ FINAL_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
-$(FINAL_EQUIV): $(FINAL_DB) $(RTL_FILES) scripts/strip_scan_out.py
+$(FINAL_EQUIV): $(EQUIV_PASS) $(FINAL_DB) scripts/strip_scan_out.py
 	rm -rf $(FINAL_EQUIV_DIR)
 	mkdir -p $(FINAL_EQUIV_DIR)/in
-	gatesyn ref --top cfp -I rtl $(foreach lib,$(FINAL_LIBS),--lib $(lib)) --remove-port scan_out \
-	  -o $(FINAL_EQUIV_DIR)/in/reference.v --findings $(FINAL_EQUIV_DIR)/in/reference.found $(RTL_FILES) \
-	  > $(FINAL_EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(FINAL_EQUIV_DIR)/reference.log; exit 1; }
+	cmp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	python3 scripts/strip_scan_out.py $(NETLIST) $(FINAL_EQUIV_DIR)/in/synth.v
 	python3 scripts/strip_scan_out.py $(FINAL_NETLIST) $(FINAL_EQUIV_DIR)/in/cfp.v
 	@printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
-	  "  - ['in/cfp.v', 'in/reference.v.boxes']" \
+	  "input_paths: ['in/synth.v', 'in/cfp.v']" \
 	  "verilog_design1_top: 'cfp'" \
 	  "verilog_design2_top: 'cfp'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(FINAL_LIBS)))]" \
@@ -36,7 +37,6 @@ $(FINAL_EQUIV): $(FINAL_DB) $(RTL_FILES) scripts/strip_scan_out.py
 	  "reset: {core_rst_n: 0, ring_rst_n: 0}" \
 	  "reset_cycles: 6" \
 	  "settle_on: each_clock" \
-	  "coarse_cells: true" \
 	  "clock: [clk_core, ring_clk]" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0, test_mode: 0}" \
