@@ -65,9 +65,4 @@ ci-routed: $(FINAL_DEF)
 	python3 scripts/check_flow.py --logs $(FLOW_WORK)/logs/asap7/cfp/base --def $(FINAL_DEF)
 	$(MAKE) --no-print-directory check-m7
 
-# A proof that fails or ends undecided fails the step unless signoff/pending
-# lists it under the key equivalence.
-ci-equiv:
-	@$(MAKE) --no-print-directory $(FINAL_EQUIV) || { \
-	  grep -q '^equivalence ' signoff/pending 2>/dev/null || exit 1; \
-	  echo "equivalence: FAIL, listed in signoff/pending"; }
+ci-equiv: $(FINAL_EQUIV)
