@@ -27,8 +27,10 @@ final: $(FINAL_DEF) $(FINAL_GDS)
 # SIGN-OFF
 # The own checks run even when the sign-off command fails, so that every miss
 # of one run is known.
+# SIGNOFF_ARGS passes options such as --record or -j to the command.
+SIGNOFF_ARGS ?=
 signoff: final
-	signoff run signoff/cfp.toml; status=$$?; $(MAKE) --no-print-directory -k checks || status=1; exit $$status
+	signoff run signoff/cfp.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) --no-print-directory -k checks || status=1; exit $$status
 
 early: $(FLOORPLAN_DEF)
 	signoff run signoff/cfp.toml --early $(FLOORPLAN_DEF)
