@@ -19,4 +19,9 @@ route_first            final         +8.8      0        +7.8       4 tracks   0 
 signoff_first          sign-off      -7.4      -11.4    +9.1       n/a        0      40,350
 signoff_second         sign-off      pass      0        pass       n/a        0      40,232
 signoff_third          sign-off      +15.7     0        +8.8       n/a        0      40,198
+scan_port_delays       sign-off      +16.2     0        +9.9       n/a        0      40,136
+scan_order_hold        sign-off      +11.5     0        +2.0       4 tracks   0      39,733
+port_margins           sign-off      +11.5     0        +2.0       4 tracks   0      39,733
+equivalence_ci         equivalence   n/a       n/a      n/a        n/a        n/a    n/a
+power_breakdown        sign-off      n/a       n/a      n/a        n/a        n/a    n/a
 ====================== ============= ========= ======== ========== ========== ====== ============
