@@ -142,8 +142,12 @@ history stream with the group that begins at the first ``iq_first`` beat taken
 after the reset. Both are on the SoC's reset, so this holds when the clutter
 filter also restarts at a group start.
 
-At power-up both resets must be asserted together. Until the first
-``ring_load`` the core uses the defaults.
+At power-up both resets must be asserted together. Whenever the two resets
+overlap, ``core_rst_n`` must be released together with ``ring_rst_n`` or after
+it. The ring domain's registers clear only on the second ``ring_clk`` edge
+after its pin falls, and a core that leaves reset before then can finish a
+fetch on the old acknowledge and take the old shadow. Until the first
+``ring_load`` after both resets the core uses the defaults.
 
 Collisions and order
 ====================
@@ -185,3 +189,32 @@ Collisions and order
    history ahead of the drain         ``hb_ready`` falls when the 64 entries of the FIFO, counting a beat
                                       taken in the same cycle, are full.
    ================================== ============================================================================
+
+Held first beat
+---------------
+
+An early ``iq_first`` and the beat that closes a lost group each put a
+discarded group into the drain queue, so their group may start only while no
+group waits to drain. Both arrive while a group is running or being counted,
+and the block takes them at the port before it can tell. If a group is waiting,
+the block holds the beat and has room for one more behind it. We count from the
+cycle in which the held beat is taken, as cycle 0:
+
+- ``iq_ready`` is still high in cycle 1 and low in cycle 2.
+- If no beat is taken in cycle 1, ``iq_ready`` is high again in cycles 3, 5, 7
+  and so on until a beat is taken, and low from the next cycle on.
+- The held beat starts two cycles after the drain of the waiting group starts,
+  and ``iq_ready`` is high from that cycle on.
+
+A drain that waits behind another starts two cycles after the last pixel of
+that drain has left, or would have left for a discarded group. With its
+history already in the FIFO, a drain's first pixel leaves 38 cycles after it
+starts. The held beat therefore starts four cycles after the last pixel of the
+drain ahead of the waiting group, and 36 cycles before the first pixel of a
+complete waiting group.
+
+An ``iq_first`` offered in place of the last beat of a group also meets the
+group-seam rule above, so ``iq_ready`` is already low in cycle 1 and nothing is
+taken behind the held beat. ``iq_ready`` then rises in the cycle in which the
+held beat starts when the waiting group was discarded, and one cycle later when
+it is a complete group.

@@ -322,6 +322,78 @@ freeze.
 
 Figures that rest on the SRAM's typical-only timing model are estimates.
 
+Verification
+============
+
+The testbench drives the ports from the vectors that the model writes and
+checks every output pixel, ``ring_out`` and the ready and valid ports against
+*cfp interface*. It has twelve runs, the most that sign-off accepts, and each
+must pass both in Verilator, which sign-off uses, and in our simulator.
+
+.. table:: Testbench runs (``+test=NAME +seed=N``)
+
+   ============== ===========================================================================
+   run            covers
+   ============== ===========================================================================
+   workload       six default groups at full rate, no wait at a group start, frame cycles
+   parity 1, 2    ensembles of 9 and 16 with input bubbles, bank rotation by parity
+   gaps 1, 2      bubbles on both inputs, also at frame and lane seams
+   underrun       starved history, zero-history pixels and the underrun bit
+   config 1, 2    a load in each ring cycle of a transfer, configuration by group, a third
+                  group that waits for the drain two groups before
+   reset          power-up, each reset alone and both together at their minimum length, a
+                  ring reset and both resets in each ring cycle of a transfer, and a reset
+                  in each of twelve ring cycles after a load
+   drainreset     a core reset during a drain with a beat held over it, a core reset in each
+                  ``clk_core`` cycle of a transfer, a group offered at the release
+   fullscale      accumulator saturation, the normalizer's extremes, a lone last beat
+   first          early and missing ``iq_first``, lost groups, surplus frames, held first
+                  beats and the release of ``iq_ready`` after them
+   ============== ===========================================================================
+
+Resets
+------
+
+Each reset under test lasts its minimum: 8 ``clk_core`` cycles for the core
+and 4 ``ring_clk`` cycles for the ring. At power-up both are asserted from time
+zero and the core is released with the ring, as are both resets later in the
+reset run.
+
+To place a reset in each cycle of a transfer, we anchor the transfer on a
+core reset that is held over four ring cycles, so that the handshake is idle,
+and released just after a ``ring_clk`` edge. The fetch that follows then takes
+the same cycles every time.
+
+- drainreset asserts the core reset in each of the 170 ``clk_core`` cycles
+  from that release to the next request, one round trip.
+- reset asserts the ring reset, and then both resets, in each of the ten
+  ring cycles from the end of that fetch past the end of the next round trip.
+- After each of these resets the first 256 pixels of a group are checked: on
+  the programmed configuration after a core or a ring reset, on the defaults
+  after both.
+
+The RTL runs start from zeros in Verilator and from unknown values in our
+simulator. A power-up from a random state rests on sign-off's gate-level runs,
+which repeat every run on the synthesized and the routed netlist from three
+random starts and from all ones. In Verilator an RTL run from a random start
+can stop on its first clock edge (4 of 16 seeds), because the lanes'
+bank-access assertions are judged while the third stage of the reset
+synchronizer still holds its random value. Started from three random states
+in our simulator, every run passes.
+
+Held first beat
+---------------
+
+The first run checks the release of ``iq_ready`` after a held first beat (see
+*cfp interface*, section Held first beat) in four cases, each against an
+output pixel of the group that the beat waited for or of the drain ahead:
+
+- an early ``iq_first`` and the closing beat of a lost group, each followed by
+  a pause of eight cycles, so that ``iq_ready`` alternates before the next
+  beat is taken,
+- an ``iq_first`` in place of the last beat of a group, with a discarded and
+  with a complete group waiting.
+
 RTL freeze
 ==========
 

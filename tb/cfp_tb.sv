@@ -16,6 +16,10 @@ module cfp_tb;
   // cycles, so a load is taken as pending in the core after 32
   localparam int SETTLE_RING_CYCLES = 32;
   localparam int DRAIN_TRIGGER = 700 - 35;    // output index seen when pixel 700 is read
+  localparam int HOLD_PAUSE_CYCLES = 8;
+  localparam int SWEEP_PIXELS = 256;          // output checked after each reset of a sweep
+  localparam int CORE_SWEEP_CYCLES = 170;     // clk_core cycles from an anchored release to the next request
+  localparam int RING_SWEEP_CYCLES = 10;      // ring cycles from that first fetch past the next round trip
 
   // schedule kinds and events, as model/gen_cases.py writes them
   localparam int KIND_CHECKED = 0;
@@ -163,6 +167,16 @@ module cfp_tb;
   bit           load_done [MAX_ENTRIES];
   longint       first_accept [MAX_ENTRIES];
   bit           first_waited [MAX_ENTRIES];   // first beat offered while iq_ready was low
+  longint       first_pixel [MAX_ENTRIES];    // cycles in which a group's first and last pixel left
+  longint       last_pixel [MAX_ENTRIES];
+
+  int           hold_entry = -1;              // beat that the block is expected to hold
+  int           hold_index = 0;
+  int           hold_pause = 0;
+  bit           hold_boundary = 1'b0;         // offered in place of the last beat of a group
+  longint       hold_taken = 0;
+  bit           hold_behind = 1'b0;
+  longint       hold_release = 0;
 
   int           hb_generation = 0;
   int           hb_restart_entry = 0;
@@ -185,6 +199,8 @@ module cfp_tb;
       load_done[e] = 1'b0;
       first_accept[e] = 0;
       first_waited[e] = 1'b0;
+      first_pixel[e] = 0;
+      last_pixel[e] = 0;
       schedule[e] = '0;
     end
   end
@@ -261,6 +277,10 @@ module cfp_tb;
                      mon_entry, mon_pixel / 256, mon_pixel % 256, out_data, expected));
     end
 
+    if (mon_pixel == 0)
+      first_pixel[mon_entry] = cycle;
+    if (mon_pixel == PIXELS - 1)
+      last_pixel[mon_entry] = cycle;
     mon_pixel++;
     if (mon_pixel == PIXELS) begin
       if (kind == KIND_EITHER && !match_main)
@@ -349,6 +369,24 @@ module cfp_tb;
       else if (segment_known[0] && ring_out !== segment_model[0])
         fail($sformatf("ring_out %b, expected %b (segment bits %b, load count %0d)",
                        ring_out, segment_model[0], segment_model, load_count));
+    end
+
+  // HELD FIRST BEAT
+  // Sampled on the rising edge, so that iq_valid and iq_ready are those of the cycle that the edge ends.
+  // Cycles count from the one in which the held beat was taken.
+  always @(posedge clk_core)
+    if (hold_taken != 0 && hold_release == 0 && cycle > hold_taken) begin
+      if (hold_behind || hold_boundary) begin
+        if (iq_ready === 1'b1)
+          hold_release = cycle;
+      end else begin
+        if (iq_ready !== 1'((cycle - hold_taken) % 2)) begin
+          fail($sformatf("iq_ready %b in cycle %0d after a held first beat (group %0d), none taken behind it",
+                         iq_ready, cycle - hold_taken, hold_entry));
+          hold_release = -1;
+        end else if (iq_valid && iq_ready === 1'b1)
+          hold_behind = 1'b1;
+      end
     end
 
   // WATCHDOG
@@ -482,6 +520,8 @@ module cfp_tb;
       @(negedge clk_core);
       if (go) begin
         last_progress = cycle;
+        if (e == hold_entry && s == hold_index)
+          hold_taken = cycle - 1;
         if (s == 0) begin
           first_accept[e] = cycle;
           entry_started[e] = 1'b1;
@@ -494,6 +534,8 @@ module cfp_tb;
         gap = iq_gap(s);
         if (schedule[e].lone && s == count - 1)
           gap = LONE_GAP_CYCLES;
+        if (e == hold_entry && s == hold_index + 1)
+          gap = hold_pause;
       end
     end
     iq_valid = 1'b0;
@@ -577,6 +619,61 @@ module cfp_tb;
     repeat (3) @(negedge ring_clk);
   endtask
 
+  // The core is released with the ring. Released earlier, it could finish a fetch on the ring's old
+  // acknowledge before the ring flops clear, and take the old shadow.
+  task automatic both_reset(input int next_entry);
+    @(negedge clk_core);
+    fetch_blocked = 1'b1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    begin_core_reset(next_entry);
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk_core);
+    end_core_reset();
+    @(negedge ring_clk);
+    fetch_blocked = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    @(negedge clk_core);
+  endtask
+
+  // Groups from next_entry on are sent again after the reset
+  task automatic forget(input int next_entry);
+    for (int e = next_entry; e < entry_count; e++) begin
+      entry_started[e] = 1'b0;
+      entry_done[e] = 1'b0;
+      first_waited[e] = 1'b0;
+    end
+  endtask
+
+  task automatic replay(input int next_entry);
+    forget(next_entry);
+    core_reset(next_entry);
+  endtask
+
+  // Held over four ring cycles, so the handshake is idle at the release, and released just after a
+  // ring_clk edge, so the transfer that follows takes the same cycles every time
+  task automatic anchored_core_reset(input int next_entry);
+    forget(next_entry);
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    begin_core_reset(next_entry);
+    repeat (4) @(negedge ring_clk);
+    @(negedge clk_core);
+    end_core_reset();
+  endtask
+
+  task automatic wait_fetch();
+    while (iq_ready !== 1'b1)
+      @(negedge clk_core);
+  endtask
+
+  task automatic wait_pixels(input int e, input int count);
+    while (mon_entry < e || (mon_entry == e && mon_pixel < count))
+      @(negedge clk_core);
+  endtask
+
   // RING ACCESS
   // Shifts a segment in, the previous one coming out at ring_out, and optionally loads it
   task automatic ring_access(input logic [58:0] cfg, input bit load);
@@ -646,6 +743,27 @@ module cfp_tb;
       @(negedge clk_core);
   endtask
 
+  // HELD BEAT CHECKS
+  task automatic expect_hold(input int e, input int index, input int pause, input bit boundary);
+    hold_entry = e;
+    hold_index = index;
+    hold_pause = pause;
+    hold_boundary = boundary;
+    hold_taken = 0;
+    hold_behind = 1'b0;
+    hold_release = 0;
+  endtask
+
+  task automatic check_release(input longint expected, input string anchor);
+    if (hold_taken == 0)
+      fail($sformatf("group %0d: beat %0d never taken", hold_entry, hold_index));
+    else if (hold_release >= 0 && hold_release != expected)
+      fail($sformatf("group %0d: iq_ready high again %0d cycles after the held beat, expected %0d (%s)",
+                     hold_entry, hold_release - hold_taken, expected - hold_taken, anchor));
+    hold_entry = -1;
+    hold_taken = 0;
+  endtask
+
   // TESTS
   task automatic run_stream();
     fork
@@ -705,6 +823,65 @@ module cfp_tb;
     wait_outputs(8);
     read_status(1, 0);
 
+    // An early iq_first adds the group it abandons to the drain queue, so it is held while group 1
+    // still waits there behind the drain of group 0. A pause after the held beat shows the one free
+    // place behind it.
+    replay(0);
+    read_status(0, 0);
+    expect_mismatch = -1;
+    expect_hold(3, 0, HOLD_PAUSE_CYCLES, 1'b0);
+    for (int e = 0; e <= 3; e++)
+      send_entry(e);
+    wait_outputs(3);
+    check_release(last_pixel[0] + 4, "four cycles after the last pixel of group 0");
+    read_status(1, 0);
+
+    // the same iq_first in place of the last beat of a group, while slow history keeps group 0 draining
+    replay(0);
+    read_status(0, 0);
+    schedule[0].hist = 4'(HIST_SLOW);
+    schedule[2].cut = 12'(8 * 256 - 1);
+    expect_mismatch = -1;
+    expect_hold(3, 0, 0, 1'b1);
+    for (int e = 0; e <= 3; e++)
+      send_entry(e);
+    wait_outputs(3);
+    check_release(last_pixel[0] + 4, "four cycles after the last pixel of group 0");
+    read_status(1, 0);
+    schedule[0].hist = 4'(HIST_FULL);
+    schedule[2].cut = 12'd17;
+
+    // the closing beat of a lost group, while group 6 waits behind the slow discard drain of group 5
+    replay(4);
+    read_status(0, 0);
+    schedule[5].hist = 4'(HIST_SLOW);
+    send_entry(4);
+    expect_mismatch = -1;
+    send_entry(5);
+    send_entry(6);
+    expect_hold(7, 8 * 256 - 1, 0, 1'b0);
+    send_samples(7, 8 * 256, 1'b0);
+    repeat (HOLD_PAUSE_CYCLES) @(negedge clk_core);
+    send_entry(8);
+    wait_outputs(8);
+    check_release(first_pixel[6] - 36, "36 cycles before the first pixel of group 6");
+    read_status(1, 0);
+
+    // an iq_first in place of the last beat while the complete group 6 waits, released a cycle later
+    replay(4);
+    read_status(0, 0);
+    send_entry(4);
+    expect_mismatch = -1;
+    send_entry(5);
+    send_entry(6);
+    expect_hold(8, 0, 0, 1'b1);
+    send_entry(7);
+    send_entry(8);
+    wait_outputs(8);
+    check_release(first_pixel[6] - 35, "35 cycles before the first pixel of group 6");
+    read_status(1, 0);
+    schedule[5].hist = 4'(HIST_FULL);
+
     // surplus frames of a longer group are discarded without history
     core_reset(9);
     read_status(0, 0);
@@ -762,6 +939,17 @@ module cfp_tb;
     wait_outputs(3);
     read_status(0, 0);
 
+    // A core reset in each clk_core cycle of the first round trip after a release. The core fetches
+    // the programmed configuration again, whether the reset cut the request or the acknowledge.
+    schedule[3].kind = 4'(KIND_CUT);
+    for (int cycles = 0; cycles < CORE_SWEEP_CYCLES; cycles++) begin
+      anchored_core_reset(3);
+      repeat (cycles) @(negedge clk_core);
+      core_reset(3);
+      send_entry(3);
+      wait_pixels(3, SWEEP_PIXELS);
+    end
+
     // first group offered at release runs on the programmed configuration
     core_reset(4);
     send_entry(4);
@@ -806,21 +994,8 @@ module cfp_tb;
     send_entry(5);
     wait_outputs(5);
 
-    // Both resets together bring back the defaults. The ring flops reset only on ring_clk edges, so
-    // the core is held as long as the ring to keep a stale ack from finishing a fetch early.
-    @(negedge clk_core);
-    fetch_blocked = 1'b1;
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    begin_core_reset(6);
-    repeat (4) @(posedge ring_clk);
-    @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    @(negedge clk_core);
-    end_core_reset();
-    @(negedge ring_clk);
-    fetch_blocked = 1'b0;
-    @(negedge clk_core);
+    // both resets together bring back the defaults
+    both_reset(6);
     send_entry(6);
     wait_outputs(6);
 
@@ -838,7 +1013,50 @@ module cfp_tb;
       wait_outputs(e);
     end
 
-    // a reset in each ring cycle of a transfer: the group then runs on the old or the new configuration
+    // A ring reset in each ring cycle from the end of a fetch to the end of the next round trip. The core
+    // keeps the configuration it has, and the segment is loaded again while the group runs.
+    schedule[7].kind = 4'(KIND_CUT);
+    load_config(schedule[7].cfg);
+    for (int cycles = 0; cycles < RING_SWEEP_CYCLES; cycles++) begin
+      anchored_core_reset(7);
+      wait_fetch();
+      @(negedge ring_clk);
+      repeat (cycles) @(negedge ring_clk);
+      ring_reset();
+      fork
+        begin
+          @(negedge clk_core);
+          send_entry(7);
+          wait_pixels(7, SWEEP_PIXELS);
+        end
+        begin
+          ring_access(schedule[7].cfg, 1'b1);
+          settle();
+        end
+      join
+    end
+
+    // both resets together in the same ring cycles
+    schedule[6].kind = 4'(KIND_CUT);
+    for (int cycles = 0; cycles < RING_SWEEP_CYCLES; cycles++) begin
+      anchored_core_reset(6);
+      wait_fetch();
+      @(negedge ring_clk);
+      repeat (cycles) @(negedge ring_clk);
+      both_reset(6);
+      fork
+        begin
+          send_entry(6);
+          wait_pixels(6, SWEEP_PIXELS);
+        end
+        begin
+          ring_access(schedule[7].cfg, 1'b1);
+          settle();
+        end
+      join
+    end
+
+    // a reset in each ring cycle after a load: the group then runs on the old or the new configuration
     for (int e = 11; e < entry_count; e++) begin
       load_config(schedule[e].alt);
       @(negedge ring_clk);
@@ -898,15 +1116,18 @@ module cfp_tb;
     iq_full_rate = test_name == "workload";
     $display("test %s seed %0d: %0d groups", test_name, seed, entry_count);
 
-    // power-up
+    // POWER-UP
+    // Both resets from time zero for the ring's minimum, the core released with the ring
     repeat (2) @(posedge clk_core);
     live = 1'b1;
-    repeat (16) @(posedge clk_core);
+    repeat (4) @(posedge ring_clk);
     @(negedge ring_clk);
-    ring_reset();
+    ring_rst_n = 1'b1;
     ring_live = 1'b1;
     @(negedge clk_core);
     end_core_reset();
+    repeat (3) @(negedge ring_clk);
+    @(negedge clk_core);
 
     case (test_name)
       "workload", "parity", "gaps", "config", "fullscale":
