@@ -6,23 +6,73 @@ The cfp block is hardened flat on ASAP7, with its 18 SRAMs (fakeram
 ``fakeram_256x128``) inside, and is placed at the top as one macro clocked by
 ``clk_core`` at 680 ps and ``ring_clk`` at 20 ns. The SoC holds two copies,
 one for each half of the probe aperture. Its ports and their edges are given
-in *cfp interface*, section Ports.
+in *cfp interface*, section Ports. Every figure in this note comes from the
+closing layout (commit ``622d86e``), which passed sign-off.
 
 Clocks and resets
 =================
 
 - ``clk_core`` and ``ring_clk`` must both run while either reset is asserted,
   because every flop except the two reset synchronizers resets synchronously.
-  At power-up both resets are asserted together.
 - Port budgets count from the mean clock arrival at the block's registers
   (section Port budgets). The top balances its own clock to that point.
+
+.. table:: Resets
+
+   ============== ===================== ==============================================
+   reset          shortest assertion    the domain leaves reset
+   ============== ===================== ==============================================
+   ``core_rst_n`` 8 ``clk_core`` cycles on the third or fourth ``clk_core`` edge after
+                                        the pin is released
+   ``ring_rst_n`` 4 ``ring_clk`` cycles on the third or fourth ``ring_clk`` edge after
+                                        the pin is released
+   ============== ===================== ==============================================
+
+- At power-up both resets are asserted together.
+- Whenever the two resets overlap, ``core_rst_n`` must be released together
+  with ``ring_rst_n`` or after it. The ring's registers clear only on the
+  second ``ring_clk`` edge after its pin falls, and a core that leaves reset
+  earlier can finish a fetch on the old acknowledge and take the old shadow.
+- ``iq_ready``, ``hb_ready`` and ``out_valid`` fall as soon as ``core_rst_n``
+  is asserted, without waiting for a clock edge, and stay low until the core
+  has left reset.
 - When ``core_rst_n`` is asserted, the frame-memory controller must restart
   its history stream with the group that begins at the first ``iq_first``
   beat taken after the reset. The clutter filter and the controller share the
   SoC's reset with the block, so this holds when both restart at a group.
-- The configuration ring enters at ``ring_in`` and leaves at ``ring_out``.
-  The block's segment is 69 bits, laid out in *cfp interface*, section
-  Configuration registers.
+
+The effect of each reset is given in *cfp interface*, section Resets.
+
+Configuration ring
+==================
+
+The block's segment of the configuration ring is 69 bits, laid out in *cfp
+interface*, section Configuration registers. It enters at ``ring_in`` and
+leaves at ``ring_out``, and shifts one place on every ``ring_clk`` edge
+outside reset and without ``ring_load``. The SoC chains the segments of its
+DSP blocks, each block's ``ring_out`` into the next one's ``ring_in``, so the
+two copies add 138 bits to the ring.
+
+A ``ring_load`` pulse, one ``ring_clk`` cycle high, copies bits 58 to 0 of
+the segment into a staging register on the way to the core, and loads the
+status into bits 68 to 59, which the following shifts bring out. A new value
+reaches the core's pending copy within eight ``ring_clk`` cycles of its
+``ring_load``.
+
+.. table:: Ring ports (south edge)
+
+   ================ ===== ===========================================================
+   port             dir   use
+   ================ ===== ===========================================================
+   ``ring_clk``     in    ring clock, 20 ns, asynchronous to ``clk_core``
+   ``ring_rst_n``   in    ring reset, active low
+   ``ring_in``      in    serial data from the previous segment
+   ``ring_load``    in    copy the segment, one ``ring_clk`` cycle high
+   ``ring_out``     out   serial data to the next segment, from a register
+   ================ ===== ===========================================================
+
+The ring's inputs and output have a budget of 8000 ps on ``ring_clk``
+(section Port budgets).
 
 Port budgets
 ============
@@ -58,55 +108,82 @@ They are bounded inside the block to one ``clk_core`` period.
 The hand-off constraints write each budget as a plain number against its
 clock, with the reference added (inputs) or taken off (outputs). The numbers
 come from the routed layout at each build and are listed in the header of
-both files. For cfp4 they are:
+both files. For the closing layout they are:
 
-.. table:: References of cfp4 (ps)
+.. table:: References (ps)
 
    ========== ===================== ======================
    clock      ``-max``: late, SS    ``-min``: early, FF
    ========== ===================== ======================
-   clk_core   355.6                 184.1
-   ring_clk   187.5                 95.1
+   clk_core   359.7                 184.8
+   ring_clk   177.8                 91.8
    ========== ===================== ======================
 
 One file serves both corners, so setup must be read at SS and hold at FF. At
 the other corner a budget lies off its reference by the difference of the
-corners' means (on clk_core 119 ps for ``-min`` at SS and 143 ps for ``-max``
+corners' means (on clk_core 123 ps for ``-min`` at SS and 146 ps for ``-max``
 at FF), and a run at SS shows false hold misses at the inputs. In functional
 mode the scan outputs have a budget narrower than the distance between the
-two references (171 ps on clk_core). Their ``-max`` delay is raised to their
-``-min`` delay, which only makes their setup tighter.
+two references (175 ps on clk_core, 86 ps on ring_clk). Their ``-max`` delay
+is raised to their ``-min`` delay, which only makes their setup tighter.
 
-Timed with these constraints on the views' netlist and parasitics, the port
-slacks of cfp4 lie within 11 ps of sign-off's for setup at SS and within 6 ps
-for hold at FF.
+Sign-off's own constraints count the same budgets from a reference register
+of each clock and corner. On the closing layout the arrivals of those
+registers lie within 0.7 ps of the references above.
 
 Clock tree
 ==========
 
-``flow/clock_report.tcl`` measures the clock arrival at every register of
-the routed layout, for each mode and corner, in ``clocks_MODE_CORNER.tsv``
-of the views folder. A register's arrival is the midpoint between its early
-and late arrival. The SRAMs and the clock gates are counted apart. The shift
-mode gives the same arrivals as the functional mode.
+The views build measures the clock arrival at every register of the routed
+layout, for each mode and corner, in ``clocks_MODE_CORNER.tsv`` of the views.
+A register's arrival is the midpoint between its early and late arrival, and
+the skew is the spread of those midpoints. The SRAMs and the clock gates are
+counted apart. The shift mode gives exactly the same arrivals as the
+functional mode at both corners, so one table serves both.
 
-.. table:: Clock arrival at the registers of cfp4 (ps, both modes)
+.. table:: Clock arrival at the registers (ps, functional and shift mode)
 
-   ========== ====== =========== ====== ===== ===== ====== ===================
-   clock      corner registers   mean   min   max   skew   SRAM clock pins
-   ========== ====== =========== ====== ===== ===== ====== ===================
-   clk_core   SS     19,978      329.4  317.0 359.6 42.6   272.8 to 289.4
-   clk_core   FF     19,978      198.6  186.7 218.8 32.1   165.1 to 177.5
-   ring_clk   SS     205         174.3  173.1 177.1 4.0
-   ring_clk   FF     205         102.3  100.8 110.8 10.0
-   ========== ====== =========== ====== ===== ===== ====== ===================
+   ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
+   clock      corner registers early mean late mean  mean   min    max    skew  SRAM clock pins
+   ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
+   clk_core   SS     19,978    307.99     359.69     333.84 324.24 350.03 25.79 277.91 to 301.43
+   clk_core   FF     19,978    184.75     213.26     199.00 190.39 214.26 23.87 167.97 to 183.56
+   ring_clk   SS     205       152.58     177.77     165.18 163.45 166.88 3.43
+   ring_clk   FF     205       91.82      105.96     98.89  96.89  101.55 4.66
+   ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
 
 The arrivals count from the ideal edge ahead of the port's driving cell
-(``BUFx2_ASAP7_75t_R`` in the constraints). On ``clk_core`` the driving cell
-and the port's wire take 7.5 to 10.3 ps of it at SS and 4.2 to 5.4 ps at FF,
-which the top replaces with its own. The SRAM clock pins rest on the SRAM's typical-only
-model, so their figures are estimates. The closing layout's figures are those
-of its own build.
+(``BUFx2_ASAP7_75t_R`` in the constraints). The driving cell and the port's
+wire take 3.5 to 4.7 ps of it at SS and 1.8 to 2.4 ps at FF on ``clk_core``,
+and 6.9 to 8.5 ps at SS and 3.4 to 4.1 ps at FF on ``ring_clk``. The top
+replaces them with its own. The SRAM clock pins rest on the SRAM's
+typical-only model, so their figures are estimates.
+
+Scan chains
+===========
+
+The tester shifts at 10 ns (100 MHz) on both clocks, with ``scan_en`` and
+``test_mode`` held at 1 for the whole load and unload. The block has 17
+chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the south edge. No
+chain crosses between the clocks. Every flop is on a chain except the four
+flops of the two reset synchronizers.
+
+.. table:: Scan chains
+
+   ====================== ========== =================================== ======
+   chains                 clock      ports                               flops
+   ====================== ========== =================================== ======
+   0 to 6, 13             clk_core   ``scan_in[i]``, ``scan_out[i]``     1,249
+   7 to 12, 14, 15        clk_core   ``scan_in[i]``, ``scan_out[i]``     1,248
+   16                     ring_clk   ``scan_in[16]``, ``scan_out[16]``   203
+   ====================== ========== =================================== ======
+
+The 17 chains hold 20,179 flops, and a full load takes 1,249 shift cycles. In
+shift mode every port except the clocks and resets has a ``-max`` budget of
+3000 ps and a ``-min`` budget of 0. ``scan_in[16]``, ``scan_out[16]`` and the
+ring ports count against ``ring_clk``, every other port against
+``clk_core``. The crossings between the clocks keep their functional bound of
+680 ps.
 
 Floorplan constraints on the top
 ================================
@@ -114,22 +191,23 @@ Floorplan constraints on the top
 Pins
 ----
 
-.. table:: Pins of cfp4 (um from the block's origin)
+.. table:: Pins (um from the block's origin)
 
    ======================================================= ====== ===== ======================
    ports                                                   edge   layer span
    ======================================================= ====== ===== ======================
-   ``iq_valid``, ``iq_first``, ``iq_data``, ``iq_ready``   west   M4    y = 89.3 to 116.1
-   ``hb_valid``, ``hb_data``, ``hb_ready``                 north  M5    x = 247.4 to 252.5
-   ``out_valid``, ``out_data``                             east   M4    y = 125.6 to 127.5
+   ``iq_valid``, ``iq_first``, ``iq_data``, ``iq_ready``   west   M4    y = 89.3 to 127.5
+   ``hb_valid``, ``hb_data``, ``hb_ready``                 north  M5    x = 259.7 to 267.8
+   ``out_valid``, ``out_data``                             east   M4    y = 108.0 to 119.1
    clocks, resets, ring, scan and test ports               south  M5    x = 156.8 to 297.3
    ``VDD``, ``VSS``                                        top    M9    straps over the die
    ======================================================= ====== ===== ======================
 
 The IQ pins face the clutter filter, the history pins the frame-memory
-controller and the output pins the scan converter. Each signal pin is
-24 nm wide and 84 nm deep, on a track of its layer. The exact places are in
-the abstract.
+controller and the output pins the scan converter. ``clk_core`` enters at
+x = 156.8 um, the west end of the south pins. Each signal pin is 24 nm wide
+and 84 nm deep, on a track of its layer. The exact places are in the
+abstract.
 
 M7 reservation
 --------------
@@ -163,19 +241,27 @@ Placement
 Power
 -----
 
-The block's power pins are its M9 straps (VDD and VSS). The static drop was
-analysed with the chip's bumps modelled as 16 um pads at a 50 um pitch for
-each rail, fed as points across each pad on those straps. The top's own drop
-adds to the block's, so the 3% limit covers both levels together.
+The block's power pins are its M9 straps, 59 for each of VDD and VSS,
+1.5 um wide at a 5 um pitch and running from y = 3.231 to 213.849 um, with
+each VSS strap 2.5 um from a VDD strap. The static drop was analysed with the
+chip's bumps modelled as 16 um pads at a 50 um pitch for each rail, fed as
+points across each pad on those straps (684 points on VDD, 768 on VSS).
+
+On the bench workload at the typical corner the block draws 183.8 mW,
+including the allowance of 2.0 mW for each SRAM. At that power the worst
+static drop is 1.70% (11.9 mV) on VDD and 1.54% (10.8 mV) on VSS of the
+0.7 V supply. The top's own drop adds to the block's, so the 3% limit
+(21 mV) covers both levels together, and the top may add at most 1.30%
+(9.1 mV) on VDD and 1.46% (10.2 mV) on VSS at the block's straps. The power
+and the drop are estimates, because the SRAM model is typical only.
 
 Views
 =====
 
 All views of a release come from one routed layout. ``make views`` builds
-them under ``build/cfp/views``, from the final stage of the layout flow by
-default. The make variables ``VIEWS_DB``, ``VIEWS_DEF`` and ``VIEWS_GDS``
-point it at another database with its DEF and GDS, and ``VIEWS_SIGNOFF`` at
-sign-off's run on that DEF.
+them from the final stage of the layout flow by default. The make variables
+``VIEWS_DB``, ``VIEWS_DEF`` and ``VIEWS_GDS`` point it at another database
+with its DEF and GDS, and ``VIEWS_SIGNOFF`` at sign-off's run on that DEF.
 
 .. table:: Hand-off views
 
@@ -193,11 +279,10 @@ sign-off's run on that DEF.
    ``cfp_shift.sdc``  scan shift constraints, with plain port delays
    ================== ==========================================================
 
-Both constraint files are generated by ``scripts/write_views_sdc.py`` from
-the constraints that sign-off reads, whose port delays count from a
-reference register. They write each delay as a number, keep every exception
-with its comment, and need nothing but the netlist and the libraries of the
-cells and the SRAM.
+Both constraint files are generated from the constraints that sign-off
+reads, whose port delays count from a reference register. They write each
+delay as a number, keep every exception with its comment, and need nothing
+but the netlist and the libraries of the cells and the SRAM.
 
 Checks of the build
 -------------------
@@ -231,22 +316,32 @@ corner, with the port's delay and the early and late arrival at its reference
 register.
 
 We allow 20 ps on any figure and 5 ps on the median difference. The views'
-parasitics come from the layout tool's own extraction, which gives 9% more
-wire capacitance in total than sign-off's (17% on the median net). On the
-long IQ input wires that moves a figure of cfp4 by up to 16 ps at SS and
-12 ps at FF, and by under 6 ps elsewhere. The median difference is 0.7 ps at
-both corners. The bounds leave room for that and still catch the faults that
-a model is prone to: the fast model carrying slow delays (the FF model against
-the SS figures differs by 34 ps in the median and 277 ps at worst), a driving
-cell counted into the clock arcs (about 25 ps on every figure), or a derate
+parasitics come from the layout tool's own extraction, which gives 9.5% more
+wire capacitance in total than sign-off's (114.4 pF against 104.5 pF, 17% on
+the median net). Each model gives 477 figures.
+
+.. table:: Models against sign-off (ps)
+
+   ====== ================== ================= ===============================
+   corner largest difference median difference largest outside the IQ inputs
+   ====== ================== ================= ===============================
+   SS     19.0               1.3               8.3 (``out_valid``)
+   FF     11.4               0.5               7.7 (``ring_load``)
+   ====== ================== ================= ===============================
+
+The largest difference at both corners is the setup of ``iq_data[60]``, on
+one of the long IQ input wires, and at SS it lies within 1 ps of the bound.
+The bounds leave room for the extraction and still catch the faults that a
+model is prone to: the fast model carrying slow delays (the FF model against
+the SS figures differs by 64 ps in the median and 273 ps at worst), a driving
+cell counted into the clock arcs, which moves every figure alike, or a derate
 left out or taken twice (5% of a 500 ps arc).
 
 A figure whose worst path in sign-off starts or ends at an SRAM rests on its
 typical-only model and is marked as an estimate. None of the port figures of
-cfp4 does. A figure that sign-off does not give is listed as not judged. In
-cfp4 these are the setup and hold of ``ring_in`` and the hold of ``iq_valid``
-at FF, since every register that they reach has a worse path from another
-port.
+the closing layout does. A figure that sign-off does not give is listed as
+not judged. On the closing layout this is the setup of ``ring_in`` at both
+corners, since no worst path of sign-off starts there. Its hold is judged.
 
 Notes on the timing models
 --------------------------
@@ -264,10 +359,8 @@ Notes on the timing models
   SRAM clock pins.
 - The delay arcs are written without the derates, and the setup and hold
   checks with them. The top must apply its 0.95 early and 1.05 late derates
-  to the cfp cell as to any other cell. With those derates the models gave
-  the same port figures as the layout's own timing to within 0.6 ps on the
-  ports that we compared (``out_valid``, ``out_data``, the ready outputs,
-  ``ring_out`` and eight inputs).
+  to the cfp cell as to any other cell. The comparison with sign-off above
+  is made with those derates.
 - The models are in functional mode, with ``scan_en`` and ``test_mode`` at 0.
   These two ports have no arcs, and shift timing is not modelled. The
   ``scan_in`` ports keep the setup and hold checks of their flops.
@@ -288,6 +381,9 @@ What the views leave out
 - Antenna data: ASAP7 has no antenna rules, and the abstract states none.
 - Supply pins in the netlist: ``cfp.v`` has none. Fillers, decaps and taps
   are only in the GDS.
+- A scan description: the order of the flops in each chain is not written as
+  a view. It can be traced in ``cfp.v`` from each ``scan_in`` to its
+  ``scan_out``.
 - A second RC corner: ASAP7 has one set of extraction rules, so one SPEF
   serves both corners.
 - In OpenSTA the kit's clock gate passes no clock while its ``SE`` pin is

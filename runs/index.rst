@@ -24,4 +24,6 @@ scan_order_hold        sign-off      +11.5     0        +2.0       4 tracks   0 
 port_margins           sign-off      +11.5     0        +2.0       4 tracks   0      39,733
 equivalence_ci         equivalence   n/a       n/a      n/a        n/a        n/a    n/a
 power_breakdown        sign-off      n/a       n/a      n/a        n/a        n/a    n/a
+mutants_second         bench         n/a       n/a      n/a        n/a        n/a    n/a
+signoff_closing        sign-off      +11.5     0        +2.0       4 tracks   0      39,733
 ====================== ============= ========= ======== ========== ========== ====== ============

@@ -168,3 +168,35 @@ Unchecked
 - The savings for the SRAM clock gates and the lane registers are read from
   the activity. Neither was built.
 - The layouts after ``3c7eca7`` (from ``8adc9db`` on) were not measured.
+
+Closing layout
+--------------
+
+The same script on the closing run (commit ``622d86e``, runs/signoff_closing.rst)
+gave 183.8 mW, of which 147.8 mW are cells and SRAMs and 36.0 mW the SRAM
+allowance. The chains in clock order and the lower hold margin took the hold
+buffers from 8,831 to 918 cells (889 from hold repair, 608 of them on scan
+inputs alone) and their power from 0.61 to 0.12 mW. The clock tree grew by
+0.8 mW with the registers it now reaches more evenly.
+
+============================= ======== ========= ========= ======= ========
+Class                         Cells    Internal  Switching Leakage Total mW
+============================= ======== ========= ========= ======= ========
+Clock tree                    1,386    5.42      7.69      0.01    13.12
+Registers                     20,183   29.30     3.82      0.02    33.15
+Hold buffers                  918      0.07      0.04      0.00    0.12
+Other logic                   60,520   9.25      17.25     0.13    26.62
+SRAMs (Liberty)               18       71.21     1.26      2.32    74.79
+**Instances**                          115.26    30.06     2.47    147.79
+SRAM allowance                18                                   36.00
+**Sign-off figure**                                                183.79
+============================= ======== ========= ========= ======= ========
+
+::
+
+    flops behind a clock gate: 18219 of 20183 (90.3%)
+    enable duty: min 0.000, median 0.010, mean 0.061, max 0.862, flop-weighted mean 0.549
+
+The SRAM clock gate and the gating of the lanes' ``p01_word`` and
+``vld_drain_bank`` registers were not built: each needs an RTL change after
+the freeze, and the first rests on the model's flat energy for each edge.

@@ -9,65 +9,71 @@ filter and persistence. It is one flat ASAP7 block at 1.47 GHz with 18
 single-port 256x128 SRAMs, built for the two instances of the cart ultrasound
 SoC.
 
-![Routed layout](doc/layout.png)
+![Closing layout by unit](doc/layout_units.png)
 
-The picture shows a routed layout of the flow (commit ``1dd841c``): SRAM rows
-at the north and south edges, the lanes in the band between them and the back
-end at the east. `flow/picture.tcl` draws it.
+The picture shows the closing layout by unit, SRAMs outlined: SRAM rows at
+the north and south edges, the six lanes in the band between them and along
+the rows, and the back end at the east. `flow/layout_units.py` draws it
+(`make layout-picture`); `doc/layout.png` shows the same layout's wiring
+(`flow/picture.tcl`).
 
 ## Targets and results
 
-Sign-off figures come from the whole run of `runs/signoff_third.rst`, on the
-layout of commit `3c7eca7`. The own checks and the crossing check were run on
-the layout of commit `8adc9db`, whose only RTL change is the reset
-synchronizer's test bypass. SRAM timing and power rest on the typical-only
-SRAM model, so every figure that involves an SRAM is an estimate.
+The block is **signed off**. A whole sign-off run from a clean checkout of
+commit `622d86e`, with an empty build folder, gave
+
+    SIGNOFF PASS cfp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and every own check passed on that layout (`runs/signoff_closing.rst`). The
+figures below come from that run. SRAM timing and power rest on the
+typical-only SRAM model, so every figure that involves an SRAM is an
+estimate.
 
 | target | specification | result | from |
 |---|---|---|---|
 | clock | clk_core 680 ps, ring 20 ns, shift 10 ns | met in both modes | sign-off slack |
-| setup, SS with 5% OCV and 20 ps uncertainty | at least 0 | +15.7 ps (func), +149 ps (shift) | sign-off slack |
-| hold, SS and FF, 8 ps uncertainty | at least 0 | +8.8 ps (FF) | sign-off slack |
+| setup, SS with 5% OCV and 20 ps uncertainty | at least 0 | +11.5 ps (func), +159 ps (shift) | sign-off slack |
+| hold, SS, TT and FF, 8 ps uncertainty | at least 0 | +2.0 ps (FF, both modes) | sign-off slack |
 | port budgets | IQ 270 ps, history 340 ps, output 310 ps, ring 8 ns | met | sign-off sdc, slack |
-| outline | 1.4:1 rectangle, 62% start | 303.912 x 217.080 um, 1.40, 61.96% | floorplan check |
-| size | about 85,000 cells, LANES 3 to 6 | 74,762 cells at LANES = 6 | synthesis, sign-off size |
+| outline | 1.4:1 rectangle, 62% start, at most 65,974 um² | 303.912 x 217.080 um (65,973 um²), 61.96% | floorplan check, sign-off goals |
+| size | about 85,000 cells, LANES 3 to 6 | 75,115 synthesized cells at LANES = 6 | sign-off size |
 | signal layers | M1 to M7, every third M7 track free | met, 1,583 of 4,749 M7 tracks kept free | M7 check, sign-off routing |
-| SLVT share | at most 28% | 15.3% | Vt check |
-| static IR drop | at most 3% a rail, 2.0 mW a SRAM | 1.81% VDD, 1.95% VSS | sign-off ir (estimate) |
-| latency | exactly 35 cycles | 35 for all 43,008 pixels of four runs | latency check |
-| stage fill | every computing stage at least 408 ps | lowest p18, 536 ps (79%) | stage-fill check |
+| SLVT share | at most 28% | 15.7% | Vt check |
+| static IR drop | at most 3% a rail, 2.0 mW a SRAM on top | 1.70% VDD, 1.54% VSS | sign-off ir (estimate) |
+| latency | exactly 35 cycles | 35 for all 58,368 pixels of four runs | latency check |
+| stage fill | every computing stage at least 408 ps | lowest p12, 514 ps (75.5%) | stage-fill check |
 | fanout | at most 32 sinks | 29 | fanout check |
 | throughput | 256 cycles per ensemble frame | 256 | bench figure `frame_cycles` |
-| scan | 16 chains on clk_core, 1 on ring_clk | all 17 shift | scan shift check (commit `514679f`) |
+| scan | 16 chains on clk_core, 1 on ring_clk | all 17 shift | scan shift check |
 | DRC, LVS | none | 0 router violations, DRC and LVS passed | sign-off routing, drc, lvs |
-| power | about 100 mW planned | 183.5 mW on the workload | sign-off power (estimate) |
+| power | estimated 150 mW on the workload | 147.8 mW of cells and SRAMs, 183.8 mW with the SRAM allowance | sign-off power (estimate) |
+| hold buffers | none planned | 829 (561 on scan inputs) | hold census |
 
 ## Status
 
-The block is **not signed off**. No whole sign-off run has given SIGNOFF PASS
-yet. Every open item stands in `signoff/pending` with its figure.
+Signed off: the whole sign-off run above passed, with timing in both modes at
+SS, TT and FF, parasitics, electrical rules, clocks, constraints, exceptions,
+crossings, structure, RTL and netlist equivalence, gate simulation, bench,
+coverage, mutants, power, IR drop, placement, grid, macros, routing, DRC, LVS
+and goals. `signoff/pending` is empty. The own checks (latency, four-state
+reset, stage fill, Vt, M7, fanout, scan shift, floorplan) passed on the same
+layout, and the CI proof of the routed netlist against the RTL decides in two
+steps (`runs/equivalence_ci.rst`).
 
-Closed:
+Open or limited:
 
-- RTL, testbench (twelve runs) and model, with coverage and mutants at their
-  bars. Three mutants survive, each explained in `runs/mutants_first.rst`.
-- Timing in both modes at SS, TT and FF, parasitics, electrical rules, clocks,
-  constraints, exceptions, power, placement, grid, macros, routing, LVS,
-  structure, equivalence, DRC, gate simulation and mutants, in the run above.
-- The reset crossing, which failed in that run, passes on the layout of
-  commit `8adc9db` (a crossing-only run, recorded with the third run).
-- The own checks listed in the table.
-
-Open:
-
-- The items of `signoff/pending`: the proof of the routed netlist against the
-  RTL by the equivalence program was undecided after 25 minutes, while
-  sign-off's own equivalence and RTL checks pass on the same layout.
-- The fix of the scan ports' functional-mode delays has not yet been judged
-  by a sign-off run.
-- A whole sign-off run on the layout of the latest RTL has not been made.
-- RTL freeze is declared at commit `1dd841c`, and one later change carries
-  its reason from the crossing report.
+- Two mutants survive, each changing only seam-buffer entries that no port
+  can show (`runs/mutants_second.rst`).
+- The random start state of the registers is exercised by sign-off's
+  gate-level runs and by hand in the simulator, not by a bench run: in
+  Verilator 4 of 16 random starts stop on lane assertions before the first
+  edge, because the reset synchronizer's third stage has no reset.
+- The core reset must be released together with or after the ring reset
+  (`doc/interface.rst`, Resets). Released before it, the core can take the old
+  configuration from the ring's last acknowledge.
+- Hold at FF is +2.0 ps, inside the flow's 3 ps margin.
+- RTL freeze is declared at commit `1dd841c`, and one later change carries its
+  reason from the crossing report.
 
 ## Using the repository
 
@@ -77,9 +83,11 @@ Open:
 | `make bench`, `make bench-NAME` | every testbench run in Verilator, or one |
 | `make model` | the reference model's self-checks and the generated files' checks |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | synthesis and the layout flow, one stage database each |
-| `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make views` | the hand-off views from the routed layout (GDS, LEF, Liberty at SS and FF, netlist, SPEF, one SDC for each mode), checked against sign-off's run on the same layout |
+| `make layout-picture` | the picture of the layout by unit |
+| `make hold-census` | the hold buffers of the routed netlist by path class |
 | `make checks` | the own checks: latency, stage fill, Vt mix, M7 reservation, fanout, scan shift, four-state reset and the floorplan |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/cfp.toml` and the own checks |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/cfp.toml` (options in `SIGNOFF_ARGS`) and the own checks |
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools listed with their versions in `tools/README.rst`: the synthesis,
