@@ -4,7 +4,7 @@ Equivalence of the routed netlist in two steps
 The CI step ``make ci-equiv`` proves the routed netlist of cfp equal to the
 RTL. Until now the proof ran from the RTL straight to the routed netlist,
 starting from the named reset (core_rst_n and ring_rst_n held low) with the
-registers of the two sides matched freely. On the layout of build/cfp4 it gave
+registers of the two sides matched freely. On the layout of commit ``8adc9db`` (built as cfp4) it gave
 no answer in 25 minutes, and the step passed only because signoff/pending
 listed it.
 

@@ -3,8 +3,9 @@ Port margins
 
 The flow SDC repaired every clk_core port budget 20 ps tighter for setup and
 the inputs 25 ps tighter for hold. The reason given was that the flow reads
-the port delays against a reference register of its own. We timed the cfp4
-layout in the flow's timer (both corners, the SDC read behind the tree) and
+the port delays against a reference register of its own. We timed the layout
+of commit ``8adc9db`` (built as cfp4, the one the third run's fixes were
+checked on) in the flow's timer (both corners, the SDC read behind the tree) and
 in sign-off's (one corner at a time), each on sign-off's own extraction. In
 both, every port delay counts from one register with ``-reference_pin``. A
 register-to-register hold path read +9.94 ps in one and +9.9 ps in the other,

@@ -176,8 +176,8 @@ The same script on the closing run (commit ``622d86e``, runs/signoff_closing.rst
 gave 183.8 mW, of which 147.8 mW are cells and SRAMs and 36.0 mW the SRAM
 allowance. The chains in clock order and the lower hold margin took the hold
 buffers from 8,831 to 918 cells (889 from hold repair, 608 of them on scan
-inputs alone) and their power from 0.61 to 0.12 mW. The clock tree grew by
-0.8 mW with the registers it now reaches more evenly.
+inputs alone) and their power from 0.61 to 0.12 mW. The clock tree drew 0.8 mW more than on
+the earlier layout; its cause was not looked into.
 
 ============================= ======== ========= ========= ======= ========
 Class                         Cells    Internal  Switching Leakage Total mW

@@ -55,8 +55,8 @@ Sign-off hold (FF)    +9.9 ps      not run      +0.9 ps      +2.0 ps
 Sign-off setup (SS)   +16.2 ps     not run      +12.6 ps     +11.5 ps
 ===================== ============ ============ ============ ============
 
-The second to fourth columns are the layouts ``cfp5``, ``cfp6`` and ``cfp8``
-of this work, built from the same netlist; the last adds the port budgets of
+The second to fourth columns are successive layouts of this work, built as
+``cfp5``, ``cfp6`` and ``cfp8`` from the same netlist; the last adds the port budgets of
 runs/port_margins.rst (commit ``8021a03``). On ``cfp6`` sign-off's slack and
 electrical checks passed: setup +12.6 ps (func, SS), hold +0.9 ps (FF), 13
 of 13 electrical items. Its worst hold path runs from
