@@ -26,4 +26,5 @@ equivalence_ci         equivalence   n/a       n/a      n/a        n/a        n/
 power_breakdown        sign-off      n/a       n/a      n/a        n/a        n/a    n/a
 mutants_second         bench         n/a       n/a      n/a        n/a        n/a    n/a
 signoff_closing        sign-off      +11.5     0        +2.0       4 tracks   0      39,733
+release_1_0            sign-off      +11.5     0        +2.0       4 tracks   0      39,733
 ====================== ============= ========= ======== ========== ========== ====== ============

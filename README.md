@@ -19,6 +19,10 @@ the rows, and the back end at the east. `flow/layout_units.py` draws it
 
 ## Targets and results
 
+Release 1.0 is commit `e92f25b` (`runs/release_1_0.rst`): from a clean
+checkout of it, `make signoff`, `make views` and
+`signoff run signoff/cfp.toml --release` all passed.
+
 The block is **signed off**. A whole sign-off run from a clean checkout of
 commit `622d86e`, with an empty build folder, gave
 
