@@ -159,6 +159,20 @@ and 6.9 to 8.5 ps at SS and 3.4 to 4.1 ps at FF on ``ring_clk``. The top
 replaces them with its own. The SRAM clock pins rest on the SRAM's
 typical-only model, so their figures are estimates.
 
+Timing the two copies at the top
+--------------------------------
+
+Read flat at the top, with each copy's netlist and parasitics under one
+clock, the paths inside each copy keep the block's own figures, provided the
+timer removes the common path pessimism of the clock (CRPR), as sign-off
+does. With each copy's clocks on a top buffer of its own, both copies gave
+the same worst register-to-register hold at FF and setup at SS as the block
+alone, to 0.01 ps, also with the top clock arriving 37 ps later and with a
+95 ps slew at the block's pin. Without that removal the derates on the
+block's own tree cost 24.7 ps of hold and 47.5 ps of setup, and 13,102
+register endpoints read a hold miss at FF that the block does not have
+(run record *Two copies read flat*, built by ``make two-copies``).
+
 Scan chains
 ===========
 

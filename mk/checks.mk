@@ -60,3 +60,33 @@ check-outline: $(PLACE_DEF)
 hold-census:
 	@test -f $(RESULTS)/6_final.v || { echo "hold census: FAIL, no final netlist"; exit 1; }
 	python3 scripts/hold_census.py $(RESULTS)/6_final.v
+
+# FLAT TIMING OF TWO COPIES
+# The block's register-to-register paths read alone and inside a top with two
+# copies, from the hand-off views, at SS (setup) and FF (hold), one session a
+# reading and corner. TWO_COPIES_CLOCK_BUFFER drives each copy's clocks, and
+# TWO_COPIES_CLOCK_LOAD (fF) stands in for the top's clock wire to each copy;
+# TWO_COPIES_CRPR=off shows the reading of a timer without common path
+# pessimism removal.
+# A report, not a check: runs/two_copies_flat.rst records what it gave.
+.PHONY: two-copies
+TWO_COPIES_DIR := $(VIEWS_DIR)/two_copies
+TWO_COPIES_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
+TWO_COPIES_CLOCK_LOAD ?= 0
+TWO_COPIES_CRPR ?= on
+TWO_COPIES_READINGS := $(foreach corner,ss ff,alone_$(corner) flat_$(corner))
+two-copies: $(foreach reading,$(TWO_COPIES_READINGS),$(TWO_COPIES_DIR)/$(reading).tsv)
+	@cat $(TWO_COPIES_DIR)/*.log | grep "^two copies:"
+
+$(TWO_COPIES_DIR)/top.v: $(VIEWS_DIR)/cfp.v scripts/two_copies_top.py
+	@mkdir -p $(@D)
+	python3 scripts/two_copies_top.py $< --clock-buffer $(TWO_COPIES_CLOCK_BUFFER) -o $@
+
+$(TWO_COPIES_DIR)/%.tsv: $(TWO_COPIES_DIR)/top.v $(VIEWS_DIR)/cfp.spef $(VIEWS_DIR)/cfp_func.sdc flow/two_copies.tcl
+	TWO_COPIES_READING=$(firstword $(subst _, ,$*)) TWO_COPIES_CORNER=$(lastword $(subst _, ,$*)) \
+	  TWO_COPIES_NETLIST=$(abspath $(VIEWS_DIR)/cfp.v) TWO_COPIES_TOP=$(abspath $<) \
+	  TWO_COPIES_SPEF=$(abspath $(VIEWS_DIR)/cfp.spef) TWO_COPIES_SDC=$(abspath $(VIEWS_DIR)/cfp_func.sdc) \
+	  TWO_COPIES_CLOCK_LOAD=$(TWO_COPIES_CLOCK_LOAD) TWO_COPIES_CRPR=$(TWO_COPIES_CRPR) TWO_COPIES_REPORT=$(abspath $@) \
+	  $(subst VIEWS_LIBS=,TWO_COPIES_LIBS=,$(call views_libs,$(lastword $(subst _, ,$*)))) \
+	  sta -no_splash -exit flow/two_copies.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { grep -v "^Warning" $(@:.tsv=.log) | tail -5; rm -f $@; exit 1; }

@@ -75,7 +75,10 @@ Open or limited:
 - The core reset must be released together with or after the ring reset
   (`doc/interface.rst`, Resets). Released before it, the core can take the old
   configuration from the ring's last acknowledge.
-- Hold at FF is +2.0 ps, inside the flow's 3 ps margin.
+- Hold at FF is +2.0 ps, inside the flow's 3 ps margin. Read flat with two
+  copies under one clock, the block's own paths keep their figures when the
+  top's timer removes common clock pessimism, and lose 24.7 ps of hold
+  without it (`runs/two_copies_flat.rst`).
 - RTL freeze is declared at commit `1dd841c`, and one later change carries its
   reason from the crossing report.
 
@@ -89,6 +92,7 @@ Open or limited:
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | synthesis and the layout flow, one stage database each |
 | `make views` | the hand-off views from the routed layout (GDS, LEF, Liberty at SS and FF, netlist, SPEF, one SDC for each mode), checked against sign-off's run on the same layout |
 | `make layout-picture` | the picture of the layout by unit |
+| `make two-copies` | the block's register-to-register paths read alone and in a top with two copies, from the views |
 | `make hold-census` | the hold buffers of the routed netlist by path class |
 | `make checks` | the own checks: latency, stage fill, Vt mix, M7 reservation, fanout, scan shift, four-state reset and the floorplan |
 | `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/cfp.toml` (options in `SIGNOFF_ARGS`) and the own checks |
