@@ -2,8 +2,8 @@
 Design review
 =============
 
-The plan was reviewed three times by readers who had no part in it and got
-only the requirements and the plan. The first round covered the architecture,
+The plan went through three review rounds, each made apart from its writing
+and given only the requirements and the plan. The first round covered the architecture,
 the second the configuration and reset cases, and the third the plan after the
 fixes of the first two, including the configuration staging, the shadow-valid
 flag, the per-group configuration queue and abandoned groups. Each row gives

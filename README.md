@@ -73,8 +73,8 @@ Open or limited:
   Verilator 4 of 16 random starts stop on lane assertions before the first
   edge, because the reset synchronizer's third stage has no reset.
 - The core reset must be released together with or after the ring reset
-  (`doc/interface.rst`, Resets). Released before it, the core can take the old
-  configuration from the ring's last acknowledge.
+  (*cfp interface*, section Resets). Released before it, the core can take
+  the old configuration from the ring's last acknowledge.
 - Hold at FF is +2.0 ps, inside the flow's 3 ps margin. Read flat with two
   copies under one clock, the block's own paths keep their figures when the
   top's timer removes common clock pessimism, and lose 24.7 ps of hold
