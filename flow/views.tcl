@@ -106,6 +106,28 @@ switch $::env(VIEWS_STEP) {
     write_spef $::env(VIEWS_DIR)/cfp.spef
   }
 
+  parasitics {
+    # PARASITICS
+    # OpenROAD's extraction of the routed DEF, with the platform's extraction
+    # rules and via resistances. On the release layout it gave sign-off's own
+    # parasitics net for net, where the layout database's extraction gave 9.5%
+    # more wire capacitance (run record Views from sign-off's extraction).
+    # The libraries only set the units of the platform's RC script.
+    foreach lib_file $::env(VIEWS_LIBS) {
+      read_liberty $lib_file
+    }
+    foreach lef_file $::env(VIEWS_LEFS) {
+      read_lef $lef_file
+    }
+    read_def $::env(VIEWS_DEF)
+    source $::env(VIEWS_SET_RC)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(VIEWS_DIR)/cfp.spef
+    set nets [llength [[ord::get_db_block] getNets]]
+    puts "views: parasitics of $nets nets extracted from [file tail $::env(VIEWS_DEF)]"
+  }
+
   timing {
     read_db $::env(VIEWS_DB)
 
