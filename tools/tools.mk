@@ -163,8 +163,8 @@ VIEWS_LIBS_ff := BC_NLDM_LIB_FILES
 views_libs = VIEWS_LIBS="$$($(VIEWS_PLATFORM_LIBS) print-$(VIEWS_LIBS_$(1)) print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //')"
 
 # Tolerances of the models against sign-off (cfp integration, section Views)
-VIEWS_TOLERANCE := 20
-VIEWS_MEDIAN := 5
+VIEWS_TOLERANCE := 15
+VIEWS_MEDIAN := 2
 
 VIEWS_MODES := func shift
 VIEWS_CORNERS := ss ff
@@ -172,8 +172,9 @@ VIEWS_FILES := cfp.gds cfp.lef cfp.v cfp.spef $(foreach corner,$(VIEWS_CORNERS),
   $(foreach mode,$(VIEWS_MODES),cfp_$(mode).sdc)
 VIEWS_REPORTS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),clocks_$(mode)_$(corner).tsv)) \
   $(foreach corner,$(VIEWS_CORNERS),signoff_reference_$(corner).tsv) \
-  abstract_m7.log $(foreach mode,$(VIEWS_MODES),sdc_check_$(mode).log) $(foreach corner,$(VIEWS_CORNERS),liberty_$(corner).log) \
-  $(addprefix spoilt/,abstract_m7.log sdc_check.log liberty.log clocks.log)
+  abstract_m7.log spef_check.log $(foreach mode,$(VIEWS_MODES),sdc_check_$(mode).log) \
+  $(foreach corner,$(VIEWS_CORNERS),liberty_$(corner).log) \
+  $(addprefix spoilt/,abstract_m7.log spef_check.log sdc_check.log liberty.log clocks.log)
 
 .PHONY: views layout-picture
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES) $(VIEWS_REPORTS))
@@ -183,12 +184,25 @@ $(VIEWS_DIR)/cfp.gds: $(VIEWS_GDS)
 	cp $< $@
 
 # LAYOUT VIEWS
-$(VIEWS_DIR)/cfp.lef $(VIEWS_DIR)/cfp.v $(VIEWS_DIR)/cfp.spef &: $(VIEWS_DB) flow/views.tcl
+$(VIEWS_DIR)/cfp.lef $(VIEWS_DIR)/cfp.v &: $(VIEWS_DB) flow/views.tcl
 	@mkdir -p $(@D)
-	VIEWS_STEP=layout RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  $(VIEWS_LAYPNR) flow/views.tcl > $(VIEWS_DIR)/layout.log 2>&1 \
+	VIEWS_STEP=layout $(VIEWS_LAYPNR) flow/views.tcl > $(VIEWS_DIR)/layout.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/layout.log; exit 1; }
 	@grep "^views:" $(VIEWS_DIR)/layout.log
+
+# PARASITICS
+# laypnr's own extraction of the same layout and rules gave 9.5% more wire
+# capacitance than the extraction that sign-off reads, so OpenROAD extracts
+# the routed DEF (runs/views_extraction.rst).
+VIEWS_LEFS = VIEWS_LEFS="$$($(VIEWS_PLATFORM_LIBS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')"
+$(VIEWS_DIR)/cfp.spef: $(VIEWS_DEF) flow/views.tcl
+	@mkdir -p $(@D)
+	VIEWS_STEP=parasitics VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	  VIEWS_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(VIEWS_LEFS) $(call views_libs,ss) \
+	  openroad -threads $(VIEWS_THREADS) -exit -no_splash flow/views.tcl > $(VIEWS_DIR)/parasitics.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/parasitics.log; exit 1; }
+	@grep "^views:" $(VIEWS_DIR)/parasitics.log
 
 $(VIEWS_DIR)/abstract_m7.log: $(VIEWS_DIR)/cfp.lef $(VIEWS_DEF) scripts/check_abstract_m7.py flow/reserve_m7.tcl
 	python3 scripts/check_abstract_m7.py $< --layout $(VIEWS_DEF) > $@.new || { cat $@.new; exit 1; }
@@ -226,6 +240,17 @@ $(VIEWS_DIR)/cfp_%.lib: $(VIEWS_DIR)/cfp.spef $(VIEWS_DIR)/cfp_func.sdc constrai
 	  $(VIEWS_LAYPNR) flow/views.tcl > $(VIEWS_DIR)/timing_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
 
+# PARASITICS AGAINST SIGN-OFF
+# The same engine, rules and DEF as sign-off's extraction, so the nets may
+# differ only by the rounding of the written numbers.
+VIEWS_SPEF_TOLERANCE := 0.1
+
+$(VIEWS_DIR)/spef_check.log: $(VIEWS_DIR)/cfp.spef scripts/check_views_spef.py $(VIEWS_SIGNOFF)/report.json
+	python3 scripts/check_views_spef.py $< --signoff $(VIEWS_SIGNOFF)/parasitics/SS.spef \
+	  --tolerance $(VIEWS_SPEF_TOLERANCE) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
 # MODELS AGAINST SIGN-OFF
 $(VIEWS_SIGNOFF)/report.json:
 	@echo "views: no sign-off run in $(VIEWS_SIGNOFF); run it on $(VIEWS_DEF) or set VIEWS_SIGNOFF"; exit 1
@@ -251,8 +276,9 @@ $(VIEWS_DIR)/liberty_%.log: $(VIEWS_DIR)/cfp_%.lib $(VIEWS_DIR)/cfp.lef $(VIEWS_
 
 # CHECKS ON SPOILT VIEWS
 # Each must fail, for the reason shown by the line that grep finds: one
-# reserved track blocked at mid-height, a port name that matches nothing, the
-# fast model held against the slow corner's figures, and a stopped clock.
+# reserved track blocked at mid-height, one net's capacitance 1% off, a port
+# name that matches nothing, the fast model held against the slow corner's
+# figures, and a stopped clock.
 $(VIEWS_DIR)/spoilt/abstract_m7.log: $(VIEWS_DIR)/cfp.lef $(VIEWS_DEF) scripts/check_abstract_m7.py
 	@mkdir -p $(@D)
 	sed '/^  OBS/,/^  END/ s/^\( *LAYER M7 ;\)$$/\1\n     RECT  19.200 100.000 19.232 101.000 ;/' $< > $(@D)/cfp.lef
@@ -274,6 +300,15 @@ $(VIEWS_DIR)/spoilt/liberty.log: $(VIEWS_DIR)/liberty_ss.log $(VIEWS_DIR)/libert
 	  --signoff $(VIEWS_SIGNOFF) --reference $(VIEWS_DIR)/signoff_reference_ss.tsv --layout-def $(VIEWS_DEF) \
 	  --netlist $(VIEWS_DIR)/cfp.v --tolerance $(VIEWS_TOLERANCE) --median $(VIEWS_MEDIAN) > $@.new
 	grep "liberty ss: FAIL" $@.new
+	@mv $@.new $@
+
+$(VIEWS_DIR)/spoilt/spef_check.log: $(VIEWS_DIR)/spef_check.log
+	@mkdir -p $(@D)
+	awk '!done && /^\*D_NET/ && $$3 > 0 { $$3 = $$3 * 1.01; done = 1 } { print }' $(VIEWS_DIR)/cfp.spef > $(@D)/cfp.spef
+	! python3 scripts/check_views_spef.py $(@D)/cfp.spef --signoff $(VIEWS_SIGNOFF)/parasitics/SS.spef \
+	  --tolerance $(VIEWS_SPEF_TOLERANCE) > $@.new
+	rm $(@D)/cfp.spef
+	grep "1 nets differ by more than" $@.new
 	@mv $@.new $@
 
 $(VIEWS_DIR)/spoilt/clocks.log: $(VIEWS_DIR)/cfp.spef flow/clock_report.tcl constraints/cfp_func.sdc
