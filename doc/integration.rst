@@ -7,7 +7,8 @@ The cfp block is hardened flat on ASAP7, with its 18 SRAMs (fakeram
 ``clk_core`` at 680 ps and ``ring_clk`` at 20 ns. The SoC holds two copies,
 one for each half of the probe aperture. Its ports and their edges are given
 in *cfp interface*, section Ports. Every figure in this note comes from the
-closing layout (commit ``622d86e``), which passed sign-off.
+closing layout (commit ``622d86e``), which passed sign-off, and from the views
+that ``make views`` builds from it.
 
 Clocks and resets
 =================
@@ -115,21 +116,21 @@ both files. For the closing layout they are:
    ========== ===================== ======================
    clock      ``-max``: late, SS    ``-min``: early, FF
    ========== ===================== ======================
-   clk_core   359.7                 184.8
-   ring_clk   177.8                 91.8
+   clk_core   355.9                 183.1
+   ring_clk   179.3                 92.7
    ========== ===================== ======================
 
 One file serves both corners, so setup must be read at SS and hold at FF. At
 the other corner a budget lies off its reference by the difference of the
-corners' means (on clk_core 123 ps for ``-min`` at SS and 146 ps for ``-max``
+corners' means (on clk_core 121 ps for ``-min`` at SS and 144 ps for ``-max``
 at FF), and a run at SS shows false hold misses at the inputs. In functional
 mode the scan outputs have a budget narrower than the distance between the
-two references (175 ps on clk_core, 86 ps on ring_clk). Their ``-max`` delay
+two references (173 ps on clk_core, 87 ps on ring_clk). Their ``-max`` delay
 is raised to their ``-min`` delay, which only makes their setup tighter.
 
 Sign-off's own constraints count the same budgets from a reference register
 of each clock and corner. On the closing layout the arrivals of those
-registers lie within 0.7 ps of the references above.
+registers lie within 0.8 ps of the references above.
 
 Clock tree
 ==========
@@ -146,16 +147,16 @@ functional mode at both corners, so one table serves both.
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
    clock      corner registers early mean late mean  mean   min    max    skew  SRAM clock pins
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
-   clk_core   SS     19,978    307.99     359.69     333.84 324.24 350.03 25.79 277.91 to 301.43
-   clk_core   FF     19,978    184.75     213.26     199.00 190.39 214.26 23.87 167.97 to 183.56
-   ring_clk   SS     205       152.58     177.77     165.18 163.45 166.88 3.43
-   ring_clk   FF     205       91.82      105.96     98.89  96.89  101.55 4.66
+   clk_core   SS     19,978    304.52     355.85     330.19 320.30 346.87 26.57 275.39 to 297.95
+   clk_core   FF     19,978    183.09     211.50     197.30 188.45 213.14 24.69 166.73 to 181.81
+   ring_clk   SS     205       153.98     179.32     166.65 165.22 168.02 2.80
+   ring_clk   FF     205       92.73      106.97     99.85  97.83  102.68 4.85
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
 
 The arrivals count from the ideal edge ahead of the port's driving cell
 (``BUFx2_ASAP7_75t_R`` in the constraints). The driving cell and the port's
-wire take 3.5 to 4.7 ps of it at SS and 1.8 to 2.4 ps at FF on ``clk_core``,
-and 6.9 to 8.5 ps at SS and 3.4 to 4.1 ps at FF on ``ring_clk``. The top
+wire take 3.4 to 4.6 ps of it at SS and 1.8 to 2.3 ps at FF on ``clk_core``,
+and 8.2 to 9.9 ps at SS and 4.0 to 4.8 ps at FF on ``ring_clk``. The top
 replaces them with its own. The SRAM clock pins rest on the SRAM's
 typical-only model, so their figures are estimates.
 
@@ -169,7 +170,7 @@ does. With each copy's clocks on a top buffer of its own, both copies gave
 the same worst register-to-register hold at FF and setup at SS as the block
 alone, to 0.01 ps, also with the top clock arriving 37 ps later and with a
 95 ps slew at the block's pin. Without that removal the derates on the
-block's own tree cost 24.7 ps of hold and 47.5 ps of setup, and 13,102
+block's own tree cost 23.7 ps of hold and 45.6 ps of setup, and 13,489
 register endpoints read a hold miss at FF that the block does not have
 (run record *Two copies read flat*, built by ``make two-copies``).
 
@@ -288,7 +289,8 @@ with its DEF and GDS, and ``VIEWS_SIGNOFF`` at sign-off's run on that DEF.
    ``cfp_ss.lib``     timing model at the slow corner (SS, 0.63 V, 100 C)
    ``cfp_ff.lib``     timing model at the fast corner (FF, 0.77 V, 0 C)
    ``cfp.v``          routed netlist, without fillers, decaps and taps
-   ``cfp.spef``       parasitics of the routed netlist, from one extraction
+   ``cfp.spef``       parasitics of the routed layout, the same extraction that
+                      sign-off reads
    ``cfp_func.sdc``   functional constraints, with plain port delays
    ``cfp_shift.sdc``  scan shift constraints, with plain port delays
    ================== ==========================================================
@@ -306,6 +308,8 @@ The build checks the views before it ends, and stops at the first failure:
 - The abstract has the die's size and a pin with a shape for every port.
 - Every reserved track is open in the abstract over the whole height, read
   back from the written LEF, and M7 elsewhere and M1 to M6 stay blocked.
+- The parasitics match sign-off's SS extraction of the same DEF, net by net,
+  within 0.1% in capacitance and in resistance.
 - Each constraint file reads in OpenSTA with the views' netlist without a
   single message, and defines both clocks.
 - Each model has the abstract's ports, with ``clk_core`` and ``ring_clk`` as
@@ -314,7 +318,8 @@ The build checks the views before it ends, and stops at the first failure:
 
 Each check is also run on a spoilt input, and the build fails if it passes
 there: an abstract with one reserved track blocked for 1 um at mid-height,
-constraints with a misspelt port, the FF model held against the SS figures,
+parasitics with one net's capacitance raised by 1%, constraints with a
+misspelt port, the FF model held against the SS figures,
 and constraints that stop ``clk_core``.
 
 Models against sign-off
@@ -329,27 +334,27 @@ input. Sign-off's figures come from its worst slack at each port at the same
 corner, with the port's delay and the early and late arrival at its reference
 register.
 
-We allow 20 ps on any figure and 5 ps on the median difference. The views'
-parasitics come from the layout tool's own extraction, which gives 9.5% more
-wire capacitance in total than sign-off's (114.4 pF against 104.5 pF, 17% on
-the median net). Each model gives 477 figures.
+We allow 15 ps on any figure and 2 ps on the median difference. The views'
+parasitics are sign-off's extraction of the same layout (OpenROAD's, with the
+platform's rules and via resistances), so what is left is the model's own
+abstraction. Each model gives 477 figures.
 
 .. table:: Models against sign-off (ps)
 
    ====== ================== ================= ===============================
    corner largest difference median difference largest outside the IQ inputs
    ====== ================== ================= ===============================
-   SS     19.0               1.3               8.3 (``out_valid``)
-   FF     11.4               0.5               7.7 (``ring_load``)
+   SS     9.5                0.0               6.6 (``ring_load`` hold)
+   FF     7.5                0.0               5.3 (``ring_load`` setup)
    ====== ================== ================= ===============================
 
-The largest difference at both corners is the setup of ``iq_data[60]``, on
-one of the long IQ input wires, and at SS it lies within 1 ps of the bound.
-The bounds leave room for the extraction and still catch the faults that a
-model is prone to: the fast model carrying slow delays (the FF model against
-the SS figures differs by 64 ps in the median and 273 ps at worst), a driving
-cell counted into the clock arcs, which moves every figure alike, or a derate
-left out or taken twice (5% of a 500 ps arc).
+The largest difference at both corners is on ``iq_data[92]``, at the end of
+one of the long IQ input wires: its hold at SS and its setup at FF. The
+bounds are half as much again as the largest difference, and still catch the
+faults that a model is prone to: the fast model carrying slow delays (the FF
+model against the SS figures differs by 65.6 ps in the median and 272.3 ps
+at worst), a driving cell counted into the clock arcs, which moves every
+figure alike, or a derate left out or taken twice (5% of a 500 ps arc).
 
 A figure whose worst path in sign-off starts or ends at an SRAM rests on its
 typical-only model and is marked as an estimate. None of the port figures of

@@ -99,11 +99,6 @@ switch $::env(VIEWS_STEP) {
       }
     }
     write_verilog -remove_cells $physical_only $::env(VIEWS_DIR)/cfp.v
-
-    # PARASITICS
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(VIEWS_DIR)/cfp.spef
   }
 
   parasitics {

@@ -27,5 +27,6 @@ power_breakdown        sign-off      n/a       n/a      n/a        n/a        n/
 mutants_second         bench         n/a       n/a      n/a        n/a        n/a    n/a
 signoff_closing        sign-off      +11.5     0        +2.0       4 tracks   0      39,733
 release_1_0            sign-off      +11.5     0        +2.0       4 tracks   0      39,733
-two_copies_flat        views         +8.4      0        +3.0       n/a        n/a    n/a
+views_extraction       views         n/a       n/a      n/a        n/a        n/a    n/a
+two_copies_flat        views         +11.5     0        +2.0       n/a        n/a    n/a
 ====================== ============= ========= ======== ========== ========== ====== ============

@@ -77,7 +77,7 @@ Open or limited:
   the old configuration from the ring's last acknowledge.
 - Hold at FF is +2.0 ps, inside the flow's 3 ps margin. Read flat with two
   copies under one clock, the block's own paths keep their figures when the
-  top's timer removes common clock pessimism, and lose 24.7 ps of hold
+  top's timer removes common clock pessimism, and lose 23.7 ps of hold
   without it (`runs/two_copies_flat.rst`).
 - RTL freeze is declared at commit `1dd841c`, and one later change carries its
   reason from the crossing report.
