@@ -29,4 +29,5 @@ signoff_closing        sign-off      +11.5     0        +2.0       4 tracks   0 
 release_1_0            sign-off      +11.5     0        +2.0       4 tracks   0      39,733
 views_extraction       views         n/a       n/a      n/a        n/a        n/a    n/a
 two_copies_flat        views         +11.5     0        +2.0       n/a        n/a    n/a
+release_1_1            sign-off      +11.5     0        +2.0       4 tracks   0      39,733
 ====================== ============= ========= ======== ========== ========== ====== ============

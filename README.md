@@ -19,9 +19,12 @@ the rows, and the back end at the east. `flow/layout_units.py` draws it
 
 ## Targets and results
 
-Release 1.0 is commit `e92f25b` (`runs/release_1_0.rst`): from a clean
+Release 1.1 is commit `95ac7aa` (`runs/release_1_1.rst`): from a clean
 checkout of it, `make signoff`, `make views` and
-`signoff run signoff/cfp.toml --release` all passed.
+`signoff run signoff/cfp.toml --release` all passed. It has the layout of
+release 1.0 (commit `e92f25b`, `runs/release_1_0.rst`), byte for byte, with
+hand-off parasitics and timing models now taken from sign-off's own
+extraction (`runs/views_extraction.rst`).
 
 The block is **signed off**. A whole sign-off run from a clean checkout of
 commit `622d86e`, with an empty build folder, gave
