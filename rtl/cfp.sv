@@ -184,6 +184,7 @@ module cfp #(
 
   // LANES
   logic [LANES-1:0]    d_read;
+  logic [LANES-1:0]    d_busy;
   logic [7:0]          d_addr;
   logic [1:0]          d_bank;
   logic [96*LANES-1:0] p01_word;
@@ -205,6 +206,7 @@ module cfp #(
       .s_rd_bank     (s_rd_bank),
       .s_wr_bank     (s_wr_bank),
       .d_read        (d_read[l]),
+      .d_busy        (d_busy[l]),
       .d_addr        (d_addr),
       .d_bank        (d_bank),
       .p01_word      (p01_word[96*l +: 96]),
@@ -240,6 +242,7 @@ module cfp #(
     .drain_start (drain_start),
     .drain_done  (drain_done),
     .d_read      (d_read),
+    .d_busy      (d_busy),
     .d_addr      (d_addr),
     .d_bank      (d_bank),
     .claim       (claim),

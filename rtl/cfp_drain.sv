@@ -13,6 +13,7 @@ module cfp_drain #(
   output logic                 drain_start,
   output logic                 drain_done,
   output logic [LANES-1:0]     d_read,
+  output logic [LANES-1:0]     d_busy,
   output logic [7:0]           d_addr,
   output logic [1:0]           d_bank,
   output logic                 claim,
@@ -144,6 +145,11 @@ module cfp_drain #(
       vld_lane <= p00_lane;
     end
   end
+
+  // A lane's drain registers can change only at the edge that takes its
+  // drain read and at the two edges after it, while its read passes d_read,
+  // p00_lane and vld_lane. Their clock gate opens on these cycles alone.
+  assign d_busy = d_read | p00_lane | vld_lane;
 
   always_ff @(posedge clk) begin
     p00_drop <= drop;

@@ -11,6 +11,7 @@ module cfp_lane (
   input  logic [1:0]  s_rd_bank,
   input  logic [1:0]  s_wr_bank,
   input  logic        d_read,
+  input  logic        d_busy,
   input  logic [7:0]  d_addr,
   input  logic [1:0]  d_bank,
   output logic [95:0] p01_word,
@@ -373,8 +374,24 @@ module cfp_lane (
     end
   end
 
+  // BANK CLOCK GATES
+  // Each bank's clock runs only in the cycles in which the bank is read,
+  // written or drained, so the enable is the bank's own chip enable. The
+  // SRAM has no reset, so the reset is not ORed in. Scan shift opens every
+  // gate.
+  logic [2:0] bank_clk;
+
+  for (genvar b = 0; b < 3; b++) begin : g_bank_gate
+    cfp_clock_gate u_gate_bank (
+      .clk     (clk),
+      .en      (bank_ce[b]),
+      .scan_en (scan_en),
+      .gclk    (bank_clk[b])
+    );
+  end
+
   cfp_sram_256x128 u_bank0 (
-    .clk   (clk),
+    .clk   (bank_clk[0]),
     .ce    (bank_ce[0]),
     .we    (wr_hit[0]),
     .addr  (bank_addr[0]),
@@ -383,7 +400,7 @@ module cfp_lane (
   );
 
   cfp_sram_256x128 u_bank1 (
-    .clk   (clk),
+    .clk   (bank_clk[1]),
     .ce    (bank_ce[1]),
     .we    (wr_hit[1]),
     .addr  (bank_addr[1]),
@@ -392,7 +409,7 @@ module cfp_lane (
   );
 
   cfp_sram_256x128 u_bank2 (
-    .clk   (clk),
+    .clk   (bank_clk[2]),
     .ce    (bank_ce[2]),
     .we    (wr_hit[2]),
     .addr  (bank_addr[2]),
@@ -412,10 +429,21 @@ module cfp_lane (
   end
 
   // DRAIN READ
-  logic [2:0] vld_drain_bank;
+  // The drain registers run on a clock of their own, open from the drain
+  // read of this lane until the word behind it is cleared (d_busy), and
+  // during reset.
+  logic        drain_clk;
+  logic [2:0]  vld_drain_bank;
   logic [95:0] drain_word;
 
-  always_ff @(posedge clk) begin
+  cfp_clock_gate u_gate_drain (
+    .clk     (clk),
+    .en      (d_busy | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
     if (!rst_n) begin
       vld_drain_bank <= 3'b000;
     end else begin
@@ -430,7 +458,7 @@ module cfp_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drain_clk) begin
     p01_word <= drain_word;
   end
 
