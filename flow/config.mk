@@ -59,6 +59,21 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
 # post_cts.tcl, once the SDC has been read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CFP_FLOW)/post_cts.tcl
+# Each SRAM clock pin is set this far ahead of the mean clock arrival of its
+# lane's registers, at the slow corner (ps). The pin's clock gate now stands
+# where a 25 ps buffer stood, and takes about 42 ps with its wire, so a tap
+# must lie one gate delay further ahead than before. The tree has few taps
+# near the SRAMs more than about 90 ps ahead of the lane mean: with 70 ps the
+# leads came out between 32 and 128 ps. At 45 ps the gate's input sits where
+# the buffer's did, so the enable keeps the timing that ce_in had at 60 ps.
+# The SRAM pin moves about 15 ps later, out of the read path's 121 ps of slack
+# at the slow corner, and the SRAM inputs' hold at the fast corner (+7.3 ps at
+# the tightest bank) is left to hold repair.
+export SRAM_LEAD = 45
+# The SRAM clock gate drives the 25 fF clock pin directly. The LVT ICGx8DC
+# takes about 35 ps and gives a 45 ps slew there at the slow corner, close to
+# the buffer that stood there before the gates; ICGx5 would give 53 and 72 ps.
+export SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_L
 # Hold margin from the gap between the flow's routed hold and sign-off's at
 # the fast corner: the flow read 1.9 and 8.3 ps below sign-off on two layouts
 # and 1.3 ps above it on the first one with reordered chains. 3 ps covers the

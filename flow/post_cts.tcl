@@ -50,40 +50,66 @@ proc ::ungated_root {net} {
   }
 }
 
-set taps {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [::ungated_root $net] ne "clk_core"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+proc ::clock_taps {} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match sram_clock_* [$net getName]]
+        || [::ungated_root $net] ne "clk_core"} {
       continue
     }
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    lassign [$inst getLocation] x y
-    lappend taps [list $net [::rise_arrival $pin] $x $y]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lassign [$inst getLocation] x y
+      lappend taps [list $net [::rise_arrival $pin] $x $y]
+    }
   }
+  return $taps
 }
 
-# SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM is clocked ahead of its lane's registers: its read data reaches
-# them sooner, and its inputs, launched later, keep their hold. Its clock pin
-# (25 fF) gets a buffer of its own beside the macro, fed from a tree net near
-# it. The feed is then moved, in a few passes, to the net whose arrival brings
-# the pin nearest the lead. Each um to the feed point is priced at 0.2 ps, so
-# that no far net drags a long wire.
-set sram_lead 60.0
-set sram_buffer BUFx4_ASAP7_75t_L
-proc ::nearest_tap {taps want x y} {
+set taps [::clock_taps]
+
+# SRAM CLOCK GATES ON THE REGISTER TREE
+# Each SRAM's clock gate drives its clock pin (25 fF) alone. The gate is taken
+# to a strong LVT cell of the same function and set beside the pin, so that it
+# also does the work of a clock buffer there. It is fed from a tree net
+# through a buffer of its own, set at the tap, which keeps the feed wire and
+# the gate's 5.7 fF clock input off the tree: hung on the tree directly, two
+# gates on one upper net moved the IQ input registers below it up to 50 ps
+# late. The feed is then moved, in a few passes, to the net whose arrival
+# brings the SRAM's pin nearest its lead on the lane's registers. Each um to
+# the tap is priced at 0.2 ps, and a tap over 40 um away at 100 ps. Near the
+# SRAMs the taps lie one tree level or more apart (30 to 100 ps), so a late
+# tap is priced three times an early one, and an early one is made up below
+# with clock buffers. SRAM_LEAD and SRAM_GATE_CELL are set in the flow
+# configuration, with their reasons.
+set sram_lead $::env(SRAM_LEAD)
+set sram_gate_cell $::env(SRAM_GATE_CELL)
+set sram_gate_master [[ord::get_db] findMaster $sram_gate_cell]
+if {$sram_gate_master eq "NULL"} {
+  error "post_cts: no cell $sram_gate_cell"
+}
+set sram_feed_cell BUFx4_ASAP7_75t_L
+# Feed buffer, wire and gate to the SRAM pin at the slow corner (ps); only the
+# first choice of tap uses it, and the passes measure the real delay.
+set sram_path_delay 60.0
+proc ::nearest_tap {taps want x y taken} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best {}
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y
+    if {[llength [lsearch -all -exact $taken $net]] >= 2} {
+      continue
+    }
     set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
-    set cost [expr {abs($arrival - $want) + 0.2 * $distance}]
+    set late [expr {$arrival - $want}]
+    set cost [expr {($late > 0 ? 3 * $late : -$late) + 0.2 * $distance + ($distance > 40 ? 100 : 0)}]
     if {$best eq "" || $cost < [lindex $best 1]} {
-      set best [list $net $cost]
+      set best [list $tap $cost]
     }
   }
   return [lindex $best 0]
@@ -99,50 +125,91 @@ dict for {lane arrivals} $lane_means {
 }
 
 set sram_feeds {}
+set feed_nets {}
 set index 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
     continue
   }
   set pin [$inst findITerm clk]
-  if {[$pin getNet] ne "NULL"} {
-    continue
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm CLK] getNet] ne "NULL"} {
+    error "post_cts: [$inst getName] has no clock gate off the tree"
   }
   regexp {^g_lane\[(\d+)\]} [$inst getName] -> lane
   set target [expr {[dict get $lane_means $lane] - $sram_lead}]
   lassign [$pin getAvgXY] found pin_x pin_y
   set box [$inst getBBox]
   set outward [expr {2 * $pin_x > [$box xMin] + [$box xMax] ? 1 : -1}]
-  set buffer_x [expr {$pin_x + $outward * 3 * $dbu}]
-  $pin connect [::nearest_tap $taps [expr {$target - 25}] $buffer_x $pin_y]
-  set buffer [insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins [$inst getName]/clk] \
-    -location [list [expr {double($buffer_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index]
-  lappend sram_feeds [list [$inst getName] [get_full_name $buffer] $target $buffer_x $pin_y]
+  set gate_x [expr {$pin_x + $outward * 3 * $dbu}]
+  $gate swapMaster $sram_gate_master
+  $gate setLocation $gate_x [expr {$pin_y - [[$gate getMaster] getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+
+  lassign [::nearest_tap $taps [expr {$target - $sram_path_delay}] $gate_x $pin_y $feed_nets] net arrival tap_x tap_y
+  [$gate findITerm CLK] connect $net
+  set feed [insert_buffer -buffer_cell $sram_feed_cell -load_pins [get_pins [$gate getName]/CLK] \
+    -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]] \
+    -buffer_name sram_clock_feed_$index -net_name sram_clock_feed_$index]
+  lappend feed_nets $net
+  lappend sram_feeds [list [$inst getName] [$gate getName] [get_full_name $feed] $target $gate_x $pin_y]
   incr index
 }
 
-foreach pass {1 2 3 4 5} {
+# Tap arrivals are read again on every pass, and at most two feeds share a
+# tap.
+foreach pass {1 2 3 4 5 6} {
   estimate_parasitics -placement
+  set taps [::clock_taps]
   set moved 0
-  foreach feed $sram_feeds {
-    lassign $feed sram buffer target x y
+  foreach sram_feed $sram_feeds {
+    lassign $sram_feed sram gate feed target x y
     set error [expr {[::rise_arrival [get_pins $sram/clk]] - $target}]
     if {abs($error) < 5} {
       continue
     }
-    set input [[$block findInst $buffer] findITerm A]
-    set want [expr {[::rise_arrival [get_pins $buffer/A]] - $error}]
-    set net [::nearest_tap $taps $want $x $y]
-    if {$net ne [$input getNet]} {
+    set buffer [$block findInst $feed]
+    set input [$buffer findITerm A]
+    set current [$input getNet]
+    set taken [lsearch -all -inline -not -exact $feed_nets $current]
+    set want [expr {[::rise_arrival [get_pins $feed/A]] - $error}]
+    lassign [::nearest_tap $taps $want $x $y $taken] net arrival tap_x tap_y
+    if {$net ne $current} {
       $input disconnect
       $input connect $net
+      $buffer setLocation $tap_x $tap_y
+      set slot [lsearch -exact $feed_nets $current]
+      set feed_nets [lreplace $feed_nets $slot $slot $net]
       incr moved
     }
   }
-  puts "post_cts: SRAM feed pass $pass moved $moved buffers"
+  puts "post_cts: SRAM feed pass $pass moved $moved feeds"
 }
-puts "post_cts: $index SRAM clock pins joined to the register tree"
+
+# DELAY PADDING
+# A gate whose pin still runs more than 8 ps early gets LVT clock buffers in
+# front of its clock input, one at a time, up to four.
+set pad_count 0
+foreach sram_feed $sram_feeds {
+  lassign $sram_feed sram gate feed target x y
+  for {set count 0} {$count < 4} {incr count} {
+    estimate_parasitics -placement
+    set error [expr {[::rise_arrival [get_pins $sram/clk]] - $target}]
+    if {$error > -8} {
+      break
+    }
+    insert_buffer -buffer_cell $sram_feed_cell -load_pins [get_pins $gate/CLK] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_clock_pad_$pad_count -net_name sram_clock_pad_$pad_count
+    incr pad_count
+  }
+}
+puts "post_cts: [llength $sram_feeds] SRAM clock gates joined to the register tree, $pad_count padding buffers"
 estimate_parasitics -placement
 ::report_clock_arrivals
 ::report_port_registers
