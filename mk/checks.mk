@@ -10,9 +10,9 @@ CHECK_PLACED_DEF := $(if $(CHECK_PLACED),$(firstword $(shell ls -t $(CHECK_PLACE
 CHECK_DEF ?= $(or $(wildcard $(FINAL_DEF)),$(CHECK_PLACED_DEF))
 CHECK_SPEF ?= $(if $(wildcard $(FINAL_DEF)),$(wildcard $(RESULTS)/6_final.spef))
 
-.PHONY: checks check-latency check-xreset check-stage-fill check-vt check-m7 check-fanout check-scan check-outline hold-census
+.PHONY: checks check-latency check-gates check-xreset check-stage-fill check-vt check-m7 check-fanout check-scan check-outline hold-census
 
-checks: check-latency check-xreset check-stage-fill check-vt check-m7 check-fanout check-scan check-outline
+checks: check-latency check-gates check-xreset check-stage-fill check-vt check-m7 check-fanout check-scan check-outline
 
 # LATENCY
 LATENCY_RUNS := workload gaps-1 underrun-1 first-1
@@ -20,6 +20,15 @@ LATENCY_RUNS := workload gaps-1 underrun-1 first-1
 check-latency:
 	@test -n "$(CHECK_SIM)" || { echo "latency: FAIL, no simulator command (CHECK_SIM)"; exit 1; }
 	python3 scripts/check_latency.py --simulator "$(CHECK_SIM)" --runs $(LATENCY_RUNS) --out $(CHECK_DIR)/latency
+
+# CLOCK-GATE WINDOWS
+# The lanes' drain gates and bank gates, watched over the runs that drain,
+# reset mid-group and stall.
+GATE_RUNS := workload gaps-1 underrun-1 reset-1 drainreset-1 first-1
+
+check-gates:
+	@test -n "$(CHECK_SIM)" || { echo "gates: FAIL, no simulator command (CHECK_SIM)"; exit 1; }
+	python3 scripts/check_gates.py --simulator "$(CHECK_SIM)" --runs $(GATE_RUNS) --out $(CHECK_DIR)/gates
 
 # FOUR-STATE RESET
 check-xreset:

@@ -22,9 +22,9 @@ PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|DECAP\w*|TAPCELL|TAPCELL_WITH_FILLER)
 LOGIC = re.compile(r"^(AND|NAND|OR|NOR|XOR|XNOR|AO|OA|AOI|OAI|A2O1A1I|A2O1A1O1I|O2A1O1I|MAJ|MAJI|FA|HA|INV|CKINVDC|BUF|HB"
                    r"|TIEHI|TIELO)[0-9x]\w*_ASAP7_75t_(R|L|SL)$")
 
-CLASSES = ["buffers ahead of gates", "buffers behind gates", "SRAM clock buffers", "clock gates", "registers",
-           "hold buffers", "other logic", "SRAMs", "fill, decap, tap"]
-CLOCK_CLASSES = CLASSES[:4]
+CLASSES = ["buffers ahead of gates", "buffers behind gates", "SRAM clock buffers", "SRAM clock gates", "clock gates",
+           "registers", "hold buffers", "other logic", "SRAMs", "fill, decap, tap"]
+CLOCK_CLASSES = CLASSES[:5]
 
 TOKEN = re.compile(r"""
     (?P<space>\s+)
@@ -374,7 +374,25 @@ def main():
     except (InputError, KeyError, IndexError) as error:
         print(f"power: FAIL, {error}")
         return 1
-    sram_feeds = {driver[instances[name][1]["clk"][0]][0] for name in srams} & clock_cells.keys()
+
+    # SRAM CLOCKS
+    # The gate and buffers that serve one SRAM alone, traced back from its
+    # clock pin while each net has a single load.
+    sram_feeds = set()
+    sram_gates = set()
+    for name in srams:
+        net = instances[name][1]["clk"][0]
+        while net in driver and len(loads.get(net, [])) == 1:
+            owner, pin = driver[net]
+            cell = instances[owner][0]
+            if GATE.match(cell) and pin == "GCLK":
+                sram_gates.add(owner)
+                net = instances[owner][1]["CLK"][0]
+            elif PASS_CELL.match(cell):
+                sram_feeds.add(owner)
+                net = instances[owner][1]["A"][0]
+            else:
+                break
 
     # CLASSES
     totals = {group: [0, 0.0, 0.0, 0.0, 0.0] for group in CLASSES}
@@ -386,6 +404,8 @@ def main():
             group = "SRAM clock buffers"
         elif name in clock_cells:
             group = clock_cells[name]
+        elif name in sram_gates:
+            group = "SRAM clock gates"
         elif GATE.match(cell):
             group = "clock gates"
         elif REGISTER.match(cell):

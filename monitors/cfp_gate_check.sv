@@ -1,0 +1,67 @@
+// Lane monitor: a closed clock gate must hide no register change.
+module cfp_gate_check (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        scan_en,
+  input logic        d_busy,
+  input logic [2:0]  drain_hit,
+  input logic [2:0]  vld_drain_bank,
+  input logic [95:0] drain_word,
+  input logic [95:0] p01_word,
+  input logic [2:0]  bank_ce,
+  input logic [2:0]  bank_clk
+);
+
+  longint closed = 0;
+  longint opened = 0;
+  longint misses = 0;
+  longint bank_edges = 0;
+  longint bank_misses = 0;
+
+  // DRAIN REGISTERS
+  // Sampled ahead of the edge: with the gate closed, the values the free
+  // clock would load must equal those already held.
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && scan_en === 1'b0) begin
+      if (d_busy === 1'b1) begin
+        opened++;
+      end else begin
+        closed++;
+        if (drain_hit !== vld_drain_bank || drain_word !== p01_word) begin
+          misses++;
+          if (misses <= 5)
+            $display("GATE MISS %m: drain gate closed at %0t, vld_drain_bank %b would become %b, p01_word %h would become %h",
+                     $time, vld_drain_bank, drain_hit, p01_word, drain_word);
+        end
+      end
+    end
+  end
+
+  // BANK CLOCKS
+  // Each bank's gated clock must pulse exactly when its chip enable is high.
+  for (genvar b = 0; b < 3; b++) begin : g_bank
+    always @(posedge clk) begin
+      logic enable;
+      logic check;
+
+      enable = bank_ce[b];
+      check = rst_n === 1'b1 && scan_en === 1'b0;
+      #1ps;
+      if (check) begin
+        if (bank_clk[b] !== enable) begin
+          bank_misses++;
+          if (bank_misses <= 5)
+            $display("GATE MISS %m: bank %0d clock %b with chip enable %b at %0t", b, bank_clk[b], enable, $time);
+        end else if (enable === 1'b1) begin
+          bank_edges++;
+        end
+      end
+    end
+  end
+
+  final begin
+    $display("gates %m: drain gate open %0d, closed %0d, misses %0d; bank edges %0d, misses %0d",
+             opened, closed, misses, bank_edges, bank_misses);
+  end
+
+endmodule
