@@ -6,7 +6,9 @@ The plan went through three review rounds, each made apart from its writing
 and given only the requirements and the plan. The first round covered the architecture,
 the second the configuration and reset cases, and the third the plan after the
 fixes of the first two, including the configuration staging, the shadow-valid
-flag, the per-group configuration queue and abandoned groups. Each row gives
+flag, the per-group configuration queue and abandoned groups. A fourth round,
+given only the specification and the change, covered the clock gates that
+release 1.2 puts in front of the SRAMs and the lanes' drain registers. Each row gives
 the failing case, the fix now in the specification and the bench run
 (``+test=NAME``) or flow run that covers it. A run that belongs to a later
 stage of the flow says so.
@@ -141,3 +143,55 @@ specification and *cfp interface* now give: the seam depth (D = 6), the
 release of the ready outputs two or three edges after a reset, the
 configuration transfer time, which beats set the ``iq_first`` error bit, and
 the FIFO's ready rule.
+
+.. list-table:: Fourth review (SRAM and drain-register clock gates)
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The drain gate's enable ``d_busy`` (``d_read``, ``p00_lane``, ``vld_lane``) must be high at every edge at which ``vld_drain_bank`` or ``p01_word`` would change on the free clock. A narrower window leaves a lane's ``p01_word`` nonzero after its burst.
+     - medium
+     - None needed. The three drain-unit registers are one bit a lane, unqualified by ``p00_drop``, and cover the read edge and the two after it.
+     - gate-window check (``make check-gates``, six runs), which a copy without ``vld_lane`` fails
+   * - G2
+     - Each bank gate samples its enable one gate delay before the SRAM's edge. The worst enable path comes from ``d_read`` and ``d_bank`` in the drain unit.
+     - medium
+     - The gate's clock input is fed where the SRAM clock buffer's input was, so the enable keeps the time that ``ce_in`` had.
+     - sign-off slack (clock-gating setup at ``ENA``, both modes)
+   * - G3
+     - The SRAM inputs need 50 ps of hold against the gated clock, and the lead shrinks at the fast corner. The read data still has one cycle from the gated edge.
+     - medium
+     - SRAM lead set again for the gate's delay (45 ps at the slow corner), hold repair on the SRAM inputs where needed.
+     - sign-off slack at SS and FF, lead table in the release 1.2 record
+   * - G4
+     - A gate fed from a tap under another clock gate would lose SRAM edges while that gate is closed.
+     - high
+     - Feeds are chosen only among tree nets that trace back to ``clk_core`` through buffers and inverters alone.
+     - flow's feed search, clock path of each SRAM gate in the release 1.2 record
+   * - G5
+     - The resized gates are set beside the pins before legalization, and their feeds load the tree, which can move the port registers.
+     - low
+     - Legalized with the rest of the repair, and the port registers checked against their 30 ps band.
+     - placement check in the flow, sign-off clocks check
+   * - G6
+     - The SRAM read data now holds after an idle edge instead of going unknown, and the drain registers hold instead of clearing.
+     - low
+     - None needed. ``rd_word`` and ``drain_word`` take the read data only in the cycle after a read, and ``p01_word`` is taken only under ``vld_lane``.
+     - the twelve bench runs, gate-window check
+   * - G7
+     - The specification still said that the lane drain registers run on the free clock and that every gate takes the reset.
+     - low
+     - Clocks section and clock-gate table updated. The SRAM gates take no reset, since the SRAM has none.
+     - this specification
+
+The same round found no fault in the bank enables across rotation, seams and
+back-pressure (the gate's enable is the bank's own chip enable, and the
+gate-window check sees every bank clock pulse with its chip enable high), in
+reset (``reset``, ``drainreset`` and the four-state reset check), or in scan
+shift, where ``scan_en`` opens every gate (scan shift through all 17 chains on
+the routed netlist).

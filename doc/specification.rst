@@ -212,13 +212,21 @@ Clocks
 ``ring_clk`` (20 ns, asynchronous). In the shift mode both clocks come from
 the tester at 10 ns with ``scan_en`` and ``test_mode`` high. Clock gates sit
 behind ``cfp_clock_gate`` (ICG with its test enable on ``scan_en``). We gate
-each lane's pipeline and seam buffer, the back end while no token is in
-flight, and the configuration registers. The synchronized reset is ORed into
-every gate's enable, so gated registers see their reset.
+each lane's pipeline, seam buffer, SRAM banks and drain registers, the back
+end while no token is in flight, and the configuration registers. The
+synchronized reset is ORed into every register gate's enable, so gated
+registers see their reset. The SRAM gates take no reset, because the SRAM has
+none.
 
-The SRAM clock pins are clocked about 60 ps ahead of the lane registers. This
-buys time on the 218 ps read path and removes most of the hold fixing on the
-SRAM inputs.
+Each SRAM bank is clocked through a gate of its own whose enable is the bank's
+chip enable, so the bank sees an edge only when it is read, written or
+drained. The SRAM model draws its clock energy on every edge, so this gate
+carries most of the block's power saving. The gate stands beside the SRAM's
+clock pin and also does the work of its clock buffer. The SRAM clock pins are
+clocked about 45 ps ahead of the lane registers. This buys time on the 218 ps
+read path and keeps the SRAM inputs' 50 ps hold with little fixing, while the
+gate's enable, sampled one gate delay before the SRAM's edge, keeps the time
+that the chip enable had.
 
 Port budgets count from the mean clock arrival at the registers, as the SoC
 balances its own clock to that point. The registers on port paths must lie
@@ -233,15 +241,20 @@ their pins. Every port register has no logic in front of it (``iq_``,
    ===================== =================================================== ============
    lane pipeline         a sample in flight in the lane, reset               one a lane
    seam buffer word      a write of that word, reset                         six a lane
+   SRAM bank             a read, write or drain read of the bank             three a lane
+   lane drain registers  a drain read of the lane and the two cycles after   one a lane
+                         it, reset
    back end (p04-p35)    a drain entry running or a token within 37 cycles   one
                          of its read, reset
    history FIFO entry    a push into that entry                              64
    configuration         a transfer or group event, reset                    in the core
    ===================== =================================================== ============
 
-The history FIFO's pointers and counters, ``hb_ready``, the drain sequencer
-and the lane drain registers run on the free clock, so history is taken while
-no token is in flight and the last group drains while no sample arrives.
+The history FIFO's pointers and counters, ``hb_ready`` and the drain
+sequencer run on the free clock, so history is taken while no token is in
+flight and the last group drains while no sample arrives. The drain-register
+gate opens on the drain sequencer's own registers, not on input beats, for
+the same reason.
 
 Resets
 ------
