@@ -429,9 +429,11 @@ module cfp_lane (
   end
 
   // DRAIN READ
-  // The drain registers run on a clock of their own, open from the drain
-  // read of this lane until the word behind it is cleared (d_busy), and
-  // during reset.
+  // The drain word runs on a clock of its own, open from the drain read of
+  // this lane until the word behind it is cleared (d_busy), and during reset.
+  // vld_drain_bank stays on the free clock, so that the layout's fanout
+  // clones of it load the same next state as the original. Gated clones
+  // would hold their own values, which the RTL comparison cannot pair.
   logic        drain_clk;
   logic [2:0]  vld_drain_bank;
   logic [95:0] drain_word;
@@ -443,7 +445,7 @@ module cfp_lane (
     .gclk    (drain_clk)
   );
 
-  always_ff @(posedge drain_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       vld_drain_bank <= 3'b000;
     end else begin
