@@ -7,8 +7,9 @@ The cfp block is hardened flat on ASAP7, with its 18 SRAMs (fakeram
 ``clk_core`` at 680 ps and ``ring_clk`` at 20 ns. The SoC holds two copies,
 one for each half of the probe aperture. Its ports and their edges are given
 in *cfp interface*, section Ports. Every figure in this note comes from the
-closing layout (commit ``622d86e``), which passed sign-off, and from the views
-that ``make views`` builds from it.
+closing layout of release 1.2 (commit ``d5f3e21``), which passed sign-off,
+and from the views that ``make views`` builds from it, unless it names
+another release.
 
 Clocks and resets
 =================
@@ -116,21 +117,21 @@ both files. For the closing layout they are:
    ========== ===================== ======================
    clock      ``-max``: late, SS    ``-min``: early, FF
    ========== ===================== ======================
-   clk_core   355.9                 183.1
-   ring_clk   179.3                 92.7
+   clk_core   342.5                 176.8
+   ring_clk   173.1                 88.1
    ========== ===================== ======================
 
 One file serves both corners, so setup must be read at SS and hold at FF. At
 the other corner a budget lies off its reference by the difference of the
-corners' means (on clk_core 121 ps for ``-min`` at SS and 144 ps for ``-max``
+corners' means (on clk_core 114 ps for ``-min`` at SS and 137 ps for ``-max``
 at FF), and a run at SS shows false hold misses at the inputs. In functional
 mode the scan outputs have a budget narrower than the distance between the
-two references (173 ps on clk_core, 87 ps on ring_clk). Their ``-max`` delay
+two references (166 ps on clk_core, 85 ps on ring_clk). Their ``-max`` delay
 is raised to their ``-min`` delay, which only makes their setup tighter.
 
 Sign-off's own constraints count the same budgets from a reference register
 of each clock and corner. On the closing layout the arrivals of those
-registers lie within 0.8 ps of the references above.
+registers lie within 1.2 ps of the references above.
 
 Clock tree
 ==========
@@ -147,18 +148,30 @@ functional mode at both corners, so one table serves both.
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
    clock      corner registers early mean late mean  mean   min    max    skew  SRAM clock pins
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
-   clk_core   SS     19,978    304.52     355.85     330.19 320.30 346.87 26.57 275.39 to 297.95
-   clk_core   FF     19,978    183.09     211.50     197.30 188.45 213.14 24.69 166.73 to 181.81
-   ring_clk   SS     205       153.98     179.32     166.65 165.22 168.02 2.80
-   ring_clk   FF     205       92.73      106.97     99.85  97.83  102.68 4.85
+   clk_core   SS     19,954    290.51     342.47     316.49 306.57 333.46 26.89 271.34 to 297.82
+   clk_core   FF     19,954    176.81     205.56     191.18 179.44 206.75 27.31 160.77 to 182.42
+   ring_clk   SS     205       147.49     173.09     160.29 159.20 161.02 1.82
+   ring_clk   FF     205       88.08      102.02     95.05  93.15  97.32  4.17
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
 
 The arrivals count from the ideal edge ahead of the port's driving cell
 (``BUFx2_ASAP7_75t_R`` in the constraints). The driving cell and the port's
-wire take 3.4 to 4.6 ps of it at SS and 1.8 to 2.3 ps at FF on ``clk_core``,
-and 8.2 to 9.9 ps at SS and 4.0 to 4.8 ps at FF on ``ring_clk``. The top
+wire take 7.5 to 10.3 ps of it at SS and 4.2 to 5.5 ps at FF on ``clk_core``,
+and 6.0 to 7.4 ps at SS and 3.0 to 3.7 ps at FF on ``ring_clk``. The top
 replaces them with its own. The SRAM clock pins rest on the SRAM's
 typical-only model, so their figures are estimates.
+
+SRAM clock gates
+----------------
+
+Each SRAM is clocked through a clock gate of its own (``ICGx8DC``, about
+3 um from its clock pin), enabled by the bank's chip enable, so an SRAM sees
+a clock edge only in the cycles in which it is read, written or drained. The
+gates are fed from the block's tree, and the SRAM clock pins arrive 21 to
+51 ps ahead of their lane's registers at SS and 12 to 34 ps at FF. They
+are the early end of the clock tree in the timing models. Nothing at the top
+depends on the gating: the top sees the same ports, clock pin and budgets
+as before, and every gate is open in shift mode.
 
 Timing the two copies at the top
 --------------------------------
@@ -188,12 +201,14 @@ flops of the two reset synchronizers.
    ====================== ========== =================================== ======
    chains                 clock      ports                               flops
    ====================== ========== =================================== ======
-   0 to 6, 13             clk_core   ``scan_in[i]``, ``scan_out[i]``     1,249
-   7 to 12, 14, 15        clk_core   ``scan_in[i]``, ``scan_out[i]``     1,248
+   0 to 12, 14            clk_core   ``scan_in[i]``, ``scan_out[i]``     1,247
+   13                     clk_core   ``scan_in[13]``, ``scan_out[13]``   1,248
+   15                     clk_core   ``scan_in[15]``, ``scan_out[15]``   1,246
    16                     ring_clk   ``scan_in[16]``, ``scan_out[16]``   203
    ====================== ========== =================================== ======
 
-The 17 chains hold 20,179 flops, and a full load takes 1,249 shift cycles. In
+The 17 chains hold 20,155 flops, and a full load takes 1,248 shift cycles.
+Every clock gate, the SRAM gates included, is open while ``scan_en`` is high. In
 shift mode every port except the clocks and resets has a ``-max`` budget of
 3000 ps and a ``-min`` budget of 0. ``scan_in[16]``, ``scan_out[16]`` and the
 ring ports count against ``ring_clk``, every other port against
@@ -262,12 +277,13 @@ each VSS strap 2.5 um from a VDD strap. The static drop was analysed with the
 chip's bumps modelled as 16 um pads at a 50 um pitch for each rail, fed as
 points across each pad on those straps (684 points on VDD, 768 on VSS).
 
-On the bench workload at the typical corner the block draws 183.8 mW,
-including the allowance of 2.0 mW for each SRAM. At that power the worst
-static drop is 1.70% (11.9 mV) on VDD and 1.54% (10.8 mV) on VSS of the
-0.7 V supply. The top's own drop adds to the block's, so the 3% limit
-(21 mV) covers both levels together, and the top may add at most 1.30%
-(9.1 mV) on VDD and 1.46% (10.2 mV) on VSS at the block's straps. The power
+On the bench workload at the typical corner the block draws 149.9 mW,
+including the allowance of 2.0 mW for each SRAM (183.8 mW before the SRAM
+clock gates of release 1.2). At that power the worst static drop is 1.48%
+(10.4 mV) on VDD and 1.64% (11.5 mV) on VSS of the 0.7 V supply. The top's
+own drop adds to the block's, so the 3% limit (21 mV) covers both levels
+together, and the top may add at most 1.52% (10.6 mV) on VDD and 1.36%
+(9.5 mV) on VSS at the block's straps. The power
 and the drop are estimates, because the SRAM model is typical only.
 
 Views
@@ -344,15 +360,15 @@ abstraction. Each model gives 477 figures.
    ====== ================== ================= ===============================
    corner largest difference median difference largest outside the IQ inputs
    ====== ================== ================= ===============================
-   SS     9.5                0.0               6.6 (``ring_load`` hold)
-   FF     7.5                0.0               5.3 (``ring_load`` setup)
+   SS     9.1                0.1               9.1 (``ring_load`` setup)
+   FF     6.8                0.1               5.6 (``ring_load`` setup)
    ====== ================== ================= ===============================
 
-The largest difference at both corners is on ``iq_data[92]``, at the end of
-one of the long IQ input wires: its hold at SS and its setup at FF. The
-bounds are half as much again as the largest difference, and still catch the
+The largest difference at SS is the setup of ``ring_load``, and at FF the
+setup of ``iq_data[93]``, at the end of one of the long IQ input wires. The
+bounds leave about 6 ps above the largest difference, and still catch the
 faults that a model is prone to: the fast model carrying slow delays (the FF
-model against the SS figures differs by 65.6 ps in the median and 272.3 ps
+model against the SS figures differs by 55.1 ps in the median and 278.5 ps
 at worst), a driving cell counted into the clock arcs, which moves every
 figure alike, or a derate left out or taken twice (5% of a 500 ps arc).
 
@@ -407,6 +423,6 @@ What the views leave out
   serves both corners.
 - In OpenSTA the kit's clock gate passes no clock while its ``SE`` pin is
   held at 1, which shift mode does. Read with the kit's own Liberty, the
-  shift constraints leave 36,245 endpoints unconstrained. Sign-off times
-  shift mode with a copy of the sequential libraries whose clock gate arcs
+  shift constraints left 36,245 endpoints unconstrained on release 1.1.
+  Sign-off times shift mode with a copy of the sequential libraries whose clock gate arcs
   carry no ``when`` condition, and the top must do the same.

@@ -324,12 +324,13 @@ freeze.
   on free M7 tracks. The chip's bumps are modelled as 16 um pads at a 50 um
   pitch for each rail, fed as points across each footprint on the M9 straps.
   On the bench workload at the typical corner the block draws an estimated
-  150 mW (147.5 mW on the routed layout of the third sign-off run), of which
-  the 18 SRAMs take 75 mW. That is about 2.4 W/mm² on the 0.062 mm² core. The
-  figure is an estimate because the SRAM model is typical only and charges a
-  fixed energy on every clock edge. The static drop must stay within 3% of the
-  supply on each rail at that power with a further 2.0 mW for each SRAM,
-  183.5 mW in all.
+  115 mW (113.9 mW on the routed layout of release 1.2), of which the 18
+  SRAMs take 43 mW, since each is clocked only when it is read, written or
+  drained. That is about 1.8 W/mm² on the 0.062 mm² core. The figure is an
+  estimate because the SRAM model is typical only and charges a fixed energy
+  on every clock edge that it sees. The static drop must stay within 3% of
+  the supply on each rail at that power with a further 2.0 mW for each SRAM,
+  149.9 mW in all.
 - LVT serves flops, the clock tree and most logic, SLVT only critical paths
   (at most 28% of cells), RVT hold buffers.
 

@@ -11,7 +11,7 @@ SoC.
 
 ![Closing layout by unit](doc/layout_units.png)
 
-The picture shows the closing layout by unit, SRAMs outlined: SRAM rows at
+The picture shows the layout of release 1.2 by unit, SRAMs outlined: SRAM rows at
 the north and south edges, the six lanes in the band between them and along
 the rows, and the back end at the east. `flow/layout_units.py` draws it
 (`make layout-picture`); `doc/layout.png` shows the same layout's wiring
@@ -19,42 +19,47 @@ the rows, and the back end at the east. `flow/layout_units.py` draws it
 
 ## Targets and results
 
-Release 1.1 is commit `95ac7aa` (`runs/release_1_1.rst`): from a clean
-checkout of it, `make signoff`, `make views` and
-`signoff run signoff/cfp.toml --release` all passed. It has the layout of
-release 1.0 (commit `e92f25b`, `runs/release_1_0.rst`), byte for byte, with
-hand-off parasitics and timing models now taken from sign-off's own
-extraction (`runs/views_extraction.rst`).
+Release 1.2 clocks each SRAM through a clock gate of its own and gates the
+lanes' drain word, which takes the power on the bench workload from 183.8 to
+149.9 mW (`runs/power_recovery.rst`), with the function, outline and limits
+of release 1.1 and its testbench unchanged. Its release run from a clean
+checkout is recorded in `runs/release_1_2.rst`.
 
-The block is **signed off**. A whole sign-off run from a clean checkout of
-commit `622d86e`, with an empty build folder, gave
+The figures below come from the closing sign-off run of release 1.2 on the
+layout of commit `d5f3e21` (`runs/signoff_closing_1_2.rst`), which gave
 
     SIGNOFF PASS cfp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-and every own check passed on that layout (`runs/signoff_closing.rst`). The
-figures below come from that run. SRAM timing and power rest on the
-typical-only SRAM model, so every figure that involves an SRAM is an
+with every own check passing on that layout. SRAM timing and power rest on
+the typical-only SRAM model, so every figure that involves an SRAM is an
 estimate.
 
 | target | specification | result | from |
 |---|---|---|---|
 | clock | clk_core 680 ps, ring 20 ns, shift 10 ns | met in both modes | sign-off slack |
-| setup, SS with 5% OCV and 20 ps uncertainty | at least 0 | +11.5 ps (func), +159 ps (shift) | sign-off slack |
-| hold, SS, TT and FF, 8 ps uncertainty | at least 0 | +2.0 ps (FF, both modes) | sign-off slack |
+| setup, SS with 5% OCV and 20 ps uncertainty | at least 0 | +14.7 ps (func), +141.7 ps (shift) | sign-off slack |
+| hold, SS, TT and FF, 8 ps uncertainty | at least 0 | +0.9 ps (FF, both modes) | sign-off slack |
+| clock-gating checks | at least 0 | met; SRAM gate enables +82.2 ps at SS | sign-off slack, `runs/sram_clock_gates.rst` |
 | port budgets | IQ 270 ps, history 340 ps, output 310 ps, ring 8 ns | met | sign-off sdc, slack |
 | outline | 1.4:1 rectangle, 62% start, at most 65,974 um² | 303.912 x 217.080 um (65,973 um²), 61.96% | floorplan check, sign-off goals |
-| size | about 85,000 cells, LANES 3 to 6 | 75,115 synthesized cells at LANES = 6 | sign-off size |
+| size | about 85,000 cells, LANES 3 to 6 | 74,845 synthesized cells at LANES = 6 | sign-off size |
 | signal layers | M1 to M7, every third M7 track free | met, 1,583 of 4,749 M7 tracks kept free | M7 check, sign-off routing |
-| SLVT share | at most 28% | 15.7% | Vt check |
-| static IR drop | at most 3% a rail, 2.0 mW a SRAM on top | 1.70% VDD, 1.54% VSS | sign-off ir (estimate) |
+| SLVT share | at most 28% | 16.2% | Vt check |
+| static IR drop | at most 3% a rail, 2.0 mW a SRAM on top | 1.48% VDD, 1.64% VSS | sign-off ir (estimate) |
 | latency | exactly 35 cycles | 35 for all 58,368 pixels of four runs | latency check |
-| stage fill | every computing stage at least 408 ps | lowest p12, 514 ps (75.5%) | stage-fill check |
+| stage fill | every computing stage at least 408 ps | lowest p07, 539 ps (79.3%) | stage-fill check |
 | fanout | at most 32 sinks | 29 | fanout check |
 | throughput | 256 cycles per ensemble frame | 256 | bench figure `frame_cycles` |
-| scan | 16 chains on clk_core, 1 on ring_clk | all 17 shift | scan shift check |
+| scan | 16 chains on clk_core, 1 on ring_clk | all 17 shift, every clock gate open | scan shift check |
 | DRC, LVS | none | 0 router violations, DRC and LVS passed | sign-off routing, drc, lvs |
-| power | estimated 150 mW on the workload | 147.8 mW of cells and SRAMs, 183.8 mW with the SRAM allowance | sign-off power (estimate) |
-| hold buffers | none planned | 829 (561 on scan inputs) | hold census |
+| power | estimated 115 mW on the workload | 113.9 mW of cells and SRAMs, 149.9 mW with the SRAM allowance (183.8 mW in release 1.1) | sign-off power (estimate) |
+| hold buffers | none planned | 1,031 (737 on scan inputs) | hold census |
+
+Release 1.1 (commit `95ac7aa`, `runs/release_1_1.rst`) stays buildable from
+its own commit: check it out into an empty folder, link or empty `build/`,
+and run `make signoff` and `make views` there. It is the layout of release
+1.0 (commit `e92f25b`) with hand-off parasitics and timing models from
+sign-off's own extraction.
 
 ## Status
 
@@ -62,15 +67,20 @@ Signed off: the whole sign-off run above passed, with timing in both modes at
 SS, TT and FF, parasitics, electrical rules, clocks, constraints, exceptions,
 crossings, structure, RTL and netlist equivalence, gate simulation, bench,
 coverage, mutants, power, IR drop, placement, grid, macros, routing, DRC, LVS
-and goals. `signoff/pending` is empty. The own checks (latency, four-state
-reset, stage fill, Vt, M7, fanout, scan shift, floorplan) passed on the same
-layout, and the CI proof of the routed netlist against the RTL decides in two
-steps (`runs/equivalence_ci.rst`).
+and goals. `signoff/pending` is empty, and `signoff lock` passes with the
+testbench of release 1.1. The own checks (latency, clock-gate windows,
+four-state reset, stage fill, Vt, M7, fanout, scan shift, floorplan) passed
+on the same layout, and the CI proof of the routed netlist against the RTL
+decides in two steps (`runs/equivalence_ci.rst`).
 
 Open or limited:
 
 - Two mutants survive, each changing only seam-buffer entries that no port
-  can show (`runs/mutants_second.rst`).
+  can show (`runs/mutants_second.rst`). No mutant of sign-off's sample fell
+  inside the new gate enables. A mutant there could change only which edges
+  reach an idle SRAM or the drain word while it is not read, which no port
+  shows; the clock-gate window check (`make check-gates`) is what watches
+  those enables.
 - The random start state of the registers is exercised by sign-off's
   gate-level runs and by hand in the simulator, not by a bench run: in
   Verilator 4 of 16 random starts stop on lane assertions before the first
@@ -78,12 +88,17 @@ Open or limited:
 - The core reset must be released together with or after the ring reset
   (*cfp interface*, section Resets). Released before it, the core can take
   the old configuration from the ring's last acknowledge.
-- Hold at FF is +2.0 ps, inside the flow's 3 ps margin. Read flat with two
+- Hold at FF is +0.9 ps on a scan path between two seam-buffer entries, and
+  +1.4 ps at an SRAM input, inside the flow's 3 ps margin. Read flat with two
   copies under one clock, the block's own paths keep their figures when the
   top's timer removes common clock pessimism, and lose 23.7 ps of hold
-  without it (`runs/two_copies_flat.rst`).
-- RTL freeze is declared at commit `1dd841c`, and one later change carries its
-  reason from the crossing report.
+  without it (`runs/two_copies_flat.rst`, on release 1.1).
+- The SRAM clock leads spread from 21 to 51 ps around their 45 ps target,
+  because the taps of the tree near the SRAMs lie one level or more apart
+  (`runs/sram_clock_gates.rst`).
+- RTL freeze is declared at commit `1dd841c`. Two later changes carry their
+  reasons: one from the crossing report, and the clock gates of release 1.2
+  from the power report.
 
 ## Using the repository
 
@@ -97,7 +112,7 @@ Open or limited:
 | `make layout-picture` | the picture of the layout by unit |
 | `make two-copies` | the block's register-to-register paths read alone and in a top with two copies, from the views |
 | `make hold-census` | the hold buffers of the routed netlist by path class |
-| `make checks` | the own checks: latency, stage fill, Vt mix, M7 reservation, fanout, scan shift, four-state reset and the floorplan |
+| `make checks` | the own checks: latency, clock-gate windows, stage fill, Vt mix, M7 reservation, fanout, scan shift, four-state reset and the floorplan |
 | `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/cfp.toml` (options in `SIGNOFF_ARGS`) and the own checks |
 
 The project needs the installed `signoff` command, which is its sign-off, and
