@@ -162,17 +162,17 @@ the FIFO's ready rule.
      - Each bank gate samples its enable one gate delay before the SRAM's edge. The worst enable path comes from ``d_read`` and ``d_bank`` in the drain unit.
      - medium
      - The gate's clock input is fed where the SRAM clock buffer's input was, so the enable keeps the time that ``ce_in`` had.
-     - sign-off slack (clock-gating setup at ``ENA``, both modes)
+     - sign-off slack (clock-gating setup at ``ENA``, both modes), +82.2 ps at SS
    * - G3
      - The SRAM inputs need 50 ps of hold against the gated clock, and the lead shrinks at the fast corner. The read data still has one cycle from the gated edge.
      - medium
      - SRAM lead set again for the gate's delay (45 ps at the slow corner), hold repair on the SRAM inputs where needed.
-     - sign-off slack at SS and FF, lead table in the release 1.2 record
+     - sign-off slack at SS and FF, SRAM path table in run record *SRAM clock gates on the tree*
    * - G4
      - A gate fed from a tap under another clock gate would lose SRAM edges while that gate is closed.
      - high
      - Feeds are chosen only among tree nets that trace back to ``clk_core`` through buffers and inverters alone.
-     - flow's feed search, clock path of each SRAM gate in the release 1.2 record
+     - flow's feed search, and the clock trace of the power breakdown, which finds each SRAM behind its own gate alone with only buffers from ``clk_core`` (run record *Power recovery on the SRAM clocks*)
    * - G5
      - The resized gates are set beside the pins before legalization, and their feeds load the tree, which can move the port registers.
      - low

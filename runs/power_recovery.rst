@@ -50,6 +50,11 @@ class (737 scan input, 206 functional, 88 port).
 The sign-off figure fell by 33.9 mW, 18.4%, against an aim of 25 mW and the
 breakdown's estimate of about 33 mW.
 
+The script traces the clock pin of every register, clock gate and SRAM back
+through buffers and inverters to a gate or a port, and stops on any other
+cell or on a second gate. It found each SRAM behind its own gate alone, fed
+from ``clk_core`` through buffers only.
+
 Where it came from
 ------------------
 
