@@ -185,7 +185,9 @@ alone, to 0.01 ps, also with the top clock arriving 37 ps later and with a
 95 ps slew at the block's pin. Without that removal the derates on the
 block's own tree cost 23.7 ps of hold and 45.6 ps of setup, and 13,489
 register endpoints read a hold miss at FF that the block does not have
-(run record *Two copies read flat*, built by ``make two-copies``).
+(run record *Two copies read flat*, built by ``make two-copies``). These
+readings were made on release 1.1. On release 1.2 the default top again gave
+the block's own figures, +0.9 ps of hold at FF and +14.7 ps of setup at SS.
 
 Scan chains
 ===========

@@ -76,3 +76,18 @@ to time with common path pessimism removal on, as sign-off does.
 Not run: a top with its own routed clock tree and parasitics, and the
 functional paths between the copies and the top's logic, which the top's
 budgets cover.
+
+Release 1.2
+-----------
+
+``make two-copies`` on the views of the release 1.2 layout (commit
+``d5f3e21``), with the default top, gave the block's own figures again::
+
+    two copies: alone cfp ff hold worst 0.9 ps at g_lane[3].u_lane.g_seam[5].entry[108]$_DFF_P_/SI, endpoints below 0/2/4/6/8/10 ps: 0/3/62/278/648/1150
+    two copies: flat u0 ff hold worst 0.9 ps at u0/g_lane[3].u_lane.g_seam[5].entry[108]$_DFF_P_/SI, endpoints below 0/2/4/6/8/10 ps: 0/3/62/278/648/1150
+    two copies: flat u1 ff hold worst 0.9 ps at u1/g_lane[3].u_lane.g_seam[5].entry[108]$_DFF_P_/SI, endpoints below 0/2/4/6/8/10 ps: 0/3/62/278/648/1150
+    two copies: flat u0 ss setup worst 14.7 ps at u0/u_persist.p31_disp[9]$_DFF_P_/D, endpoints below 0/2/4/6/8/10 ps: 0/0/0/0/0/0
+    two copies: flat u1 ss setup worst 14.7 ps at u1/u_persist.p31_disp[9]$_DFF_P_/D, endpoints below 0/2/4/6/8/10 ps: 0/0/0/0/0/0
+
+The weak top clock and the reading without CRPR were not run again on this
+layout.

@@ -92,7 +92,8 @@ Open or limited:
   +1.4 ps at an SRAM input, inside the flow's 3 ps margin. Read flat with two
   copies under one clock, the block's own paths keep their figures when the
   top's timer removes common clock pessimism, and lose 23.7 ps of hold
-  without it (`runs/two_copies_flat.rst`, on release 1.1).
+  without it (`runs/two_copies_flat.rst`, on release 1.1; on release 1.2
+  the copies again keep the block's figures).
 - The SRAM clock leads spread from 21 to 51 ps around their 45 ps target,
   because the taps of the tree near the SRAMs lie one level or more apart
   (`runs/sram_clock_gates.rst`).
