@@ -33,4 +33,5 @@ release_1_1            sign-off      +11.5     0        +2.0       4 tracks   0 
 sram_clock_gates       sign-off      +14.7     0        +0.9       11 tracks  0      39,687
 power_recovery         sign-off      n/a       n/a      n/a        n/a        n/a    n/a
 signoff_closing_1_2    sign-off      +14.7     0        +0.9       11 tracks  0      39,687
+release_1_2            sign-off      +14.7     0        +0.9       11 tracks  0      39,687
 ====================== ============= ========= ======== ========== ========== ====== ============

@@ -19,11 +19,14 @@ the rows, and the back end at the east. `flow/layout_units.py` draws it
 
 ## Targets and results
 
-Release 1.2 clocks each SRAM through a clock gate of its own and gates the
-lanes' drain word, which takes the power on the bench workload from 183.8 to
-149.9 mW (`runs/power_recovery.rst`), with the function, outline and limits
-of release 1.1 and its testbench unchanged. Its release run from a clean
-checkout is recorded in `runs/release_1_2.rst`.
+Release 1.2 is commit `6319472` (`runs/release_1_2.rst`): from a clean
+checkout of it, `make signoff`, `make views` and
+`signoff run signoff/cfp.toml --release` all passed. It clocks each SRAM
+through a clock gate of its own and gates the lanes' drain word, which takes
+the power on the bench workload from 183.8 to 149.9 mW
+(`runs/power_recovery.rst`), with the function, outline and limits of
+release 1.1 and its testbench unchanged. Later commits change only records
+and notes.
 
 The figures below come from the closing sign-off run of release 1.2 on the
 layout of commit `d5f3e21` (`runs/signoff_closing_1_2.rst`), which gave
