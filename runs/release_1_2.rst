@@ -101,6 +101,15 @@ references of the hand-off constraints moved with the new tree: on
 ``clk_core`` from 355.9 to 342.5 ps (late, SS) and from 183.1 to 176.8 ps
 (early, FF).
 
+CI
+--
+
+``.ci/run`` on a fresh clone of commit ``3dfb5a1`` (release 1.2 with this
+record), with an empty ``HOME`` and an empty build folder, ran ``make ci``
+in 1,006 s and printed ``6 passed, 0 failed``. Its equivalence step proved
+the routed netlist against the synthesized one from reset (``EQUIVALENT
+(exit 0)``).
+
 Deliverables
 ------------
 
