@@ -30,11 +30,9 @@ Clocks and resets
                                         the pin is released
    ============== ===================== ==============================================
 
-- At power-up both resets are asserted together.
-- Whenever the two resets overlap, ``core_rst_n`` must be released together
-  with ``ring_rst_n`` or after it. The ring's registers clear only on the
-  second ``ring_clk`` edge after its pin falls, and a core that leaves reset
-  earlier can finish a fetch on the old acknowledge and take the old shadow.
+- At power-up both resets are asserted. After that they may be asserted and
+  released in any order and with any overlap; the outcome of each order is in
+  *cfp interface*, section Resets.
 - ``iq_ready``, ``hb_ready`` and ``out_valid`` fall as soon as ``core_rst_n``
   is asserted, without waiting for a clock edge, and stay low until the core
   has left reset.

@@ -142,12 +142,37 @@ history stream with the group that begins at the first ``iq_first`` beat taken
 after the reset. Both are on the SoC's reset, so this holds when the clutter
 filter also restarts at a group start.
 
-At power-up both resets must be asserted together. Whenever the two resets
-overlap, ``core_rst_n`` must be released together with ``ring_rst_n`` or after
-it. The ring domain's registers clear only on the second ``ring_clk`` edge
-after its pin falls, and a core that leaves reset before then can finish a
-fetch on the old acknowledge and take the old shadow. Until the first
-``ring_load`` after both resets the core uses the defaults.
+At power-up both resets must be asserted. After that, the two resets may be
+asserted and released in any order, with any overlap or none, and neither
+needs to follow the other's clock. Their outcome is given below, where the
+core reset is C and the ring reset R, and two resets overlap when both pins
+are low at one instant.
+
+.. table:: Reset order
+
+   ================================== ============================================================================
+   order                              outcome
+   ================================== ============================================================================
+   C alone                            The core returns to the defaults and fetches the shadow: the programmed
+                                      configuration if the shadow is valid, else the defaults.
+   R alone                            The core keeps its configuration. The shadow is not valid until the next
+                                      ``ring_load``. A transfer in progress ends as in section Collisions and
+                                      order (ring reset in any cycle of a transfer).
+   C and R overlapping, in any order  The core never takes the shadow held before R. It uses the defaults until
+   of assertion and release           the first transfer after a ``ring_load`` that follows the release of R.
+                                      That ``ring_load`` may come before or after the release of C.
+   R asserted after C is released,    The first transfer after C either took the shadow before the pin of R fell
+   before the core's first transfer   and uses the programmed configuration, or finds the shadow not valid and
+   completes                          keeps the defaults. The next ``ring_load`` after R is applied as usual.
+   C asserted after R is released     As C alone: the core takes the value of a ``ring_load`` made after R, or
+                                      the defaults if there was none.
+   ================================== ============================================================================
+
+The core sees the shadow-valid flag only while the ring reset synchronizer's
+output is high. That output falls as soon as ``ring_rst_n`` is asserted,
+whereas the ring's registers clear only on the second ``ring_clk`` edge after
+the pin falls, so a core that leaves reset in between finds the shadow not
+valid. The minimum lengths in the table Resets are unchanged.
 
 Collisions and order
 ====================
@@ -169,11 +194,13 @@ Collisions and order
    reset
    core reset in any cycle of a       The core's request restarts after the reset. A transfer cut short is
    transfer                           completed or repeated, and the shadow is taken whole.
-   ring reset in any cycle of a       The acknowledge and shadow-valid flag clear. A transfer in progress
-   transfer                           completes from the frozen shadow, or the next one finds it not valid and
-                                      the core keeps its configuration.
-   both resets together               As the two rows above. The core uses the defaults until the first
-                                      ``ring_load``.
+   ring reset in any cycle of a       The acknowledge and shadow-valid flag clear, and the core sees the flag
+   transfer                           cleared as soon as the pin falls. A transfer in progress completes from
+                                      the frozen shadow if the core took the flag before that, or finds it not
+                                      valid, and the core keeps its configuration.
+   both resets, in any order and      The core never takes the shadow held before the ring reset, and uses the
+   overlap                            defaults until the first transfer after a ``ring_load`` that follows the
+                                      release of the ring reset (section Resets, table Reset order).
    ``iq_first`` missing at a group    The beat is discarded, the ``iq_first`` error bit sets, and beats are
    start                              discarded until one carries ``iq_first``. They are counted as if a group
                                       of the pending ensemble length were running. Every full N x 256 beats
