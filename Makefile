@@ -6,6 +6,7 @@ all: final
 include tools/tools.mk
 include tools/ci.mk
 include mk/checks.mk
+include mk/eco.mk
 
 # The testbench and model rules come with the simulator's own make include.
 ifneq ($(wildcard tools/sim.mk),)
