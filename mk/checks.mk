@@ -4,11 +4,16 @@
 
 # LAYOUT UNDER CHECK
 # The final DEF once it exists, before that the newest placed DEF.
-CHECK_DIR := build/checks
+CHECK_DIR ?= build/checks
+CHECK_RTL ?= rtl
 CHECK_PLACED := $(wildcard build/cfp/*/place.def build/cfp/*/*/3_place.def)
 CHECK_PLACED_DEF := $(if $(CHECK_PLACED),$(firstword $(shell ls -t $(CHECK_PLACED))))
 CHECK_DEF ?= $(or $(wildcard $(FINAL_DEF)),$(CHECK_PLACED_DEF))
 CHECK_SPEF ?= $(if $(wildcard $(FINAL_DEF)),$(wildcard $(RESULTS)/6_final.spef))
+CHECK_NETLIST ?= $(RESULTS)/6_final.v
+CHECK_CHAINS ?= $(RESULTS)/scan_chains.txt
+CHECK_OUTLINE_DEF ?= $(PLACE_DEF)
+CHECK_OUTLINE_NETLIST ?= $(NETLIST)
 
 .PHONY: checks check-latency check-gates check-xreset check-stage-fill check-vt check-m7 check-fanout check-scan check-outline hold-census
 
@@ -19,7 +24,7 @@ LATENCY_RUNS := workload gaps-1 underrun-1 first-1
 
 check-latency:
 	@test -n "$(CHECK_SIM)" || { echo "latency: FAIL, no simulator command (CHECK_SIM)"; exit 1; }
-	python3 scripts/check_latency.py --simulator "$(CHECK_SIM)" --runs $(LATENCY_RUNS) --out $(CHECK_DIR)/latency
+	python3 scripts/check_latency.py --simulator "$(CHECK_SIM)" --runs $(LATENCY_RUNS) --rtl $(CHECK_RTL) --out $(CHECK_DIR)/latency
 
 # CLOCK-GATE WINDOWS
 # The lanes' drain gates and bank gates, watched over the runs that drain,
@@ -28,12 +33,12 @@ GATE_RUNS := workload gaps-1 underrun-1 reset-1 drainreset-1 first-1
 
 check-gates:
 	@test -n "$(CHECK_SIM)" || { echo "gates: FAIL, no simulator command (CHECK_SIM)"; exit 1; }
-	python3 scripts/check_gates.py --simulator "$(CHECK_SIM)" --runs $(GATE_RUNS) --out $(CHECK_DIR)/gates
+	python3 scripts/check_gates.py --simulator "$(CHECK_SIM)" --runs $(GATE_RUNS) --rtl $(CHECK_RTL) --out $(CHECK_DIR)/gates
 
 # FOUR-STATE RESET
 check-xreset:
 	@test -n "$(CHECK_SIM)" || { echo "xcheck: FAIL, no simulator command (CHECK_SIM)"; exit 1; }
-	python3 scripts/check_xreset.py --simulator "$(CHECK_SIM)" --out $(CHECK_DIR)/xcheck
+	python3 scripts/check_xreset.py --simulator "$(CHECK_SIM)" --rtl $(CHECK_RTL) --out $(CHECK_DIR)/xcheck
 
 # STAGE FILL
 check-stage-fill:
@@ -52,17 +57,17 @@ check-m7:
 
 # FANOUT OF ROTATION, FRAME-INDEX AND VALID REGISTERS
 check-fanout:
-	@test -f $(RESULTS)/6_final.v || { echo "fanout: FAIL, no final netlist"; exit 1; }
-	python3 scripts/check_fanout.py $(RESULTS)/6_final.v
+	@test -f $(CHECK_NETLIST) || { echo "fanout: FAIL, no final netlist"; exit 1; }
+	python3 scripts/check_fanout.py $(CHECK_NETLIST)
 
 # SCAN SHIFT THROUGH EVERY CHAIN
 check-scan:
-	@test -f $(RESULTS)/6_final.v || { echo "scan: FAIL, no final netlist"; exit 1; }
-	python3 scripts/scan_shift.py $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt --models tb/models --work $(CHECK_DIR)/scan
+	@test -f $(CHECK_NETLIST) || { echo "scan: FAIL, no final netlist"; exit 1; }
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) --models tb/models --work $(CHECK_DIR)/scan
 
 # OUTLINE, UTILIZATION, PINS AND MACROS
-check-outline: $(PLACE_DEF)
-	python3 scripts/check_floorplan.py $(PLACE_DEF) --netlist $(NETLIST)
+check-outline: $(CHECK_OUTLINE_DEF)
+	python3 scripts/check_floorplan.py $(CHECK_OUTLINE_DEF) --netlist $(CHECK_OUTLINE_NETLIST)
 
 # HOLD BUFFERS BY PATH CLASS
 # A report, not a check: scan input, functional and port paths.

@@ -1,0 +1,13 @@
+# PLACES OF THE FUNCTIONAL ECO
+# Read ahead of the other make files, since the hand-off views are taken from
+# the ECO's layout.
+ECO_DIR := build/eco1
+ECO_RTL_DIR := $(ECO_DIR)/rtl
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_NETLIST := $(ECO_DIR)/synth/cfp.v
+ECO_DIFF_REPORT := $(ECO_DIR)/difference/report.json
+ECO_FLOW_WORK := $(abspath $(ECO_DIR)/flow)
+ECO_RESULTS := $(ECO_FLOW_WORK)/results/asap7/cfp/base
+ECO_FINAL_DB := $(ECO_RESULTS)/6_final.odb
+ECO_FINAL_DEF := $(ECO_DIR)/final/cfp.def
+ECO_FINAL_GDS := $(ECO_DIR)/final/cfp.gds
