@@ -1,6 +1,6 @@
 # SYNTHESIS OF THE PATCHED RTL
 # The same script and constraints as the released netlist.
-ECO_SYNTH_DIR := $(dir $(ECO_NETLIST))
+ECO_SYNTH_DIR := $(patsubst %/,%,$(dir $(ECO_NETLIST)))
 
 $(ECO_STAMPS)/synth.sha256: $(ECO_STAMPS)/rtl.done FORCE
 	$(call content_stamp,$(ECO_RTL_FILES) constraints/cfp_func.sdc tools/synth.tcl,gatesyn --version)
