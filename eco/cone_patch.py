@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Copy the next-state cones of changed registers into a routed layout.
-
-The changed registers come from the equivalence report of the released and
-the patched synthesized netlists. Each register's new cone is taken from the
-patched netlist and cut wherever one of its nets has a twin in the layout,
-found by simulating both netlists on the same random values at every
-register, macro and port. The gates above the cuts become new cells; the old
-cone's gates that are left without loads are listed for removal. The result
-is a Tcl script of database edits and a JSON summary.
-"""
 
 import argparse
 import gzip
@@ -300,6 +290,9 @@ def read_places(def_path):
 
 
 # PATCH
+# Nets are matched by simulating both netlists on the same random values at
+# every register, macro and port. The final netlist is proved against the
+# patched synthesis afterwards, so a false match cannot pass unseen.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="equivalence report of released and patched synthesis")
@@ -478,7 +471,11 @@ def main():
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
+    # A new flop would need a place on a scan chain, which this stage does not
+    # make, so it stops rather than leave one off the chains.
     new_flops = [n for n, i in new_cells.items() if library[i["cell"]]["sequential"]]
+    if new_flops:
+        sys.exit("cone patch: FAIL, new flops need scan stitching: " + " ".join(new_flops))
     summary = {
         "changed_registers": registers,
         "cells_added": len(new_cells),

@@ -58,3 +58,12 @@ eco-checks: $(ECO_FINAL_DEF) $(ECO_STAMPS)/rtl.done
 	$(MAKE) --no-print-directory -k checks CHECK_DIR=build/checks_eco1 CHECK_RTL=$(ECO_RTL_DIR) \
 	  CHECK_DEF=$(ECO_FINAL_DEF) CHECK_SPEF=$(ECO_RESULTS)/6_final.spef CHECK_NETLIST=$(ECO_RESULTS)/6_final.v \
 	  CHECK_CHAINS=$(ECO_RESULTS)/scan_chains.txt CHECK_OUTLINE_DEF=$(ECO_FINAL_DEF) CHECK_OUTLINE_NETLIST=$(ECO_NETLIST)
+
+# PICTURE OF THE CHANGE
+# The new cells, the swept cell's place and the wires of every net that gained
+# or lost a pin, 8 um around them.
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/eco_cells.png
+
+$(ECO_DIR)/eco_cells.png: $(ECO_FINAL_DEF) $(ECO_SUMMARY) eco/picture.py
+	$(PYTHON_EXE) eco/picture.py $(ECO_FINAL_DEF) $(ECO_START_DEF) $(ECO_SUMMARY) $@ --margin 8
