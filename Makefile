@@ -7,6 +7,7 @@ include tools/tools.mk
 include tools/ci.mk
 include mk/checks.mk
 include mk/eco.mk
+include mk/eco_bench.mk
 
 # The testbench and model rules come with the simulator's own make include.
 ifneq ($(wildcard tools/sim.mk),)
@@ -14,6 +15,14 @@ include tools/sim.mk
 else
 bench model:
 	@echo "$@: tools/sim.mk is missing" >&2; exit 1
+endif
+
+# The four-state runs of the ECO bench come with the simulator's make include too.
+ifneq ($(wildcard tools/eco_sim.mk),)
+include tools/eco_sim.mk
+else
+eco-bench-unknown:
+	@echo "$@: tools/eco_sim.mk is missing" >&2; exit 1
 endif
 
 # IMPLEMENTATION
