@@ -3,11 +3,13 @@
 .PHONY: all synth equiv floorplan place cts route final signoff early bench model clean
 all: final
 
+include mk/eco_paths.mk
 include tools/tools.mk
 include tools/ci.mk
 include mk/checks.mk
 include mk/eco.mk
 include mk/eco_bench.mk
+include tools/eco.mk
 
 # The testbench and model rules come with the simulator's own make include.
 ifneq ($(wildcard tools/sim.mk),)
@@ -35,12 +37,17 @@ route: $(ROUTE_DB)
 final: $(FINAL_DEF) $(FINAL_GDS)
 
 # SIGN-OFF
-# The own checks run even when the sign-off command fails, so that every miss
-# of one run is known.
+# The released layout and its ECO are signed off one after the other, and the
+# own checks run on the ECO's layout. Every step runs even when one before it
+# fails, so that every miss of one run is known.
 # SIGNOFF_ARGS passes options such as --record or -j to the command.
 SIGNOFF_ARGS ?=
-signoff: final
-	signoff run signoff/cfp.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) --no-print-directory -k checks || status=1; exit $$status
+signoff: final eco-final
+	status=0; \
+	signoff run signoff/cfp.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/cfp_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
 
 early: $(FLOORPLAN_DEF)
 	signoff run signoff/cfp.toml --early $(FLOORPLAN_DEF)
@@ -49,8 +56,8 @@ clean:
 	rm -rf $(BUILD)
 
 # CI
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-routed ci-equiv
-CI_STEPS := ci-function ci-flow ci-early ci-floorplan ci-routed ci-equiv
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-routed ci-equiv ci-eco-function ci-eco-routed
+CI_STEPS := ci-function ci-flow ci-early ci-floorplan ci-routed ci-equiv ci-eco-function ci-eco-routed
 
 ci:
 	@passed=0; failed=0; \
@@ -78,3 +85,8 @@ ci-routed: $(FINAL_DEF)
 	$(MAKE) --no-print-directory check-m7
 
 ci-equiv: $(FINAL_EQUIV)
+
+ci-eco-function: $(ECO_STAMPS)/rtl.done
+	signoff run signoff/cfp_eco1.toml --only lock,design,bench,mutants --out build/signoff/ci-eco-function
+
+ci-eco-routed: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)

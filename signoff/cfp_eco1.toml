@@ -28,7 +28,7 @@ sdc = ["constraints/cfp_shift.sdc"]
 [[extra_bench]]
 top = "cfp_reset_order_tb"
 files = ["eco/tb/cfp_reset_order_tb.sv"]
-plusargs = ["+test=resetorder"]
+plusargs = ["+test=resetorder", "+test=resetorder +seed=2"]
 
 # SCAN
 [[inserted]]
