@@ -280,6 +280,17 @@ the shadow continuously under a level request and acknowledge, each through a
 two-flop synchronizer, and the shadow is frozen while either is high. Status
 travels the other way with the request.
 
+The core sees the shadow-valid flag through a mask by the ring reset
+synchronizer's output, which falls as soon as ``ring_rst_n`` is asserted. The
+ring's own registers clear only on the second ``ring_clk`` edge after the pin
+falls, so without the mask a core leaving reset in between could finish a
+fetch on the old acknowledge and take the old shadow. The core samples the
+masked flag under the synchronized acknowledge into one register
+(``shadow_take``), which decides every bit of the capture. A ring reset that
+falls inside that sample's window is a ring reset during a transfer, for
+which either value is a specified outcome. The mask came in with functional
+ECO 1 (section Functional ECO 1).
+
 Configuration takes effect by group. The ensemble length is latched at a
 group's first sample. The back-end fields are captured at the same sample into
 a copy that belongs to the group, queued with the group, and loaded into the
@@ -386,14 +397,26 @@ the same cycles every time.
   the programmed configuration after a core or a ring reset, on the defaults
   after both.
 
-The RTL runs start from zeros in Verilator and from unknown values in our
-simulator. A power-up from a random state rests on sign-off's gate-level runs,
-which repeat every run on the synthesized and the routed netlist from three
-random starts and from all ones. In Verilator an RTL run from a random start
-can stop on its first clock edge (4 of 16 seeds), because the lanes'
-bank-access assertions are judged while the third stage of the reset
-synchronizer still holds its random value. Started from three random states
-in our simulator, every run passes.
+Every RTL run also passes from 16 random start states in Verilator
+(``make eco-bench-random``) and from unknown values in our simulator
+(``make eco-bench-unknown``), and sign-off's gate-level runs repeat every run
+on the synthesized and the routed netlist from three random starts and from
+all ones. Up to release 1.2 a Verilator run from a random start could stop on
+its first clock edges (4 of 16 seeds), because the lanes' bank-access
+assertions were judged while the third stage of the reset synchronizer still
+held its power-up value. The cause was in the assertions, not in the logic:
+since functional ECO 1 they are judged from the first edge that sees the
+domain in reset.
+
+The reset order has a bench of its own, ``cfp_reset_order_tb``, with two runs
+(``+test=resetorder``, ``+seed=2``). From the same anchored fetch it releases
+the core reset before the ring reset at every offset over one round trip, in
+``clk_core`` steps around the ring's clearing edge, and after it, asserts the
+ring reset in every second cycle of the fetch with the core reset one cycle
+later, and covers a load between the two releases in both orders, a ring reset
+alone and a core reset after the ring's release. Each case checks the group
+after the resets on the configuration that the table Reset order of
+*cfp interface* gives, and the next group on a value loaded after them.
 
 Held first beat
 ---------------
@@ -419,3 +442,36 @@ band between the SRAM rows is 42.4 um and the east region about 74 um, both
 wider than the first estimate because the netlist is larger than planned.
 From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test, recorded in its commit message.
+
+Functional ECO 1
+================
+
+Release 1.3 is release 1.2's routed layout with one functional change, made as
+an ECO so that nothing else moves. ``rtl/`` stays as released and rebuilds the
+release 1.2 layout byte for byte. The change is ``eco/rtl.patch``, which make
+applies to a copy of the RTL: the shadow-valid mask of section Configuration
+and the later start of the lanes' bank assertions.
+
+The ECO stage (``make eco-final``) works on the released routed database:
+
+- The patched copy is synthesized with the released script, and each
+  register's next state is compared with the released netlist's, register by
+  register. One register differs, ``u_cfg_core.shadow_take``. The assertions
+  change no cell.
+- The register's new cone is copied from the patched netlist into the
+  database. It is cut wherever the layout already carries the same signal,
+  found by simulating both netlists on the same random values and proved
+  afterwards by sign-off's equivalence check. This gives an AND4 and an AO21,
+  and the released AO32 that they replace is swept.
+- Each new cell takes a run of fillers next to its connections, with every
+  released cell locked. The ten nets that gained or lost a pin lose their
+  wires and are routed again by incremental global and detailed routing.
+  Fill, the final report and the GDS follow as in the flow.
+
+The ECO adds no flop, so the scan chains are those of release 1.2. The stage
+stops on a patch that would add one, since it does not stitch new flops.
+The ECO's targets, taken from the synthesized difference before the layout
+run, are two cells added, one removed, none resized or moved and ten nets
+rerouted. Its sign-off keeps ports, pins, pin order, outline, placement and
+clock tree frozen against the release 1.2 layout, with the swept AO32 as the
+only exception.
