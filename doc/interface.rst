@@ -133,9 +133,12 @@ IQ and history ports take no beat.
 After ``core_rst_n`` the core fetches the shadow again. ``iq_ready`` stays low
 until that first transfer completes, so the first group after a reset uses the
 programmed configuration, or the defaults if the shadow is not valid. The
-transfer needs ``ring_clk`` running and the ring out of reset. The block then
-takes beats and discards them until one carries ``iq_first``. These beats set
-no error bit and take no history.
+transfer needs ``ring_clk`` running. It normally waits for the ring to leave
+reset, but a transfer that completes on an acknowledge raised before a ring
+reset took effect finds the shadow not valid, so ``iq_ready`` can rise on the
+defaults while ``ring_rst_n`` is still low. The block then takes beats and
+discards them until one carries ``iq_first``. These beats set no error bit and
+take no history.
 
 When ``core_rst_n`` is asserted, the frame-memory controller must restart its
 history stream with the group that begins at the first ``iq_first`` beat taken
