@@ -80,3 +80,9 @@ $(ECO_FINAL_DEF): $(ECO_FINAL_DB)
 $(ECO_FINAL_GDS): $(ECO_FINAL_DB)
 	@mkdir -p $(@D)
 	cp $(ECO_RESULTS)/6_final.gds $@
+
+# The ECO's layout before the final report takes the routing obstructions
+# off, for the floorplan check, which reads the M7 reservation from them.
+$(ECO_OUTLINE_DEF): $(ECO_FINAL_DB)
+	DB=$(ECO_RESULTS)/6_1_fill.odb DEF=$(abspath $@) laypnr -exit -no_splash tools/write_def.tcl > $(ECO_DIR)/outline_def.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/outline_def.log; exit 1; }
