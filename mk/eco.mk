@@ -56,11 +56,11 @@ eco-final: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 .PHONY: eco-checks
 # The ECO's bench runs come along: from zeros, from 16 random starts and
 # from unknown values, the reset-order runs included.
-eco-checks: $(ECO_FINAL_DEF) $(ECO_STAMPS)/rtl.done
+eco-checks: $(ECO_FINAL_DEF) $(ECO_OUTLINE_DEF) $(ECO_STAMPS)/rtl.done
 	status=0; \
 	$(MAKE) --no-print-directory -k checks CHECK_DIR=build/checks_eco1 CHECK_RTL=$(ECO_RTL_DIR) \
 	  CHECK_DEF=$(ECO_FINAL_DEF) CHECK_SPEF=$(ECO_RESULTS)/6_final.spef CHECK_NETLIST=$(ECO_RESULTS)/6_final.v \
-	  CHECK_CHAINS=$(ECO_RESULTS)/scan_chains.txt CHECK_OUTLINE_DEF=$(ECO_FINAL_DEF) \
+	  CHECK_CHAINS=$(ECO_RESULTS)/scan_chains.txt CHECK_OUTLINE_DEF=$(ECO_OUTLINE_DEF) \
 	  CHECK_OUTLINE_NETLIST=$(ECO_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory -k eco-bench eco-bench-random eco-bench-unknown || status=1; \
 	exit $$status

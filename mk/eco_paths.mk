@@ -11,3 +11,4 @@ ECO_RESULTS := $(ECO_FLOW_WORK)/results/asap7/cfp/base
 ECO_FINAL_DB := $(ECO_RESULTS)/6_final.odb
 ECO_FINAL_DEF := $(ECO_DIR)/final/cfp.def
 ECO_FINAL_GDS := $(ECO_DIR)/final/cfp.gds
+ECO_OUTLINE_DEF := $(ECO_DIR)/outline.def
