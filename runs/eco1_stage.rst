@@ -81,8 +81,9 @@ nets_rerouted  10     10
 Ports, pins, pin order, outline, placement and clock tree are unchanged, the
 swept AO32 aside. The worst slacks equal release 1.2's at the precision that
 sign-off reports them (setup 0.014667 ns in func at SS, hold 0.000906 ns at
-FF), and the new cone's paths into shadow_take keep at least 442 ps of setup
-at SS.
+FF). The new cone's paths into shadow_take keep at least 251 ps of setup at
+SS (from the core reset's third stage) and 52 ps of hold at FF (shadow_take
+onto itself).
 
 Not covered
 -----------
