@@ -115,9 +115,9 @@ Resets
    ================ ================================ ======================================================
    reset            minimum length                   effect
    ================ ================================ ======================================================
-   ``core_rst_n``   8 ``clk_core`` cycles, with      Every ``clk_core`` register returns to its reset value.
-                    ``clk_core`` running             Configuration copies return to their defaults, the
-                                                     history FIFO and drain queue empty, the sticky status
+   ``core_rst_n``   8 ``clk_core`` cycles and 4      Every ``clk_core`` register returns to its reset value.
+                    ``ring_clk`` cycles, with both   Configuration copies return to their defaults, the
+                    clocks running                   history FIFO and drain queue empty, the sticky status
                                                      clears. ``iq_ready``, ``hb_ready`` and ``out_valid``
                                                      are low from assertion until the logic has left reset.
    ``ring_rst_n``   4 ``ring_clk`` cycles, with      The segment, staging register, handshake, load count
@@ -125,6 +125,14 @@ Resets
                                                      their value but are not used until the next
                                                      ``ring_load``. The core keeps its configuration.
    ================ ================================ ======================================================
+
+The core reset must span four ``ring_clk`` cycles as well. A core reset of
+under about two ``ring_clk`` cycles can leave the configuration handshake in
+a rhythm of two ring cycles in which the request and the acknowledge are
+never low together. The staged value then never enters the shadow, and no
+later ``ring_load`` reaches the core until a longer core reset or a ring
+reset. This is an open fault of the handshake (see the run record *ECO 1,
+handshake after a short core reset*).
 
 Each domain leaves reset on the third or fourth edge of its clock after the
 pin is released. ``ring_in`` and ``ring_load`` are ignored until then, and the
@@ -158,24 +166,28 @@ are low at one instant.
    ================================== ============================================================================
    C alone                            The core returns to the defaults and fetches the shadow: the programmed
                                       configuration if the shadow is valid, else the defaults.
-   R alone                            The core keeps its configuration. The shadow is not valid until the next
-                                      ``ring_load``. A transfer in progress ends as in section Collisions and
-                                      order (ring reset in any cycle of a transfer).
+   R alone                            The core keeps its configuration, unless a transfer in progress completes
+                                      from a frozen shadow that holds a newer load, as in section Collisions and
+                                      order (ring reset in any cycle of a transfer). The shadow is not valid
+                                      until the next ``ring_load``.
    C and R overlapping, in any order  The core never takes the shadow held before R. It uses the defaults until
-   of assertion and release           the first transfer after a ``ring_load`` that follows the release of R.
-                                      That ``ring_load`` may come before or after the release of C.
-   R asserted after C is released,    The first transfer after C either took the shadow before the pin of R fell
-   before the core's first transfer   and uses the programmed configuration, or finds the shadow not valid and
-   completes                          keeps the defaults. The next ``ring_load`` after R is applied as usual.
+   of assertion and release           the first transfer after a ``ring_load`` that the ring takes once it has
+                                      left reset. That ``ring_load`` may come before or after the release of C.
+   R asserted after C is released,    The first transfer after C either uses the programmed configuration or
+   before the core's first transfer   finds the shadow not valid and keeps the defaults. Which one depends on
+   completes                          whether the core samples the shadow-valid flag before R reaches it, which
+                                      no port shows, so both are allowed. The next ``ring_load`` after R is
+                                      applied as usual.
    C asserted after R is released     As C alone: the core takes the value of a ``ring_load`` made after R, or
                                       the defaults if there was none.
    ================================== ============================================================================
 
-The core sees the shadow-valid flag only while the ring reset synchronizer's
-output is high. That output falls as soon as ``ring_rst_n`` is asserted,
-whereas the ring's registers clear only on the second ``ring_clk`` edge after
-the pin falls, so a core that leaves reset in between finds the shadow not
-valid. The minimum lengths in the table Resets are unchanged.
+The core sees the shadow-valid flag only while the output of the ring reset
+synchronizer's second stage is high. That output falls as soon as
+``ring_rst_n`` is asserted, whereas the ring's registers clear only on the
+second or third ``ring_clk`` edge after the pin falls, so a core that leaves
+reset in between finds the shadow not valid. Up to release 1.2 the core reset's
+minimum was 8 ``clk_core`` cycles alone.
 
 Collisions and order
 ====================
