@@ -8,7 +8,9 @@ the second the configuration and reset cases, and the third the plan after the
 fixes of the first two, including the configuration staging, the shadow-valid
 flag, the per-group configuration queue and abandoned groups. A fourth round,
 given only the specification and the change, covered the clock gates that
-release 1.2 puts in front of the SRAMs and the lanes' drain registers. Each row gives
+release 1.2 puts in front of the SRAMs and the lanes' drain registers, and a
+fifth, given the same, covered functional ECO 1 (reset order and random
+start). Each row gives
 the failing case, the fix now in the specification and the bench run
 (``+test=NAME``) or flow run that covers it. A run that belongs to a later
 stage of the flow says so.
@@ -195,3 +197,84 @@ gate-window check sees every bank clock pulse with its chip enable high), in
 reset (``reset``, ``drainreset`` and the four-state reset check), or in scan
 shift, where ``scan_en`` opens every gate (scan shift through all 17 chains on
 the routed netlist).
+
+.. list-table:: Fifth review: functional ECO 1
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Every order and offset of the two resets, at every phase of the handshake and at the minimum lengths, against the table Reset order. No case took the shadow held before a ring reset. The released RTL does, with a stale acknowledge and the core released before the ring clears.
+     - none (mask)
+     - None needed.
+     - reset-order bench, two runs (run record *ECO 1, reset order*): 81 cases fail on release 1.2, none on ECO 1
+   * - E2
+     - A core reset of under about two ``ring_clk`` cycles can leave the handshake in a two-cycle rhythm in which request and acknowledge are never low together. The staged value never enters the shadow, so every later ``ring_load`` is lost until a longer core reset or a ring reset. The fault is in release 1.2's handshake, not in the mask.
+     - high
+     - Not fixed in ECO 1. The core reset's minimum is now 4 ``ring_clk`` cycles as well (*cfp interface*, section Resets), which leaves three ring edges that see the request low. A fix in the handshake (load the shadow on a low request alone, and let the core wait for a low acknowledge after its reset) is left for a later ECO, since it needs its own review for captures on a stale acknowledge.
+     - handshake bench (run record *ECO 1, handshake after a short core reset*): at the new minimum, and at 8, 20 and 40 cycles as a listed miss
+   * - E3
+     - A ring reset in each cycle of the fetch that follows a core reset. Before the core's sample the fetch ends on the defaults, after it on the programmed configuration, as the table gives. The bench places ring resets only around the fetch's end, so the defaults branch of that row is not exercised.
+     - medium
+     - None in the design.
+     - not covered by a bench run (listed as open)
+   * - E4
+     - The first transfer after the resets can complete on a stale acknowledge while ``ring_rst_n`` is still low, so ``iq_ready`` rises on the defaults early. The interface said the transfer needs the ring out of reset.
+     - low
+     - Interface text corrected (section Resets).
+     - reset-order bench, which counts these cases
+   * - E5
+     - The rule "took the shadow before the pin of R fell" cannot be seen at the ports. The decision falls when the pin's effect reaches ``shadow_take``.
+     - medium
+     - Row rewritten: either outcome is allowed when the ring reset meets the core's sample.
+     - this interface
+   * - E6
+     - Wording: the ring clears on the second or third edge, the mask takes the second stage's output (``synced_n``), a ``ring_load`` before the ring leaves reset is ignored, and a frozen shadow that holds a newer load is taken by a transfer in progress.
+     - low
+     - Interface text corrected.
+     - this interface
+   * - E7
+     - The specification still described the random-start stop and planned none of the new orders.
+     - medium
+     - Verification section updated, with the reset-order bench and the random-start runs.
+     - ``make eco-bench-random`` (224 of 224), ``make eco-bench-unknown``
+   * - E8
+     - In test mode ``ring_rst_n`` now reaches a ``clk_core`` register through the non-scan reset synchronizer, outside the test bypass. The AND4's ``synced_n`` input may be untestable if the tester holds the ring reset inactive in capture.
+     - low to medium
+     - None in ECO 1. Gating the mask with ``test_mode`` is an option for a later change.
+     - not covered: the project runs no ATPG (listed as open)
+   * - E9
+     - The new crossing, from the asynchronously asserted synchronizer output into ``shadow_take``. While the register samples, both ring terms can only fall, so the input cannot glitch, and one register still decides the capture.
+     - medium
+     - A crossing entry of its own names ``u_ring_reset_sync.u_stage2`` with that reason, so no entry for the shadow covers it unseen.
+     - sign-off crossings, 8 of 8
+   * - E10
+     - The pin-to-``shadow_take`` path runs through the flop's set arc, which the timer does not propagate. The mask needs it well under the 2.7 ns from a core release to the core's first sample.
+     - medium
+     - None needed: the path is the set arc, an AND4 and an AO21, a few hundred picoseconds by construction.
+     - not timed (listed as open)
+   * - E11
+     - Hold and setup around the ECO: the new cone's own loop, ``shadow_take``'s scan output, nets that lost a pin, new loads on the synchronizer output.
+     - medium
+     - None needed.
+     - sign-off slack on the ECO layout, both modes and all corners: worst setup and hold unchanged, ``shadow_take`` D +51.5 ps hold at FF, +250.8 ps setup at SS
+   * - E12
+     - ECO integrity: equivalence with the patched RTL, the cone on the flop's functional input, no wire on a reserved M7 track, views from the ECO layout.
+     - medium
+     - None needed.
+     - sign-off equiv and rtl, scan shift through all 17 chains, M7 check on the ECO DEF, ``make views``
+   * - E13
+     - ``logic reset_seen = 1'b0`` draws a lint warning (an initial value on a procedurally written variable). The flag must not reach the netlist.
+     - low
+     - Left as is: sign-off's design check accepts it, and synthesis drops the flag (the lanes keep 2,471 flops each).
+     - sign-off design, synthesis unit report
+   * - E14
+     - A ring reset shorter than one ``ring_clk`` cycle, or with ``ring_clk`` stopped, can let the old shadow slip past the mask.
+     - low
+     - None: both clocks must run during either reset, and the ring reset lasts 4 cycles (*cfp integration*, section Clocks and resets).
+     - by reasoning only
+
