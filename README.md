@@ -104,6 +104,20 @@ values pass on the ECO layout.
 
 Open or limited:
 
+- After a core reset of under about two `ring_clk` cycles, the configuration
+  handshake can settle into a rhythm in which it is never idle, and no later
+  `ring_load` reaches the core. The fault is in release 1.2's handshake, not
+  in ECO 1. Release 1.3 asks for a core reset of at least 4 `ring_clk`
+  cycles (*cfp interface*, section Resets), and the handshake bench passes
+  there; at 8, 20 and 40 `clk_core` cycles it loses loads, a listed miss
+  (`runs/eco1_handshake.rst`, `make eco-handshake-short`). A fix in the
+  handshake is left for a later ECO.
+- Not exercised by a bench: a ring reset that falls inside the core's first
+  fetch after a core reset, where the table Reset order allows either
+  outcome. The path from `ring_rst_n` through the synchronizer's set arc to
+  `shadow_take` is not timed, since the timer does not propagate set arcs.
+  In test mode that path reaches a `clk_core` register outside the test
+  bypass, and the project runs no ATPG to show what it costs in coverage.
 - The ECO stage stops on a patch that adds a flop, because it does not stitch
   new flops into the scan chains. ECO 1 adds none.
 - Sign-off counts the reset-order bench under coverage and mutants only, not
