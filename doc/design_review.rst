@@ -255,8 +255,8 @@ the routed netlist).
    * - E10
      - The pin-to-``shadow_take`` path runs through the flop's set arc, which the timer does not propagate. The mask needs it well under the 2.7 ns from a core release to the core's first sample.
      - medium
-     - None needed: the path is the set arc, an AND4 and an AO21, a few hundred picoseconds by construction.
-     - not timed (listed as open)
+     - None needed.
+     - ``make eco-set-arc``, the path timed with the set arcs enabled on sign-off's slow-corner parasitics: 207 ps from the falling pin to ``shadow_take`` D
    * - E11
      - Hold and setup around the ECO: the new cone's own loop, ``shadow_take``'s scan output, nets that lost a pin, new loads on the synchronizer output.
      - medium

@@ -73,3 +73,18 @@ eco-picture: $(ECO_DIR)/eco_cells.png
 
 $(ECO_DIR)/eco_cells.png: $(ECO_FINAL_DEF) $(ECO_SUMMARY) eco/picture.py
 	$(PYTHON_EXE) eco/picture.py $(ECO_FINAL_DEF) $(ECO_START_DEF) $(ECO_SUMMARY) $@ --margin 8
+
+# RING RESET TO THE SHADOW DECISION
+# The mask needs the ring reset pin to reach shadow_take well within the
+# 2.7 ns from a core release to the core's first sample. A report, not a
+# check: the path on sign-off's slow-corner parasitics of the ECO layout.
+.PHONY: eco-set-arc
+eco-set-arc: $(ECO_DIR)/set_arc_path.rpt
+
+$(ECO_DIR)/set_arc_path.rpt: $(ECO_FINAL_DEF) eco/set_arc_path.tcl build/signoff/cfp_eco1/parasitics/SS.spef
+	SET_ARC_LIBS="$(filter-out %fakeram_256x128.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib" \
+	  SET_ARC_NETLIST=$(ECO_RESULTS)/6_final.v SET_ARC_SPEF=build/signoff/cfp_eco1/parasitics/SS.spef \
+	  SET_ARC_SDC=constraints/cfp_func.sdc sta -no_splash -exit eco/set_arc_path.tcl > $@.new 2>&1
+	@grep -q "data arrival time" $@.new || { tail -5 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -E "u_stage2/QN|shadow_take.*/D|data arrival" $@

@@ -85,6 +85,17 @@ FF). The new cone's paths into shadow_take keep at least 251 ps of setup at
 SS (from the core reset's third stage) and 52 ps of hold at FF (shadow_take
 onto itself).
 
+The mask works only if the ring reset reaches ``shadow_take`` before a core
+released in the same overlap can sample it, at least 2.7 ns (the fifth
+``clk_core`` edge) after the core's release. Sign-off does not time that
+path, because it runs through the set arc of the synchronizer's second stage.
+``make eco-set-arc`` times it with the set arcs enabled, on sign-off's
+slow-corner parasitics of the ECO layout::
+
+    89.0  151.0 v u_ring_reset_sync.u_stage2/QN (DFFASRHQNx1_ASAP7_75t_R)
+     0.0  207.0 v u_cfg_core.shadow_take$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+          207.0   data arrival time
+
 Not covered
 -----------
 

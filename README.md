@@ -114,8 +114,9 @@ Open or limited:
   handshake is left for a later ECO.
 - Not exercised by a bench: a ring reset that falls inside the core's first
   fetch after a core reset, where the table Reset order allows either
-  outcome. The path from `ring_rst_n` through the synchronizer's set arc to
-  `shadow_take` is not timed, since the timer does not propagate set arcs.
+  outcome. Sign-off does not time the path from `ring_rst_n` through the
+  synchronizer's set arc to `shadow_take`; with the set arcs enabled it takes
+  207 ps at SS (`make eco-set-arc`), against the 2.7 ns that the mask needs.
   In test mode that path reaches a `clk_core` register outside the test
   bypass, and the project runs no ATPG to show what it costs in coverage.
 - The ECO stage stops on a patch that adds a flop, because it does not stitch
