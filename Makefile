@@ -9,6 +9,7 @@ include tools/ci.mk
 include mk/checks.mk
 include mk/eco.mk
 include mk/eco_bench.mk
+include mk/eco_handshake.mk
 include tools/eco.mk
 
 # The testbench and model rules come with the simulator's own make include.

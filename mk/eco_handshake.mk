@@ -1,0 +1,71 @@
+# ECO 1 HANDSHAKE BENCH
+# A core reset at 240 phases of the handshake, then a load that the next group
+# must run on. At the minimum core reset of four ring cycles every phase must
+# pass. The short resets show the lost loads of release 1.2 and the ECO, a known
+# miss that is listed and does not fail the report. ECO_HANDSHAKE_RTL=release
+# runs the same on rtl/ as released.
+ECO_HANDSHAKE_RTL ?= eco
+ECO_HANDSHAKE_BENCH := eco/tb/cfp_handshake_tb.sv
+ECO_HANDSHAKE_MINIMUM := 118
+ECO_HANDSHAKE_SHORT := 8 20 40
+ECO_HANDSHAKE_TIMEOUT := 120
+ECO_HANDSHAKE_THREADS := 4
+
+ifeq ($(ECO_HANDSHAKE_RTL),release)
+ECO_HANDSHAKE_DIR := $(ECO_DIR)/handshake_release
+ECO_HANDSHAKE_SOURCES := $(RTL_FILES)
+ECO_HANDSHAKE_INC := rtl
+else
+ECO_HANDSHAKE_DIR := $(ECO_DIR)/handshake_patched
+ECO_HANDSHAKE_SOURCES := $(ECO_RTL_FILES)
+ECO_HANDSHAKE_INC := $(ECO_RTL_DIR)
+endif
+
+ECO_HANDSHAKE_SIM := $(ECO_HANDSHAKE_DIR)/cfp_handshake_tb
+ECO_HANDSHAKE_MODELS := $(sort $(wildcard tb/models/*.sv))
+ECO_HANDSHAKE_VECTORS := tests/cases/iq_pool.hex tests/cases/reset_sched.hex tests/cases/reset_hist.hex \
+  tests/cases/reset_out.hex
+
+# BUILD
+$(ECO_HANDSHAKE_SIM): $(ECO_HANDSHAKE_SOURCES) $(ECO_HANDSHAKE_MODELS) $(ECO_HANDSHAKE_BENCH)
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -I$(ECO_HANDSHAKE_INC) -j $(ECO_HANDSHAKE_THREADS) \
+	  --top-module cfp_handshake_tb --Mdir $(@D)/obj -o $(abspath $@) $(ECO_HANDSHAKE_SOURCES) \
+	  $(ECO_HANDSHAKE_MODELS) $(ECO_HANDSHAKE_BENCH) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+# RUNS
+# One run per reset length, one after the other. A crash, a timeout, a missing
+# summary line or an error other than a lost load fails the run. With $(2) set
+# to pass, lost loads fail it too.
+define eco_handshake_run
+	@status=0; \
+	for cycles in $(1); do \
+	  log=$(ECO_HANDSHAKE_DIR)/core_reset_$$cycles.log; \
+	  timeout $(ECO_HANDSHAKE_TIMEOUT) $(ECO_HANDSHAKE_SIM) +test=handshake +core_reset=$$cycles > $$log 2>&1; \
+	  code=$$?; \
+	  summary=$$(grep -m1 '^handshake: ' $$log); \
+	  verdict=$$(grep -m1 '^BENCH ' $$log); \
+	  lost=$$(echo "$$summary" | sed -n 's/.* \([0-9]*\) lost loads$$/\1/p'); \
+	  errors=$$(echo "$$verdict" | sed -n 's/^BENCH FAIL (\([0-9]*\) errors)$$/\1/p'); \
+	  if [ $$code -eq 124 ]; then \
+	    echo "core reset $$cycles: FAIL, timeout after $(ECO_HANDSHAKE_TIMEOUT) s ($$log)"; status=1; \
+	  elif [ $$code -ne 0 ] || grep -q '^%Error' $$log || [ -z "$$lost" ] || [ -z "$$verdict" ]; then \
+	    echo "core reset $$cycles: FAIL, exit status $$code, no summary or a simulator error ($$log)"; \
+	    tail -5 $$log; status=1; \
+	  elif [ "$(2)" = pass ] && [ "$$verdict" != "BENCH PASS" ]; then \
+	    echo "core reset $$cycles: FAIL, $$summary ($$log)"; grep -m1 '^lost:' $$log; status=1; \
+	  elif [ -n "$$errors" ] && [ "$$errors" != "$$lost" ]; then \
+	    echo "core reset $$cycles: FAIL, $$errors errors for $$lost lost loads ($$log)"; status=1; \
+	  else \
+	    echo "core reset $$cycles: $$summary, $$verdict"; grep -m1 '^lost:' $$log || true; \
+	  fi; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: eco-handshake eco-handshake-short
+eco-handshake: $(ECO_HANDSHAKE_SIM) $(ECO_HANDSHAKE_VECTORS)
+	$(call eco_handshake_run,$(ECO_HANDSHAKE_MINIMUM),pass)
+
+eco-handshake-short: $(ECO_HANDSHAKE_SIM) $(ECO_HANDSHAKE_VECTORS)
+	$(call eco_handshake_run,$(ECO_HANDSHAKE_SHORT),report)
