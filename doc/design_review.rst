@@ -216,7 +216,7 @@ the routed netlist).
      - A core reset of under about two ``ring_clk`` cycles can leave the handshake in a two-cycle rhythm in which request and acknowledge are never low together. The staged value never enters the shadow, so every later ``ring_load`` is lost until a longer core reset or a ring reset. The fault is in release 1.2's handshake, not in the mask.
      - high
      - Not fixed in ECO 1. The core reset's minimum is now 4 ``ring_clk`` cycles as well (*cfp interface*, section Resets), which leaves three ring edges that see the request low. A fix in the handshake (load the shadow on a low request alone, and let the core wait for a low acknowledge after its reset) is left for a later ECO, since it needs its own review for captures on a stale acknowledge.
-     - handshake bench (run record *ECO 1, handshake after a short core reset*): at the new minimum, and at 8, 20 and 40 cycles as a listed miss
+     - handshake bench (run record *ECO 1, configuration handshake after a short core reset*): at the new minimum, and at 8, 20 and 40 cycles as a listed miss
    * - E3
      - A ring reset in each cycle of the fetch that follows a core reset. Before the core's sample the fetch ends on the defaults, after it on the programmed configuration, as the table gives. The bench places ring resets only around the fetch's end, so the defaults branch of that row is not exercised.
      - medium

@@ -418,6 +418,14 @@ alone and a core reset after the ring's release. Each case checks the group
 after the resets on the configuration that the table Reset order of
 *cfp interface* gives, and the next group on a value loaded after them.
 
+A third bench, ``cfp_handshake_tb``, applies a core reset alone at 240 phases
+of the configuration handshake and checks that a load made after it reaches
+the next group. At the core reset's minimum of four ``ring_clk`` cycles
+(``make eco-handshake``) every phase passes. At 8, 20 and 40 ``clk_core``
+cycles (``make eco-handshake-short``) 14, 26 and 21 phases lose the load, on
+release 1.2's RTL as on ECO 1's. This is an open fault of the handshake, and
+the reason for the longer minimum.
+
 Held first beat
 ---------------
 

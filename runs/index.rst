@@ -37,6 +37,7 @@ release_1_2            sign-off      +14.7     0        +0.9       11 tracks  0 
 eco1_reset_order       bench         n/a       n/a      n/a        n/a        n/a    n/a
 eco1_random_start      bench         n/a       n/a      n/a        n/a        n/a    n/a
 eco1_mutants           bench         n/a       n/a      n/a        n/a        n/a    n/a
+eco1_handshake         bench         n/a       n/a      n/a        n/a        n/a    n/a
 eco1_stage             sign-off      +14.7     0        +0.9       n/a        0      39,687
 signoff_closing_1_3    sign-off      +14.7     0        +0.9       n/a        0      39,687
 release_1_3            sign-off      +14.7     0        +0.9       n/a        0      39,687
