@@ -132,7 +132,7 @@ a rhythm of two ring cycles in which the request and the acknowledge are
 never low together. The staged value then never enters the shadow, and no
 later ``ring_load`` reaches the core until a longer core reset or a ring
 reset. This is an open fault of the handshake (see the run record *ECO 1,
-handshake after a short core reset*).
+configuration handshake after a short core reset*).
 
 Each domain leaves reset on the third or fourth edge of its clock after the
 pin is released. ``ring_in`` and ``ring_load`` are ignored until then, and the
