@@ -2,8 +2,9 @@
 # A core reset at 240 phases of the handshake, then a load that the next group
 # must run on. At the minimum core reset of four ring cycles every phase must
 # pass. The short resets show the lost loads of release 1.2 and the ECO, a known
-# miss that is listed and does not fail the report. ECO_HANDSHAKE_RTL=release
-# runs the same on rtl/ as released.
+# miss that is listed and does not fail the report. The fetchreset run asserts
+# the ring reset during the core's first transfer after a core reset.
+# ECO_HANDSHAKE_RTL=release runs the same on rtl/ as released.
 ECO_HANDSHAKE_RTL ?= eco
 ECO_HANDSHAKE_BENCH := eco/tb/cfp_handshake_tb.sv
 ECO_HANDSHAKE_MINIMUM := 118
@@ -69,3 +70,32 @@ eco-handshake: $(ECO_HANDSHAKE_SIM) $(ECO_HANDSHAKE_VECTORS)
 
 eco-handshake-short: $(ECO_HANDSHAKE_SIM) $(ECO_HANDSHAKE_VECTORS)
 	$(call eco_handshake_run,$(ECO_HANDSHAKE_SHORT),report)
+
+# FETCH RESET
+# The run's vectors come from the model at build time and stay out of
+# tests/cases, which sign-off's benches read.
+ECO_FETCH_RESET_CASES := $(ECO_HANDSHAKE_DIR)/cases
+ECO_FETCH_RESET_VECTORS := $(addprefix $(ECO_FETCH_RESET_CASES)/fetchreset_,sched.hex hist.hex out.hex alt.hex)
+ECO_FETCH_RESET_LOG := $(ECO_HANDSHAKE_DIR)/fetch_reset.log
+
+$(ECO_FETCH_RESET_VECTORS) &: eco/tb/fetch_reset_cases.py model/gen_cases.py model/cfp_model.py
+	python3 eco/tb/fetch_reset_cases.py $(ECO_FETCH_RESET_CASES)
+
+.PHONY: eco-fetch-reset
+eco-fetch-reset: $(ECO_HANDSHAKE_SIM) $(ECO_FETCH_RESET_VECTORS) tests/cases/iq_pool.hex
+	@log=$(ECO_FETCH_RESET_LOG); \
+	timeout $(ECO_HANDSHAKE_TIMEOUT) $(ECO_HANDSHAKE_SIM) +test=fetchreset +cases=$(ECO_FETCH_RESET_CASES)/ > $$log 2>&1; \
+	code=$$?; \
+	summary=$$(grep -m1 '^fetch reset: ' $$log); \
+	verdict=$$(grep -m1 '^BENCH ' $$log); \
+	failed=$$(echo "$$summary" | sed -n 's/.* \([0-9]*\) failed$$/\1/p'); \
+	if [ $$code -eq 124 ]; then \
+	  echo "fetch reset: FAIL, timeout after $(ECO_HANDSHAKE_TIMEOUT) s ($$log)"; exit 1; \
+	elif [ $$code -ne 0 ] || grep -q '^%Error' $$log || [ -z "$$failed" ] || [ -z "$$verdict" ]; then \
+	  echo "fetch reset: FAIL, exit status $$code, no summary or a simulator error ($$log)"; tail -5 $$log; exit 1; \
+	fi; \
+	grep -m1 '^outcomes:' $$log; \
+	if [ "$$failed" != 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
+	  echo "$$summary, $$verdict ($$log)"; grep -m1 '^failed:' $$log; exit 1; \
+	fi; \
+	echo "$$summary, $$verdict"

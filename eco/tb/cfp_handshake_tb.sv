@@ -7,10 +7,13 @@ module cfp_handshake_tb;
   localparam int POOL_FRAMES = 16;
   localparam int POOL_WORDS = 6 * POOL_FRAMES * 256;
   localparam int MAX_ENTRIES = 48;
+  localparam int MAX_GROUPS = 2;               // groups sent between two core resets
   localparam int SEGMENT_BITS = 69;
   localparam int CHECK_PIXELS = 64;            // pixels of lane 0 checked per phase
+  localparam int LOADED_PIXELS = 256;          // pixels of lane 0 checked after a fetch reset
   localparam int PHASES = 240;                 // clk_core steps after the fetch, eight ring cycles
   localparam int CORE_MIN_CYCLES = 8;
+  localparam int CORE_MIN_RING_CYCLES = 4;
   localparam int RING_MIN_CYCLES = 4;
   localparam int RING_EXIT_EDGES = 3;          // the ring leaves reset on the third or fourth edge
   localparam int ANCHOR_RING_CYCLES = 6;
@@ -20,10 +23,13 @@ module cfp_handshake_tb;
   localparam longint MAX_CYCLES = 2000000;
   localparam int PRINTED_ERRORS = 60;
 
-  // Entries of the reset case's vectors, all with ensembles of eight
+  // Entries of the reset case's vectors, all with ensembles of eight. The fetchreset vectors hold
+  // the two programmed configurations alone, each with the defaults as its alternative.
   localparam int DEFAULT_ENTRY = 6;
   localparam int FIRST_ENTRY = 1;
   localparam int SECOND_ENTRY = 7;
+  localparam int FETCH_FIRST_ENTRY = 0;
+  localparam int FETCH_SECOND_ENTRY = 1;
   localparam logic [58:0] DEFAULT_SEGMENT = {8'd192, 10'd96, 8'd64, 10'd64, 12'd1024, 6'd16, 5'd8};
 
   // schedule word, as model/gen_cases.py writes it
@@ -125,7 +131,10 @@ module cfp_handshake_tb;
   entry_t       schedule [MAX_ENTRIES];
   logic [17:0]  hist_mem [MAX_ENTRIES * PIXELS];
   logic [19:0]  out_mem [MAX_ENTRIES * PIXELS];
+  logic [19:0]  alt_mem [MAX_ENTRIES * PIXELS];
   int           entry_count = 0;
+  int           first_entry = FIRST_ENTRY;
+  int           second_entry = SECOND_ENTRY;
 
   // BENCH STATE
   int           errors = 0;
@@ -135,17 +144,31 @@ module cfp_handshake_tb;
   int           reset_cycles = 0;
   int           held_entry = DEFAULT_ENTRY;    // configuration in the shadow
 
-  // the one group sent after the last core reset
-  int           group_entry = 0;
-  int           group_count = 0;
-  int           group_pixel = 0;
-  int           group_mismatches = 0;
+  // groups sent since the last core reset, in the order of their pixels
+  int           plan_entry [MAX_GROUPS];
+  int           plan_mismatches [MAX_GROUPS];
+  int           plan_alt_mismatches [MAX_GROUPS];
+  int           plan_count = 0;
+  int           plan_index = 0;
+  int           plan_pixel = 0;
   int           generation = 0;
   bit           stray_output = 1'b0;
 
   int           phases_checked = 0;
   int           lost_loads = 0;
   string        lost_phases = "";
+
+  // first fetch after the last core release
+  bit           fetch_seen = 1'b0;
+  longint       fetch_cycles = 0;
+  bit           fetch_in_ring_reset = 1'b0;
+
+  int           offsets_checked = 0;
+  int           on_defaults = 0;
+  int           on_programmed = 0;
+  int           offsets_failed = 0;
+  string        outcome_runs = "";
+  string        failed_offsets = "";
 
   // REPORTING
   task automatic finish_run();
@@ -163,30 +186,38 @@ module cfp_handshake_tb;
   endtask
 
   function automatic string entry_name(input int e);
-    if (e == DEFAULT_ENTRY)
+    if (e == DEFAULT_ENTRY && test_name == "handshake")
       return "the defaults";
-    else if (e == FIRST_ENTRY)
+    else if (e == first_entry)
       return "the first programmed configuration";
     else
       return "the second programmed configuration";
   endfunction
 
   // OUTPUT MONITOR
+  // Every pixel is also compared with the alternative, which only the fetchreset run uses
   always @(negedge clk_core)
     if (live && core_rst_n && out_valid === 1'b1) begin
       last_progress = cycle;
-      if (group_count == 0 || group_pixel >= PIXELS) begin
+      if (plan_index >= plan_count) begin
         if (!stray_output)
           fail($sformatf("out_data %05x with no group sent since the core reset", out_data));
         stray_output = 1'b1;
       end else begin
-        if (out_data !== out_mem[group_entry * PIXELS + group_pixel]) begin
-          if (group_mismatches == 0 && errors < PRINTED_ERRORS)
-            $display("  group on %s: lane %0d pixel %0d out_data %05x, expected %05x", entry_name(group_entry),
-                     group_pixel / 256, group_pixel % 256, out_data, out_mem[group_entry * PIXELS + group_pixel]);
-          group_mismatches++;
+        if (out_data !== out_mem[plan_entry[plan_index] * PIXELS + plan_pixel]) begin
+          if (plan_mismatches[plan_index] == 0 && errors < PRINTED_ERRORS && test_name == "handshake")
+            $display("  group on %s: lane %0d pixel %0d out_data %05x, expected %05x",
+                     entry_name(plan_entry[plan_index]), plan_pixel / 256, plan_pixel % 256, out_data,
+                     out_mem[plan_entry[plan_index] * PIXELS + plan_pixel]);
+          plan_mismatches[plan_index]++;
         end
-        group_pixel++;
+        if (out_data !== alt_mem[plan_entry[plan_index] * PIXELS + plan_pixel])
+          plan_alt_mismatches[plan_index]++;
+        plan_pixel++;
+        if (plan_pixel == PIXELS) begin
+          plan_index++;
+          plan_pixel = 0;
+        end
       end
     end
 
@@ -217,8 +248,8 @@ module cfp_handshake_tb;
   // WATCHDOG
   always @(negedge clk_core) begin
     if (cycle - last_progress > WATCHDOG_CYCLES) begin
-      fail($sformatf("watchdog: no progress for %0d cycles (phase %0d, pixel %0d)", WATCHDOG_CYCLES,
-                     phases_checked, group_pixel));
+      fail($sformatf("watchdog: no progress for %0d cycles (phase %0d, offset %0d, group %0d of %0d, pixel %0d)",
+                     WATCHDOG_CYCLES, phases_checked, offsets_checked, plan_index, plan_count, plan_pixel));
       $display("iq_valid %b iq_ready %b hb_valid %b hb_ready %b core_rst_n %b ring_rst_n %b", iq_valid, iq_ready,
                hb_valid, hb_ready, core_rst_n, ring_rst_n);
       finish_run();
@@ -230,9 +261,10 @@ module cfp_handshake_tb;
   end
 
   // HISTORY DRIVER
-  // The history stream restarts at every core reset with the group sent after it
+  // The history stream restarts at every core reset with the first group sent after it
   initial begin : history_driver
     automatic int seen = 0;
+    automatic int slot = 0;
     automatic int k = 0;
     automatic bit go = 1'b0;
 
@@ -240,15 +272,20 @@ module cfp_handshake_tb;
       @(negedge clk_core);
       if (seen != generation) begin
         seen = generation;
+        slot = 0;
         k = 0;
         go = 1'b0;
       end else if (go) begin
         last_progress = cycle;
         k++;
+        if (k == PIXELS) begin
+          slot++;
+          k = 0;
+        end
       end
-      if (group_count != 0 && k < PIXELS) begin
+      if (slot < plan_count) begin
         hb_valid = 1'b1;
-        hb_data = hist_mem[group_entry * PIXELS + k];
+        hb_data = hist_mem[plan_entry[slot] * PIXELS + k];
       end else begin
         hb_valid = 1'b0;
       end
@@ -273,9 +310,14 @@ module cfp_handshake_tb;
       if (go) begin
         last_progress = cycle;
         if (s == 0) begin
-          group_entry = e;
-          group_mismatches = 0;
-          group_count++;
+          if (plan_count == MAX_GROUPS) begin
+            fail("too many groups between core resets");
+            finish_run();
+          end
+          plan_entry[plan_count] = e;
+          plan_mismatches[plan_count] = 0;
+          plan_alt_mismatches[plan_count] = 0;
+          plan_count++;
         end
         s++;
       end
@@ -284,8 +326,8 @@ module cfp_handshake_tb;
     iq_first = 1'b0;
   endtask
 
-  task automatic wait_pixels(input int count);
-    while (group_pixel < count)
+  task automatic wait_pixels(input int group, input int count);
+    while (plan_index < group || (plan_index == group && plan_pixel < count))
       @(negedge clk_core);
   endtask
 
@@ -317,8 +359,9 @@ module cfp_handshake_tb;
   // RESETS
   task automatic core_down();
     core_rst_n = 1'b0;
-    group_count = 0;
-    group_pixel = 0;
+    plan_count = 0;
+    plan_index = 0;
+    plan_pixel = 0;
     stray_output = 1'b0;
     generation++;
   endtask
@@ -327,6 +370,8 @@ module cfp_handshake_tb;
     core_rst_n = 1'b1;
     core_release_cycle = cycle;
     last_progress = cycle;
+    fetch_seen = 1'b0;
+    fetch_in_ring_reset = 1'b0;
   endtask
 
   // Low for exactly the given number of clk_core cycles
@@ -348,13 +393,38 @@ module cfp_handshake_tb;
     core_up();
   endtask
 
+  // Held from just after a ring_clk falling edge to just after the fourth one. One more clk_core
+  // cycle is added when that comes out a few picoseconds short of four ring cycles.
+  task automatic minimum_core_reset();
+    realtime down_ns;
+
+    @(negedge ring_clk);
+    @(negedge clk_core);
+    core_down();
+    down_ns = $realtime;
+    repeat (CORE_MIN_RING_CYCLES) @(negedge ring_clk);
+    @(negedge clk_core);
+    if ($realtime - down_ns < CORE_MIN_RING_CYCLES * RING_PERIOD_NS)
+      @(negedge clk_core);
+    core_up();
+  endtask
+
+  // Low for at least four ring cycles from any instant, released at a ring_clk falling edge
   task automatic ring_reset();
     ring_rst_n = 1'b0;
-    repeat (RING_MIN_CYCLES) @(posedge ring_clk);
+    #(RING_MIN_CYCLES * RING_PERIOD_NS);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (RING_EXIT_EDGES) @(negedge ring_clk);
   endtask
+
+  // First fetch after each core release, and whether the ring pin was still low
+  always @(negedge clk_core)
+    if (live && core_rst_n && iq_ready === 1'b1 && !fetch_seen) begin
+      fetch_seen = 1'b1;
+      fetch_cycles = cycle - core_release_cycle;
+      fetch_in_ring_reset = !ring_rst_n;
+    end
 
   // LOAD AND CHECK
   // The load goes in at least eight ring cycles before the group's first beat, so the group
@@ -365,11 +435,11 @@ module cfp_handshake_tb;
     ring_pulse();
     @(negedge clk_core);
     send_group(e);
-    wait_pixels(CHECK_PIXELS);
+    wait_pixels(0, CHECK_PIXELS);
   endtask
 
   function automatic int other_entry(input int e);
-    return e == FIRST_ENTRY ? SECOND_ENTRY : FIRST_ENTRY;
+    return e == first_entry ? second_entry : first_entry;
   endfunction
 
   // PHASE
@@ -385,46 +455,133 @@ module cfp_handshake_tb;
     // A lost load stays staged and enters the shadow at the next long core reset
     held_entry = next_entry;
     phases_checked++;
-    if (group_mismatches != 0) begin
+    if (plan_mismatches[0] != 0) begin
       lost_loads++;
       lost_phases = {lost_phases, $sformatf(" %0d", phase)};
       fail($sformatf("phase %0d: load of %s lost, %0d of %0d pixels differ", phase, entry_name(next_entry),
-                     group_mismatches, CHECK_PIXELS));
+                     plan_mismatches[0], CHECK_PIXELS));
     end else begin
       $display("phase %0d: pass", phase);
+    end
+  endtask
+
+  // FETCH RESET
+  // The ring reset falls offset cycles after the release of a minimum core reset, while or after
+  // the core makes its first transfer. The first group runs on the shadow or on the defaults. The
+  // other configuration is loaded once the ring is out of reset and the first group has started,
+  // and the group after it must run on that load.
+  task automatic fetch_reset_case(input int offset, output string outcome);
+    int shadow_entry = held_entry;
+    int next_entry = other_entry(held_entry);
+    string label;
+    string fetch_note;
+
+    minimum_core_reset();
+    fork
+      send_group(shadow_entry);
+      begin
+        repeat (offset) @(negedge clk_core);
+        ring_reset();
+        ring_shift(next_entry);
+        while (plan_count == 0)
+          @(negedge ring_clk);
+        ring_pulse();
+      end
+    join
+    held_entry = next_entry;
+    @(negedge clk_core);
+    send_group(next_entry);
+    wait_pixels(1, LOADED_PIXELS);
+
+    offsets_checked++;
+    label = $sformatf("offset %0d (%0.2f ns, %0.2f ring cycles)", offset, offset * period_ns,
+                      offset * period_ns / RING_PERIOD_NS);
+    fetch_note = $sformatf("fetch %0d cycles after the release", fetch_cycles);
+    if (fetch_in_ring_reset)
+      fetch_note = {fetch_note, " with ring_rst_n low"};
+    if (plan_mismatches[0] == 0)
+      outcome = "programmed";
+    else if (plan_alt_mismatches[0] == 0)
+      outcome = "defaults";
+    else
+      outcome = "failed";
+    if (outcome != "failed" && plan_mismatches[1] != 0)
+      outcome = "failed";
+
+    if (outcome == "failed") begin
+      offsets_failed++;
+      failed_offsets = {failed_offsets, $sformatf(" %0d", offset)};
+      fail($sformatf("%s: first group %0d pixels off %s and %0d off the defaults, next group %0d of %0d off %s, %s",
+                     label, plan_mismatches[0], entry_name(shadow_entry), plan_alt_mismatches[0],
+                     plan_mismatches[1], LOADED_PIXELS, entry_name(next_entry), fetch_note));
+    end else begin
+      if (outcome == "defaults")
+        on_defaults++;
+      else
+        on_programmed++;
+      $display("%s: first group on %s, load applied, %s", label,
+               outcome == "defaults" ? "the defaults" : entry_name(shadow_entry), fetch_note);
     end
   endtask
 
   // MAIN
   initial begin : main
     automatic string folder = "tests/cases/";
+    automatic string case_folder = "tests/cases/";
+    automatic bit fetch_run;
+    automatic int offsets;
+    automatic string outcome;
+    automatic string last_outcome = "";
+    automatic int run_start = 0;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("core_reset=%d", core_reset_cycles));
+    void'($value$plusargs("cases=%s", case_folder));
+    fetch_run = test_name == "fetchreset";
+    if (fetch_run) begin
+      first_entry = FETCH_FIRST_ENTRY;
+      second_entry = FETCH_SECOND_ENTRY;
+    end
     $readmemh({folder, "iq_pool.hex"}, iq_pool);
-    $readmemh({folder, "reset_sched.hex"}, schedule_words);
+    $readmemh({case_folder, fetch_run ? "fetchreset" : "reset", "_sched.hex"}, schedule_words);
     entry_count = int'(schedule_words[0]);
-    if (test_name != "handshake" || core_reset_cycles < CORE_MIN_CYCLES || entry_count <= SECOND_ENTRY
-        || entry_count > MAX_ENTRIES) begin
-      fail($sformatf("no run '%s' with core reset %0d, or no reset schedule", test_name, core_reset_cycles));
+    if (!(fetch_run || (test_name == "handshake" && core_reset_cycles >= CORE_MIN_CYCLES))
+        || entry_count <= second_entry || entry_count > MAX_ENTRIES) begin
+      fail($sformatf("no run '%s' with core reset %0d, or no schedule in %s", test_name, core_reset_cycles,
+                     case_folder));
       finish_run();
       disable main;
     end
     for (int e = 0; e < entry_count; e++)
       schedule[e] = schedule_words[e + 1];
-    $readmemh({folder, "reset_hist.hex"}, hist_mem, 0, entry_count * PIXELS - 1);
-    $readmemh({folder, "reset_out.hex"}, out_mem, 0, entry_count * PIXELS - 1);
+    if (fetch_run) begin
+      $readmemh({case_folder, "fetchreset_hist.hex"}, hist_mem, 0, entry_count * PIXELS - 1);
+      $readmemh({case_folder, "fetchreset_out.hex"}, out_mem, 0, entry_count * PIXELS - 1);
+      $readmemh({case_folder, "fetchreset_alt.hex"}, alt_mem, 0, entry_count * PIXELS - 1);
+    end else begin
+      $readmemh({case_folder, "reset_hist.hex"}, hist_mem, 0, entry_count * PIXELS - 1);
+      $readmemh({case_folder, "reset_out.hex"}, out_mem, 0, entry_count * PIXELS - 1);
+    end
 
-    if (schedule[DEFAULT_ENTRY].cfg !== DEFAULT_SEGMENT || schedule[FIRST_ENTRY].cfg === DEFAULT_SEGMENT
-        || schedule[SECOND_ENTRY].cfg === DEFAULT_SEGMENT || schedule[FIRST_ENTRY].cfg === schedule[SECOND_ENTRY].cfg
-        || schedule[FIRST_ENTRY].frames != 8 || schedule[SECOND_ENTRY].frames != 8) begin
-      fail("reset vectors do not hold the expected configurations");
+    if ((!fetch_run && schedule[DEFAULT_ENTRY].cfg !== DEFAULT_SEGMENT)
+        || (fetch_run && schedule[first_entry].alt !== DEFAULT_SEGMENT)
+        || (fetch_run && schedule[second_entry].alt !== DEFAULT_SEGMENT)
+        || schedule[first_entry].cfg === DEFAULT_SEGMENT || schedule[second_entry].cfg === DEFAULT_SEGMENT
+        || schedule[first_entry].cfg === schedule[second_entry].cfg
+        || schedule[first_entry].frames != 8 || schedule[second_entry].frames != 8) begin
+      fail("vectors do not hold the expected configurations");
       finish_run();
       disable main;
     end
 
-    $display("test %s: core reset of %0d cycles (%0.2f ring cycles) at %0d phases, 0 to %0d cycles after a fetch",
-             test_name, core_reset_cycles, core_reset_cycles * period_ns / RING_PERIOD_NS, PHASES, PHASES - 1);
+    // Offsets up to the ring reset's own minimum length after the release
+    offsets = int'($floor(RING_MIN_CYCLES * RING_PERIOD_NS / period_ns)) + 1;
+    if (fetch_run)
+      $display("test %s: ring reset 0 to %0d cycles after the release of a %0d ring cycle core reset",
+               test_name, offsets - 1, CORE_MIN_RING_CYCLES);
+    else
+      $display("test %s: core reset of %0d cycles (%0.2f ring cycles) at %0d phases, 0 to %0d cycles after a fetch",
+               test_name, core_reset_cycles, core_reset_cycles * period_ns / RING_PERIOD_NS, PHASES, PHASES - 1);
 
     // POWER-UP
     // Both resets from time zero, the core released after the ring, then a first load
@@ -433,12 +590,33 @@ module cfp_handshake_tb;
     ring_reset();
     @(negedge clk_core);
     core_up();
-    load_and_check(FIRST_ENTRY);
-    held_entry = FIRST_ENTRY;
-    if (group_mismatches != 0)
-      fail($sformatf("power-up: first load lost, %0d of %0d pixels differ", group_mismatches, CHECK_PIXELS));
+    load_and_check(first_entry);
+    held_entry = first_entry;
+    if (plan_mismatches[0] != 0)
+      fail($sformatf("power-up: first load lost, %0d of %0d pixels differ", plan_mismatches[0], CHECK_PIXELS));
     else
       $display("power-up: pass");
+
+    // FETCH RESET SWEEP
+    if (fetch_run) begin
+      for (int offset = 0; offset < offsets; offset++) begin
+        fetch_reset_case(offset, outcome);
+        if (outcome != last_outcome) begin
+          if (last_outcome != "")
+            outcome_runs = {outcome_runs, $sformatf(" %s %0d to %0d,", last_outcome, run_start, offset - 1)};
+          last_outcome = outcome;
+          run_start = offset;
+        end
+      end
+      outcome_runs = {outcome_runs, $sformatf(" %s %0d to %0d", last_outcome, run_start, offsets - 1)};
+      $display("outcomes:%s", outcome_runs);
+      if (failed_offsets != "")
+        $display("failed:%s", failed_offsets);
+      $display("fetch reset: %0d offsets, %0d on the defaults, %0d programmed, %0d failed", offsets_checked,
+               on_defaults, on_programmed, offsets_failed);
+      finish_run();
+      disable main;
+    end
 
     // SWEEP
     for (int phase = 0; phase < PHASES; phase++)
