@@ -426,6 +426,14 @@ cycles (``make eco-handshake-short``) 14, 26 and 21 phases lose the load, on
 release 1.2's RTL as on ECO 1's. This is an open fault of the handshake, and
 the reason for the longer minimum.
 
+Another run of that bench, ``+test=fetchreset`` (``make eco-fetch-reset``),
+asserts the ring reset in each ``clk_core`` cycle of the four ring cycles
+after the release of a minimum core reset, while or after the core makes its
+first transfer. The first group may run on the shadow or on the defaults, and
+the group after a load made once the ring has left reset must run on that load.
+Both RTLs pass every offset. The first group runs on the defaults up to offset
+43 on release 1.2 and up to offset 75 on ECO 1's.
+
 Held first beat
 ---------------
 

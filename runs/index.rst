@@ -38,6 +38,7 @@ eco1_reset_order       bench         n/a       n/a      n/a        n/a        n/
 eco1_random_start      bench         n/a       n/a      n/a        n/a        n/a    n/a
 eco1_mutants           bench         n/a       n/a      n/a        n/a        n/a    n/a
 eco1_handshake         bench         n/a       n/a      n/a        n/a        n/a    n/a
+eco1_fetch_reset       bench         n/a       n/a      n/a        n/a        n/a    n/a
 eco1_stage             sign-off      +14.7     0        +0.9       n/a        0      39,687
 signoff_closing_1_3    sign-off      +14.7     0        +0.9       n/a        0      39,687
 release_1_3            sign-off      +14.7     0        +0.9       n/a        0      39,687
