@@ -221,7 +221,7 @@ the routed netlist).
      - A ring reset in each cycle of the fetch that follows a core reset. Before the core's sample the fetch ends on the defaults, after it on the programmed configuration, as the table gives. The bench places ring resets only around the fetch's end, so the defaults branch of that row is not exercised.
      - medium
      - None in the design.
-     - not covered by a bench run (listed as open)
+     - ``make eco-fetch-reset`` (run record *ECO 1, ring reset during the first fetch after a core reset*): ring reset at 118 offsets over 80 ns after the core's release, the first group on the defaults at 76 and programmed at 42, every later load applied
    * - E4
      - The first transfer after the resets can complete on a stale acknowledge while ``ring_rst_n`` is still low, so ``iq_ready`` rises on the defaults early. The interface said the transfer needs the ring out of reset.
      - low

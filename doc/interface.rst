@@ -143,8 +143,9 @@ until that first transfer completes, so the first group after a reset uses the
 programmed configuration, or the defaults if the shadow is not valid. The
 transfer needs ``ring_clk`` running. It normally waits for the ring to leave
 reset, but a transfer that completes on an acknowledge raised before a ring
-reset took effect finds the shadow not valid, so ``iq_ready`` can rise on the
-defaults while ``ring_rst_n`` is still low. The block then takes beats and
+reset took effect finds the shadow not valid, unless the core sampled the
+flag just before the pin fell, so ``iq_ready`` can rise while ``ring_rst_n``
+is still low. The block then takes beats and
 discards them until one carries ``iq_first``. These beats set no error bit and
 take no history.
 

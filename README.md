@@ -80,6 +80,8 @@ estimate.
 | scan | 16 chains on clk_core, 1 on ring_clk | all 17 shift | scan shift check |
 | reset order | any order and overlap (*cfp interface*, Resets) | every case of the reset-order bench passes; 81 fail on release 1.2 | `runs/eco1_reset_order.rst` |
 | random start | every RTL run passes | 224 of 224 from 16 seeds, 14 of 14 from unknown values | `runs/eco1_random_start.rst` |
+| loads after a core reset | every load reaches the core | all 240 phases at the new 4-ring-cycle minimum; lost at 14 to 26 of 240 after 8 to 40 clk_core cycles | `runs/eco1_handshake.rst` |
+| ring reset in the first fetch | either outcome, later loads applied | 118 offsets, none failed | `runs/eco1_fetch_reset.rst` |
 | DRC, LVS | none | 0 router violations, DRC and LVS passed | sign-off routing, drc, lvs |
 | power | estimated 115 mW on the workload | 149.9 mW with the SRAM allowance, as release 1.2 | sign-off power (estimate) |
 | hold buffers | none planned | 1,031 (737 on scan inputs), as release 1.2 | hold census |
@@ -112,9 +114,7 @@ Open or limited:
   there; at 8, 20 and 40 `clk_core` cycles it loses loads, a listed miss
   (`runs/eco1_handshake.rst`, `make eco-handshake-short`). A fix in the
   handshake is left for a later ECO.
-- Not exercised by a bench: a ring reset that falls inside the core's first
-  fetch after a core reset, where the table Reset order allows either
-  outcome. Sign-off does not time the path from `ring_rst_n` through the
+- Sign-off does not time the path from `ring_rst_n` through the
   synchronizer's set arc to `shadow_take`; with the set arcs enabled it takes
   207 ps at SS (`make eco-set-arc`), against the 2.7 ns that the mask needs.
   In test mode that path reaches a `clk_core` register outside the test
@@ -153,6 +153,9 @@ Open or limited:
 | `make eco-bench`, `make eco-bench-random`, `make eco-bench-unknown` | the twelve release runs and the two reset-order runs on the patched RTL, from zeros, from 16 random starts, from unknown values |
 | `make eco-checks` | every own check on the ECO layout and the patched RTL, with the three bench targets above |
 | `make eco-picture` | the picture of the ECO's cells and wires |
+| `make eco-handshake`, `make eco-fetch-reset` | a load after a core reset at its minimum, and a ring reset during the first fetch after a core reset, each at every phase |
+| `make eco-handshake-short` | the lost loads after core resets shorter than the minimum, a listed miss |
+| `make eco-set-arc` | the ring reset's path through the synchronizer's set arc to `shadow_take`, after sign-off |
 | `make signoff` | the whole flow and the ECO from a clean checkout, then `signoff run` of `signoff/cfp.toml` and `signoff/cfp_eco1.toml` (options in `SIGNOFF_ARGS`) and the ECO's own checks |
 
 The project needs the installed `signoff` command, which is its sign-off, and
