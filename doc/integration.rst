@@ -7,9 +7,13 @@ The cfp block is hardened flat on ASAP7, with its 18 SRAMs (fakeram
 ``clk_core`` at 680 ps and ``ring_clk`` at 20 ns. The SoC holds two copies,
 one for each half of the probe aperture. Its ports and their edges are given
 in *cfp interface*, section Ports. Every figure in this note comes from the
-closing layout of release 1.2 (commit ``d5f3e21``), which passed sign-off,
-and from the views that ``make views`` builds from it, unless it names
-another release.
+layout of release 1.3, which is functional ECO 1 on the closing layout of
+release 1.2 (commit ``d5f3e21``), and from the views that ``make views``
+builds from it, unless it names another release. The ECO added two cells
+and rerouted ten nets in the configuration path. Its LEF equals release
+1.2's, its two hand-off SDC files equal release 1.2's but for their first
+comment, and its Liberty models differ only in a few table indices of the
+slews at the ring pins.
 
 Clocks and resets
 =================
