@@ -28,6 +28,12 @@ the swept AO32, and the wires of the nine nets that gained or lost a pin
 
 ## Targets and results
 
+Release 1.3 is commit `9c96a52` (`runs/release_1_3.rst`): from a clean
+checkout of it, `make signoff` (both sign-off configurations and every own
+check), `make views` and `signoff run signoff/cfp_eco1.toml --release` all
+passed. Later commits add benches, a timing report, the review record and
+notes, and change no design, constraint, flow or sign-off file.
+
 Release 1.3 drops release 1.2's rule that the SoC release `core_rst_n`
 together with or after `ring_rst_n`: the two resets may now come in any order
 and overlap, each with the outcome that *cfp interface*, section Resets,
