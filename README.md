@@ -47,9 +47,10 @@ stage (`make eco-final`) copies the one changed register's new cone into
 the routed database, places two cells with every released cell locked and
 reroutes ten nets (`runs/eco1_stage.rst`).
 
-The ECO figures come from the closing sign-off run of release 1.3
-(`runs/signoff_closing_1_3.rst`) on the layout that `make eco-final` builds
-from commit `b12dffd`, which gave
+The figures below come from the release run of release 1.3 on the layout
+that `make eco-final` builds from commit `9c96a52` (the same DEF, byte for
+byte, as the closing run of `runs/signoff_closing_1_3.rst` on commit
+`b12dffd`), which gave
 
     SIGNOFF PASS cfp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
