@@ -97,10 +97,15 @@ AO32.
 CI
 --
 
-``.ci/run`` on a fresh clone of commit ``443b11e`` (the ECO stage and its
-sign-off configuration as released), with an empty ``HOME`` and an empty
-build folder, ran ``make ci`` and printed ``8 passed, 0 failed``. It took
-45 minutes at a lowered priority beside a whole sign-off run.
+``.ci/run`` on a fresh clone of commit ``e7a987a`` (release 1.3 with this
+record), with an empty ``HOME`` and an empty build folder, ran ``make ci`` in
+1,608 s on an otherwise idle machine and printed ``8 passed, 0 failed``. Its
+equivalence step proved the routed netlist against the synthesized one from
+reset (``EQUIVALENT (exit 0)``), and its ECO steps ran the ECO's function
+checks with mutants and the ECO stage through the GDS. The difference step
+inside the ECO stage ends ``NOT-EQUIVALENT (exit 1)``, the answer that it
+expects. An earlier run on commit ``443b11e`` also printed ``8 passed,
+0 failed``.
 
 Deliverables
 ------------
