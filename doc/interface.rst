@@ -93,12 +93,19 @@ itself resets to zero.
 Transfer to the core
 --------------------
 
-The staging register enters the shadow when no transfer is in progress, which
-also marks the shadow valid. The core polls the shadow without pause under a
-level request and acknowledge, and takes it into its pending copy when it is
-valid. One round trip of the handshake takes about five ``ring_clk`` cycles,
-so a new value reaches the pending copy within eight ``ring_clk`` cycles of its
-``ring_load``.
+The core polls the shadow without pause under a level request and
+acknowledge, and takes it into its pending copy when it is valid. It raises
+each request only once it sees the acknowledge low. The staging register
+enters the shadow, which also marks the shadow valid, on the first
+``ring_clk`` edge after one at which the ring sees the request low, so the
+shadow never changes while the ring sees a request. One round trip of the
+handshake takes about six ``ring_clk`` cycles, so a new value reaches the
+pending copy within eight ``ring_clk`` cycles of its ``ring_load``.
+
+The core takes the shadow within five ``clk_core`` cycles of a rising
+acknowledge, and after a short core reset the shadow can change one
+``ring_clk`` cycle after that rise. The ``ring_clk`` period must therefore
+stay well above five ``clk_core`` periods, as it does at 20 ns against 3.4 ns.
 
 - The ensemble length of a group is the pending value at its first accepted
   beat.
@@ -115,9 +122,9 @@ Resets
    ================ ================================ ======================================================
    reset            minimum length                   effect
    ================ ================================ ======================================================
-   ``core_rst_n``   8 ``clk_core`` cycles and 4      Every ``clk_core`` register returns to its reset value.
-                    ``ring_clk`` cycles, with both   Configuration copies return to their defaults, the
-                    clocks running                   history FIFO and drain queue empty, the sticky status
+   ``core_rst_n``   8 ``clk_core`` cycles, with      Every ``clk_core`` register returns to its reset value.
+                    both clocks running              Configuration copies return to their defaults, the
+                                                     history FIFO and drain queue empty, the sticky status
                                                      clears. ``iq_ready``, ``hb_ready`` and ``out_valid``
                                                      are low from assertion until the logic has left reset.
    ``ring_rst_n``   4 ``ring_clk`` cycles, with      The segment, staging register, handshake, load count
@@ -125,14 +132,6 @@ Resets
                                                      their value but are not used until the next
                                                      ``ring_load``. The core keeps its configuration.
    ================ ================================ ======================================================
-
-The core reset must span four ``ring_clk`` cycles as well. A core reset of
-under about two ``ring_clk`` cycles can leave the configuration handshake in
-a rhythm of two ring cycles in which the request and the acknowledge are
-never low together. The staged value then never enters the shadow, and no
-later ``ring_load`` reaches the core until a longer core reset or a ring
-reset. This is an open fault of the handshake (see the run record *ECO 1,
-configuration handshake after a short core reset*).
 
 Each domain leaves reset on the third or fourth edge of its clock after the
 pin is released. ``ring_in`` and ``ring_load`` are ignored until then, and the
@@ -166,7 +165,9 @@ are low at one instant.
    order                              outcome
    ================================== ============================================================================
    C alone                            The core returns to the defaults and fetches the shadow: the programmed
-                                      configuration if the shadow is valid, else the defaults.
+                                      configuration if the shadow is valid, else the defaults. For any length of
+                                      C from its minimum, every ``ring_load`` after C reaches the core within
+                                      eight ``ring_clk`` cycles.
    R alone                            The core keeps its configuration, unless a transfer in progress completes
                                       from a frozen shadow that holds a newer load, as in section Collisions and
                                       order (ring reset in any cycle of a transfer). The shadow is not valid
@@ -187,8 +188,12 @@ The core sees the shadow-valid flag only while the output of the ring reset
 synchronizer's second stage is high. That output falls as soon as
 ``ring_rst_n`` is asserted, whereas the ring's registers clear only on the
 second or third ``ring_clk`` edge after the pin falls, so a core that leaves
-reset in between finds the shadow not valid. Up to release 1.2 the core reset's
-minimum was 8 ``clk_core`` cycles alone.
+reset in between finds the shadow not valid.
+
+The core reset's minimum was 8 ``clk_core`` cycles up to release 1.2 and is so
+again from release 1.4. Release 1.3 also asked for 4 ``ring_clk`` cycles,
+because a shorter core reset could stop every later ``ring_load`` from
+reaching the core.
 
 Collisions and order
 ====================
@@ -205,11 +210,13 @@ Collisions and order
    group seam                         drain uses a bank of the new pair and fewer than two groups wait to drain.
    back-pressure at a group boundary  As above. With full-rate history and N ≥ LANES the wait never occurs.
    ring_load during a transfer        The segment is copied at the ``ring_load`` edge. The copy enters the shadow
-                                      when the transfer ends. A second ``ring_load`` before then replaces it.
+                                      once the ring has seen the request fall, and the next transfer takes it. A
+                                      second ``ring_load`` before then replaces it.
    ring_load while the core is in     As during a transfer. The core takes the value after its reset.
    reset
-   core reset in any cycle of a       The core's request restarts after the reset. A transfer cut short is
-   transfer                           completed or repeated, and the shadow is taken whole.
+   core reset in any cycle of a       The core raises its next request only once it sees the acknowledge low. A
+   transfer                           transfer cut short is completed or repeated, and the shadow is taken whole.
+                                      No later ``ring_load`` is lost, for any core reset from the minimum.
    ring reset in any cycle of a       The acknowledge and shadow-valid flag clear, and the core sees the flag
    transfer                           cleared as soon as the pin falls. A transfer in progress completes from
                                       the frozen shadow if the core took the flag before that, or finds it not

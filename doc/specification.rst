@@ -274,11 +274,14 @@ Configuration
 -------------
 
 The ring is a daisy chain of 69-bit segments shared with the SoC's other DSP
-blocks. A ``ring_load`` pulse copies the segment into a staging register,
-which enters the shadow once the handshake to the core is idle. The core polls
-the shadow continuously under a level request and acknowledge, each through a
-two-flop synchronizer, and the shadow is frozen while either is high. Status
-travels the other way with the request.
+blocks. A ``ring_load`` pulse copies the segment into a staging register. The
+core polls the shadow continuously under a level request and acknowledge, each
+through a two-flop synchronizer, and raises its request only while it sees the
+acknowledge low. The staged value enters the shadow on the first ``ring_clk``
+edge after one at which the ring sees the request low, so the shadow is frozen
+while the ring sees a request. Status travels the other way with the request.
+Up to release 1.3 the shadow was frozen while either the request or the
+acknowledge was high (section Functional ECO 2).
 
 The core sees the shadow-valid flag through a mask by the ring reset
 synchronizer's output, which falls as soon as ``ring_rst_n`` is asserted. The
@@ -289,7 +292,8 @@ masked flag under the synchronized acknowledge into one register
 (``shadow_take``), which decides every bit of the capture. A ring reset that
 falls inside that sample's window is a ring reset during a transfer, for
 which either value is a specified outcome. The mask came in with functional
-ECO 1 (section Functional ECO 1).
+ECO 1 (section Functional ECO 1). In test mode it is open, and the ring reset
+reaches the flag through the ring domain's test bypass instead.
 
 Configuration takes effect by group. The ensemble length is latched at a
 group's first sample. The back-end fields are captured at the same sample into
@@ -420,18 +424,19 @@ after the resets on the configuration that the table Reset order of
 
 A third bench, ``cfp_handshake_tb``, applies a core reset alone at 240 phases
 of the configuration handshake and checks that a load made after it reaches
-the next group. At the core reset's minimum of four ``ring_clk`` cycles
-(``make eco-handshake``) every phase passes. At 8, 20 and 40 ``clk_core``
-cycles (``make eco-handshake-short``) 14, 26 and 21 phases lose the load, on
-release 1.2's RTL as on ECO 1's. This is an open fault of the handshake, and
-the reason for the longer minimum.
+the next group. On release 1.2's RTL and on ECO 1's every phase passes after a
+core reset of four ``ring_clk`` cycles (``make eco-handshake``), whereas 14, 26
+and 21 phases lose the load after 8, 20 and 40 ``clk_core`` cycles
+(``make eco-handshake-short``). Release 1.3 therefore asked for the longer
+core reset. Functional ECO 2 removes the fault, and its plan runs the bench
+at six lengths from the minimum (section Functional ECO 2).
 
 Another run of that bench, ``+test=fetchreset`` (``make eco-fetch-reset``),
 asserts the ring reset in each ``clk_core`` cycle of the four ring cycles
-after the release of a minimum core reset, while or after the core makes its
-first transfer. The first group may run on the shadow or on the defaults, and
-the group after a load made once the ring has left reset must run on that load.
-Both RTLs pass every offset. The first group runs on the defaults up to offset
+after the release of a core reset of four ring cycles, while or after the core
+makes its first transfer. The first group may run on the shadow or on the
+defaults, and the group after a load made once the ring has left reset must
+run on that load. Both RTLs pass every offset. The first group runs on the defaults up to offset
 43 on release 1.2 and up to offset 75 on ECO 1's.
 
 Held first beat
@@ -491,3 +496,167 @@ run, are two cells added, one removed, none resized or moved and ten nets
 rerouted. Its sign-off keeps ports, pins, pin order, outline, placement and
 clock tree frozen against the release 1.2 layout, with the swept AO32 as the
 only exception.
+
+Functional ECO 2
+================
+
+Release 1.4 is release 1.3's routed layout with a second functional change, to
+the configuration handshake, made as an ECO in the same way as the first.
+``rtl/`` and ``eco/rtl.patch`` stay as released, so the layouts of releases
+1.2 and 1.3 still rebuild. The change is ``eco2/rtl.patch``, which make
+applies to ECO 1's patched copy. It fixes the fault of finding E2 of
+*Design review*, fifth round, and takes up findings E8 and E13 of the same
+round.
+
+The fault
+---------
+
+Up to release 1.3 the core raised its request on every pass through IDLE, and
+the ring loaded the shadow only on an edge at which both its synchronized
+request and its acknowledge were low. Request and acknowledge form an
+inverting loop three ring edges long. Besides the normal round trip of about
+six ring edges, with the request high for three and low for three, the loop
+can also run with a period of two edges.
+
+A core reset shorter than about two ``ring_clk`` cycles can start that rhythm.
+A request pulse cut short by the reset is caught in the ring's request
+synchronizer, and its acknowledge arrives after the core has raised a new
+request. From then on request and acknowledge are each high on every other
+edge and never low together, so the staged value never enters the shadow.
+Every later ``ring_load`` is lost until a longer core reset or a ring reset.
+The core still completes a transfer every two ring cycles, so groups run, but
+on the old configuration. A trace of release 1.3's RTL after a core reset of
+8 ``clk_core`` cycles shows the rhythm (run record *ECO 1, configuration
+handshake after a short core reset*). Release 1.3 avoided the fault by asking
+for a core reset of 4 ``ring_clk`` cycles as well.
+
+The change
+----------
+
+- Core side (``u_cfg_core``). In IDLE the core raises ``req`` and moves to
+  WAIT_ACK only while the synchronized acknowledge ``ack_sync`` is low.
+  ``status`` is still updated in every IDLE cycle. In normal operation IDLE is
+  entered from WAIT_RELEASE only once ``ack_sync`` is low, and the acknowledge
+  cannot rise while ``req`` is low, so nothing changes cycle for cycle. After
+  a core reset the core no longer takes an acknowledge that is still high from
+  a request raised before the reset.
+- Ring side (``u_cfg_ring``). ``shadow_load = staged & ~req_sync & rst_n``,
+  without the term ``~ack``. The staged value enters the shadow on any ring
+  edge after one that saw the request low, so in the two-edge rhythm every
+  other edge qualifies. The rhythm can still persist after a short core reset
+  until the next longer core reset or ring reset, but it no longer holds back
+  a load.
+- Test mode (finding E8). The core now sees
+  ``shadow_valid & (ring_synced_n | test_mode)``, so in test mode the mask is
+  open. The ring reset still clears the shadow-valid flag through the ring
+  domain's test bypass, and ``shadow_take`` then depends on scan registers
+  alone. Functional mode is unchanged.
+- Lint (finding E13). In ``cfp_lane`` the flag ``reset_seen`` is declared
+  without a value and set by an ``initial`` statement, which removes
+  Verilator's PROCASSINIT warning. The flag gates only assertions and
+  synthesis removes it, so the synthesized difference must hold no lane
+  register.
+
+.. table:: Registers with a new next state
+
+   ======= ==================================== ===============================
+   unit    register                             cause
+   ======= ==================================== ===============================
+   core    ``state``, ``req``                   request only on a low
+                                                acknowledge
+   core    ``shadow_take``                      mask open in test mode
+   ring    ``staged``, ``shadow_valid``         new ``shadow_load``
+   ring    enable of the shadow's clock gate    new ``shadow_load``
+   ======= ==================================== ===============================
+
+Why both halves
+---------------
+
+The core half alone leaves the rhythm as it is, because in the rhythm the core
+enters IDLE with the acknowledge already low. With the core half alone, a
+trial of the handshake bench still lost loads after core resets of 8, 20 and
+40 cycles.
+
+The ring half alone would let the shadow change under a stale acknowledge.
+After a core reset that falls while the ring holds an acknowledge, release
+1.3's core raises a new request at once and completes the transfer on that
+acknowledge. The ring has meanwhile seen the request low and may then load the
+shadow on the edge at which it drops the acknowledge, which can fall within a
+``clk_core`` cycle of the core's sample. ``shadow_take`` and the pending copy could then
+disagree, or the copy could mix two values. With the core half the core waits
+until the acknowledge has fallen, and the shadow then holds until the ring has
+seen the new request and answered it.
+
+Capture condition
+-----------------
+
+In the normal round trip the shadow is frozen from the ring edge that raises
+the acknowledge until the ring has seen the request fall, which comes after
+the core's capture. In the two-edge rhythm the core can take an
+acknowledge while the ring already sees the request low. The edge that raises
+the acknowledge saw the request high, so the shadow and its valid flag can
+change one ``ring_clk`` cycle (20 ns) after the acknowledge rises, and no
+sooner.
+
+The core samples the flag into ``shadow_take`` and the shadow into its pending
+copy within 4 to 5 ``clk_core`` cycles of that rise: two synchronizer edges,
+the WAIT_ACK exit and the CAPTURE edge, about 3.4 ns. Because the core raises
+a request only while it sees the acknowledge low, the same bound holds for an
+acknowledge that arrives just after a core reset. The capture is therefore
+whole only while the ``ring_clk`` period exceeds five ``clk_core`` periods,
+plus the 680 ps bound of the crossing paths, by a wide margin. At 20 ns and
+680 ps about 16 ns remain. This is a new condition on the clocks, given in
+*cfp interface*, section Transfer to the core.
+
+What does not change
+--------------------
+
+- No flop is added, so the 17 scan chains keep release 1.3's order and
+  lengths.
+- Ports, pins, outline, the released cells' placement, the clock tree and the
+  timing constraints are unchanged. The crossings keep their bound of one
+  ``clk_core`` period.
+- The ECO stage is that of functional ECO 1, run on release 1.3's routed
+  database. The clock gate's new enable is patched at the gate's input, as a
+  register's data input is. Sign-off keeps the layout frozen against release
+  1.3's, with any cell that the ECO sweeps as the only exception.
+- Ring resets behave as before. The core reset's minimum is again 8
+  ``clk_core`` cycles with both clocks running (*cfp interface*, section
+  Resets).
+
+Test plan
+---------
+
+The results go in the run record *ECO 2, configuration handshake after a core
+reset*, and sign-off's in its own records.
+
+.. table:: Runs of functional ECO 2
+
+   ========================== ====================================================
+   run                        must show
+   ========================== ====================================================
+   handshake bench            Core resets of 8, 20, 40, 58, 80 and 118
+                              ``clk_core`` cycles (118 is four ring cycles) at
+                              all 240 phases. No lost load on ECO 2's RTL. On
+                              release 1.3's RTL the 8, 20 and 40 cycle runs must
+                              still lose loads, so that the bench is seen to
+                              find the fault.
+   shadow stability           A bench assertion in the handshake bench: the
+                              shadow and the shadow-valid flag hold in the
+                              ``clk_core`` cycles from the core's sample of the
+                              acknowledge to its capture, in every run. It must
+                              be seen to fire once on a bad input, such as the
+                              ring half of the change alone.
+   release bench              The twelve runs pass on ECO 2's RTL.
+   reset-order bench          Both runs pass.
+   fetchreset run             All 118 offsets pass.
+   random and unknown starts  The runs of the release and reset-order benches
+                              pass from 16 random start states and from unknown
+                              values.
+   mutants                    Sign-off's mutant check passes with the new
+                              handshake runs as extra benches.
+   scan shift                 Shift through all 17 chains on the ECO 2 netlist,
+                              with release 1.3's chain lengths.
+   equivalence                Sign-off proves the ECO 2 netlist equivalent to
+                              ECO 2's patched RTL.
+   ========================== ====================================================
