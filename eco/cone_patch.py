@@ -26,15 +26,18 @@ def read_liberty(paths):
                 or "clock_gating_integrated_cell" in body or "is_macro_cell" in body \
                 or not re.search(r"\bpin\s*\(", body)
             pins = {}
+            clocks = set()
             for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
                 pin_body = block_text(body, pin.end() - 1)
+                if re.search(r"\bclock\s*:\s*true", pin_body):
+                    clocks.add(pin.group(1))
                 direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
                 function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
                 pins[pin.group(1)] = (direction.group(1) if direction else "input",
                                       function.group(1) if function else None)
             for bus in re.finditer(r"\bbus\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
                 sequential = True
-            cells[name] = {"sequential": sequential, "pins": pins}
+            cells[name] = {"sequential": sequential, "pins": pins, "clocks": clocks}
     return cells
 
 
@@ -307,18 +310,28 @@ def main():
 
     report = json.load(open(args.report))
     comparison = report.get("comparison", {})
+    # The report can mark its list as cut short while listing every difference
+    # that it found. A list is taken as complete when it holds them all, and
+    # sign-off's equivalence check of the result catches any point missed.
+    differences = comparison.get("differences", [])
+    complete = not comparison.get("differences_truncated", True) \
+        or comparison.get("differences_found") == len(differences)
     if report.get("verdict") == "EQUIVALENT":
         changed = []
-    elif report.get("verdict") == "NOT-EQUIVALENT" and not comparison.get("differences_truncated", True):
-        changed = sorted({item["candidate"] for item in comparison["differences"]})
+    elif report.get("verdict") == "NOT-EQUIVALENT" and differences and complete:
+        changed = sorted({item["candidate"] for item in differences})
     else:
         sys.exit("cone patch: FAIL, the equivalence report gives no complete list of differences")
     registers = []
+    gate_inputs = []
     for point in changed:
         instance, _, pin = point.rpartition(":")
-        if pin != "data":
-            sys.exit("cone patch: FAIL, difference at %s is not a register's data input" % point)
-        registers.append(instance)
+        if pin == "data":
+            registers.append(instance)
+        elif pin == "input":
+            gate_inputs.append(instance)
+        else:
+            sys.exit("cone patch: FAIL, difference at %s is neither a register's data input nor a gate's input" % point)
 
     library = read_liberty(args.liberty)
     patched = Netlist(args.patched, library)
@@ -342,11 +355,27 @@ def main():
     new_cells = {}
     new_nets = {}
     reconnect = []
-    for register in registers:
+    # A clock gate's difference is at its enable, and each of its inputs other
+    # than the clock is copied unless the layout's net there already carries
+    # the patched signal.
+    endpoints = [(register, "D") for register in registers]
+    for gate in gate_inputs:
+        if gate not in patched.instances or gate not in layout.instances:
+            sys.exit("cone patch: FAIL, gate %s is missing from a netlist" % gate)
+        gate_cell, gate_pins = patched.instances[gate]
+        for pin, (direction, _) in sorted(library[gate_cell]["pins"].items()):
+            if direction != "input" or pin in library[gate_cell]["clocks"] or pin not in gate_pins:
+                continue
+            layout_net = layout.instances[gate][1].get(pin)
+            if layout_values.get(layout_net) != patched_values.get(gate_pins[pin]):
+                endpoints.append((gate, pin))
+    if len(endpoints) == len(registers) and gate_inputs:
+        sys.exit("cone patch: FAIL, no input of %s differs" % " ".join(gate_inputs))
+
+    for register, data_pin in endpoints:
         if register not in layout.instances:
             sys.exit("cone patch: FAIL, register %s is not in the layout" % register)
         cell, pins = patched.instances[register]
-        data_pin = "D"
         target = places.get(register)
         old_net = layout.instances[register][1].get(data_pin)
 
@@ -486,6 +515,8 @@ def main():
         "nets_with_new_pins": sorted({n for i in new_cells.values() for n in i["pins"].values()}
                                      | {r[3] for r in reconnect} | {r[2] for r in reconnect}),
     }
+    if gate_inputs:
+        summary["changed_gate_inputs"] = ["%s/%s" % (gate, pin) for gate, pin in endpoints if gate in gate_inputs]
     with open(args.summary, "w") as handle:
         json.dump(summary, handle, indent=2)
     print("cone patch: %d changed registers, %d cells added, %d cells removed, %d new flops"

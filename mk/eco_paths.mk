@@ -12,3 +12,17 @@ ECO_FINAL_DB := $(ECO_RESULTS)/6_final.odb
 ECO_FINAL_DEF := $(ECO_DIR)/final/cfp.def
 ECO_FINAL_GDS := $(ECO_DIR)/final/cfp.gds
 ECO_OUTLINE_DEF := $(ECO_DIR)/outline.def
+
+# PLACES OF THE FUNCTIONAL ECO 2
+# ECO 2 starts from ECO 1's routed layout (release 1.3) and from its RTL.
+ECO2_DIR := build/eco2
+ECO2_RTL_DIR := $(ECO2_DIR)/rtl
+ECO2_STAMPS := $(ECO2_DIR)/stamps
+ECO2_NETLIST := $(ECO2_DIR)/synth/cfp.v
+ECO2_DIFF_REPORT := $(ECO2_DIR)/difference/report.json
+ECO2_FLOW_WORK := $(abspath $(ECO2_DIR)/flow)
+ECO2_RESULTS := $(ECO2_FLOW_WORK)/results/asap7/cfp/base
+ECO2_FINAL_DB := $(ECO2_RESULTS)/6_final.odb
+ECO2_FINAL_DEF := $(ECO2_DIR)/final/cfp.def
+ECO2_FINAL_GDS := $(ECO2_DIR)/final/cfp.gds
+ECO2_OUTLINE_DEF := $(ECO2_DIR)/outline.def
