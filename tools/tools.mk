@@ -144,15 +144,15 @@ $(FLOORPLAN_DEF): $(FLOORPLAN_DB)
 # HAND-OFF VIEWS
 # Every view is taken from one routed layout: VIEWS_DB, with the DEF and GDS
 # written from it (VIEWS_DEF, VIEWS_GDS), and sign-off's run on that DEF
-# (VIEWS_SIGNOFF). The released views come from the layout of ECO 1. Each
+# (VIEWS_SIGNOFF). The released views come from the layout of ECO 2. Each
 # Liberty is written by a session of its own with one corner's libraries. The
 # checks of the views run on spoilt copies too, and the build stops if one of
 # them passes there.
-VIEWS_DIR ?= $(ECO_DIR)/views
-VIEWS_DB ?= $(ECO_FINAL_DB)
-VIEWS_DEF ?= $(ECO_FINAL_DEF)
-VIEWS_GDS ?= $(ECO_FINAL_GDS)
-VIEWS_SIGNOFF ?= build/signoff/cfp_eco1
+VIEWS_DIR ?= $(ECO2_DIR)/views
+VIEWS_DB ?= $(ECO2_FINAL_DB)
+VIEWS_DEF ?= $(ECO2_FINAL_DEF)
+VIEWS_GDS ?= $(ECO2_FINAL_GDS)
+VIEWS_SIGNOFF ?= build/signoff/cfp_eco2
 VIEWS_THREADS := 2
 VIEWS_LAYPNR := VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
   laypnr -threads $(VIEWS_THREADS) -exit -no_splash
