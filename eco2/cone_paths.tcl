@@ -14,12 +14,12 @@ foreach name $::env(CONE_ENDPOINTS) {
     puts "eco2: no pin $name"
     continue
   }
-  set path [find_timing_paths -to $pin -path_delay $::env(CONE_DELAY) -group_path_count 1]
-  if {[llength $path] != 1} {
+  set paths [find_timing_paths -to $pin -path_delay $::env(CONE_DELAY) -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
     puts "eco2: no path to $name"
     continue
   }
-  set start [get_full_name [[$path startpoint] pin]]
-  puts [format "cone: %s %s slack %.1f ps from %s" $::env(CONE_DELAY) $name [expr {[$path slack] * 1e12}] $start]
+  set path [lindex $paths 0]
+  puts [format "cone: %s %s slack %.1f ps" $::env(CONE_DELAY) $name [expr {[$path slack] * 1e12}]]
   report_checks -to $pin -path_delay $::env(CONE_DELAY) -format full -digits 1
 }

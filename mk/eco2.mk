@@ -92,7 +92,7 @@ $(ECO2_DIR)/cone_paths_%.rpt: $(ECO2_FINAL_DEF) eco2/cone_paths.tcl $(ECO2_SIGNO
 	  sta -no_splash -exit eco2/cone_paths.tcl > $@.new 2>&1
 	@test "$$(grep -c '^cone:' $@.new)" -eq 6 || { tail -5 $@.new; echo "eco2: cone paths missing"; exit 1; }
 	@mv $@.new $@
-	@grep '^cone:' $@
+	@grep -E "^cone:|^Startpoint:" $@
 
 # RING RESET TO THE SHADOW DECISION
 # As for ECO 1: the path through the synchronizer's set arc into shadow_take,

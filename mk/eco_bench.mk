@@ -1,7 +1,8 @@
 # ECO 1 BENCH
 # The release bench's twelve runs and the reset-order runs, built and run as
 # sign-off runs them, on the patched RTL. ECO_BENCH_RTL=release runs the same
-# on rtl/ as released, for the figures before the patch.
+# on rtl/ as released, for the figures before the patch, and ECO_BENCH_RTL=eco2
+# on ECO 2's patched RTL.
 ECO_BENCH_RTL ?= eco
 ECO_BENCH_JOBS := 6
 ECO_BENCH_BUILD_THREADS := 3
@@ -13,11 +14,19 @@ ECO_BENCH_DIR := $(ECO_DIR)/bench_release
 ECO_BENCH_DESIGN := design.json
 ECO_BENCH_SOURCES := $(RTL_FILES)
 ECO_BENCH_INC := rtl
-else
+else ifeq ($(ECO_BENCH_RTL),eco)
 ECO_BENCH_DIR := $(ECO_DIR)/bench_patched
 ECO_BENCH_DESIGN := eco/design.json
 ECO_BENCH_SOURCES := $(ECO_RTL_FILES)
 ECO_BENCH_INC := $(ECO_RTL_DIR)
+else ifeq ($(ECO_BENCH_RTL),eco2)
+# The same list as ECO2_RTL_FILES, which mk/eco2.mk sets after this file is read
+ECO_BENCH_DIR := $(ECO2_DIR)/bench_patched
+ECO_BENCH_DESIGN := eco2/design.json
+ECO_BENCH_SOURCES := $(patsubst rtl/%,$(ECO2_RTL_DIR)/%,$(RTL_FILES))
+ECO_BENCH_INC := $(ECO2_RTL_DIR)
+else
+$(error ECO_BENCH_RTL is release, eco or eco2, not '$(ECO_BENCH_RTL)')
 endif
 
 ECO_BENCH_MODELS := $(sort $(wildcard tb/models/*.sv))
@@ -54,3 +63,11 @@ eco-bench: $(ECO_BENCH_BINARIES) $(ECO_BENCH_VECTORS)
 eco-bench-random: $(ECO_BENCH_BINARIES) $(ECO_BENCH_VECTORS)
 	$(ECO_BENCH_RUN) --logs $(ECO_BENCH_DIR)/random \
 	  $(foreach seed,$(ECO_BENCH_SEEDS),--start seed-$(seed) '+verilator+rand+reset+2 +verilator+seed+$(seed)')
+
+# ECO 2
+.PHONY: eco2-bench eco2-bench-random
+eco2-bench:
+	$(MAKE) --no-print-directory eco-bench ECO_BENCH_RTL=eco2
+
+eco2-bench-random:
+	$(MAKE) --no-print-directory eco-bench-random ECO_BENCH_RTL=eco2

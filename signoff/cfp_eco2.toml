@@ -33,7 +33,7 @@ plusargs = ["+test=resetorder", "+test=resetorder +seed=2"]
 [[extra_bench]]
 top = "cfp_handshake_tb"
 files = ["eco/tb/cfp_handshake_tb.sv"]
-plusargs = ["+test=handshake +core_reset=8", "+test=handshake +core_reset=20"]
+plusargs = ["+test=handshake +core_reset=8", "+test=handshake +core_reset=20", "+test=staleack +core_reset=8"]
 
 # SCAN
 [[inserted]]

@@ -12,8 +12,9 @@ module cfp_handshake_tb;
   localparam int CHECK_PIXELS = 64;            // pixels of lane 0 checked per phase
   localparam int LOADED_PIXELS = 256;          // pixels of lane 0 checked after a fetch reset
   localparam int PHASES = 240;                 // clk_core steps after the fetch, eight ring cycles
+  localparam int STALE_OFFSETS = 177;          // clk_core steps after a load, one round trip
   localparam int CORE_MIN_CYCLES = 8;
-  localparam int CORE_MIN_RING_CYCLES = 4;
+  localparam int CORE_RESET_RING_CYCLES = 4;
   localparam int RING_MIN_CYCLES = 4;
   localparam int RING_EXIT_EDGES = 3;          // the ring leaves reset on the third or fourth edge
   localparam int ANCHOR_RING_CYCLES = 6;
@@ -163,6 +164,10 @@ module cfp_handshake_tb;
   longint       fetch_cycles = 0;
   bit           fetch_in_ring_reset = 1'b0;
 
+  // shadow stability
+  int           captures = 0;
+  int           unstable_captures = 0;
+
   int           offsets_checked = 0;
   int           on_defaults = 0;
   int           on_programmed = 0;
@@ -172,6 +177,11 @@ module cfp_handshake_tb;
 
   // REPORTING
   task automatic finish_run();
+`ifdef CFP_PROBES
+    $display("stability: %0d captures, %0d violations", captures, unstable_captures);
+`else
+    $display("stability: not checked, the bench was built without CFP_PROBES");
+`endif
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -186,7 +196,7 @@ module cfp_handshake_tb;
   endtask
 
   function automatic string entry_name(input int e);
-    if (e == DEFAULT_ENTRY && test_name == "handshake")
+    if (e == DEFAULT_ENTRY && test_name != "fetchreset")
       return "the defaults";
     else if (e == first_entry)
       return "the first programmed configuration";
@@ -205,7 +215,7 @@ module cfp_handshake_tb;
         stray_output = 1'b1;
       end else begin
         if (out_data !== out_mem[plan_entry[plan_index] * PIXELS + plan_pixel]) begin
-          if (plan_mismatches[plan_index] == 0 && errors < PRINTED_ERRORS && test_name == "handshake")
+          if (plan_mismatches[plan_index] == 0 && errors < PRINTED_ERRORS && test_name != "fetchreset")
             $display("  group on %s: lane %0d pixel %0d out_data %05x, expected %05x",
                      entry_name(plan_entry[plan_index]), plan_pixel / 256, plan_pixel % 256, out_data,
                      out_mem[plan_entry[plan_index] * PIXELS + plan_pixel]);
@@ -244,6 +254,66 @@ module cfp_handshake_tb;
         fail($sformatf("iq_ready %b out_valid %b on the first edge after core reset", iq_ready, out_valid));
     end
   end
+
+  // SHADOW STABILITY
+  // The probes read the RTL's hierarchy, so they are built only with CFP_PROBES. Sign-off also
+  // builds this bench on a flattened netlist, where the port checks alone run.
+`ifdef CFP_PROBES
+  // The core samples shadow_valid into shadow_take at the edge that leaves WAIT_ACK and loads the
+  // shadow into its pending copy at the edge that leaves CAPTURE. The shadow and the flag must hold
+  // from three clk_core cycles before the first of these edges to the second. The core's state is
+  // read at the falling edge, so the rising edge sees the values it acts on.
+  localparam logic [1:0] CORE_WAIT_ACK = 2'd1;
+  localparam logic [1:0] CORE_CAPTURE = 2'd2;
+  localparam int STABLE_LEAD_CYCLES = 3;
+
+  logic [1:0]   core_state_seen = '0;
+  logic         core_ack_seen = 1'b0;
+  logic         core_live_seen = 1'b0;
+  realtime      edge_ns [STABLE_LEAD_CYCLES];
+  bit           window_open = 1'b0;
+  realtime      window_start_ns = 0;
+  realtime      sample_ns = 0;
+  realtime      change_ns = -1.0;
+  string        change_note = "";
+
+  always @(negedge clk_core) begin
+    core_state_seen = dut.u_cfg_core.state;
+    core_ack_seen = dut.u_cfg_core.ack_sync;
+    core_live_seen = dut.u_cfg_core.rst_n;
+  end
+
+  always @(dut.u_cfg_ring.shadow or dut.u_cfg_ring.shadow_valid)
+    if (live) begin
+      change_ns = $realtime;
+      change_note = $sformatf("shadow %015x shadow_valid %b", dut.u_cfg_ring.shadow, dut.u_cfg_ring.shadow_valid);
+    end
+
+  always @(posedge clk_core) begin
+    if (!core_live_seen) begin
+      window_open = 1'b0;
+    end else if (core_state_seen == CORE_WAIT_ACK && core_ack_seen) begin
+      window_open = 1'b1;
+      window_start_ns = edge_ns[STABLE_LEAD_CYCLES - 1];
+      sample_ns = $realtime;
+    end else if (window_open && core_state_seen == CORE_CAPTURE) begin
+      window_open = 1'b0;
+      if (live) begin
+        captures++;
+        if (change_ns > window_start_ns) begin
+          unstable_captures++;
+          fail($sformatf("stability: %s %0d: %s at %0.3f ns, %0.3f ns from the sample edge (window %0.3f to %0.3f ns)",
+                         test_name == "handshake" ? "phase" : "offset",
+                         test_name == "fetchreset" ? offsets_checked : phases_checked, change_note, change_ns,
+                         change_ns - sample_ns, window_start_ns, $realtime));
+        end
+      end
+    end
+    for (int i = STABLE_LEAD_CYCLES - 1; i > 0; i--)
+      edge_ns[i] = edge_ns[i - 1];
+    edge_ns[0] = $realtime;
+  end
+`endif
 
   // WATCHDOG
   always @(negedge clk_core) begin
@@ -395,16 +465,16 @@ module cfp_handshake_tb;
 
   // Held from just after a ring_clk falling edge to just after the fourth one. One more clk_core
   // cycle is added when that comes out a few picoseconds short of four ring cycles.
-  task automatic minimum_core_reset();
+  task automatic four_ring_core_reset();
     realtime down_ns;
 
     @(negedge ring_clk);
     @(negedge clk_core);
     core_down();
     down_ns = $realtime;
-    repeat (CORE_MIN_RING_CYCLES) @(negedge ring_clk);
+    repeat (CORE_RESET_RING_CYCLES) @(negedge ring_clk);
     @(negedge clk_core);
-    if ($realtime - down_ns < CORE_MIN_RING_CYCLES * RING_PERIOD_NS)
+    if ($realtime - down_ns < CORE_RESET_RING_CYCLES * RING_PERIOD_NS)
       @(negedge clk_core);
     core_up();
   endtask
@@ -465,8 +535,50 @@ module cfp_handshake_tb;
     end
   endtask
 
+  // STALE ACKNOWLEDGE
+  // After an anchored fetch the handshake repeats every six ring edges, so the load below is
+  // taken at the fifth edge of a round trip, while the ring holds the acknowledge. The staged
+  // value enters the shadow at the edge that drops it. A core reset offset cycles after the
+  // load comes out, at some offsets, while the core still sees that acknowledge high.
+  task automatic stale_ack_case(input int offset);
+    int next_entry = other_entry(held_entry);
+
+    // The shift starts one ring edge after the release and the load follows it at edge 71
+    anchored_core_reset();
+    @(negedge ring_clk);
+    ring_shift(next_entry);
+`ifdef CFP_PROBES
+    if (dut.u_cfg_ring.ack !== 1'b1 || dut.u_cfg_ring.req_sync !== 1'b1) begin
+      fail($sformatf("offset %0d: ack %b req_sync %b at the load, which must come under the acknowledge", offset,
+                     dut.u_cfg_ring.ack, dut.u_cfg_ring.req_sync));
+      finish_run();
+    end
+`endif
+    fork
+      ring_pulse();
+      begin
+        repeat (offset) @(negedge clk_core);
+        core_reset(core_reset_cycles);
+      end
+    join
+    @(negedge clk_core);
+    send_group(next_entry);
+    wait_pixels(0, CHECK_PIXELS);
+
+    held_entry = next_entry;
+    phases_checked++;
+    if (plan_mismatches[0] != 0) begin
+      lost_loads++;
+      lost_phases = {lost_phases, $sformatf(" %0d", offset)};
+      fail($sformatf("offset %0d: load of %s lost, %0d of %0d pixels differ", offset, entry_name(next_entry),
+                     plan_mismatches[0], CHECK_PIXELS));
+    end else begin
+      $display("offset %0d: pass", offset);
+    end
+  endtask
+
   // FETCH RESET
-  // The ring reset falls offset cycles after the release of a minimum core reset, while or after
+  // The ring reset falls offset cycles after the release of a four ring cycle core reset, while or after
   // the core makes its first transfer. The first group runs on the shadow or on the defaults. The
   // other configuration is loaded once the ring is out of reset and the first group has started,
   // and the group after it must run on that load.
@@ -476,7 +588,7 @@ module cfp_handshake_tb;
     string label;
     string fetch_note;
 
-    minimum_core_reset();
+    four_ring_core_reset();
     fork
       send_group(shadow_entry);
       begin
@@ -545,7 +657,7 @@ module cfp_handshake_tb;
     $readmemh({folder, "iq_pool.hex"}, iq_pool);
     $readmemh({case_folder, fetch_run ? "fetchreset" : "reset", "_sched.hex"}, schedule_words);
     entry_count = int'(schedule_words[0]);
-    if (!(fetch_run || (test_name == "handshake" && core_reset_cycles >= CORE_MIN_CYCLES))
+    if (!(fetch_run || ((test_name == "handshake" || test_name == "staleack") && core_reset_cycles >= CORE_MIN_CYCLES))
         || entry_count <= second_entry || entry_count > MAX_ENTRIES) begin
       fail($sformatf("no run '%s' with core reset %0d, or no schedule in %s", test_name, core_reset_cycles,
                      case_folder));
@@ -578,7 +690,10 @@ module cfp_handshake_tb;
     offsets = int'($floor(RING_MIN_CYCLES * RING_PERIOD_NS / period_ns)) + 1;
     if (fetch_run)
       $display("test %s: ring reset 0 to %0d cycles after the release of a %0d ring cycle core reset",
-               test_name, offsets - 1, CORE_MIN_RING_CYCLES);
+               test_name, offsets - 1, CORE_RESET_RING_CYCLES);
+    else if (test_name == "staleack")
+      $display("test %s: core reset of %0d cycles 0 to %0d cycles after a load under the acknowledge",
+               test_name, core_reset_cycles, STALE_OFFSETS - 1);
     else
       $display("test %s: core reset of %0d cycles (%0.2f ring cycles) at %0d phases, 0 to %0d cycles after a fetch",
                test_name, core_reset_cycles, core_reset_cycles * period_ns / RING_PERIOD_NS, PHASES, PHASES - 1);
@@ -614,6 +729,17 @@ module cfp_handshake_tb;
         $display("failed:%s", failed_offsets);
       $display("fetch reset: %0d offsets, %0d on the defaults, %0d programmed, %0d failed", offsets_checked,
                on_defaults, on_programmed, offsets_failed);
+      finish_run();
+      disable main;
+    end
+
+    // STALE ACKNOWLEDGE SWEEP
+    if (test_name == "staleack") begin
+      for (int offset = 0; offset < STALE_OFFSETS; offset++)
+        stale_ack_case(offset);
+      $display("staleack: %0d offsets, %0d lost loads", phases_checked, lost_loads);
+      if (lost_phases != "")
+        $display("lost:%s", lost_phases);
       finish_run();
       disable main;
     end
