@@ -18,3 +18,7 @@ eco-bench-unknown: $(ECO_UNKNOWN_DIR)/cfp_tb.f $(ECO_UNKNOWN_DIR)/cfp_reset_orde
 	python3 eco/tb/run_benches.py --design $(ECO_BENCH_DESIGN) $(ECO_ORDER_RUNS) \
 	  --command '$(ECO_UNKNOWN_SIM) -f $(ECO_UNKNOWN_DIR)/{top}.f --top {top}' \
 	  --jobs $(ECO_BENCH_JOBS) --timeout $(ECO_BENCH_TIMEOUT) --logs $(ECO_UNKNOWN_DIR) --start unknown ''
+
+.PHONY: eco2-bench-unknown
+eco2-bench-unknown:
+	$(MAKE) --no-print-directory eco-bench-unknown ECO_BENCH_RTL=eco2
