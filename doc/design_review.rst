@@ -10,7 +10,8 @@ flag, the per-group configuration queue and abandoned groups. A fourth round,
 given only the specification and the change, covered the clock gates that
 release 1.2 puts in front of the SRAMs and the lanes' drain registers, and a
 fifth, given the same, covered functional ECO 1 (reset order and random
-start). Each row gives
+start). A sixth, given only the specification, the interface and the change,
+covered functional ECO 2 (the handshake after a core reset). Each row gives
 the failing case, the fix now in the specification and the bench run
 (``+test=NAME``) or flow run that covers it. A run that belongs to a later
 stage of the flow says so.
@@ -278,3 +279,84 @@ the routed netlist).
      - None: both clocks must run during either reset, and the ring reset lasts 4 cycles (*cfp integration*, section Clocks and resets).
      - by reasoning only
 
+The sixth round worked its cases by hand from the RTL and on a bench of the
+configuration path alone (the two halves of the handshake, the synchronizers
+and the mask, with both clocks at their periods and the ring's phase moved
+between runs). It found no lost load, no torn capture and no wrong reset
+outcome in ECO 2's RTL. Its faults are in what the documents promised and in
+what the planned runs could see.
+
+.. list-table:: Sixth review: functional ECO 2
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A core reset of 8 cycles lands in WAIT_ACK just after the ring has sampled the request, and a ``ring_load`` falls inside the reset. The acknowledge of the old request is still in the ring's synchronizer when the core raises its new request, so the first transfer completes on it and takes the shadow held before the load. The load reaches the core with the second transfer, within eight ring cycles, but the first group after the reset runs on the older value (or the defaults). The review's sweep saw 16, 16, 10 and 2 such loads at 8, 20, 40 and 58 cycles on ECO 2, against 144, 147, 141 and 135 on release 1.3.
+     - low
+     - The interface now says so (section Resets, table Reset order, row C alone, and section Collisions and order, row ``ring_load`` while the core is in reset). Removing it would need a new flop to tell a fresh acknowledge from a stale one.
+     - by reasoning and the review's own sweep only; the project's handshake runs send the group eight ring cycles after the load, so none checks the first group after such a reset
+   * - H2
+     - The shadow-stability assertion can only fire on the ring half of the change alone if a value is staged when a stale acknowledge rises. With every load after the reset, the review's check never fired in 540 cases.
+     - medium
+     - The handshake bench gained ``+test=staleack``: a load under the acknowledge, then a core reset of 8 cycles at each of 177 offsets. The assertion's window opens three ``clk_core`` cycles before the sample.
+     - ``make eco2-handshake`` (run record *ECO 2, configuration handshake after a core reset*): 0 violations on ECO 2, 3 on the ring half alone
+   * - H3
+     - ``initial`` and ``always_ff`` both writing ``reset_seen`` breaks the rule that no other process writes a variable of an ``always_ff``. The simulators here accept it, stricter tools do not.
+     - low
+     - The flag's process is a plain ``always`` beside the ``initial``. The lint is clean, and the synthesized netlist is byte for byte the one from release 1.3's form of the flag.
+     - Verilator lint with all warnings; netlist comparison in run record *ECO 2 on the release 1.3 layout*
+   * - H4
+     - The clock condition in the interface left out the 680 ps of the acknowledge's crossing. With the acknowledge delayed by 1,360 ps, the margin in the two-edge rhythm was 15.9 ns at a 20 ns ring clock and 0.1 ns at 4 ns, and loads came late against the eight ring cycles from 4 ns down.
+     - low
+     - The interface and the integration notes give five ``clk_core`` periods plus 680 ps (4.1 ns) against 20 ns, and tie the eight-cycle latency to the same rule.
+     - by reasoning, with the review's delayed-acknowledge sweep
+   * - H5
+     - With ECO 2's core half, a wrong reset outcome without the mask needs a stale acknowledge in flight during an overlap, which the review found in 3, 2, 2 and 0 of 774 cases at 8, 20, 40 and 118 cycles (27 to 31 with release 1.3's core). A sweep that misses them would pass with the mask gone.
+     - low
+     - None in the design.
+     - reset-order bench on ECO 2's RTL with the mask removed: the second run fails with 3 errors (run record *ECO 2, bench runs on the patched RTL*)
+   * - H6
+     - Test mode: with ``test_mode`` high the mask is open and ``shadow_take`` samples the scan flop ``shadow_valid``, and the ring reset still clears that flag through the test bypass. Functional mode reduces to ECO 1's mask. Both stuck-at faults on the ``ring_synced_n`` input of the new OR become untestable by scan.
+     - none
+     - The untestable input is listed as open with the scan coverage, since no ATPG is run.
+     - sign-off equiv (func mode) and crossings; by reasoning for test mode
+   * - H7
+     - Status crossing in the rhythm and after a core reset: the nearest status change to a ring sample was 17.3 ns away. The interface's "last request before the ``ring_load`` edge" lags by about two ring edges, as before ECO 2.
+     - none
+     - None. The wording is unchanged.
+     - by reasoning
+   * - H8
+     - A core reset at every phase of a transfer, 16 lengths from 8 to 118 cycles at 180 offsets and three ring phases: no lost load, no foreign or older value, no stability miss; the longest load latency was 142.7 ns. The core waited in IDLE whenever the acknowledge was still high.
+     - none
+     - None needed.
+     - ``make eco2-handshake``: 0 lost of 240 at 8, 20, 40, 58, 80 and 118 cycles
+   * - H9
+     - The two-edge rhythm forms after core resets up to about 44 cycles and persists until a ring reset or a core reset of 58 cycles or more. Every load is taken whole and in order; the shadow loads only on edges at which the acknowledge falls.
+     - none
+     - None needed. The interface states the clock rule that the rhythm relies on (H4).
+     - by reasoning and the review's 400-ring-cycle runs; the project's bench does not trace the rhythm
+   * - H10
+     - A ``ring_load`` at each ring edge around a core reset, at the six lengths: every load reached the pending copy within eight ring cycles of the later of its edge and the core's release. The only effect is H1.
+     - none
+     - None needed.
+     - review's sweep; ``make eco2-handshake`` for loads after the reset
+   * - H11
+     - Ring reset around a core reset and both resets in either order and overlap, at the minimum lengths and longer, over 30,000 cases: every outcome as table Reset order gives.
+     - none
+     - None needed.
+     - reset-order bench, two runs, and ``make eco2-fetch-reset``: all pass on ECO 2
+   * - H12
+     - Power-up from unknown values: the unknown ``ack_sync`` keeps the core in IDLE with the request low until the ring reset clears the acknowledge; the wait cannot deadlock while ``ring_clk`` runs.
+     - none
+     - None needed.
+     - ``make eco2-bench-unknown``: 14 of 14
+   * - H13
+     - Normal operation: outside a core reset the IDLE condition is always true, and with no reset 400 loads gave the same captures at the same times on ECO 1 and ECO 2.
+     - none
+     - None needed.
+     - release bench on ECO 2's RTL, 12 of 12 from zeros and from 16 random starts

@@ -28,8 +28,8 @@ Clocks and resets
    ============== ======================= ==============================================
    reset          shortest assertion      the domain leaves reset
    ============== ======================= ==============================================
-   ``core_rst_n`` 8 ``clk_core`` and 4    on the third or fourth ``clk_core`` edge after
-                  ``ring_clk`` cycles     the pin is released
+   ``core_rst_n`` 8 ``clk_core`` cycles   on the third or fourth ``clk_core`` edge after
+                                          the pin is released
    ``ring_rst_n`` 4 ``ring_clk`` cycles   on the third or fourth ``ring_clk`` edge after
                                           the pin is released
    ============== ======================= ==============================================
@@ -37,9 +37,11 @@ Clocks and resets
 - At power-up both resets are asserted. After that they may be asserted and
   released in any order and with any overlap. The outcome of each order is in
   *cfp interface*, section Resets.
-- The core reset must last four ``ring_clk`` cycles, not only eight
-  ``clk_core`` cycles. A shorter one can stop later ``ring_load`` values from
-  reaching the core (*cfp interface*, section Resets).
+- The ``ring_clk`` period must stay well above five ``clk_core`` periods and
+  the crossing's 680 ps (20 ns against 4.1 ns). After a short core reset the
+  shadow can change one ``ring_clk`` cycle after a rising acknowledge, and the
+  core takes it within that time of the rise (*cfp interface*, section
+  Transfer to the core).
 - ``iq_ready``, ``hb_ready`` and ``out_valid`` fall as soon as ``core_rst_n``
   is asserted, without waiting for a clock edge, and stay low until the core
   has left reset.

@@ -103,9 +103,10 @@ handshake takes about six ``ring_clk`` cycles, so a new value reaches the
 pending copy within eight ``ring_clk`` cycles of its ``ring_load``.
 
 The core takes the shadow within five ``clk_core`` cycles of a rising
-acknowledge, and after a short core reset the shadow can change one
-``ring_clk`` cycle after that rise. The ``ring_clk`` period must therefore
-stay well above five ``clk_core`` periods, as it does at 20 ns against 3.4 ns.
+acknowledge, plus the 680 ps that the crossing's paths may take, and after a
+short core reset the shadow can change one ``ring_clk`` cycle after that rise.
+The ``ring_clk`` period must therefore stay well above that time, as it does at
+20 ns against 4.1 ns. The eight-cycle figure above rests on the same rule.
 
 - The ensemble length of a group is the pending value at its first accepted
   beat.
@@ -167,7 +168,12 @@ are low at one instant.
    C alone                            The core returns to the defaults and fetches the shadow: the programmed
                                       configuration if the shadow is valid, else the defaults. For any length of
                                       C from its minimum, every ``ring_load`` after C reaches the core within
-                                      eight ``ring_clk`` cycles.
+                                      eight ``ring_clk`` cycles. After a C shorter than about two ``ring_clk``
+                                      cycles, the first transfer can complete on the acknowledge of a request
+                                      made before C, so a ``ring_load`` in the ring cycle before C or during it
+                                      can reach only the second transfer, and the first group after C then runs
+                                      on the shadow held before that load, or on the defaults if it was not
+                                      valid.
    R alone                            The core keeps its configuration, unless a transfer in progress completes
                                       from a frozen shadow that holds a newer load, as in section Collisions and
                                       order (ring reset in any cycle of a transfer). The shadow is not valid
@@ -212,8 +218,9 @@ Collisions and order
    ring_load during a transfer        The segment is copied at the ``ring_load`` edge. The copy enters the shadow
                                       once the ring has seen the request fall, and the next transfer takes it. A
                                       second ``ring_load`` before then replaces it.
-   ring_load while the core is in     As during a transfer. The core takes the value after its reset.
-   reset
+   ring_load while the core is in     As during a transfer. The core takes the value at its first transfer after
+   reset                              its reset, or at the second after a reset shorter than about two
+                                      ``ring_clk`` cycles (section Resets, table Reset order).
    core reset in any cycle of a       The core raises its next request only once it sees the acknowledge low. A
    transfer                           transfer cut short is completed or repeated, and the shadow is taken whole.
                                       No later ``ring_load`` is lost, for any core reset from the minimum.

@@ -86,6 +86,23 @@ leaves reset, and the core's new wait for a low acknowledge never holds it.
 The 14 runs from zeros take about 10 s on six cores after the build, the 16
 seeds about 77 s and the unknown starts about 5 s.
 
+The mask seen to matter
+-----------------------
+
+With ECO 2's core half, a reset order that needs the mask is rare. To show
+that the reset-order bench still sees it, we ran ``make eco-bench`` on a copy
+of ECO 2's RTL in ``build/eco2/nomask`` whose ``cfp.sv`` passes
+``shadow_valid`` to the core unmasked::
+
+    resetorder zeros: PASS, 7.4 s
+    resetorder-2 zeros: FAIL (BENCH FAIL (3 errors)), 3.9 s
+    13 of 14 runs pass
+
+The twelve release-bench runs and the first reset-order run pass on that copy.
+The copy is not in a make target; the command was ``make eco-bench
+ECO_BENCH_RTL=eco2 ECO_BENCH_DIR=build/eco2/nomask ECO_BENCH_SOURCES=...
+ECO_BENCH_INC=build/eco2/nomask/rtl`` with the copy's sixteen files.
+
 Not checked here
 ----------------
 
