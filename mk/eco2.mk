@@ -71,28 +71,22 @@ eco2-checks: $(ECO2_FINAL_DEF) $(ECO2_OUTLINE_DEF) $(ECO2_STAMPS)/rtl.done
 	exit $$status
 
 # PATHS OF THE NEW CONES
-# Setup at SS and hold at FF into every endpoint whose cone ECO 2 replaced, on
-# sign-off's parasitics of the ECO 2 layout, one corner a session. A report,
-# since sign-off's slack check already judges every path.
+# Setup at SS and hold at FF into every endpoint whose cone ECO 2 replaced, as
+# sign-off's timer read them on the ECO 2 layout. A report, since sign-off's
+# slack check already judges every path.
 ECO2_SIGNOFF := build/signoff/cfp_eco2
 ECO2_CONE_ENDPOINTS := u_cfg_core.state[0]$$_DFFE_PP_/D u_cfg_core.req$$_DFFE_PP_/D u_cfg_core.shadow_take$$_DFFE_PP_/D \
   u_cfg_ring.staged$$_DFFE_PP_/D u_cfg_ring.shadow_valid$$_DFFE_PP_/D u_cfg_ring.u_shadow_gate.u_icg/ENA
 ECO2_LIBS_SS := $(filter-out %fakeram_256x128.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
-ECO2_LIBS_FF := $(filter-out %fakeram_256x128.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_FF_nldm_2*.lib*)) \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 .PHONY: eco2-cone-paths
-eco2-cone-paths: $(ECO2_DIR)/cone_paths_ss.rpt $(ECO2_DIR)/cone_paths_ff.rpt
+eco2-cone-paths: $(ECO2_DIR)/cone_slacks.rpt
 
-$(ECO2_DIR)/cone_paths_%.rpt: $(ECO2_FINAL_DEF) eco2/cone_paths.tcl $(ECO2_SIGNOFF)/report.json
-	CONE_LIBS="$(ECO2_LIBS_$(shell echo $* | tr a-z A-Z))" CONE_NETLIST=$(ECO2_RESULTS)/6_final.v \
-	  CONE_SPEF=$(ECO2_SIGNOFF)/parasitics/$(shell echo $* | tr a-z A-Z).spef CONE_SDC=constraints/cfp_func.sdc \
-	  CONE_DELAY=$(if $(filter ss,$*),max,min) CONE_ENDPOINTS='$(ECO2_CONE_ENDPOINTS)' \
-	  sta -no_splash -exit eco2/cone_paths.tcl > $@.new 2>&1
-	@test "$$(grep -c '^cone:' $@.new)" -eq 6 || { tail -5 $@.new; echo "eco2: cone paths missing"; exit 1; }
+$(ECO2_DIR)/cone_slacks.rpt: $(ECO2_SIGNOFF)/report.json eco2/cone_slacks.py
+	python3 eco2/cone_slacks.py $(ECO2_SIGNOFF)/timing/func $(foreach endpoint,$(ECO2_CONE_ENDPOINTS),'$(endpoint)') > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
-	@grep -E "^cone:|^Startpoint:" $@
+	@cat $@
 
 # RING RESET TO THE SHADOW DECISION
 # As for ECO 1: the path through the synchronizer's set arc into shadow_take,
