@@ -552,10 +552,11 @@ The change
   domain's test bypass, and ``shadow_take`` then depends on scan registers
   alone. Functional mode is unchanged.
 - Lint (finding E13). In ``cfp_lane`` the flag ``reset_seen`` is declared
-  without a value and set by an ``initial`` statement, which removes
-  Verilator's PROCASSINIT warning. The flag gates only assertions and
-  synthesis removes it, so the synthesized difference must hold no lane
-  register.
+  without a value, set by an ``initial`` statement and written by a plain
+  ``always`` block, since a variable of an ``always_ff`` block may have no
+  other writer. This removes Verilator's PROCASSINIT warning. The flag gates
+  only assertions and synthesis removes it, so the synthesized difference must
+  hold no lane register.
 
 .. table:: Registers with a new next state
 
@@ -646,7 +647,16 @@ reset*, and sign-off's in its own records.
                               ``clk_core`` cycles from the core's sample of the
                               acknowledge to its capture, in every run. It must
                               be seen to fire once on a bad input, such as the
-                              ring half of the change alone.
+                              ring half of the change alone. The probes read
+                              the RTL's hierarchy, so only make's builds of the
+                              bench carry them.
+   stale acknowledge          A load under the acknowledge, then a core reset of
+                              8 cycles at each of 177 offsets of one round trip
+                              (``+test=staleack``). No lost load and no
+                              stability miss on ECO 2's RTL. This run is where
+                              the ring half alone breaks the assertion.
+   reset-order bench, no mask The second run fails on ECO 2's RTL with the mask
+                              removed, so that the bench still sees the mask.
    release bench              The twelve runs pass on ECO 2's RTL.
    reset-order bench          Both runs pass.
    fetchreset run             All 118 offsets pass.
