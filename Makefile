@@ -86,7 +86,8 @@ ci:
 	{ $(call ci_lane,flow,$(CI_FLOW_STEPS)); } & \
 	wait
 	@cat $(CI_DIR)/function.log $(CI_DIR)/flow.log
-	@passed=$$(cat $(CI_DIR)/*.log | grep -c '^+++ '); failed=$$(cat $(CI_DIR)/*.log | grep -c '^--- '); \
+	@passed=$$(cat $(CI_DIR)/*.log | grep -c '^+++ ci-[a-z0-9-]*: passed$$'); \
+	failed=$$(cat $(CI_DIR)/*.log | grep -c '^--- ci-[a-z0-9-]*: FAILED$$'); \
 	expected=$(words $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS)); \
 	test $$((passed + failed)) -eq $$expected || { echo "ci: $$((passed + failed)) of $$expected steps reported"; failed=$$((failed + 1)); }; \
 	echo "$$passed passed, $$failed failed"; \
