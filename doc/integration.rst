@@ -7,13 +7,15 @@ The cfp block is hardened flat on ASAP7, with its 18 SRAMs (fakeram
 ``clk_core`` at 680 ps and ``ring_clk`` at 20 ns. The SoC holds two copies,
 one for each half of the probe aperture. Its ports and their edges are given
 in *cfp interface*, section Ports. Every figure in this note comes from the
+layout of release 1.4 and from the views that ``make views`` builds from it,
+unless it names another release. Release 1.4 is functional ECO 2 on the
 layout of release 1.3, which is functional ECO 1 on the closing layout of
-release 1.2 (commit ``d5f3e21``), and from the views that ``make views``
-builds from it, unless it names another release. The ECO added two cells
-and rerouted ten nets in the configuration path. Its LEF equals release
-1.2's, its two hand-off SDC files equal release 1.2's but for their first
-comment, and its Liberty models differ only in a few table indices of the
-slews at the ring pins.
+release 1.2 (commit ``d5f3e21``). Against release 1.2 the layout holds eight
+new cells and lacks seven of the released ones, all in the configuration
+path. The LEF equals
+release 1.2's, the two hand-off SDC files equal release 1.3's but for their
+first comment, and the Liberty models differ from release 1.3's by at most
+5.7 ps, in the arcs of ``ring_load``, whose cone ECO 2 changed.
 
 Clocks and resets
 =================
@@ -157,8 +159,8 @@ functional mode at both corners, so one table serves both.
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
    clk_core   SS     19,954    290.51     342.47     316.49 306.57 333.46 26.89 271.34 to 297.82
    clk_core   FF     19,954    176.81     205.56     191.18 179.44 206.75 27.31 160.77 to 182.42
-   ring_clk   SS     205       147.49     173.09     160.29 159.20 161.02 1.82
-   ring_clk   FF     205       88.08      102.02     95.05  93.15  97.32  4.17
+   ring_clk   SS     205       147.52     173.13     160.33 159.29 161.04 1.75
+   ring_clk   FF     205       88.10      102.04     95.07  93.19  97.31  4.12
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
 
 The arrivals count from the ideal edge ahead of the port's driving cell
