@@ -120,6 +120,22 @@ The ring reset's path through the synchronizer's set arc into
 arcs enabled (``make eco2-set-arc``), against 207.0 ps on release 1.3 and the
 2.7 ns that the mask needs.
 
+Checks seen to fail
+-------------------
+
+- The start check against a spoilt hash::
+
+      build/eco1/final/cfp.def: FAILED
+      sha256sum: WARNING: 1 computed checksum did NOT match
+
+- The cone copy on a copy of the difference report that claims one
+  difference more than it lists::
+
+      cone patch: FAIL, the equivalence report gives no complete list of differences
+
+- The cone report on endpoints that the shell had mangled (an unquoted
+  ``$_DFFE_PP_``): each endpoint printed as missing and the target failed.
+
 Not covered
 -----------
 
