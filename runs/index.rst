@@ -46,4 +46,5 @@ eco2_handshake         bench         n/a       n/a      n/a        n/a        n/
 eco2_benches           bench         n/a       n/a      n/a        n/a        n/a    n/a
 eco2_mutants           sign-off      n/a       n/a      n/a        n/a        n/a    n/a
 eco2_stage             sign-off      +14.7     0        +0.9       n/a        0      39,687
+release_1_4            sign-off      +14.7     0        +0.9       n/a        0      39,687
 ====================== ============= ========= ======== ========== ========== ====== ============
