@@ -131,7 +131,21 @@ RTL (run record *ECO 2, configuration handshake after a core reset*).
 CI
 --
 
-CIBLOCK
+``make ci`` now runs two lanes side by side: sign-off's function checks with
+mutants for ``cfp``, ``cfp_eco1`` and ``cfp_eco2``, and the flow with early
+sign-off, the floorplan, flow, M7 and equivalence checks and both ECO stages
+through the GDS. No check was moved out of CI.
+
+``.ci/run`` on a fresh clone of commit ``3b9cfae`` (release 1.4 with this
+record and the README), with an empty ``HOME`` and an empty build folder,
+printed ``10 passed, 0 failed`` in 1,368 s on an otherwise idle machine. An
+earlier run on commit ``4d29be7`` also passed 10 of 10, but took 1,810 s
+while the closing ``make signoff`` ran beside it at 12 cores. The CI limit of
+30 minutes therefore holds only with the machine to itself, with about 7
+minutes to spare. Its equivalence step proved the routed netlist against the
+synthesized one from reset (``EQUIVALENT (exit 0)``). The difference steps
+inside the two ECO stages end ``NOT-EQUIVALENT (exit 1)``, the answer that
+they expect.
 
 Deliverables
 ------------
