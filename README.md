@@ -34,8 +34,9 @@ Release 1.4 is commit `61dc3fd` (`runs/release_1_4.rst`). On a clean
 checkout with an empty build folder, `make signoff` (the three sign-off
 configurations and every own check on the ECO 2 layout) passed at commit
 `c37ad48`; the commits from there to `61dc3fd` change only records, notes,
-the cone report target and the CI target's count of its steps. `make views` and `signoff run signoff/cfp_eco2.toml --release` passed
-at `61dc3fd`. Later commits add records and notes only.
+the cone report target and the CI target's count of its steps. `make views`
+and `signoff run signoff/cfp_eco2.toml --release` passed at `61dc3fd`. Later
+commits add records and notes only.
 
 Release 1.4 fixes the configuration handshake after a short core reset. Up to
 release 1.3 a core reset of under about two `ring_clk` cycles could leave
