@@ -6,7 +6,8 @@
 # fail the report. From ECO 2 on the minimum is 8 clk_core cycles again, and
 # every length must pass there. Every run also checks that the shadow holds
 # while the core takes it. The fetchreset run asserts the ring reset during the
-# core's first transfer after a core reset.
+# core's first transfer after a core reset. The loadaround run puts a load at
+# ring edges around a short core reset.
 # ECO_HANDSHAKE_RTL=release runs the same on rtl/ as released, and
 # ECO_HANDSHAKE_RTL=eco2 on ECO 2's patched RTL.
 ECO_HANDSHAKE_RTL ?= eco
@@ -49,9 +50,10 @@ $(ECO_HANDSHAKE_SIM): $(ECO_HANDSHAKE_SOURCES) $(ECO_HANDSHAKE_MODELS) $(ECO_HAN
 
 # RUNS
 # One run per reset length, one after the other, of the phase sweep or of the
-# run that $(3) names. A crash, a timeout, a missing summary line, a shadow
-# stability violation or an error other than a lost load fails the run. With
-# $(2) set to pass, lost loads fail it too.
+# run that $(3) names, with the plusargs in $(4). A crash, a timeout, a missing
+# summary line, a shadow stability violation or an error other than a lost or
+# late load fails the run. With $(2) set to pass, lost and late loads fail it
+# too.
 define eco_handshake_run
 	@status=0; test=$(or $(3),handshake); \
 	for cycles in $(1); do \
@@ -60,12 +62,12 @@ define eco_handshake_run
 	  else \
 	    label="$$test, core reset $$cycles"; log=$(ECO_HANDSHAKE_DIR)/$${test}_$$cycles.log; \
 	  fi; \
-	  timeout $(ECO_HANDSHAKE_TIMEOUT) $(ECO_HANDSHAKE_SIM) +test=$$test +core_reset=$$cycles > $$log 2>&1; \
+	  timeout $(ECO_HANDSHAKE_TIMEOUT) $(ECO_HANDSHAKE_SIM) +test=$$test +core_reset=$$cycles $(4) > $$log 2>&1; \
 	  code=$$?; \
 	  summary=$$(grep -m1 "^$$test: " $$log); \
 	  stability=$$(grep -m1 '^stability: ' $$log); \
 	  verdict=$$(grep -m1 '^BENCH ' $$log); \
-	  lost=$$(echo "$$summary" | sed -n 's/.* \([0-9]*\) lost loads$$/\1/p'); \
+	  lost=$$(echo "$$summary" | sed -n 's/.* \([0-9]*\) \(lost\|late\) loads\(, .*\)\{0,1\}$$/\1/p'); \
 	  unstable=$$(echo "$$stability" | sed -n 's/^stability: [0-9]* captures, \([0-9]*\) violations.*/\1/p'); \
 	  errors=$$(echo "$$verdict" | sed -n 's/^BENCH FAIL (\([0-9]*\) errors)$$/\1/p'); \
 	  if [ $$code -eq 124 ]; then \
@@ -76,11 +78,13 @@ define eco_handshake_run
 	  elif [ "$$unstable" != 0 ]; then \
 	    echo "$$label: FAIL, $$stability, $$summary ($$log)"; grep -m1 '^ERROR.*stability: ' $$log; status=1; \
 	  elif [ "$(2)" = pass ] && [ "$$verdict" != "BENCH PASS" ]; then \
-	    echo "$$label: FAIL, $$summary ($$log)"; grep -m1 '^lost:' $$log; status=1; \
+	    echo "$$label: FAIL, $$summary ($$log)"; grep -m1 -E '^(lost|late):' $$log; \
+	    grep -m1 '^rhythm:' $$log; status=1; \
 	  elif [ -n "$$errors" ] && [ "$$errors" != "$$lost" ]; then \
 	    echo "$$label: FAIL, $$errors errors for $$lost lost loads ($$log)"; status=1; \
 	  else \
-	    echo "$$label: $$summary, $$stability, $$verdict"; grep -m1 '^lost:' $$log || true; \
+	    echo "$$label: $$summary, $$stability, $$verdict"; grep -m1 -E '^(lost|late):' $$log; \
+	    grep -m1 '^rhythm:' $$log || true; \
 	  fi; \
 	done; \
 	exit $$status
@@ -147,3 +151,23 @@ eco-fetch-reset: $(ECO_HANDSHAKE_SIM) $(ECO_FETCH_RESET_VECTORS) tests/cases/iq_
 	  echo "$$summary, $$verdict ($$log)"; grep -m1 '^failed:' $$log; grep -m1 '^ERROR.*stability: ' $$log; exit 1; \
 	fi; \
 	echo "$$summary, $$verdict"
+
+# LOADS AROUND A CORE RESET
+# The first group after the reset may run on the configuration before the
+# load. The group eight ring cycles later must run on the load.
+ECO_LOAD_AROUND_VECTORS := $(addprefix $(ECO_FETCH_RESET_CASES)/loadaround_,sched.hex hist.hex out.hex alt.hex)
+
+$(ECO_LOAD_AROUND_VECTORS) &: eco/tb/load_around_cases.py model/gen_cases.py model/cfp_model.py
+	python3 eco/tb/load_around_cases.py $(ECO_FETCH_RESET_CASES)
+
+.PHONY: eco-handshake-around eco2-handshake-around
+eco-handshake-around: $(ECO_HANDSHAKE_SIM) $(ECO_LOAD_AROUND_VECTORS) tests/cases/iq_pool.hex
+	$(call eco_handshake_run,$(ECO_HANDSHAKE_SHORT),report,loadaround,+cases=$(ECO_FETCH_RESET_CASES)/)
+
+ifeq ($(ECO_HANDSHAKE_RTL),eco2)
+eco2-handshake-around: $(ECO_HANDSHAKE_SIM) $(ECO_LOAD_AROUND_VECTORS) tests/cases/iq_pool.hex
+	$(call eco_handshake_run,$(ECO_HANDSHAKE_SHORT),pass,loadaround,+cases=$(ECO_FETCH_RESET_CASES)/)
+else
+eco2-handshake-around:
+	$(MAKE) --no-print-directory eco2-handshake-around ECO_HANDSHAKE_RTL=eco2
+endif

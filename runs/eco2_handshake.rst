@@ -203,3 +203,133 @@ Not checked here
   in *cfp: blood-flow decorrelation processor*, section Functional ECO 2. The bench runs with
   ``test_mode`` low.
 - Gate-level runs and the four-state simulator for this bench.
+
+Loads around a short core reset
+-------------------------------
+
+The runs above load eight ring cycles before the group that must use the
+load, so none of them sees the first group after a core reset that falls next
+to a ``ring_load``. The run ``+test=loadaround`` puts the load there. For any
+core reset from 8 ``clk_core`` cycles, every ``ring_load`` must reach the core
+within eight ring cycles of the later of its edge and the core's release.
+After a core reset shorter than about two ring cycles, the first group may
+still run on the configuration before the load (*cfp interface*, section
+Resets, table Reset order, row C alone, and *Design review*, finding H1).
+
+Each case of the run does the following:
+
+- a core reset of six ring cycles and the fetch after it, so that the
+  handshake repeats every six ring edges,
+- after a lead of 0 to 5 ring edges, the other programmed configuration is
+  shifted in and loaded on the edge right after the shift,
+- ``core_rst_n`` is asserted so that the load edge falls from 2.5 ring cycles
+  before the assertion to 2.5 after it, in steps of 1.25 ns (five ring edges
+  at 16 steps each), and held for ``+core_reset`` cycles,
+- the first group is offered from the release and must match the new or the
+  old configuration on all 1,536 pixels,
+- a second group starts at least eight ring cycles after the later of the
+  load edge and the release. Its first 256 pixels of lane 0 must match the
+  load, and a miss is counted as a late load.
+
+The six leads cover the round trip, so there are 480 cases per length. The two
+configurations and their outputs on each other's inputs come from the model
+(``eco/tb/load_around_cases.py``, written to the run folder at build time).
+About a tenth of the pixels come out equal on both configurations, so a group
+on the wrong one differs in 234 or 235 of the 256 checked pixels. The run ends
+with::
+
+    loadaround: C cases, L late loads, first group: A new, B old
+    rhythm: R of C cases
+    stability: N captures, M violations
+
+The rhythm line counts the cases in which ``u_cfg_ring.ack`` is high on some
+of the 20 ring edges after the second group but never on two edges in a row,
+so the two-edge rhythm is still running. It reads the hierarchy, so it needs
+``CFP_PROBES``, and it is not a failure. The handshake macro reads the late
+loads as it reads the lost loads of the other runs.
+
+.. table:: Make targets
+
+   ============================ ==============================================================
+   target                       runs
+   ============================ ==============================================================
+   ``eco2-handshake-around``    on ECO 2's RTL, ``+test=loadaround`` at 8, 20 and 40 cycles,
+                                all must pass
+   ``eco-handshake-around``     the same on the RTL that ``ECO_HANDSHAKE_RTL`` selects, late
+                                loads reported
+   ============================ ==============================================================
+
+A run takes about 45 s in Verilator, so its cycle limit is 5,000,000 cycles
+against 2,000,000 for the other runs, and the 120 s timeout still applies.
+
+.. table:: Loads around a core reset, 480 cases per length
+
+   =========== ============================== ==============================
+   core reset  release 1.3's RTL              ECO 2's RTL
+   =========== ============================== ==============================
+   8 cycles    21 late, first group 160 new,  0 late, first group 381 new,
+               320 old, rhythm in 32          99 old, rhythm in 29
+   20 cycles   34 late, first group 196 new,  0 late, first group 409 new,
+               284 old, rhythm in 63          71 old, rhythm in 62
+   40 cycles   27 late, first group 268 new,  0 late, first group 459 new,
+               212 old, rhythm in 58          21 old, rhythm in 47
+   =========== ============================== ==============================
+
+Every run had 0 stability violations. From ``make eco2-handshake-around``::
+
+    loadaround, core reset 8: loadaround: 480 cases, 0 late loads, first group: 381 new, 99 old, stability: 21606 captures, 0 violations, BENCH PASS
+    rhythm: 29 of 480 cases
+    loadaround, core reset 20: loadaround: 480 cases, 0 late loads, first group: 409 new, 71 old, stability: 23453 captures, 0 violations, BENCH PASS
+    rhythm: 62 of 480 cases
+    loadaround, core reset 40: loadaround: 480 cases, 0 late loads, first group: 459 new, 21 old, stability: 22614 captures, 0 violations, BENCH PASS
+    rhythm: 47 of 480 cases
+
+From ``make eco-handshake-around ECO_HANDSHAKE_RTL=eco``::
+
+    loadaround, core reset 8: loadaround: 480 cases, 21 late loads, first group: 160 new, 320 old, stability: 21772 captures, 0 violations, BENCH FAIL (21 errors)
+    loadaround, core reset 20: loadaround: 480 cases, 34 late loads, first group: 196 new, 284 old, stability: 23511 captures, 0 violations, BENCH FAIL (34 errors)
+    loadaround, core reset 40: loadaround: 480 cases, 27 late loads, first group: 268 new, 212 old, stability: 23228 captures, 0 violations, BENCH FAIL (27 errors)
+    ERROR 617403.130 ns cycle 907946: case 123 (lead 1, load 0.10 ring cycles after the core reset): load of the second programmed configuration late, second group 235 of 256 pixels differ, 0 off the configuration before it
+
+On release 1.3's RTL the second group of every late case runs on the
+configuration before the load, as the lost loads of the handshake runs do on
+that RTL. This is the late-load check seen to fail. The report target lists
+the cases and does not fail, as for the other runs on that RTL.
+
+On ECO 2's RTL no load is late. Most old first groups there have the load edge
+after the release (84, 57 and 12 at 8, 20 and 40 cycles), which is the normal
+latency of a load made while the first transfer is under way. The rest (15, 14
+and 9) have the load edge before the release, which is finding H1. The
+review's own sweep saw 16, 16 and 10 of those at these lengths. Every old
+first group matched the old configuration on all pixels, and no first group
+matched neither.
+
+An earlier version of the run went past the 2,000,000-cycle limit, and the
+target failed on the missing summary line (``FAIL, exit status 0, no summary
+or a simulator error``), so that check was also seen to fire.
+
+After the bench change, ``make eco2-handshake`` still gives the figures of the
+table Lost loads above with the same capture counts, ``make
+eco-handshake-stale ECO_HANDSHAKE_RTL=eco`` still loses offsets 1 and 2, and
+``make eco2-fetch-reset`` still gives 118 offsets, 76 on the defaults, 42
+programmed and 0 failed.
+
+The commands, in this order::
+
+    make eco2-handshake-around
+    make eco-handshake-around ECO_HANDSHAKE_RTL=eco
+
+Not checked by this run:
+
+- Reset lengths other than 8, 20 and 40 cycles, and a ``ring_clk`` phase
+  against ``clk_core`` other than the bench's fixed one.
+- Whether an old first group is allowed case by case. The run accepts the old
+  configuration for every first group, including loads more than one ring
+  cycle before the reset, where the interface allows only the new one. On
+  ECO 2's RTL the earliest load with an old first group was 0.64 ring cycles
+  before the reset, but the run does not fail on such a case.
+- Loads made while the shadow is not valid, so the defaults as the first
+  group's configuration do not occur here.
+- The rhythm count is not compared with the review's runs of 400 ring cycles,
+  and only 20 edges are watched.
+- Gate-level runs, the four-state simulator and test mode.

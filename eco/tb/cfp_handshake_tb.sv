@@ -13,6 +13,10 @@ module cfp_handshake_tb;
   localparam int LOADED_PIXELS = 256;          // pixels of lane 0 checked after a fetch reset
   localparam int PHASES = 240;                 // clk_core steps after the fetch, eight ring cycles
   localparam int STALE_OFFSETS = 177;          // clk_core steps after a load, one round trip
+  localparam int AROUND_EDGES = 2;             // load edges up to two ring cycles either side of the core reset
+  localparam int AROUND_STEPS = 16;            // core reset steps within a ring cycle
+  localparam int AROUND_LEADS = 6;             // ring edges from the fetch to the shift, one round trip
+  localparam int RHYTHM_EDGES = 20;
   localparam int CORE_MIN_CYCLES = 8;
   localparam int CORE_RESET_RING_CYCLES = 4;
   localparam int RING_MIN_CYCLES = 4;
@@ -22,6 +26,7 @@ module cfp_handshake_tb;
   localparam real RING_PERIOD_NS = 20.0;
   localparam longint WATCHDOG_CYCLES = 5000;
   localparam longint MAX_CYCLES = 2000000;
+  localparam longint AROUND_MAX_CYCLES = 5000000; // loadaround, 480 cases of about 7,500 cycles
   localparam int PRINTED_ERRORS = 60;
 
   // Entries of the reset case's vectors, all with ensembles of eight. The fetchreset vectors hold
@@ -31,6 +36,8 @@ module cfp_handshake_tb;
   localparam int SECOND_ENTRY = 7;
   localparam int FETCH_FIRST_ENTRY = 0;
   localparam int FETCH_SECOND_ENTRY = 1;
+  localparam int AROUND_FIRST_ENTRY = 0;
+  localparam int AROUND_SECOND_ENTRY = 1;
   localparam logic [58:0] DEFAULT_SEGMENT = {8'd192, 10'd96, 8'd64, 10'd64, 12'd1024, 6'd16, 5'd8};
 
   // schedule word, as model/gen_cases.py writes it
@@ -142,6 +149,8 @@ module cfp_handshake_tb;
   bit           live = 1'b0;                   // power-up reset has acted
   longint       last_progress = 0;
   longint       core_release_cycle = 0;
+  realtime      core_down_ns = 0;
+  realtime      core_up_ns = 0;
   int           reset_cycles = 0;
   int           held_entry = DEFAULT_ENTRY;    // configuration in the shadow
 
@@ -174,6 +183,13 @@ module cfp_handshake_tb;
   int           offsets_failed = 0;
   string        outcome_runs = "";
   string        failed_offsets = "";
+
+  int           cases_checked = 0;
+  int           late_loads = 0;
+  int           first_new = 0;
+  int           first_old = 0;
+  int           rhythm_cases = 0;
+  string        late_cases = "";
 
   // REPORTING
   task automatic finish_run();
@@ -215,7 +231,8 @@ module cfp_handshake_tb;
         stray_output = 1'b1;
       end else begin
         if (out_data !== out_mem[plan_entry[plan_index] * PIXELS + plan_pixel]) begin
-          if (plan_mismatches[plan_index] == 0 && errors < PRINTED_ERRORS && test_name != "fetchreset")
+          if (plan_mismatches[plan_index] == 0 && errors < PRINTED_ERRORS && test_name != "fetchreset"
+              && !(test_name == "loadaround" && plan_index == 0))
             $display("  group on %s: lane %0d pixel %0d out_data %05x, expected %05x",
                      entry_name(plan_entry[plan_index]), plan_pixel / 256, plan_pixel % 256, out_data,
                      out_mem[plan_entry[plan_index] * PIXELS + plan_pixel]);
@@ -303,8 +320,9 @@ module cfp_handshake_tb;
         if (change_ns > window_start_ns) begin
           unstable_captures++;
           fail($sformatf("stability: %s %0d: %s at %0.3f ns, %0.3f ns from the sample edge (window %0.3f to %0.3f ns)",
-                         test_name == "handshake" ? "phase" : "offset",
-                         test_name == "fetchreset" ? offsets_checked : phases_checked, change_note, change_ns,
+                         test_name == "handshake" ? "phase" : test_name == "loadaround" ? "case" : "offset",
+                         test_name == "fetchreset" ? offsets_checked
+                         : test_name == "loadaround" ? cases_checked : phases_checked, change_note, change_ns,
                          change_ns - sample_ns, window_start_ns, $realtime));
         end
       end
@@ -324,7 +342,7 @@ module cfp_handshake_tb;
                hb_valid, hb_ready, core_rst_n, ring_rst_n);
       finish_run();
     end
-    if (cycle > MAX_CYCLES) begin
+    if (cycle > (test_name == "loadaround" ? AROUND_MAX_CYCLES : MAX_CYCLES)) begin
       fail("watchdog: run too long");
       finish_run();
     end
@@ -429,6 +447,7 @@ module cfp_handshake_tb;
   // RESETS
   task automatic core_down();
     core_rst_n = 1'b0;
+    core_down_ns = $realtime;
     plan_count = 0;
     plan_index = 0;
     plan_pixel = 0;
@@ -439,6 +458,7 @@ module cfp_handshake_tb;
   task automatic core_up();
     core_rst_n = 1'b1;
     core_release_cycle = cycle;
+    core_up_ns = $realtime;
     last_progress = cycle;
     fetch_seen = 1'b0;
     fetch_in_ring_reset = 1'b0;
@@ -636,11 +656,113 @@ module cfp_handshake_tb;
     end
   endtask
 
+  // LOADS AROUND A CORE RESET
+  // The load edge falls edge_offset ring cycles from the core reset's assertion, moved by step
+  // sixteenths of a ring cycle from half a cycle before to half a cycle after. The shift starts
+  // lead ring edges after an anchored fetch, which sets where the handshake's round trip stands at
+  // the load. The first group after the reset may run on either configuration. The second starts
+  // at least eight ring cycles after the later of the load edge and the release, and must run on
+  // the load.
+  task automatic load_around_case(input int lead, input int edge_offset, input int step);
+    int next_entry = other_entry(held_entry);
+    realtime load_ns;
+    realtime reset_delay_ns;
+    realtime ready_ns;
+    int first_mismatches;
+    int first_alt_mismatches;
+    int second_mismatches;
+    int second_alt_mismatches;
+    string label;
+    string first_outcome;
+    bit ack_before;
+    int ack_highs;
+    int ack_pairs;
+
+    // The segment shifts on every edge without ring_load, so the load follows the shift at once
+    // and the core reset is timed from the start of the shift.
+    anchored_core_reset();
+    wait_fetch();
+    repeat (lead + 1) @(negedge ring_clk);
+    reset_delay_ns = (SEGMENT_BITS + 1 - edge_offset) * RING_PERIOD_NS - step * RING_PERIOD_NS / AROUND_STEPS;
+    fork
+      begin
+        ring_shift(next_entry);
+        ring_load = 1'b1;
+        @(posedge ring_clk);
+        load_ns = $realtime;
+        @(negedge ring_clk);
+        ring_load = 1'b0;
+      end
+      begin
+        #(reset_delay_ns);
+        core_reset(core_reset_cycles);
+        send_group(next_entry);
+      end
+    join
+
+    ready_ns = (load_ns > core_up_ns ? load_ns : core_up_ns) + TRANSFER_RING_CYCLES * RING_PERIOD_NS;
+    while ($realtime < ready_ns)
+      @(negedge clk_core);
+    send_group(next_entry);
+    wait_pixels(1, LOADED_PIXELS);
+    first_mismatches = plan_mismatches[0];
+    first_alt_mismatches = plan_alt_mismatches[0];
+    second_mismatches = plan_mismatches[1];
+    second_alt_mismatches = plan_alt_mismatches[1];
+
+    // Two-edge rhythm, read well after the reset
+    ack_highs = 0;
+    ack_pairs = 0;
+`ifdef CFP_PROBES
+    ack_before = 1'b0;
+    repeat (RHYTHM_EDGES) begin
+      @(negedge ring_clk);
+      if (dut.u_cfg_ring.ack === 1'b1) begin
+        ack_highs++;
+        if (ack_before)
+          ack_pairs++;
+      end
+      ack_before = dut.u_cfg_ring.ack === 1'b1;
+    end
+    if (ack_highs > 0 && ack_pairs == 0)
+      rhythm_cases++;
+`endif
+
+    held_entry = next_entry;
+    cases_checked++;
+    label = $sformatf("case %0d (lead %0d, load %0.2f ring cycles after the core reset)", cases_checked, lead,
+                      (load_ns - core_down_ns) / RING_PERIOD_NS);
+    if (first_mismatches == 0)
+      first_outcome = "new";
+    else if (first_alt_mismatches == 0)
+      first_outcome = "old";
+    else
+      first_outcome = "neither";
+
+    if (first_outcome == "new")
+      first_new++;
+    else if (first_outcome == "old")
+      first_old++;
+    else
+      fail($sformatf("%s: first group %0d of %0d pixels off the load and %0d off the configuration before it",
+                     label, first_mismatches, PIXELS, first_alt_mismatches));
+
+    if (second_mismatches != 0) begin
+      late_loads++;
+      late_cases = {late_cases, $sformatf(" %0d", cases_checked)};
+      fail($sformatf("%s: load of %s late, second group %0d of %0d pixels differ, %0d off the configuration before it",
+                     label, entry_name(next_entry), second_mismatches, LOADED_PIXELS, second_alt_mismatches));
+    end else begin
+      $display("%s: first group on the %s configuration, load applied", label, first_outcome);
+    end
+  endtask
+
   // MAIN
   initial begin : main
     automatic string folder = "tests/cases/";
     automatic string case_folder = "tests/cases/";
     automatic bit fetch_run;
+    automatic bit around_run;
     automatic int offsets;
     automatic string outcome;
     automatic string last_outcome = "";
@@ -650,14 +772,20 @@ module cfp_handshake_tb;
     void'($value$plusargs("core_reset=%d", core_reset_cycles));
     void'($value$plusargs("cases=%s", case_folder));
     fetch_run = test_name == "fetchreset";
+    around_run = test_name == "loadaround";
     if (fetch_run) begin
       first_entry = FETCH_FIRST_ENTRY;
       second_entry = FETCH_SECOND_ENTRY;
+    end else if (around_run) begin
+      first_entry = AROUND_FIRST_ENTRY;
+      second_entry = AROUND_SECOND_ENTRY;
     end
     $readmemh({folder, "iq_pool.hex"}, iq_pool);
-    $readmemh({case_folder, fetch_run ? "fetchreset" : "reset", "_sched.hex"}, schedule_words);
+    $readmemh({case_folder, fetch_run ? "fetchreset" : around_run ? "loadaround" : "reset", "_sched.hex"},
+              schedule_words);
     entry_count = int'(schedule_words[0]);
-    if (!(fetch_run || ((test_name == "handshake" || test_name == "staleack") && core_reset_cycles >= CORE_MIN_CYCLES))
+    if (!(fetch_run || ((test_name == "handshake" || test_name == "staleack" || around_run)
+                        && core_reset_cycles >= CORE_MIN_CYCLES))
         || entry_count <= second_entry || entry_count > MAX_ENTRIES) begin
       fail($sformatf("no run '%s' with core reset %0d, or no schedule in %s", test_name, core_reset_cycles,
                      case_folder));
@@ -670,12 +798,18 @@ module cfp_handshake_tb;
       $readmemh({case_folder, "fetchreset_hist.hex"}, hist_mem, 0, entry_count * PIXELS - 1);
       $readmemh({case_folder, "fetchreset_out.hex"}, out_mem, 0, entry_count * PIXELS - 1);
       $readmemh({case_folder, "fetchreset_alt.hex"}, alt_mem, 0, entry_count * PIXELS - 1);
+    end else if (around_run) begin
+      $readmemh({case_folder, "loadaround_hist.hex"}, hist_mem, 0, entry_count * PIXELS - 1);
+      $readmemh({case_folder, "loadaround_out.hex"}, out_mem, 0, entry_count * PIXELS - 1);
+      $readmemh({case_folder, "loadaround_alt.hex"}, alt_mem, 0, entry_count * PIXELS - 1);
     end else begin
       $readmemh({case_folder, "reset_hist.hex"}, hist_mem, 0, entry_count * PIXELS - 1);
       $readmemh({case_folder, "reset_out.hex"}, out_mem, 0, entry_count * PIXELS - 1);
     end
 
-    if ((!fetch_run && schedule[DEFAULT_ENTRY].cfg !== DEFAULT_SEGMENT)
+    if ((!fetch_run && !around_run && schedule[DEFAULT_ENTRY].cfg !== DEFAULT_SEGMENT)
+        || (around_run && schedule[first_entry].alt !== schedule[second_entry].cfg)
+        || (around_run && schedule[second_entry].alt !== schedule[first_entry].cfg)
         || (fetch_run && schedule[first_entry].alt !== DEFAULT_SEGMENT)
         || (fetch_run && schedule[second_entry].alt !== DEFAULT_SEGMENT)
         || schedule[first_entry].cfg === DEFAULT_SEGMENT || schedule[second_entry].cfg === DEFAULT_SEGMENT
@@ -691,6 +825,10 @@ module cfp_handshake_tb;
     if (fetch_run)
       $display("test %s: ring reset 0 to %0d cycles after the release of a %0d ring cycle core reset",
                test_name, offsets - 1, CORE_RESET_RING_CYCLES);
+    else if (around_run)
+      $display("test %s: core reset of %0d cycles (%0.2f ring cycles), load edges %0d to %0d ring cycles from it at %0d steps, %0d leads",
+               test_name, core_reset_cycles, core_reset_cycles * period_ns / RING_PERIOD_NS, -AROUND_EDGES,
+               AROUND_EDGES, AROUND_STEPS, AROUND_LEADS);
     else if (test_name == "staleack")
       $display("test %s: core reset of %0d cycles 0 to %0d cycles after a load under the acknowledge",
                test_name, core_reset_cycles, STALE_OFFSETS - 1);
@@ -729,6 +867,23 @@ module cfp_handshake_tb;
         $display("failed:%s", failed_offsets);
       $display("fetch reset: %0d offsets, %0d on the defaults, %0d programmed, %0d failed", offsets_checked,
                on_defaults, on_programmed, offsets_failed);
+      finish_run();
+      disable main;
+    end
+
+    // LOADS AROUND A CORE RESET
+    if (around_run) begin
+      for (int lead = 0; lead < AROUND_LEADS; lead++)
+        for (int edge_offset = -AROUND_EDGES; edge_offset <= AROUND_EDGES; edge_offset++)
+          for (int step = 0; step < AROUND_STEPS; step++)
+            load_around_case(lead, edge_offset, step);
+      $display("loadaround: %0d cases, %0d late loads, first group: %0d new, %0d old", cases_checked, late_loads,
+               first_new, first_old);
+      if (late_cases != "")
+        $display("late:%s", late_cases);
+`ifdef CFP_PROBES
+      $display("rhythm: %0d of %0d cases", rhythm_cases, cases_checked);
+`endif
       finish_run();
       disable main;
     end
