@@ -299,7 +299,7 @@ what the planned runs could see.
      - A core reset of 8 cycles lands in WAIT_ACK just after the ring has sampled the request, and a ``ring_load`` falls inside the reset. The acknowledge of the old request is still in the ring's synchronizer when the core raises its new request, so the first transfer completes on it and takes the shadow held before the load. The load reaches the core with the second transfer, within eight ring cycles, but the first group after the reset runs on the older value (or the defaults). The review's sweep saw 16, 16, 10 and 2 such loads at 8, 20, 40 and 58 cycles on ECO 2, against 144, 147, 141 and 135 on release 1.3.
      - low
      - The interface now says so (section Resets, table Reset order, row C alone, and section Collisions and order, row ``ring_load`` while the core is in reset). Removing it would need a new flop to tell a fresh acknowledge from a stale one.
-     - by reasoning and the review's own sweep only; the project's handshake runs send the group eight ring cycles after the load, so none checks the first group after such a reset
+     - ``make eco2-handshake-around`` (run record *ECO 2, configuration handshake after a core reset*): loads at ring edges around the reset, 480 cases a length, no late load; the first group runs on the older value in 15, 14 and 9 cases with the load before the release, at 8, 20 and 40 cycles. The run accepts either value for every first group, so it would not fail on an older first group where the interface asks for the new one
    * - H2
      - The shadow-stability assertion can only fire on the ring half of the change alone if a value is staged when a stale acknowledge rises. With every load after the reset, the review's check never fired in 540 cases.
      - medium
@@ -339,12 +339,12 @@ what the planned runs could see.
      - The two-edge rhythm forms after core resets up to about 44 cycles and persists until a ring reset or a core reset of 58 cycles or more. Every load is taken whole and in order; the shadow loads only on edges at which the acknowledge falls.
      - none
      - None needed. The interface states the clock rule that the rhythm relies on (H4).
-     - by reasoning and the review's 400-ring-cycle runs; the project's bench does not trace the rhythm
+     - by reasoning and the review's 400-ring-cycle runs; ``make eco2-handshake-around`` counts it left running 20 ring edges after the second group in 29, 62 and 47 of 480 cases, with every load taken
    * - H10
      - A ``ring_load`` at each ring edge around a core reset, at the six lengths: every load reached the pending copy within eight ring cycles of the later of its edge and the core's release. The only effect is H1.
      - none
      - None needed.
-     - review's sweep; ``make eco2-handshake`` for loads after the reset
+     - review's sweep; ``make eco2-handshake-around`` (no late load in 480 cases a length) and ``make eco2-handshake`` for loads after the reset
    * - H11
      - Ring reset around a core reset and both resets in either order and overlap, at the minimum lengths and longer, over 30,000 cases: every outcome as table Reset order gives.
      - none
