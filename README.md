@@ -36,7 +36,8 @@ configurations and every own check on the ECO 2 layout) passed at commit
 `c37ad48`; the commits from there to `61dc3fd` change only records, notes,
 the cone report target and the CI target's count of its steps. `make views`
 and `signoff run signoff/cfp_eco2.toml --release` passed at `61dc3fd`. Later
-commits add records and notes only.
+commits add records, notes and one bench run that sign-off does not make
+(`make eco2-handshake-around`).
 
 Release 1.4 fixes the configuration handshake after a short core reset. Up to
 release 1.3 a core reset of under about two `ring_clk` cycles could leave
@@ -136,10 +137,16 @@ Open or limited:
   can complete on the acknowledge of a request made before the reset, so a
   `ring_load` in the ring cycle before the reset or during it reaches only the
   second transfer, and the first group runs on the older value (design review
-  H1). No load is lost. The project's benches do not check that first group.
+  H1). No load is late: `make eco2-handshake-around` puts loads at ring edges
+  around resets of 8, 20 and 40 cycles, 480 cases a length, and finds none
+  later than eight ring cycles (release 1.3's RTL: 21, 34 and 27). It accepts
+  either value for every first group, so it would not catch an older first
+  group where the interface asks for the new one. It is not part of
+  `make signoff`.
 - After such a reset the handshake can keep a two-ring-cycle rhythm until a
-  ring reset or a core reset of about 58 cycles or more; loads are taken
-  whole and in order, but no project bench traces it (H9).
+  ring reset or a core reset of about 58 cycles or more. Loads are taken
+  whole and in order; the same run counts the rhythm still running in 29 to
+  62 of its 480 cases a length (H9).
 - The shadow-stability assertion reads the RTL's hierarchy and is built only
   by make. Sign-off builds its mutant benches on a flattened netlist without
   it, so a mutant that removes the core's wait for a low acknowledge would
@@ -185,6 +192,7 @@ Open or limited:
 | `make eco-handshake`, `make eco-fetch-reset` | on ECO 1's RTL, a load after a core reset of four ring cycles, and a ring reset during the first fetch after a core reset, each at every phase |
 | `make eco-handshake-lengths`, `make eco-handshake-stale` | the handshake runs at six core reset lengths and the stale-acknowledge run, lost loads reported, on the RTL that `ECO_HANDSHAKE_RTL` selects |
 | `make eco2-final` | ECO 2 on the routed database of release 1.3, in the same steps as ECO 1 |
+| `make eco2-handshake-around`, `make eco-handshake-around` | loads at ring edges around a core reset of 8, 20 and 40 cycles, on ECO 2's RTL (must pass) or on the RTL that `ECO_HANDSHAKE_RTL` selects (late loads reported) |
 | `make eco2-handshake`, `make eco2-fetch-reset` | on ECO 2's RTL, the handshake runs at 8, 20, 40, 58, 80 and 118 cycles and the stale-acknowledge run, each failing on a lost load or a stability miss, and the fetch-reset run |
 | `make eco2-bench`, `make eco2-bench-random`, `make eco2-bench-unknown` | the release and reset-order runs on ECO 2's RTL from zeros, 16 random starts and unknown values |
 | `make eco2-checks` | every own check on the ECO 2 layout and RTL, with the five ECO 2 bench targets above |
