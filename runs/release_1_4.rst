@@ -147,6 +147,12 @@ synthesized one from reset (``EQUIVALENT (exit 0)``). The difference steps
 inside the two ECO stages end ``NOT-EQUIVALENT (exit 1)``, the answer that
 they expect.
 
+The loads-around-reset run came after this CI run and changes the handshake
+bench, which sign-off builds as an extra bench. On commit ``03ddf3b``,
+``signoff run signoff/cfp_eco2.toml --only lock,design,bench,mutants`` (CI's
+ECO 2 function step) passed again with the same mutant figures (29 of 30, 20
+of 20, survivor 21), in 6.5 minutes at 12 jobs. CI itself was not run again.
+
 Deliverables
 ------------
 
