@@ -151,7 +151,9 @@ The loads-around-reset run came after this CI run and changes the handshake
 bench, which sign-off builds as an extra bench. On commit ``03ddf3b``,
 ``signoff run signoff/cfp_eco2.toml --only lock,design,bench,mutants`` (CI's
 ECO 2 function step) passed again with the same mutant figures (29 of 30, 20
-of 20, survivor 21), in 6.5 minutes at 12 jobs. CI itself was not run again.
+of 20, survivor 21), in 6.5 minutes at 12 jobs. ``.ci/run`` on a fresh clone
+of commit ``ce4927a``, with an empty ``HOME`` on an idle machine, then printed
+``10 passed, 0 failed`` in 1,219 s.
 
 Deliverables
 ------------

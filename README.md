@@ -121,8 +121,9 @@ macros, routing, DRC, LVS, frozen and goals. `signoff/pending` is empty, and
 checks (latency, clock-gate windows, four-state reset, stage fill, Vt, M7,
 fanout, scan shift, floorplan) and ECO 2's bench runs pass on the ECO 2
 layout and RTL. CI (`.ci/run`, which calls `make ci`) passed 10 of 10 steps in
-1,368 s on a fresh clone with an empty `HOME` on an idle machine; beside the
-closing run it took 1,810 s, over its 30-minute limit.
+1,368 s on a fresh clone of `3b9cfae` and in 1,219 s on one of `ce4927a`,
+each with an empty `HOME` on an idle machine; beside the closing run it took
+1,810 s, over its 30-minute limit.
 
 Open or limited:
 
