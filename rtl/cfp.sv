@@ -28,9 +28,7 @@ module cfp #(
   logic core_rst_sync_n;
   logic core_port_enable;  // synchronizer output, ahead of the test bypass
   logic ring_rst_sync_n;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic ring_synced_n;     // the ring ports need no forcing
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic ring_synced_n;     // synchronizer output, ahead of the test bypass
 
   cfp_reset_sync u_core_reset_sync (
     .clk       (clk_core),
@@ -54,6 +52,7 @@ module cfp #(
   logic [1:0]  status;
   logic [58:0] shadow;
   logic        shadow_valid;
+  logic        shadow_valid_core;
   logic        cfg_ready;
   logic        first_held;
   logic [4:0]  ens_len;
@@ -79,6 +78,13 @@ module cfp #(
     .shadow_valid (shadow_valid),
     .ack          (ack)
   );
+
+  // The ring's registers clear only on the second ring_clk edge of a ring
+  // reset, but the synchronizer output falls at once. Masking the valid flag
+  // with it keeps a core that leaves reset in between from taking the old
+  // shadow. The mask is open in test mode, where the reset bypasses the
+  // synchronizer, so that the core's sample depends on scan registers alone.
+  assign shadow_valid_core = shadow_valid & (ring_synced_n | test_mode);
 
   // INPUT AND BANKS
   logic                iq_ready_q;
@@ -162,7 +168,7 @@ module cfp #(
     .scan_en       (scan_en),
     .ack           (ack),
     .shadow        (shadow),
-    .shadow_valid  (shadow_valid),
+    .shadow_valid  (shadow_valid_core),
     .first_held    (first_held),
     .grp_start     (grp_start),
     .grp_end       (grp_end),

@@ -92,10 +92,14 @@ module cfp_cfg_core (
       cfg_ready <= 1'b0;
     end else begin
       case (state)
+        // After a core reset the acknowledge of an earlier request can
+        // still be high, so a new request waits for it to fall.
         IDLE: begin
-          req <= 1'b1;
           status <= {mismatch_flag, underrun_flag};
-          state <= WAIT_ACK;
+          if (!ack_sync) begin
+            req <= 1'b1;
+            state <= WAIT_ACK;
+          end
         end
         WAIT_ACK: begin
           if (ack_sync) begin

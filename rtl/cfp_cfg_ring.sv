@@ -82,7 +82,12 @@ module cfp_cfg_ring (
   end
 
   // SHADOW
-  assign shadow_load = staged & ~req_sync & ~ack & rst_n;
+  // The shadow loads on any edge that follows one with the request low. The
+  // core samples it within a few clk_core cycles of a rising acknowledge,
+  // and the shadow changes no earlier than one ring_clk cycle after that
+  // rise. The acknowledge is left out because a short core reset can leave
+  // request and acknowledge high on alternate edges.
+  assign shadow_load = staged & ~req_sync & rst_n;
 
   // The shadow has no reset and its gate enable leaves out the reset on
   // purpose. A ring reset must keep the last configuration, which the core

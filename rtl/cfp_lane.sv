@@ -418,8 +418,20 @@ module cfp_lane (
   );
 
   // One access per bank and cycle
+  // The registers keep their power-up values until the first edge in reset,
+  // so the check starts after it. Only the assertions read reset_seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & reset_seen) begin
       for (int b = 0; b < 3; b++) begin
         assert (!(rd_hit[b] & wr_hit[b]));
         assert (!(rd_hit[b] & drain_hit[b]));
