@@ -6,16 +6,17 @@ The cfp block is hardened flat on ASAP7, with its 18 SRAMs (fakeram
 ``fakeram_256x128``) inside, and is placed at the top as one macro clocked by
 ``clk_core`` at 680 ps and ``ring_clk`` at 20 ns. The SoC holds two copies,
 one for each half of the probe aperture. Its ports and their edges are given
-in *cfp interface*, section Ports. Every figure in this note comes from the
-layout of release 1.4 and from the views that ``make views`` builds from it,
-unless it names another release. Release 1.4 is functional ECO 2 on the
-layout of release 1.3, which is functional ECO 1 on the closing layout of
-release 1.2 (commit ``d5f3e21``). Against release 1.2 the layout holds eight
-new cells and lacks seven of the released ones, all in the configuration
-path. The LEF equals
-release 1.2's, the two hand-off SDC files equal release 1.3's but for their
-first comment, and the Liberty models differ from release 1.3's by at most
-5.7 ps, in the arcs of ``ring_load``, whose cone ECO 2 changed.
+in *cfp interface*, section Ports.
+
+Release 2.0 is laid out anew with the outline, pins, SRAM places and power
+grid of release 1.2, so the abstract's size, pins and M7 openings are release
+1.2's. Figures that rest on a routed layout, such as clock arrivals, scan
+chain lengths, power and drop and the timing models against sign-off, come
+from the layout of release 1.4 and the views built from it, and the text names
+that release wherever one appears. Release 1.4's layout is release 1.2's
+closing layout (commit ``d5f3e21``) with the cells and wires of the two
+functional ECOs in the configuration path. Its LEF equals release 1.2's
+(release 2.0 figure pending).
 
 Clocks and resets
 =================
@@ -119,9 +120,10 @@ They are bounded inside the block to one ``clk_core`` period.
 The hand-off constraints write each budget as a plain number against its
 clock, with the reference added (inputs) or taken off (outputs). The numbers
 come from the routed layout at each build and are listed in the header of
-both files. For the closing layout they are:
+both files. For the layout of release 1.4 they are as follows
+(release 2.0 figure pending):
 
-.. table:: References (ps)
+.. table:: References (ps), release 1.4
 
    ========== ===================== ======================
    clock      ``-max``: late, SS    ``-min``: early, FF
@@ -139,8 +141,9 @@ two references (166 ps on clk_core, 85 ps on ring_clk). Their ``-max`` delay
 is raised to their ``-min`` delay, which only makes their setup tighter.
 
 Sign-off's own constraints count the same budgets from a reference register
-of each clock and corner. On the closing layout the arrivals of those
-registers lie within 1.2 ps of the references above.
+of each clock and corner. On release 1.4's layout the arrivals of those
+registers lie within 1.2 ps of the references above
+(release 2.0 figure pending).
 
 Clock tree
 ==========
@@ -150,9 +153,11 @@ layout, for each mode and corner, in ``clocks_MODE_CORNER.tsv`` of the views.
 A register's arrival is the midpoint between its early and late arrival, and
 the skew is the spread of those midpoints. The SRAMs and the clock gates are
 counted apart. The shift mode gives exactly the same arrivals as the
-functional mode at both corners, so one table serves both.
+functional mode at both corners, so one table serves both. The figures are
+those of release 1.4's layout, whose clock tree is release 1.2's
+(release 2.0 figure pending).
 
-.. table:: Clock arrival at the registers (ps, functional and shift mode)
+.. table:: Clock arrival at the registers (ps, functional and shift mode, release 1.4)
 
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
    clock      corner registers early mean late mean  mean   min    max    skew  SRAM clock pins
@@ -164,9 +169,10 @@ functional mode at both corners, so one table serves both.
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
 
 The arrivals count from the ideal edge ahead of the port's driving cell
-(``BUFx2_ASAP7_75t_R`` in the constraints). The driving cell and the port's
-wire take 7.5 to 10.3 ps of it at SS and 4.2 to 5.5 ps at FF on ``clk_core``,
-and 6.0 to 7.4 ps at SS and 3.0 to 3.7 ps at FF on ``ring_clk``. The top
+(``BUFx2_ASAP7_75t_R`` in the constraints). On release 1.4's layout the
+driving cell and the port's wire take 7.5 to 10.3 ps of it at SS and 4.2 to
+5.5 ps at FF on ``clk_core``, and 6.0 to 7.4 ps at SS and 3.0 to 3.7 ps at FF
+on ``ring_clk``. The top
 replaces them with its own. The SRAM clock pins rest on the SRAM's
 typical-only model, so their figures are estimates.
 
@@ -176,11 +182,12 @@ SRAM clock gates
 Each SRAM is clocked through a clock gate of its own (``ICGx8DC``, about
 3 um from its clock pin), enabled by the bank's chip enable, so an SRAM sees
 a clock edge only in the cycles in which it is read, written or drained. The
-gates are fed from the block's tree, and the SRAM clock pins arrive 21 to
-51 ps ahead of their lane's registers at SS and 12 to 34 ps at FF. They
-are the early end of the clock tree in the timing models. Nothing at the top
-depends on the gating: the top sees the same ports, clock pin and budgets
-as before, and every gate is open in shift mode.
+gates are fed from the block's tree. On release 1.4's layout the SRAM clock
+pins arrive 21 to 51 ps ahead of their lane's registers at SS and 12 to 34 ps
+at FF (release 2.0 figure pending). They are the early end of the clock tree
+in the timing models. Nothing at the top depends on the gating. The top sees
+the same ports, clock pin and budgets as without it, and every gate is open in
+shift mode.
 
 Timing the two copies at the top
 --------------------------------
@@ -207,7 +214,7 @@ chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the south edge. No
 chain crosses between the clocks. Every flop is on a chain except the four
 flops of the two reset synchronizers.
 
-.. table:: Scan chains
+.. table:: Scan chains (release 1.4)
 
    ====================== ========== =================================== ======
    chains                 clock      ports                               flops
@@ -218,7 +225,8 @@ flops of the two reset synchronizers.
    16                     ring_clk   ``scan_in[16]``, ``scan_out[16]``   203
    ====================== ========== =================================== ======
 
-The 17 chains hold 20,155 flops, and a full load takes 1,248 shift cycles.
+On release 1.4 the 17 chains hold 20,155 flops, and a full load takes 1,248
+shift cycles (release 2.0 figure pending).
 Every clock gate, the SRAM gates included, is open while ``scan_en`` is high. In
 shift mode every port except the clocks and resets has a ``-max`` budget of
 3000 ps and a ``-min`` budget of 0. ``scan_in[16]``, ``scan_out[16]`` and the
@@ -288,13 +296,13 @@ each VSS strap 2.5 um from a VDD strap. The static drop was analysed with the
 chip's bumps modelled as 16 um pads at a 50 um pitch for each rail, fed as
 points across each pad on those straps (684 points on VDD, 768 on VSS).
 
-On the bench workload at the typical corner the block draws 149.9 mW,
+On the bench workload at the typical corner release 1.4 draws 149.9 mW,
 including the allowance of 2.0 mW for each SRAM (183.8 mW before the SRAM
 clock gates of release 1.2). At that power the worst static drop is 1.48%
-(10.4 mV) on VDD and 1.64% (11.5 mV) on VSS of the 0.7 V supply. The top's
-own drop adds to the block's, so the 3% limit (21 mV) covers both levels
-together, and the top may add at most 1.52% (10.6 mV) on VDD and 1.36%
-(9.5 mV) on VSS at the block's straps. The power
+(10.4 mV) on VDD and 1.64% (11.5 mV) on VSS of the 0.7 V supply
+(release 2.0 figure pending). The top's own drop adds to the block's, so the
+3% limit (21 mV) covers both levels together, and the top may add at most
+1.52% (10.6 mV) on VDD and 1.36% (9.5 mV) on VSS at the block's straps. The power
 and the drop are estimates, because the SRAM model is typical only.
 
 Views
@@ -364,9 +372,10 @@ register.
 We allow 15 ps on any figure and 2 ps on the median difference. The views'
 parasitics are sign-off's extraction of the same layout (OpenROAD's, with the
 platform's rules and via resistances), so what is left is the model's own
-abstraction. Each model gives 477 figures.
+abstraction. Each model gives 477 figures. The differences below are those
+of release 1.4's views (release 2.0 figure pending).
 
-.. table:: Models against sign-off (ps)
+.. table:: Models against sign-off (ps), release 1.4
 
    ====== ================== ================= ===============================
    corner largest difference median difference largest outside the IQ inputs
@@ -385,8 +394,8 @@ figure alike, or a derate left out or taken twice (5% of a 500 ps arc).
 
 A figure whose worst path in sign-off starts or ends at an SRAM rests on its
 typical-only model and is marked as an estimate. None of the port figures of
-the closing layout does. A figure that sign-off does not give is listed as
-not judged. On the closing layout this is the setup of ``ring_in`` at both
+release 1.4's layout does. A figure that sign-off does not give is listed as
+not judged. On release 1.4's layout this is the setup of ``ring_in`` at both
 corners, since no worst path of sign-off starts there. Its hold is judged.
 
 Notes on the timing models

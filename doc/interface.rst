@@ -102,11 +102,14 @@ shadow never changes while the ring sees a request. One round trip of the
 handshake takes about six ``ring_clk`` cycles, so a new value reaches the
 pending copy within eight ``ring_clk`` cycles of its ``ring_load``.
 
-The core takes the shadow within five ``clk_core`` cycles of a rising
-acknowledge, plus the 680 ps that the crossing's paths may take, and after a
-short core reset the shadow can change one ``ring_clk`` cycle after that rise.
-The ``ring_clk`` period must therefore stay well above that time, as it does at
-20 ns against 4.1 ns. The eight-cycle figure above rests on the same rule.
+After a core reset shorter than about two ``ring_clk`` cycles the handshake
+can run with a period of two ring cycles until a ring reset or a longer core
+reset. Every load is still taken whole and in order, but in that rhythm the
+shadow can change one ``ring_clk`` cycle after a rising acknowledge. The core
+takes the shadow within five ``clk_core`` cycles of the rise, plus the 680 ps
+that the crossing's paths may take. The ``ring_clk`` period must therefore
+stay well above that time, as it does at 20 ns against 4.1 ns. The
+eight-cycle figure above rests on the same rule.
 
 - The ensemble length of a group is the pending value at its first accepted
   beat.
@@ -194,12 +197,8 @@ The core sees the shadow-valid flag only while the output of the ring reset
 synchronizer's second stage is high. That output falls as soon as
 ``ring_rst_n`` is asserted, whereas the ring's registers clear only on the
 second or third ``ring_clk`` edge after the pin falls, so a core that leaves
-reset in between finds the shadow not valid.
-
-The core reset's minimum was 8 ``clk_core`` cycles up to release 1.2 and is so
-again from release 1.4. Release 1.3 also asked for 4 ``ring_clk`` cycles,
-because a shorter core reset could stop every later ``ring_load`` from
-reaching the core.
+reset in between finds the shadow not valid. In test mode the flag is not
+masked.
 
 Collisions and order
 ====================

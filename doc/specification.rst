@@ -276,24 +276,76 @@ Configuration
 The ring is a daisy chain of 69-bit segments shared with the SoC's other DSP
 blocks. A ``ring_load`` pulse copies the segment into a staging register. The
 core polls the shadow continuously under a level request and acknowledge, each
-through a two-flop synchronizer, and raises its request only while it sees the
-acknowledge low. The staged value enters the shadow on the first ``ring_clk``
-edge after one at which the ring sees the request low, so the shadow is frozen
-while the ring sees a request. Status travels the other way with the request.
-Up to release 1.3 the shadow was frozen while either the request or the
-acknowledge was high (section Functional ECO 2).
+through a two-flop synchronizer, and status travels the other way with the
+request. The two sides keep these rules:
+
+- In IDLE the core (``u_cfg_core``) updates ``status`` in every cycle, but
+  raises ``req`` and moves to WAIT_ACK only while the synchronized
+  acknowledge ``ack_sync`` is low. In normal operation the core enters IDLE
+  from WAIT_RELEASE only once ``ack_sync`` is low, so the rule costs no cycle.
+  After a core reset it keeps the core from taking an acknowledge that is
+  still high from a request raised before the reset.
+- The ring (``u_cfg_ring``) loads the staged value into the shadow, and sets
+  the shadow-valid flag, on the first ``ring_clk`` edge after one at which it
+  sees the request low (``shadow_load = staged & ~req_sync & rst_n``). The
+  same term enables the shadow's clock gate. The shadow is therefore frozen
+  while the ring sees a request.
+
+A core reset shorter than about two ``ring_clk`` cycles can leave request and
+acknowledge in a rhythm of two ring edges, each high on every other edge and
+never both low. The rhythm lasts until a ring reset or a core reset of about
+58 cycles or more (*Design review*, sixth round, finding H9). The load rule
+leaves out the acknowledge, so every other edge of the rhythm can load the
+shadow and no load is held back. Both rules are needed:
+
+- Without the core's wait, a core reset that falls while the ring holds an
+  acknowledge lets the core complete a new transfer on that acknowledge. The
+  ring has meanwhile seen the request low and may load the shadow on the edge
+  at which it drops the acknowledge, which can fall within a ``clk_core``
+  cycle of the core's sample. ``shadow_take`` and the pending copy could then
+  disagree, or the copy could mix two values.
+- If the load also required a low acknowledge, no edge of the rhythm would
+  qualify, and every later ``ring_load`` would be lost until a longer reset
+  (*Design review*, fifth round, finding E2).
+
+In the normal round trip the shadow is frozen from the ring edge that raises
+the acknowledge until the ring sees the request fall, which comes after the
+core's capture. In the two-edge rhythm the core can take an acknowledge while
+the ring already sees the request low. The edge that raised the acknowledge
+saw the request high, so the shadow and its valid flag can change one
+``ring_clk`` cycle (20 ns) after the acknowledge rises, and no sooner. The
+core samples the flag into ``shadow_take`` and the shadow into its pending
+copy within 4 to 5 ``clk_core`` cycles of that rise (two synchronizer edges,
+the WAIT_ACK exit and the CAPTURE edge, about 3.4 ns). Because the core
+requests only on a low acknowledge, the same bound holds for an acknowledge
+that arrives just after a core reset. The capture is therefore whole only
+while the ``ring_clk`` period exceeds five ``clk_core`` periods, plus the
+680 ps bound of the crossing paths, by a wide margin. At 20 ns about 16 ns
+remain. The condition is stated in *cfp interface*, section Transfer to the
+core. The timing constraints cannot express it, and the handshake bench checks
+it in zero-delay runs only (section Configuration handshake).
 
 The core sees the shadow-valid flag through a mask by the ring reset
-synchronizer's output, which falls as soon as ``ring_rst_n`` is asserted. The
-ring's own registers clear only on the second ``ring_clk`` edge after the pin
-falls, so without the mask a core leaving reset in between could finish a
-fetch on the old acknowledge and take the old shadow. The core samples the
-masked flag under the synchronized acknowledge into one register
+synchronizer's output, as ``shadow_valid & (ring_synced_n | test_mode)``. The
+synchronizer output falls as soon as ``ring_rst_n`` is asserted, whereas the
+ring's own registers clear only on the second or third ``ring_clk`` edge after
+the pin falls, so without the mask a core leaving reset in between could
+finish a fetch on the old acknowledge and take the old shadow. The core
+samples the masked flag under the synchronized acknowledge into one register
 (``shadow_take``), which decides every bit of the capture. A ring reset that
 falls inside that sample's window is a ring reset during a transfer, for
-which either value is a specified outcome. The mask came in with functional
-ECO 1 (section Functional ECO 1). In test mode it is open, and the ring reset
-reaches the flag through the ring domain's test bypass instead.
+which either value is a specified outcome.
+
+The mask works only if the ring reset reaches ``shadow_take`` well within
+2.7 ns, the time from a core release to the core's first sample. That path
+runs through the set arc of the synchronizer's second stage, which sign-off
+does not time. Timed with the set arcs enabled on release 1.4's layout it
+took 222.6 ps at SS (run record *ECO 2 on the release 1.3 layout*).
+
+In test mode the mask is open, so ``shadow_take`` depends on scan registers
+alone, and the ring reset still clears the flag through the ring domain's
+test bypass. Both stuck-at faults on the mask's synchronizer input are then
+untestable by scan. No ATPG is run.
 
 Configuration takes effect by group. The ensemble length is latched at a
 group's first sample. The back-end fields are captured at the same sample into
@@ -380,6 +432,34 @@ must pass both in Verilator, which sign-off uses, and in our simulator.
                   beats and the release of ``iq_ready`` after them
    ============== ===========================================================================
 
+Every release also makes the runs below on the RTL, in sign-off or in the
+build's own checks, and each must pass. Sign-off's gate-level runs repeat
+every run of the testbench on the synthesized and the routed netlist from
+three random starts and from all ones.
+
+.. table:: Further runs on the RTL
+
+   ========================== ================================================================
+   run                        must show
+   ========================== ================================================================
+   release bench              the twelve runs above from zeros
+   reset order                both runs of the reset-order bench, every case as table Reset
+                              order of *cfp interface* gives
+   random starts              the twelve runs and the two reset-order runs from 16 random
+                              start states in Verilator, 224 runs in all
+   unknown starts             the same 14 runs from unknown values in our simulator
+   handshake                  a core reset of 8, 20, 40, 58, 80 and 118 ``clk_core`` cycles
+                              (118 is four ring cycles) at each of 240 phases of the
+                              handshake, no lost load and no stability miss
+   stale acknowledge          a core reset of 8 cycles at each of 177 offsets of one round
+                              trip after a load under the acknowledge, no lost load and no
+                              stability miss
+   loads around a short reset a core reset of 8, 20 and 40 cycles, 480 cases each, no load
+                              later than eight ``ring_clk`` cycles
+   fetch reset                a ring reset at each of 118 offsets of the first fetch after a
+                              core reset, every offset as the interface allows
+   ========================== ================================================================
+
 Resets
 ------
 
@@ -401,17 +481,6 @@ the same cycles every time.
   the programmed configuration after a core or a ring reset, on the defaults
   after both.
 
-Every RTL run also passes from 16 random start states in Verilator
-(``make eco-bench-random``) and from unknown values in our simulator
-(``make eco-bench-unknown``), and sign-off's gate-level runs repeat every run
-on the synthesized and the routed netlist from three random starts and from
-all ones. Up to release 1.2 a Verilator run from a random start could stop on
-its first clock edges (4 of 16 seeds), because the lanes' bank-access
-assertions were judged while the third stage of the reset synchronizer still
-held its power-up value. The cause was in the assertions, not in the logic:
-since functional ECO 1 they are judged from the first edge that sees the
-domain in reset.
-
 The reset order has a bench of its own, ``cfp_reset_order_tb``, with two runs
 (``+test=resetorder``, ``+seed=2``). From the same anchored fetch it releases
 the core reset before the ring reset at every offset over one round trip, in
@@ -420,24 +489,64 @@ ring reset in every second cycle of the fetch with the core reset one cycle
 later, and covers a load between the two releases in both orders, a ring reset
 alone and a core reset after the ring's release. Each case checks the group
 after the resets on the configuration that the table Reset order of
-*cfp interface* gives, and the next group on a value loaded after them.
+*cfp interface* gives, and the next group on a value loaded after them. With
+the mask of section Configuration removed, the second run fails with three
+errors, so the bench still sees the mask (run record *ECO 2, bench runs on the
+patched RTL*).
+
+The lanes' bank-access assertions are judged only from the first edge that
+sees the domain in reset. Before that edge the third stage of the reset
+synchronizer and the lanes' registers can hold random power-up values, and a
+run from a random start would stop on them. The flag that marks the edge
+(``reset_seen`` in ``cfp_lane``) is declared without a value, set by an
+``initial`` statement and written by a plain ``always`` block, because a
+variable of an ``always_ff`` block may have no other writer. It feeds only the
+assertions, and synthesis removes it.
+
+Configuration handshake
+-----------------------
 
 A third bench, ``cfp_handshake_tb``, applies a core reset alone at 240 phases
 of the configuration handshake and checks that a load made after it reaches
-the next group. On release 1.2's RTL and on ECO 1's every phase passes after a
-core reset of four ``ring_clk`` cycles (``make eco-handshake``), whereas 14, 26
-and 21 phases lose the load after 8, 20 and 40 ``clk_core`` cycles
-(``make eco-handshake-short``). Release 1.3 therefore asked for the longer
-core reset. Functional ECO 2 removes the fault, and its plan runs the bench
-at six lengths from the minimum (section Functional ECO 2).
+the next group. Every run of the bench also checks that ``u_cfg_ring.shadow``
+and ``u_cfg_ring.shadow_valid`` hold while the core takes them. The window
+opens three ``clk_core`` cycles before the edge at which the core leaves
+WAIT_ACK, where it samples the flag into ``shadow_take``, and closes at the
+edge at which it leaves CAPTURE, where it loads the pending copy. A change
+inside the window is a stability miss. The assertion reads the RTL's
+hierarchy, so only the build's own runs of the bench carry it. Sign-off's
+mutant runs use a flattened netlist, where the bench checks the ports alone,
+so a mutant that removes the core's wait for a low acknowledge survives there
+and fails the build's handshake runs.
 
-Another run of that bench, ``+test=fetchreset`` (``make eco-fetch-reset``),
-asserts the ring reset in each ``clk_core`` cycle of the four ring cycles
-after the release of a core reset of four ring cycles, while or after the core
-makes its first transfer. The first group may run on the shadow or on the
-defaults, and the group after a load made once the ring has left reset must
-run on that load. Both RTLs pass every offset. The first group runs on the defaults up to offset
-43 on release 1.2 and up to offset 75 on ECO 1's.
+The further runs of the bench are these:
+
+- Stale acknowledge (``+test=staleack``). A value is loaded at the fifth ring
+  edge of a round trip, while the ring holds the acknowledge, and a core reset
+  of 8 cycles follows at each offset. At a few offsets the core leaves reset
+  while it still sees the old acknowledge, which is the case that the core's
+  wait covers. Without that wait, this run makes the stability assertion
+  fire.
+- Loads around a short reset (``+test=loadaround``). After a lead of 0 to 5
+  ring edges, the load edge is placed from 2.5 ring cycles before the core
+  reset's assertion to 2.5 after it, in steps of 1.25 ns. The first group
+  after the release must match the new or the old configuration on all 1,536
+  pixels, and a second group, started at least eight ring cycles after the
+  later of the load edge and the release, must run on the load. The run
+  accepts the old configuration for every first group, so it does not judge
+  row C alone of table Reset order in *cfp interface* case by case.
+- Fetch reset (``+test=fetchreset``). The ring reset is asserted in each
+  ``clk_core`` cycle of the four ring cycles after the release of a core reset
+  of four ring cycles, while or after the core makes its first transfer. The
+  first group may run on the shadow or on the defaults (on the defaults up to
+  offset 75), and the group after a load made once the ring has left reset
+  must run on that load.
+
+On release 1.3's RTL, whose ring loaded the shadow only with the acknowledge
+low, the handshake runs at 8, 20 and 40 cycles lose 14, 26 and 21 loads, the
+stale-acknowledge run loses 2 and the loads-around run finds 21, 34 and 27
+late loads, so each run is seen to find the fault (run record *ECO 2,
+configuration handshake after a core reset*).
 
 Held first beat
 ---------------
@@ -464,209 +573,68 @@ wider than the first estimate because the netlist is larger than planned.
 From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test, recorded in its commit message.
 
-Functional ECO 1
-================
+Functional ECOs
+===============
 
-Release 1.3 is release 1.2's routed layout with one functional change, made as
-an ECO so that nothing else moves. ``rtl/`` stays as released and rebuilds the
-release 1.2 layout byte for byte. The change is ``eco/rtl.patch``, which make
-applies to a copy of the RTL: the shadow-valid mask of section Configuration
-and the later start of the lanes' bank assertions.
-
-The ECO stage (``make eco-final``) works on the released routed database:
+A functional change to a released layout can be made as an ECO, so that
+nothing the change does not need is moved or rerouted. The change is written
+as a patch to a copy of the RTL. The ECO stage starts from the released
+routed database, which the flow rebuilds and checks against the release's DEF
+hash, and takes these steps:
 
 - The patched copy is synthesized with the released script, and each
-  register's next state is compared with the released netlist's, register by
-  register. One register differs, ``u_cfg_core.shadow_take``. The assertions
-  change no cell.
-- The register's new cone is copied from the patched netlist into the
-  database. It is cut wherever the layout already carries the same signal,
-  found by simulating both netlists on the same random values and proved
-  afterwards by sign-off's equivalence check. This gives an AND4 and an AO21,
-  and the released AO32 that they replace is swept.
-- Each new cell takes a run of fillers next to its connections, with every
-  released cell locked. The ten nets that gained or lost a pin lose their
+  register's next state, and each clock gate's enable, is compared with the
+  released netlist's. A plain netlist difference says nothing, because the
+  optimizer groups the rest of the logic differently.
+- Each register that differs takes its new cone from the patched netlist. The
+  cone is cut wherever the layout already carries the same signal, found by
+  simulating both netlists on the same random values, and gates that lose
+  every load are swept. A clock gate's new enable is patched at the gate's
+  input.
+- Every released cell is locked, and each new cell takes the filler run
+  nearest to its connections. The nets that gained or lost a pin lose their
   wires and are routed again by incremental global and detailed routing.
   Fill, the final report and the GDS follow as in the flow.
 
-The ECO adds no flop, so the scan chains are those of release 1.2. The stage
-stops on a patch that would add one, since it does not stitch new flops.
-The ECO's targets, taken from the synthesized difference before the layout
-run, are two cells added, one removed, none resized or moved and ten nets
-rerouted. Its sign-off keeps ports, pins, pin order, outline, placement and
-clock tree frozen against the release 1.2 layout, with the swept AO32 as the
-only exception.
+The stage stops on a patch that adds a flop, since it does not stitch new
+flops into the scan chains. The ECO's targets (cells added, removed, resized
+and moved, nets rerouted) are set from the synthesized difference before the
+layout run. Its sign-off keeps ports, pins, pin order, outline, placement and
+clock tree frozen against the starting layout, with the swept cells as the
+only exception, and proves the ECO netlist equivalent to the patched RTL,
+which also catches a false match of the cut.
 
-Functional ECO 2
-================
+Releases
+========
 
-Release 1.4 is release 1.3's routed layout with a second functional change, to
-the configuration handshake, made as an ECO in the same way as the first.
-``rtl/`` and ``eco/rtl.patch`` stay as released, so the layouts of releases
-1.2 and 1.3 still rebuild. The change is ``eco2/rtl.patch``, which make
-applies to ECO 1's patched copy. It fixes the fault of finding E2 of
-*Design review*, fifth round, and takes up findings E8 and E13 of the same
-round.
+.. table:: Releases
 
-The fault
----------
+   ======= ================================================= ====================================
+   release layout and function                               run records
+   ======= ================================================= ====================================
+   1.2     layout from the frozen RTL, SRAM clock gates      *Release 1.2*
+   1.3     release 1.2's layout with ECO 1: the ring-reset   *Release 1.3*, *ECO 1 on the
+           mask on the shadow-valid flag and the later start release 1.2 layout*
+           of the lanes' bank assertions
+   1.4     release 1.3's layout with ECO 2: the core's wait  *Release 1.4*, *ECO 2 on the
+           for a low acknowledge, the shadow load without    release 1.3 layout*
+           the acknowledge term, the mask's test-mode term
+           and the lint form of ``reset_seen``
+   2.0     both changes written into the RTL, a new layout
+           with release 1.2's outline, pins, macros and
+           power grid, and spare cells for metal-only ECOs
+   ======= ================================================= ====================================
 
-Up to release 1.3 the core raised its request on every pass through IDLE, and
-the ring loaded the shadow only on an edge at which both its synchronized
-request and its acknowledge were low. Request and acknowledge form an
-inverting loop three ring edges long. Besides the normal round trip of about
-six ring edges, with the request high for three and low for three, the loop
-can also run with a period of two edges.
+Release 1.3 also asked for a core reset of 4 ``ring_clk`` cycles, because a
+shorter one could stop every later ``ring_load`` from reaching the core
+(*Design review*, fifth round, finding E2). Release 1.4 removed the fault and
+returned the minimum to 8 ``clk_core`` cycles (*Design review*, sixth round).
+The bench runs of the two changes are in the run records *ECO 1, reset order*,
+*ECO 1, random and unknown starts*, *ECO 1, configuration handshake after a
+short core reset*, *ECO 1, ring reset during the first fetch after a core
+reset*, *ECO 2, configuration handshake after a core reset* and *ECO 2, bench
+runs on the patched RTL*.
 
-A core reset shorter than about two ``ring_clk`` cycles can start that rhythm.
-A request pulse cut short by the reset is caught in the ring's request
-synchronizer, and its acknowledge arrives after the core has raised a new
-request. From then on request and acknowledge are each high on every other
-edge and never low together, so the staged value never enters the shadow.
-Every later ``ring_load`` is lost until a longer core reset or a ring reset.
-The core still completes a transfer every two ring cycles, so groups run, but
-on the old configuration. A trace of release 1.3's RTL after a core reset of
-8 ``clk_core`` cycles shows the rhythm (run record *ECO 1, configuration
-handshake after a short core reset*). Release 1.3 avoided the fault by asking
-for a core reset of 4 ``ring_clk`` cycles as well.
-
-The change
-----------
-
-- Core side (``u_cfg_core``). In IDLE the core raises ``req`` and moves to
-  WAIT_ACK only while the synchronized acknowledge ``ack_sync`` is low.
-  ``status`` is still updated in every IDLE cycle. In normal operation IDLE is
-  entered from WAIT_RELEASE only once ``ack_sync`` is low, and the acknowledge
-  cannot rise while ``req`` is low, so nothing changes cycle for cycle. After
-  a core reset the core no longer takes an acknowledge that is still high from
-  a request raised before the reset.
-- Ring side (``u_cfg_ring``). ``shadow_load = staged & ~req_sync & rst_n``,
-  without the term ``~ack``. The staged value enters the shadow on any ring
-  edge after one that saw the request low, so in the two-edge rhythm every
-  other edge qualifies. The rhythm can still persist after a short core reset
-  until the next longer core reset or ring reset, but it no longer holds back
-  a load.
-- Test mode (finding E8). The core now sees
-  ``shadow_valid & (ring_synced_n | test_mode)``, so in test mode the mask is
-  open. The ring reset still clears the shadow-valid flag through the ring
-  domain's test bypass, and ``shadow_take`` then depends on scan registers
-  alone. Functional mode is unchanged.
-- Lint (finding E13). In ``cfp_lane`` the flag ``reset_seen`` is declared
-  without a value, set by an ``initial`` statement and written by a plain
-  ``always`` block, since a variable of an ``always_ff`` block may have no
-  other writer. This removes Verilator's PROCASSINIT warning. The flag gates
-  only assertions and synthesis removes it, so the synthesized difference must
-  hold no lane register.
-
-.. table:: Registers with a new next state
-
-   ======= ==================================== ===============================
-   unit    register                             cause
-   ======= ==================================== ===============================
-   core    ``state``, ``req``                   request only on a low
-                                                acknowledge
-   core    ``shadow_take``                      mask open in test mode
-   ring    ``staged``, ``shadow_valid``         new ``shadow_load``
-   ring    enable of the shadow's clock gate    new ``shadow_load``
-   ======= ==================================== ===============================
-
-Why both halves
----------------
-
-The core half alone leaves the rhythm as it is, because in the rhythm the core
-enters IDLE with the acknowledge already low. With the core half alone, a
-trial of the handshake bench still lost loads after core resets of 8, 20 and
-40 cycles.
-
-The ring half alone would let the shadow change under a stale acknowledge.
-After a core reset that falls while the ring holds an acknowledge, release
-1.3's core raises a new request at once and completes the transfer on that
-acknowledge. The ring has meanwhile seen the request low and may then load the
-shadow on the edge at which it drops the acknowledge, which can fall within a
-``clk_core`` cycle of the core's sample. ``shadow_take`` and the pending copy could then
-disagree, or the copy could mix two values. With the core half the core waits
-until the acknowledge has fallen, and the shadow then holds until the ring has
-seen the new request and answered it.
-
-Capture condition
------------------
-
-In the normal round trip the shadow is frozen from the ring edge that raises
-the acknowledge until the ring has seen the request fall, which comes after
-the core's capture. In the two-edge rhythm the core can take an
-acknowledge while the ring already sees the request low. The edge that raises
-the acknowledge saw the request high, so the shadow and its valid flag can
-change one ``ring_clk`` cycle (20 ns) after the acknowledge rises, and no
-sooner.
-
-The core samples the flag into ``shadow_take`` and the shadow into its pending
-copy within 4 to 5 ``clk_core`` cycles of that rise: two synchronizer edges,
-the WAIT_ACK exit and the CAPTURE edge, about 3.4 ns. Because the core raises
-a request only while it sees the acknowledge low, the same bound holds for an
-acknowledge that arrives just after a core reset. The capture is therefore
-whole only while the ``ring_clk`` period exceeds five ``clk_core`` periods,
-plus the 680 ps bound of the crossing paths, by a wide margin. At 20 ns and
-680 ps about 16 ns remain. This is a new condition on the clocks, given in
-*cfp interface*, section Transfer to the core.
-
-What does not change
---------------------
-
-- No flop is added, so the 17 scan chains keep release 1.3's order and
-  lengths.
-- Ports, pins, outline, the released cells' placement, the clock tree and the
-  timing constraints are unchanged. The crossings keep their bound of one
-  ``clk_core`` period.
-- The ECO stage is that of functional ECO 1, run on release 1.3's routed
-  database. The clock gate's new enable is patched at the gate's input, as a
-  register's data input is. Sign-off keeps the layout frozen against release
-  1.3's, with any cell that the ECO sweeps as the only exception.
-- Ring resets behave as before. The core reset's minimum is again 8
-  ``clk_core`` cycles with both clocks running (*cfp interface*, section
-  Resets).
-
-Test plan
----------
-
-The results go in the run record *ECO 2, configuration handshake after a core
-reset*, and sign-off's in its own records.
-
-.. table:: Runs of functional ECO 2
-
-   ========================== ====================================================
-   run                        must show
-   ========================== ====================================================
-   handshake bench            Core resets of 8, 20, 40, 58, 80 and 118
-                              ``clk_core`` cycles (118 is four ring cycles) at
-                              all 240 phases. No lost load on ECO 2's RTL. On
-                              release 1.3's RTL the 8, 20 and 40 cycle runs must
-                              still lose loads, so that the bench is seen to
-                              find the fault.
-   shadow stability           A bench assertion in the handshake bench: the
-                              shadow and the shadow-valid flag hold in the
-                              ``clk_core`` cycles from the core's sample of the
-                              acknowledge to its capture, in every run. It must
-                              be seen to fire once on a bad input, such as the
-                              ring half of the change alone. The probes read
-                              the RTL's hierarchy, so only make's builds of the
-                              bench carry them.
-   stale acknowledge          A load under the acknowledge, then a core reset of
-                              8 cycles at each of 177 offsets of one round trip
-                              (``+test=staleack``). No lost load and no
-                              stability miss on ECO 2's RTL. This run is where
-                              the ring half alone breaks the assertion.
-   reset-order bench, no mask The second run fails on ECO 2's RTL with the mask
-                              removed, so that the bench still sees the mask.
-   release bench              The twelve runs pass on ECO 2's RTL.
-   reset-order bench          Both runs pass.
-   fetchreset run             All 118 offsets pass.
-   random and unknown starts  The runs of the release and reset-order benches
-                              pass from 16 random start states and from unknown
-                              values.
-   mutants                    Sign-off's mutant check passes with the new
-                              handshake runs as extra benches.
-   scan shift                 Shift through all 17 chains on the ECO 2 netlist,
-                              with release 1.3's chain lengths.
-   equivalence                Sign-off proves the ECO 2 netlist equivalent to
-                              ECO 2's patched RTL.
-   ========================== ====================================================
+The RTL of release 2.0 synthesizes to release 1.4's ECO 2 netlist byte for
+byte, and that netlist was proved equivalent to release 1.4's patched RTL, so
+the function is release 1.4's.
