@@ -76,7 +76,11 @@ proc ::report_port_registers {} {
   set means [dict create]
   set registers [dict create]
   foreach pin [::register_clock_pins */CLK] {
-    dict lappend means [get_full_name [get_property $pin clocks]] [::rise_arrival $pin]
+    set clock [get_property $pin clocks]
+    if {[llength $clock] != 1} {
+      continue
+    }
+    dict lappend means [get_full_name $clock] [::rise_arrival $pin]
     dict set registers [get_full_name $pin] 1
   }
   set worst [dict create]

@@ -8,6 +8,7 @@ import klayout.lay as lay
 
 # UNITS BY INSTANCE NAME
 UNITS = [
+    ("spare cells", ("spare_",), 0x00b050),
     ("lanes", ("g_lane",), 0x4e79a7),
     ("drain and normalizer", ("u_drain", "u_norm"), 0xf28e2b),
     ("contrast and sigma", ("u_contrast", "u_sigma"), 0x59a14f),
@@ -17,6 +18,8 @@ UNITS = [
 ]
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 MACRO_COLOR = 0x202020
+SPARE_GROUP = re.compile(r"^spare_g(\d+)_")
+SPARE_COLOR = 0x008040
 
 
 def master_sizes(lef_files):
@@ -87,6 +90,8 @@ def main():
     macro_layer = layout.layer(100, 0)
     frame_layer = layout.layer(101, 0)
     text_layer = layout.layer(102, 0)
+    group_layer = layout.layer(103, 0)
+    groups = {}
     counts = [0] * len(UNITS)
     for name, master, x, y, orientation in placed:
         if PHYSICAL.match(master):
@@ -101,11 +106,19 @@ def main():
         unit = unit_of(name)
         counts[unit] += 1
         top.shapes(unit_layers[unit]).insert(box)
+        group = SPARE_GROUP.match(name)
+        if group:
+            groups[group.group(1)] = groups.get(group.group(1), db.DBox()) + box
     top.shapes(frame_layer).insert(db.DBox(0, 0, width, height))
+
+    # A ring around each spare group, which is too small to see at this scale
+    for box in groups.values():
+        top.shapes(group_layer).insert(box.enlarged(2.0, 2.0))
 
     # LEGEND
     # Two columns under the die
     entries = [(label, layer) for (label, _, _), layer in zip(UNITS, unit_layers)] + [("SRAM", macro_layer)]
+    entries[0] = ("spare group", group_layer)
     rows = (len(entries) + 1) // 2
     for index, (label, layer) in enumerate(entries):
         x = (index // rows) * width / 2
@@ -128,7 +141,7 @@ def main():
         node.frame_color = color
         node.dither_pattern = 0
         view.insert_layer(view.end_layers(), node)
-    for source, color, line in (("100/0", MACRO_COLOR, 2), ("101/0", 0x808080, 1)):
+    for source, color, line in (("100/0", MACRO_COLOR, 2), ("101/0", 0x808080, 1), ("103/0", SPARE_COLOR, 3)):
         node = lay.LayerPropertiesNode()
         node.source = source
         node.frame_color = color
@@ -144,7 +157,7 @@ def main():
     view.zoom_box(extent)
     image_height = round(args.width * extent.height() / extent.width())
     view.save_image(args.png, args.width, image_height)
-    print(f"picture: {args.png}, {args.width} by {image_height} px, " +
+    print(f"picture: {args.png}, {args.width} by {image_height} px, {len(groups)} spare groups, " +
           ", ".join(f"{label} {count}" for (label, _, _), count in zip(UNITS, counts)))
 
 

@@ -39,3 +39,6 @@ foreach port [$block getBTerms] {
     puts "port buffers: [$port getName] buffered"
   }
 }
+
+# SPARE CELLS
+source $flow_dir/spare_cells.tcl

@@ -45,11 +45,40 @@ proc ::restitch_source {net} {
   }
 }
 
+# The clock gate above a flop, through the tree's buffers and inverters, or
+# the clock port for a flop under no gate.
+proc ::restitch_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    if {[info exists ::restitch_gate_of($net)]} {
+      return $::restitch_gate_of($net)
+    }
+    set driver [::restitch_driver $net]
+    if {$driver eq "NULL"} {
+      set gate [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gate [$driver_inst getName]
+      break
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      error "scan restitch: the clock of [$inst getName] comes from [$driver_inst getName] ($master)"
+    }
+    set net [[$driver_inst findITerm A] getNet]
+  }
+  set ::restitch_gate_of([[$inst findITerm CLK] getNet]) $gate
+  return $gate
+}
+
 proc ::restitch_arrival {inst} {
   return [::rise_arrival [get_pins [$inst getName]/CLK]]
 }
 
 set moved_total 0
+set gate_hops 0
 set chain_orders {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -90,35 +119,53 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # Bins of arrival, latest first, each walked by nearest neighbour.
-  set bins [dict create]
+  # Units under one clock gate stay together, so that a scan input is
+  # launched and captured under the same gate and the clock paths part only
+  # below it. Gates go in order of falling mean arrival, and inside a gate
+  # the bins of arrival go latest first, each walked by nearest neighbour.
+  set gates [dict create]
   foreach unit $units {
-    dict lappend bins [expr {int(floor([lindex $unit 1] / $arrival_bin))}] $unit
+    dict lappend gates [::restitch_gate [lindex $unit 0 0]] $unit
+  }
+  set gate_order {}
+  dict for {gate members} $gates {
+    set sum 0.0
+    foreach unit $members {
+      set sum [expr {$sum + [lindex $unit 1]}]
+    }
+    lappend gate_order [list $gate [expr {$sum / [llength $members]}]]
   }
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   lassign [$bterm getFirstPinLocation] found here_x here_y
   set order {}
-  foreach key [lsort -integer -decreasing [dict keys $bins]] {
-    set left [dict get $bins $key]
-    while {[llength $left]} {
-      set best 0
-      set best_distance -1
-      set index 0
-      foreach unit $left {
-        set distance [expr {abs([lindex $unit 2] - $here_x) + abs([lindex $unit 3] - $here_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-          set best $index
-          set best_distance $distance
+  foreach entry [lsort -real -decreasing -index 1 $gate_order] {
+    set bins [dict create]
+    foreach unit [dict get $gates [lindex $entry 0]] {
+      dict lappend bins [expr {int(floor([lindex $unit 1] / $arrival_bin))}] $unit
+    }
+    foreach key [lsort -integer -decreasing [dict keys $bins]] {
+      set left [dict get $bins $key]
+      while {[llength $left]} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach unit $left {
+          set distance [expr {abs([lindex $unit 2] - $here_x) + abs([lindex $unit 3] - $here_y)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+          incr index
         }
-        incr index
+        set unit [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend order {*}[lindex $unit 0]
+        set here_x [lindex $unit 2]
+        set here_y [lindex $unit 3]
       }
-      set unit [lindex $left $best]
-      set left [lreplace $left $best $best]
-      lappend order {*}[lindex $unit 0]
-      set here_x [lindex $unit 2]
-      set here_y [lindex $unit 3]
     }
   }
+  incr gate_hops [expr {[dict size $gates] - 1}]
 
   # Wire lengths before and after, flop to flop.
   set before 0
@@ -181,7 +228,7 @@ while {$removed} {
     }
   }
 }
-puts "scan restitch: $moved_total scan inputs moved, $removed_total buffers without a load removed"
+puts "scan restitch: $moved_total scan inputs moved, $gate_hops hops from one clock gate to another, $removed_total buffers without a load removed"
 
 # CHAIN FILE
 # The same list that the first stitch wrote, in the new order.
