@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import filecmp
 import random
 import sys
+import tempfile
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 import cfp_model as model  # noqa: E402
 import gen_cases as cases  # noqa: E402
 
@@ -14,8 +16,26 @@ SEED = 109
 def main():
     parser = argparse.ArgumentParser(description="Write the vectors of the handshake bench's fetchreset run.")
     parser.add_argument("folder", type=Path)
+    parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
     args = parser.parse_args()
 
+    if not args.check:
+        write(args.folder)
+        return
+
+    with tempfile.TemporaryDirectory() as scratch:
+        fresh = Path(scratch)
+        write(fresh)
+        names = sorted(path.name for path in fresh.iterdir())
+        _, mismatch, errors = filecmp.cmpfiles(fresh, args.folder, names, shallow=False)
+        for name in mismatch + errors:
+            print(f"differs: {args.folder / name}")
+        if mismatch or errors:
+            sys.exit(1)
+        print(f"{len(names)} files match")
+
+
+def write(folder):
     # Two configurations loaded in turn. The first group after a core reset may run on the one in
     # the shadow or on the defaults, so each is written with the defaults as its alternative.
     rng = random.Random(SEED)
@@ -40,11 +60,11 @@ def main():
     if same:
         sys.exit(f"{same} pixels equal on the two configurations")
 
-    args.folder.mkdir(parents=True, exist_ok=True)
-    cases.write_hex(args.folder / "fetchreset_sched.hex", 40, [len(items)] + schedule)
-    cases.write_hex(args.folder / "fetchreset_hist.hex", 5, history)
-    cases.write_hex(args.folder / "fetchreset_out.hex", 5, [word for group in expected for word in group])
-    cases.write_hex(args.folder / "fetchreset_alt.hex", 5, [word for group in alternative for word in group])
+    folder.mkdir(parents=True, exist_ok=True)
+    cases.write_hex(folder / "fetchreset_sched.hex", 40, [len(items)] + schedule)
+    cases.write_hex(folder / "fetchreset_hist.hex", 5, history)
+    cases.write_hex(folder / "fetchreset_out.hex", 5, [word for group in expected for word in group])
+    cases.write_hex(folder / "fetchreset_alt.hex", 5, [word for group in alternative for word in group])
 
 
 if __name__ == "__main__":

@@ -4,7 +4,7 @@ import random
 import sys
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 import cfp_model as model  # noqa: E402
 import gen_cases as cases  # noqa: E402
 

@@ -10,6 +10,7 @@ from collections import defaultdict
 
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
+SPARE = "spare_"
 
 
 # LIBERTY
@@ -171,6 +172,10 @@ def read_netlist(path):
     return ports, instances, assigns
 
 
+def is_spare(instance):
+    return instance.rsplit(".", 1)[-1].startswith(SPARE)
+
+
 def net_name(text):
     text = text.strip()
     if text.startswith("\\"):
@@ -298,12 +303,12 @@ def read_places(def_path):
 # patched synthesis afterwards, so a false match cannot pass unseen.
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--report", required=True, help="equivalence report of released and patched synthesis")
+    parser.add_argument("--report", required=True, help="equivalence report of base and patched synthesis")
     parser.add_argument("--patched", required=True, help="patched synthesized netlist")
     parser.add_argument("--layout", required=True, help="netlist of the routed layout")
     parser.add_argument("--layout-def", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -380,8 +385,9 @@ def main():
         old_net = layout.instances[register][1].get(data_pin)
 
         def layout_twin(net):
+            # A spare cell's output is constant and must stay free for a later ECO
             candidates = [c for c in twins.get(patched_values.get(net), [])
-                          if c in layout.driver and c not in ("1'b0", "1'b1")]
+                          if c in layout.driver and c not in ("1'b0", "1'b1") and not is_spare(layout.driver[c][0])]
             if not candidates:
                 return None
 
@@ -439,7 +445,7 @@ def main():
         if source is None or source[0] == "assign" or layout.is_sequential(source[0]):
             continue
         gate = source[0]
-        if gate in removed:
+        if gate in removed or is_spare(gate):
             continue
         gate_cell, gate_pins = layout.instances[gate]
         outputs = [n for p, n in gate_pins.items() if library[gate_cell]["pins"][p][0] == "output"]
@@ -462,7 +468,7 @@ def main():
             source = layout.driver.get(net)
             if source and source[0] != "assign":
                 neighbours.add(source[0])
-        info["place"] = centre(neighbours)
+        info["place"] = centre(sorted(neighbours))
 
     # TCL
     lines = ["set block [ord::get_db_block]", "set db [ord::get_db]", ""]

@@ -1,10 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 0_release.odb 0_release.sdc
+load_design 0_base.odb 0_base.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# The guides of the released routing are read back, so that only the nets
+# The guides of the base routing are read back, so that only the nets
 # that the edits touch are routed again.
 global_route -start_incremental
 
@@ -73,7 +73,7 @@ foreach inst $::eco_new_cells {
   $inst setLocation $start $row_y
 }
 # PLACEMENT
-# Every cell of the released layout is locked, so only the new cells move.
+# Every cell of the base layout is locked, so only the new cells move.
 set locked {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $::eco_new_cells $inst] >= 0} continue

@@ -73,7 +73,7 @@ def read_def(path, nets):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("eco_def")
-    parser.add_argument("release_def")
+    parser.add_argument("base_def")
     parser.add_argument("summary")
     parser.add_argument("png")
     parser.add_argument("--margin", type=float, default=12.0)
@@ -84,7 +84,7 @@ def main():
     nets = set(summary["nets_with_new_pins"])
     sizes = master_sizes()
     placed, wires = read_def(args.eco_def, nets)
-    released, _ = read_def(args.release_def, set())
+    base, _ = read_def(args.base_def, set())
     new_cells = list(summary["new_cells"])
     removed = summary["removed_cells"]
     if not new_cells or any(name not in placed for name in new_cells):
@@ -98,8 +98,8 @@ def main():
         return db.DBox(x, y, x + width, y + height)
 
     window = db.DBox()
-    for name in new_cells + [name for name in removed if name in released]:
-        window += box_of(placed.get(name) or released[name])
+    for name in new_cells + [name for name in removed if name in base]:
+        window += box_of(placed.get(name) or base[name])
     window = window.enlarged(args.margin, args.margin)
 
     # SHAPES
@@ -121,10 +121,10 @@ def main():
         if name in new_cells:
             top.shapes(text_layer).insert(db.DText(entry[0].split("_ASAP7")[0], db.DTrans(box.left, box.top + 0.3)))
     for name in removed:
-        if name in released:
-            box = box_of(released[name])
+        if name in base:
+            box = box_of(base[name])
             top.shapes(removed_layer).insert(box)
-            top.shapes(text_layer).insert(db.DText("removed " + released[name][0].split("_ASAP7")[0],
+            top.shapes(text_layer).insert(db.DText("removed " + base[name][0].split("_ASAP7")[0],
                                                    db.DTrans(box.left, box.bottom - 1.2)))
     for layer_name, points in wires:
         if layer_name in wire_layers:

@@ -24,6 +24,22 @@ sdc = ["constraints/cfp_func.sdc"]
 name = "shift"
 sdc = ["constraints/cfp_shift.sdc"]
 
+# RESET ORDER AND HANDSHAKE
+# The handshake runs cover every core reset length of make handshake, the
+# stale acknowledge and the ring reset during the first fetch. The fetchreset
+# vectors are committed with their generator (benches/fetch_reset_cases.py).
+[[extra_bench]]
+top = "cfp_reset_order_tb"
+files = ["benches/cfp_reset_order_tb.sv"]
+plusargs = ["+test=resetorder", "+test=resetorder +seed=2"]
+
+[[extra_bench]]
+top = "cfp_handshake_tb"
+files = ["benches/cfp_handshake_tb.sv"]
+plusargs = ["+test=handshake +core_reset=8", "+test=handshake +core_reset=20", "+test=handshake +core_reset=40",
+            "+test=handshake +core_reset=58", "+test=handshake +core_reset=80", "+test=handshake +core_reset=118",
+            "+test=staleack +core_reset=8", "+test=fetchreset +cases=benches/cases/"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -52,7 +68,12 @@ reason = "level request and acknowledge of the configuration handshake, each thr
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_ring.shadow*"]
-reason = "the shadow and its valid flag are frozen while the request or acknowledge is high and are captured only under the synchronized acknowledge"
+reason = "the shadow and its valid flag are frozen while the ring sees the request high and change at the earliest one ring_clk cycle after a rising acknowledge; the core captures them under the synchronized acknowledge within five clk_core cycles of that rise"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_reset_sync.u_stage2"]
+reason = "the ring reset synchronizer's output masks the shadow-valid flag on its way to the core, which samples it only under the synchronized acknowledge into the single register shadow_take; a ring reset that falls within that sample's window is a ring reset during a transfer, for which either value is a specified outcome; test_mode holds the mask open"
 
 [[crossing]]
 scheme = "qualified"
@@ -71,3 +92,9 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.01]
 output_ns = [0.0, 0.01]
+
+# SPARE CELLS
+# The spare groups of flow/spare_cells.tcl have every input on a TIELO and
+# every output open, so the structure check finds no constant output on them,
+# and an [[allow]] entry that names them fails as matching nothing (seen on
+# the first layout with spares). Their tie nets are the only nets they touch.
