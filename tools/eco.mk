@@ -1,5 +1,5 @@
 # SYNTHESIS OF THE PATCHED RTL
-# The same script and constraints as the released netlist.
+# The same script and constraints as the base netlist.
 ECO_SYNTH_DIR := $(patsubst %/,%,$(dir $(ECO_NETLIST)))
 
 $(ECO_STAMPS)/synth.sha256: $(ECO_STAMPS)/rtl.done FORCE
@@ -12,26 +12,31 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth.sha256
 	  || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(ECO_SYNTH_DIR)/units.rpt
 
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
 # SYNTHESIZED DIFFERENCE
-# Register by register, the released netlist against the patched one. The
-# registers whose next state differs are the ECO's. Exit 1 (not equivalent)
-# is the expected answer; 2 and above leave the difference unknown.
+# Register by register, the base netlist against the patched one. The
+# registers whose next state differs, and the clock gates whose enable
+# differs, are the ECO's. Exit 1 (not equivalent) is the expected answer; 2
+# and above leave the difference unknown. test_mode is left free, so that a
+# change to a test-mode term shows as a difference too.
 ECO_DIFF_DIR := $(patsubst %/,%,$(dir $(ECO_DIFF_REPORT)))
 
 $(ECO_DIFF_REPORT): $(NETLIST) $(ECO_NETLIST)
 	rm -rf $(ECO_DIFF_DIR)
 	mkdir -p $(ECO_DIFF_DIR)/in
-	cp $(NETLIST) $(ECO_DIFF_DIR)/in/release.v
+	cp $(NETLIST) $(ECO_DIFF_DIR)/in/base.v
 	cp $(ECO_NETLIST) $(ECO_DIFF_DIR)/in/patched.v
 	@printf '%s\n' \
-	  "input_paths: ['in/release.v', 'in/patched.v']" \
+	  "input_paths: ['in/base.v', 'in/patched.v']" \
 	  "verilog_design1_top: 'cfp'" \
 	  "verilog_design2_top: 'cfp'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(FINAL_LIBS)))]" \
 	  "registers: paired" \
 	  "clock: [clk_core, ring_clk]" \
 	  "control_rule: off" \
-	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "constants: {scan_en: 0}" \
 	  "threads: $(EQUIV_THREADS)" \
 	  "budget_wall_s: 1800" \
 	  "report_json: report.json.new" \
@@ -40,6 +45,9 @@ $(ECO_DIFF_REPORT): $(NETLIST) $(ECO_NETLIST)
 	  test $$status -le 1 || { tail -5 run.log; exit 1; }; }
 	@grep -h "Verdict\|diagnosis: points" $(ECO_DIFF_DIR)/run.log
 	@mv $(ECO_DIFF_REPORT).new $@
+
+.PHONY: eco-difference
+eco-difference: $(ECO_DIFF_REPORT)
 
 # ECO ON THE ROUTED DATABASE
 # eco/eco.tcl edits, places and routes in a session of its own, and the
@@ -59,8 +67,8 @@ $(ECO_STAMPS)/route.sha256: $(ECO_EDITS) $(ECO_STAMPS)/start.ok FORCE
 $(ECO_ROUTE_DB): $(ECO_STAMPS)/route.sha256
 	rm -rf $(ECO_FLOW_WORK)
 	mkdir -p $(ECO_RESULTS)
-	cp $(FINAL_DB) $(ECO_RESULTS)/0_release.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/0_release.sdc
+	cp $(FINAL_DB) $(ECO_RESULTS)/0_base.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/0_base.sdc
 	cp $(ECO_NETLIST) $(ECO_RESULTS)/1_2_yosys.v
 	cp constraints/cfp_flow.sdc $(ECO_RESULTS)/1_2_yosys.sdc
 	$(ECO_FLOW) ECO_EDITS=$(abspath $(ECO_EDITS)) RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=5_0_eco run \

@@ -144,15 +144,15 @@ $(FLOORPLAN_DEF): $(FLOORPLAN_DB)
 # HAND-OFF VIEWS
 # Every view is taken from one routed layout: VIEWS_DB, with the DEF and GDS
 # written from it (VIEWS_DEF, VIEWS_GDS), and sign-off's run on that DEF
-# (VIEWS_SIGNOFF). The released views come from the layout of ECO 2. Each
+# (VIEWS_SIGNOFF). The released views come from the base layout. Each
 # Liberty is written by a session of its own with one corner's libraries. The
 # checks of the views run on spoilt copies too, and the build stops if one of
 # them passes there.
-VIEWS_DIR ?= $(ECO2_DIR)/views
-VIEWS_DB ?= $(ECO2_FINAL_DB)
-VIEWS_DEF ?= $(ECO2_FINAL_DEF)
-VIEWS_GDS ?= $(ECO2_FINAL_GDS)
-VIEWS_SIGNOFF ?= build/signoff/cfp_eco2
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_DB ?= $(FINAL_DB)
+VIEWS_DEF ?= $(FINAL_DEF)
+VIEWS_GDS ?= $(FINAL_GDS)
+VIEWS_SIGNOFF ?= build/signoff/cfp
 VIEWS_THREADS := 2
 VIEWS_LAYPNR := VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
   laypnr -threads $(VIEWS_THREADS) -exit -no_splash
@@ -173,9 +173,15 @@ VIEWS_FILES := cfp.gds cfp.lef cfp.v cfp.spef $(foreach corner,$(VIEWS_CORNERS),
   $(foreach mode,$(VIEWS_MODES),cfp_$(mode).sdc)
 VIEWS_REPORTS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),clocks_$(mode)_$(corner).tsv)) \
   $(foreach corner,$(VIEWS_CORNERS),signoff_reference_$(corner).tsv) \
-  abstract_m7.log lef_release.log spef_check.log $(foreach mode,$(VIEWS_MODES),sdc_check_$(mode).log) \
+  abstract_m7.log spef_check.log $(foreach mode,$(VIEWS_MODES),sdc_check_$(mode).log) \
   $(foreach corner,$(VIEWS_CORNERS),liberty_$(corner).log) \
   $(addprefix spoilt/,abstract_m7.log spef_check.log sdc_check.log liberty.log clocks.log)
+
+# An ECO keeps the block's abstract, so views taken from an ECO's layout must
+# have the base layout's LEF.
+ifneq ($(abspath $(VIEWS_DB)),$(abspath $(FINAL_DB)))
+VIEWS_REPORTS += lef_base.log
+endif
 
 .PHONY: views layout-picture
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES) $(VIEWS_REPORTS))
@@ -205,19 +211,18 @@ $(VIEWS_DIR)/cfp.spef: $(VIEWS_DEF) flow/views.tcl
 	  || { tail -20 $(VIEWS_DIR)/parasitics.log; exit 1; }
 	@grep "^views:" $(VIEWS_DIR)/parasitics.log
 
-# The ECO keeps the block's abstract: its LEF must equal the one written the
-# same way from the released layout.
-VIEWS_RELEASE_DIR := $(VIEWS_DIR)/release_1_2
+# The base layout's LEF, written the same way, for views of an ECO's layout
+VIEWS_BASE_DIR := $(VIEWS_DIR)/base
 
-$(VIEWS_RELEASE_DIR)/cfp.lef: $(FINAL_DB) flow/views.tcl
+$(VIEWS_BASE_DIR)/cfp.lef: $(FINAL_DB) flow/views.tcl
 	@mkdir -p $(@D)
 	VIEWS_STEP=layout VIEWS_DB=$(abspath $(FINAL_DB)) VIEWS_DIR=$(abspath $(@D)) \
 	  laypnr -threads $(VIEWS_THREADS) -exit -no_splash flow/views.tcl > $(@D)/layout.log 2>&1 \
 	  || { tail -20 $(@D)/layout.log; exit 1; }
 
-$(VIEWS_DIR)/lef_release.log: $(VIEWS_DIR)/cfp.lef $(VIEWS_RELEASE_DIR)/cfp.lef
-	cmp $^ > $@.new 2>&1 || { echo "views: the LEF differs from release 1.2's"; cat $@.new; exit 1; }
-	@echo "views: LEF equal to release 1.2's, $$(wc -l < $<) lines" >> $@.new
+$(VIEWS_DIR)/lef_base.log: $(VIEWS_DIR)/cfp.lef $(VIEWS_BASE_DIR)/cfp.lef
+	cmp $^ > $@.new 2>&1 || { echo "views: the LEF differs from the base layout's"; cat $@.new; exit 1; }
+	@echo "views: LEF equal to the base layout's, $$(wc -l < $<) lines" >> $@.new
 	@mv $@.new $@
 	@cat $@
 
