@@ -403,6 +403,82 @@ freeze.
 
 Figures that rest on the SRAM's typical-only timing model are estimates.
 
+Spare cells
+-----------
+
+The block carries groups of spare cells for metal-only ECOs. The mix follows
+the gates that the two functional ECOs of releases 1.3 and 1.4 added (AND3,
+AND4, AO21, AO32, OA21 and OA331), with the usual inverters, NAND2, NOR2 and
+buffers, a 2:1 mux and two scan flops. The logic cells are LVT, like the
+logic around them, and the flops are RVT SDFHx1, like most of the core's
+registers. The library has no mux cell, so the mux is an AO22 with one of the
+group's inverters on the select.
+
+.. table:: One spare group
+
+   ============ ===== ==================================================
+   cell         count use
+   ============ ===== ==================================================
+   INVx2        2     inversion, mux select
+   NAND2x1      2
+   NOR2x1       2
+   AND3x1       1
+   AND4x1       1
+   AO21x1       2
+   AO32x1       1
+   OA21x2       1
+   OA331x1      1
+   AO22x1       1     2:1 mux
+   BUFx2        2     delay on a scan or hold path, wire repeater
+   SDFHx1 (RVT) 2     scan flop with QN, as in the core
+   TIEHIx1      1     a constant 1 for the change, output open
+   TIELOx1      1     holds every input of the group low
+   ============ ===== ==================================================
+
+A group is 20 cells, about 8.9 um of row, laid as two runs of about 4.5 um in
+two neighbouring rows. The script that places them (``flow/spare_cells.tcl``)
+runs after the first global placement, reads the rows, the macros and their
+halos from the database, and places groups at three kinds of centre:
+
+- a staggered grid with a 30 um pitch, left out over macros and halos;
+- points along the rows that lie more than 24 um from every grid centre,
+  which fills the channels between the SRAMs and the strips along their
+  edges;
+- one centre for each cluster of registers of the configuration handshake
+  (``u_cfg_core``, ``u_cfg_ring``) and of both reset synchronizers, taken
+  greedily where most uncovered registers lie within 12 um. This is where
+  ECO 1 and ECO 2 landed, and a spare of each type lies within 20 um of every
+  register of that logic.
+
+Each group is placed at the nearest free sites, at most 20 um from its centre,
+and locked. Detailed placement then moves the logic off it. The spares and
+their tie nets are kept from repair and buffer removal. Their names start with
+``spare_g`` and the group number, so a ``[frozen]`` table can except them by
+the pattern ``spare_*``. They do not count toward the block's size, and
+sign-off lists their constant outputs as allowed.
+
+{{SPARE_FIGURES}}
+
+A metal-only change uses them as follows:
+
+- A gate is cut off the group's tie net and wired to the change's nets. An
+  input that the change leaves unused goes to the group's TIEHI or stays on
+  the tie net, whichever gives the function.
+- A new flop takes its clock from the nearest leaf net of the tree under the
+  clock gate of the registers it joins, so that its clock path parts from
+  theirs below the gate. One flop pin adds about 0.6 fF to a leaf that drives
+  tens of fF, which moves that leaf's arrival by well under 1 ps.
+- The core's flops have no reset pin. A flop that needs a reset takes it as
+  an AND of the data and the synchronized reset net of its domain, from a
+  spare AND gate, as synthesis does for the other registers.
+- The flop joins its chain between two consecutive flops under the same clock
+  gate, A and B: A's QN goes to its SI and its QN to B's SI, and its SE joins
+  the nearest net of the ``scan_en`` tree. The chain grows by one flop, so
+  one shift cycle is added to that chain's load, and the chain's inversion
+  count changes by one, which the chain list used by the scan shift check
+  must follow.
+- Hold: {{HOLD_COST}}
+
 Verification
 ============
 

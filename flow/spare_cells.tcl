@@ -4,9 +4,14 @@
 # reset synchronizers have their places. Every group holds the same mix. Its
 # inputs are tied low through the group's own TIELO, its outputs stay open,
 # and its cells are locked and kept from repair.
+# Logic is LVT like the logic around it, and the flops are RVT SDFHx1 like
+# most of the core's.
 set spare_mix {
-  INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AND3x1 AND4x1 AO21x1 AO21x1
-  AO32x1 OA21x2 OA331x1 AO22x1 BUFx2 BUFx2 SDFHx1 SDFHx1 TIEHIx1
+  INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L
+  NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AND3x1_ASAP7_75t_L AND4x1_ASAP7_75t_L
+  AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_L AO32x1_ASAP7_75t_L OA21x2_ASAP7_75t_L
+  OA331x1_ASAP7_75t_L AO22x1_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
+  SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_L
 }
 set spare_pitch 30.0         ;# um between groups of the even grid
 set spare_cover 12.0         ;# um from a handshake or synchronizer register to its group
@@ -134,7 +139,8 @@ proc spare_group {block db rows_name index upper_index start group mix} {
   set net [odb::dbNet_create $block ${prefix}_low]
   [$tie findITerm L] connect $net
   set cells [concat [list $tie] [lmap name $mix {
-    odb::dbInst_create $block [$db findMaster ${name}_ASAP7_75t_L] ${prefix}_[string tolower $name]_[incr count($name)]
+    set cell [lindex [split $name _] 0]
+    odb::dbInst_create $block [$db findMaster $name] ${prefix}_[string tolower $cell]_[incr count($cell)]
   }]]
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
@@ -166,8 +172,8 @@ proc spare_group {block db rows_name index upper_index start group mix} {
 }
 
 set width 0
-foreach name [concat TIELOx1 $spare_mix] {
-  incr width [[$db findMaster ${name}_ASAP7_75t_L] getWidth]
+foreach name [concat TIELOx1_ASAP7_75t_L $spare_mix] {
+  incr width [[$db findMaster $name] getWidth]
 }
 set half [expr {($width + 1) / 2 + [[[lindex [$block getRows] 0] getSite] getWidth] * 4}]
 set search [expr {round($spare_search * $dbu)}]

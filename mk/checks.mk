@@ -15,9 +15,17 @@ CHECK_CHAINS ?= $(RESULTS)/scan_chains.txt
 CHECK_OUTLINE_DEF ?= $(PLACE_DEF)
 CHECK_OUTLINE_NETLIST ?= $(NETLIST)
 
-.PHONY: checks check-latency check-gates check-xreset check-stage-fill check-vt check-m7 check-fanout check-scan check-outline hold-census
+.PHONY: checks check-latency check-gates check-xreset check-stage-fill check-vt check-m7 check-fanout check-scan check-outline check-spares hold-census
 
-checks: check-latency check-gates check-xreset check-stage-fill check-vt check-m7 check-fanout check-scan check-outline
+checks: check-latency check-gates check-xreset check-stage-fill check-vt check-m7 check-fanout check-scan check-outline check-spares
+
+# LINT
+# Verilator's full warning set over the RTL and the cell models; any warning
+# fails.
+.PHONY: lint
+lint:
+	verilator --lint-only -Wall -I$(CHECK_RTL) $(sort $(wildcard tb/models/*.sv)) \
+	  $(patsubst rtl/%,$(CHECK_RTL)/%,$(RTL_FILES)) --top-module cfp
 
 # LATENCY
 LATENCY_RUNS := workload gaps-1 underrun-1 first-1
@@ -68,6 +76,20 @@ check-scan:
 # OUTLINE, UTILIZATION, PINS AND MACROS
 check-outline: $(CHECK_OUTLINE_DEF)
 	python3 scripts/check_floorplan.py $(CHECK_OUTLINE_DEF) --netlist $(CHECK_OUTLINE_NETLIST)
+
+# SPARE CELLS
+# Every group whole, locked, tied and unloaded, and a spare of each type near
+# every register of the handshake and the reset synchronizers. The leakage
+# comes from sign-off's power run on the same layout.
+SPARE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef SL_1x_220121a.lef)
+SPARE_POWER ?= build/signoff/cfp/power/instances.tsv
+
+check-spares:
+	@test -n "$(CHECK_DEF)" || { echo "spare cells: FAIL, no layout under build/cfp"; exit 1; }
+	@test -f $(SPARE_POWER) || { echo "spare cells: FAIL, no sign-off power report $(SPARE_POWER)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/spare_report.py --def $(CHECK_DEF) --lef $(SPARE_LEFS) --mix flow/spare_cells.tcl \
+	  --power $(SPARE_POWER) --out $(CHECK_DIR)/spares.txt
 
 # HOLD BUFFERS BY PATH CLASS
 # A report, not a check: scan input, functional and port paths.

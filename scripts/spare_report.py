@@ -107,7 +107,7 @@ def main():
     match = re.search(r"set spare_mix \{([^}]*)\}", script)
     if not match:
         fail(f"no spare_mix in {args.mix}")
-    mix = Counter(f"{name}_ASAP7_75t_L" for name in match.group(1).split())
+    mix = Counter(match.group(1).split())
     mix["TIELOx1_ASAP7_75t_L"] += 1
 
     sizes, pins = read_lef_sizes(args.lef)
