@@ -35,8 +35,9 @@ check-latency:
 	python3 scripts/check_latency.py --simulator "$(CHECK_SIM)" --runs $(LATENCY_RUNS) --rtl $(CHECK_RTL) --out $(CHECK_DIR)/latency
 
 # CLOCK-GATE WINDOWS
-# The lanes' drain gates and bank gates, watched over the runs that drain,
-# reset mid-group and stall.
+# The lanes' drain, bank and seam buffer gates, watched over the runs that
+# drain, reset mid-group and stall. A seam gate that opens in a group's last
+# frame changes no output, so this check is the only one that sees it.
 GATE_RUNS := workload gaps-1 underrun-1 reset-1 drainreset-1 first-1
 
 check-gates:

@@ -9,7 +9,12 @@ module cfp_gate_check (
   input logic [95:0] drain_word,
   input logic [95:0] p01_word,
   input logic [2:0]  bank_ce,
-  input logic [2:0]  bank_clk
+  input logic [2:0]  bank_clk,
+  input logic        vld_wr,
+  input logic        wr_frame_last,
+  input logic [7:0]  wr_addr,
+  input logic [7:0]  seam_base,
+  input logic [5:0]  seam_clk
 );
 
   longint closed = 0;
@@ -17,6 +22,9 @@ module cfp_gate_check (
   longint misses = 0;
   longint bank_edges = 0;
   longint bank_misses = 0;
+  longint seam_edges = 0;
+  longint seam_last = 0;
+  longint seam_misses = 0;
 
   // DRAIN REGISTERS
   // Sampled ahead of the edge: with the gate closed, the values the free
@@ -59,9 +67,43 @@ module cfp_gate_check (
     end
   end
 
+  // SEAM CLOCKS
+  // An entry's clock must pulse exactly when the write stage holds a valid
+  // word at the entry's address from a frame other than a group's last. The
+  // last frame writes only the banks, and an extra pulse there is invisible
+  // at the ports because the next group's first frame rewrites every entry
+  // before its second frame reads one.
+  always @(posedge clk) begin
+    logic [5:0] expected;
+    logic [7:0] address;
+    logic       last_word;
+    logic       check;
+
+    for (int k = 0; k < 6; k++) begin
+      expected[k] = vld_wr === 1'b1 && wr_frame_last === 1'b0 && wr_addr === seam_base + 8'(k);
+    end
+    address = wr_addr;
+    last_word = vld_wr === 1'b1 && wr_frame_last === 1'b1 && (wr_addr >= seam_base) === 1'b1;
+    check = rst_n === 1'b1 && scan_en === 1'b0;
+    #1ps;
+    if (check) begin
+      if (seam_clk !== expected) begin
+        seam_misses++;
+        if (seam_misses <= 5)
+          $display("GATE MISS %m: seam clocks %b, expected %b, write address %0d%s at %0t",
+                   seam_clk, expected, address, last_word ? " in a last frame" : "", $time);
+      end else begin
+        seam_edges += $countones(expected);
+        if (last_word) begin
+          seam_last++;
+        end
+      end
+    end
+  end
+
   final begin
-    $display("gates %m: drain gate open %0d, closed %0d, misses %0d; bank edges %0d, misses %0d",
-             opened, closed, misses, bank_edges, bank_misses);
+    $display("gates %m: drain gate open %0d, closed %0d, misses %0d; bank edges %0d, misses %0d; seam edges %0d, last-frame words %0d, misses %0d",
+             opened, closed, misses, bank_edges, bank_misses, seam_edges, seam_last, seam_misses);
   end
 
 endmodule

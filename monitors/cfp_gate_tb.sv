@@ -13,7 +13,13 @@ module cfp_gate_tb;
     .drain_word     (drain_word),
     .p01_word       (p01_word),
     .bank_ce        (bank_ce),
-    .bank_clk       (bank_clk)
+    .bank_clk       (bank_clk),
+    .vld_wr         (vld_wr),
+    .wr_frame_last  (wr_frame_last),
+    .wr_addr        (wr_addr),
+    .seam_base      (SEAM_BASE),
+    .seam_clk       ({g_seam[5].seam_clk, g_seam[4].seam_clk, g_seam[3].seam_clk,
+                      g_seam[2].seam_clk, g_seam[1].seam_clk, g_seam[0].seam_clk})
   );
 
 endmodule

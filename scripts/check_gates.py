@@ -10,7 +10,8 @@ import sys
 
 TOP = "cfp_gate_tb"
 MONITOR = ["monitors/cfp_gate_check.sv", "monitors/cfp_gate_tb.sv"]
-LANE_LINE = re.compile(r"^gates (\S+): drain gate open (\d+), closed (\d+), misses (\d+); bank edges (\d+), misses (\d+)$")
+LANE_LINE = re.compile(r"^gates (\S+): drain gate open (\d+), closed (\d+), misses (\d+); bank edges (\d+), misses (\d+); "
+                       r"seam edges (\d+), last-frame words (\d+), misses (\d+)$")
 BENCH_END = re.compile(r"^BENCH (PASS|FAIL.*)$")
 LANES = 6
 
@@ -47,8 +48,8 @@ def run_one(simulator, file_list, plusargs, period, log_path, timeout):
         return None, "the bench did not finish"
     if bench[-1] != "BENCH PASS":
         return None, f"the bench ended with {bench[-1]}"
-    totals = [sum(int(match.group(k)) for match in lanes) for k in (2, 3, 4, 5, 6)]
-    if totals[2] or totals[4]:
+    totals = [sum(int(match.group(k)) for match in lanes) for k in range(2, 10)]
+    if totals[2] or totals[4] or totals[7]:
         return None, "misses counted without a message"
     return totals, None
 
@@ -83,13 +84,14 @@ def main():
     with open(file_list, "w") as stream:
         stream.write("\n".join(files) + "\n")
 
-    sums = [0] * 5
+    sums = [0] * 8
     failures = []
     for name in args.runs:
         totals, problem = run_one(args.simulator, file_list, known[name], period,
                                   os.path.join(args.out, f"{name}.log"), args.timeout)
         if problem is None:
-            print(f"{name:14} drain gate open {totals[0]:7d} closed {totals[1]:8d} lane cycles, bank edges {totals[3]:7d}")
+            print(f"{name:14} drain gate open {totals[0]:7d} closed {totals[1]:8d} lane cycles, bank edges {totals[3]:7d}, "
+                  f"seam edges {totals[5]:6d}, last-frame words {totals[6]:5d}")
             sums = [a + b for a, b in zip(sums, totals)]
         else:
             print(f"{name:14} {problem}")
@@ -98,11 +100,15 @@ def main():
     if failures:
         print(f"gates: FAIL, {failures[0]}")
         return 1
-    if sums[0] == 0 or sums[1] == 0 or sums[3] == 0:
+    if sums[0] == 0 or sums[1] == 0 or sums[3] == 0 or sums[5] == 0:
         print("gates: FAIL, the runs never opened or never closed a gate")
         return 1
+    if sums[6] == 0:
+        print("gates: FAIL, no last frame reached the seam addresses")
+        return 1
     print(f"gates: PASS, drain gates closed on {sums[1]} lane cycles and open on {sums[0]} with no change hidden, "
-          f"{sums[3]} bank clock edges all with the chip enable high")
+          f"{sums[3]} bank clock edges all with the chip enable high, {sums[5]} seam clock edges all in their "
+          f"write windows and none in {sums[6]} last-frame words at seam addresses")
     return 0
 
 
