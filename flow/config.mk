@@ -75,10 +75,13 @@ export SRAM_LEAD = 45
 # the buffer that stood there before the gates; ICGx5 would give 53 and 72 ps.
 export SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_L
 # Hold margin from the gap between the flow's routed hold and sign-off's at
-# the fast corner: the flow read 1.9 and 8.3 ps below sign-off on two layouts
-# and 1.3 ps above it on the first one with reordered chains. 3 ps covers the
-# largest gap with 1.7 ps to spare (ps).
-export HOLD_SLACK_MARGIN = 3
+# the fast corner. The flow's extraction reads about 9% more wire capacitance
+# than sign-off's, so its hold is optimistic, most on SRAM inputs whose clock
+# parts from the launching register's near the root. With chains ordered by
+# clock gate, the flow read 3.0, 6.1 and 8.1 ps where sign-off read 1.7, 2.2
+# and 6.5 ps, a gap of up to 3.9 ps. 8 ps keeps sign-off above 3 ps with
+# about 1 ps to spare, for 85 more hold buffers than 3 ps (ps).
+export HOLD_SLACK_MARGIN = 8
 # The flow passes its own hold margin to the routing stage under this name.
 export CFP_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 

@@ -251,8 +251,8 @@ while {[llength $registers]} {
       set best_count $count
     }
   }
-  lappend centres [list {*}$best logic]
-  incr logic_groups
+  lappend centres [list {*}$best logic] [list {*}$best logic]
+  incr logic_groups 2
   set registers [lmap point $registers {
     expr {hypot([lindex $point 0] - [lindex $best 0], [lindex $point 1] - [lindex $best 1]) > $cover ? $point : [continue]}
   }]
