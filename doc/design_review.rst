@@ -360,3 +360,88 @@ what the planned runs could see.
      - none
      - None needed.
      - release bench on ECO 2's RTL, 12 of 12 from zeros and from 16 random starts
+
+The seventh round reviewed the spare cells before the release layout. The
+reviewer had the specification's section Spare cells and the run records of
+ECO 1 and ECO 2, and a trial layout with 72 groups of the first mix (LVT
+spare flops, one group at each handshake cluster). ECO 1's and ECO 2's gates
+were mapped onto spares of that layout: every gate found a spare of its own
+type, none was used twice, and the worst distance from a spare to a driver or
+load was 19.2 um (ECO 2's mask gate to the ring reset synchronizer). A change
+that adds one flag flop to ``u_cfg_core`` was worked through clock, reset,
+scan and hold.
+
+.. list-table:: Seventh review: spare cells
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The ECO stage cannot make a metal-only change: the cone copy takes whatever gates synthesis picked (130 of the handshake's 697 gates are types outside the mix, such as AOI21 and OR2), fillers are removed to make room, swept gates are destroyed, and a new flop stops the stage.
+     - high
+     - Open. The stage stays a base-layer ECO on release 2.0's layout. Mapping a cone onto spares of the same function, leaving swept gates in place and writing a new chain list is not built.
+     - open item in the README
+   * - F2
+     - An LVT spare flop launches into the next flop's ``SI`` 26 ps after its clock, against 37 to 41 ps for the core's RVT flops, which leaves 10.1 to 10.3 ps of hold at FF.
+     - medium
+     - The spare flops are RVT SDFHx1, the core's own type. The specification gives the hold of a joined flop.
+     - specification, section Spare cells; run record *Spare cells*
+   * - F3
+     - ECO 2 fitted only because a grid group lay beside the handshake group: without it the second OA331 came from 19.4 um and the worst distance was 20.4 um. After ECO 2 no OA331 was left within 16 um of ``state[0]``.
+     - medium
+     - Two groups at each handshake and synchronizer cluster.
+     - run record *Spare cells*: reach of the second spare of each type
+   * - F4
+     - The spare flops have no clock. Whether sign-off's constrained and clocks checks accept them, and what entry the configuration needs, was unproven.
+     - medium
+     - Sign-off was run on a layout with spares, and the configuration carries what it asked for.
+     - run record *Spare cells*; release run
+   * - F5
+     - Three statements were wrong for the layout: the synchronizer stages are not the only flops off the chains, a new flop adds a shift cycle only on the longest chain, and a leaf of 9 to 11 fF moves by 0.45 to 0.8 ps for one flop pin with its wire, not "well under" 1 ps.
+     - medium
+     - Text corrected, and a chain shorter than the longest is preferred for a new flop.
+     - specification, sections Resets and Spare cells
+   * - F6
+     - "The synchronized reset net" would take the new flop's reset from the synchronizer ahead of the test mux, out of the tester's control. One AND gate cannot build the set-and-hold flag that synthesis builds with an AOI21.
+     - medium
+     - The reset comes from the net after the test mux. The flag is an INV and an OA21 from one group.
+     - specification, section Spare cells
+   * - F7
+     - The cone copy recognizes spares by name, so a spare already used by one ECO would still count as a constant in the next.
+     - low
+     - Open, with F1.
+     - open item in the README
+   * - F8
+     - Excepting ``spare_*`` in a later ``[frozen]`` table would also hide a spare that was moved or resized.
+     - low
+     - A later ECO excepts the spares it uses by name.
+     - specification, section Spare cells
+   * - F9
+     - The ``scan_en`` tree has ten inverting buffers, so "the nearest net of the tree" can carry the inverted enable.
+     - low
+     - The text names a nearby net that drives SE pins with the true polarity.
+     - specification, section Spare cells
+   * - F10
+     - A group is 8.48 um of cells in runs of 4.27 and 4.21 um, and the placer may move a group 20 um in each direction, not 20 um in all.
+     - low
+     - Text corrected.
+     - specification, section Spare cells
+   * - F11
+     - Each TIELO drives 52 inputs at 29 to 39 fF, two flop clocks among them, and the router warns about it at every stage. The library sets no limit, so nothing fails.
+     - low
+     - Stated, with the rule that a change which cuts pins off a tie net reroutes that net.
+     - specification, section Spare cells; sign-off electrical
+   * - F12
+     - Across the block 3,132 of 20,298 registers lie more than 20 um from the nearest group (30.9 um at most).
+     - low
+     - The text limits the 20 um bound to the handshake and synchronizers and gives the figure elsewhere, in Manhattan distance.
+     - run record *Spare cells*
+   * - F13
+     - ECO 1's AND4 and ECO 2's OA21 both take the ring reset synchronizer's second stage, 19.9 and 19.2 um from their spares. Tapping the existing route cuts that to 9.9 and 12.5 um.
+     - low
+     - None needed: the span comes from the logic's own spread.
+     - by the review's mapping

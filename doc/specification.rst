@@ -262,7 +262,8 @@ Resets
 ASAP7 scan flops have no asynchronous reset, so every flop resets
 synchronously and both clocks must run during reset. Each reset is asserted
 asynchronously into its ``cfp_reset_sync``: two flops with asynchronous set
-and reset (the only flops off the scan chains), whose output forces
+and reset (with the spare flops, the only flops off the scan chains), whose
+output forces
 ``iq_ready``, ``hb_ready`` and ``out_valid`` low at once, and a third,
 synchronous stage that resets the domain's logic. The third stage keeps the
 asynchronous assertion away from the clock-gate enables. In test mode the
@@ -444,18 +445,27 @@ halos from the database, and places groups at three kinds of centre:
 - points along the rows that lie more than 24 um from every grid centre,
   which fills the channels between the SRAMs and the strips along their
   edges;
-- one centre for each cluster of registers of the configuration handshake
+- two groups for each cluster of registers of the configuration handshake
   (``u_cfg_core``, ``u_cfg_ring``) and of both reset synchronizers, taken
   greedily where most uncovered registers lie within 12 um. This is where
-  ECO 1 and ECO 2 landed, and a spare of each type lies within 20 um of every
-  register of that logic.
+  ECO 1 and ECO 2 landed. ECO 2 alone took two OA331 and three AO21, so every
+  register of that logic must have a spare of each type within 20 um
+  (Manhattan, centre to centre) and a second one close by.
 
-Each group is placed at the nearest free sites, at most 20 um from its centre,
-and locked. Detailed placement then moves the logic off it. The spares and
-their tie nets are kept from repair and buffer removal. Their names start with
-``spare_g`` and the group number, so a ``[frozen]`` table can except them by
-the pattern ``spare_*``. They do not count toward the block's size, and
-sign-off lists their constant outputs as allowed.
+The 20 um bound holds for the handshake and synchronizer registers only.
+Elsewhere the nearest group lies within about 31 um of every register.
+
+Each group is placed at the nearest free sites, within 20 um of its centre in
+each direction, and locked. Detailed placement then moves the logic off it.
+The spares and their tie nets are kept from repair and buffer removal. Their
+names start with ``spare_g`` and the group number. A ``[frozen]`` table of a
+later ECO excepts the spares that it uses by name, and the pattern
+``spare_*`` only where a change uses many. The spares do not count toward the
+block's size. Their outputs are open and their inputs tied, so sign-off's
+structure check finds no constant output on them and needs no entry for them.
+Each TIELO drives 52 inputs, two flop clocks among them, at about 35 fF, which
+the library does not limit. A change that cuts pins off a tie net reroutes
+that net in the same ECO.
 
 {{SPARE_FIGURES}}
 
@@ -466,17 +476,20 @@ A metal-only change uses them as follows:
   the tie net, whichever gives the function.
 - A new flop takes its clock from the nearest leaf net of the tree under the
   clock gate of the registers it joins, so that its clock path parts from
-  theirs below the gate. One flop pin adds about 0.6 fF to a leaf that drives
-  tens of fF, which moves that leaf's arrival by well under 1 ps.
-- The core's flops have no reset pin. A flop that needs a reset takes it as
-  an AND of the data and the synchronized reset net of its domain, from a
-  spare AND gate, as synthesis does for the other registers.
-- The flop joins its chain between two consecutive flops under the same clock
+  theirs below the gate. One flop pin and a few um of wire add about 1 fF to
+  a leaf of 9 to 25 fF, which moves that leaf's arrival by under 1 ps.
+- The core's flops have no reset pin. A flop that needs a reset takes it in
+  its data logic from the reset net that the other registers of its domain
+  use, the output of the reset synchronizer's test mux, so that the tester
+  keeps control of it in test mode. A set-and-hold flag cleared by reset, for
+  example, is an INV on QN and an OA21 (data or flag, and reset) from the
+  same group.
+- The flop joins a chain between two consecutive flops under the same clock
   gate, A and B: A's QN goes to its SI and its QN to B's SI, and its SE joins
-  the nearest net of the ``scan_en`` tree. The chain grows by one flop, so
-  one shift cycle is added to that chain's load, and the chain's inversion
-  count changes by one, which the chain list used by the scan shift check
-  must follow.
+  a nearby net that drives SE pins with the true polarity (the ``scan_en``
+  tree has inverting buffers). A chain shorter than the longest is preferred,
+  so that the shift count stays the same. The chain's inversion count changes
+  by one, and the chain list read by the scan shift check is written again.
 - Hold: {{HOLD_COST}}
 
 Verification

@@ -78,7 +78,7 @@ export SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_L
 # the fast corner. The flow's extraction reads about 9% more wire capacitance
 # than sign-off's, so its hold is optimistic, most on SRAM inputs whose clock
 # parts from the launching register's near the root. With chains ordered by
-# clock gate, the flow read 3.0, 6.1 and 8.1 ps where sign-off read 1.7, 2.2
+# clock gate, the flow read 3.8, 6.1 and 8.1 ps where sign-off read 1.7, 2.2
 # and 6.5 ps, a gap of up to 3.9 ps. 8 ps keeps sign-off above 3 ps with
 # about 1 ps to spare, for 85 more hold buffers than 3 ps (ps).
 export HOLD_SLACK_MARGIN = 8
