@@ -490,7 +490,16 @@ A metal-only change uses them as follows:
   tree has inverting buffers). A chain shorter than the longest is preferred,
   so that the shift count stays the same. The chain's inversion count changes
   by one, and the chain list read by the scan shift check is written again.
-- Hold: {{HOLD_COST}}
+- Hold is met with room on the new scan inputs. On a trial layout of release
+  2.0 the review timed a spare flop joined between two neighbours on one
+  leaf at FF, before any new wire: 28.5 ps into the spare's ``SI`` and
+  10.1 ps out of an LVT spare into the next ``SI``. The spare flops are RVT,
+  whose clock-to-output is 11 to 15 ps longer, so the second figure becomes
+  about 21 ps. On another leaf under the same gate, the difference of the
+  two leaves' arrivals comes off these figures. Where a path would fall below
+  the flow's 8 ps margin, one of the group's BUFx2 goes on the spare's
+  ``QN``. The new flop's own data path is timed in the same way as any ECO
+  cone.
 
 Verification
 ============

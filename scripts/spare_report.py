@@ -181,14 +181,18 @@ def main():
     if not registers:
         fail(f"no register matches {args.logic}")
     reach = {}
+    second = {}
     for master, places in sorted(by_type.items()):
         worst = (0.0, None)
+        worst_second = 0.0
         for register in registers:
             x, y = centre(register)
-            distance = min(abs(x - px) + abs(y - py) for px, py in places)
-            if distance > worst[0]:
-                worst = (distance, register)
+            distances = sorted(abs(x - px) + abs(y - py) for px, py in places)
+            if distances[0] > worst[0]:
+                worst = (distances[0], register)
+            worst_second = max(worst_second, distances[1] if len(distances) > 1 else math.inf)
         reach[master] = worst
+        second[master] = worst_second
 
     # Reach of the nearest group from every other register
     group_places = [centre(f"spare_g{group}_tielo") for group in groups]
@@ -206,7 +210,7 @@ def main():
     lines.append("cells_by_type " + " ".join(f"{master}={number}" for master, number in sorted(count.items())))
     lines.append(f"logic_registers {len(registers)} ({' '.join(args.logic)})")
     for master, (distance, register) in reach.items():
-        lines.append(f"reach {master} {distance:.1f} um, worst from {register}")
+        lines.append(f"reach {master} {distance:.1f} um, worst from {register}; second spare {second[master]:.1f} um")
     lines.append(f"all_registers {len(others)}: nearest group within {others[len(others) // 2]:.1f} um at the median, "
                  f"{others[int(len(others) * 0.95)]:.1f} um at 95%, {others[-1]:.1f} um at most")
     with open(args.out, "w") as stream:
