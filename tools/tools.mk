@@ -177,8 +177,10 @@ VIEWS_REPORTS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS)
   $(foreach corner,$(VIEWS_CORNERS),liberty_$(corner).log) \
   $(addprefix spoilt/,abstract_m7.log spef_check.log sdc_check.log liberty.log clocks.log)
 
-# An ECO keeps the block's abstract, so views taken from an ECO's layout must
-# have the base layout's LEF.
+# The block stays pin-compatible with release 1.2, so its LEF must be release
+# 1.2's. An ECO keeps the block's abstract, so views taken from an ECO's
+# layout must also have the base layout's LEF.
+VIEWS_REPORTS += lef_release.log
 ifneq ($(abspath $(VIEWS_DB)),$(abspath $(FINAL_DB)))
 VIEWS_REPORTS += lef_base.log
 endif
@@ -219,6 +221,15 @@ $(VIEWS_BASE_DIR)/cfp.lef: $(FINAL_DB) flow/views.tcl
 	VIEWS_STEP=layout VIEWS_DB=$(abspath $(FINAL_DB)) VIEWS_DIR=$(abspath $(@D)) \
 	  laypnr -threads $(VIEWS_THREADS) -exit -no_splash flow/views.tcl > $(@D)/layout.log 2>&1 \
 	  || { tail -20 $(@D)/layout.log; exit 1; }
+
+# flow/release_1_2_lef.sha256 is the hash of the LEF that make views wrote at
+# release 1.2 (commit 6319472).
+$(VIEWS_DIR)/lef_release.log: $(VIEWS_DIR)/cfp.lef flow/release_1_2_lef.sha256
+	cd $(VIEWS_DIR) && sha256sum --check --strict $(abspath flow/release_1_2_lef.sha256) > lef_release.log.new 2>&1 \
+	  || { echo "views: the LEF differs from release 1.2's"; cat lef_release.log.new; exit 1; }
+	@echo "views: LEF equal to release 1.2's, $$(wc -l < $<) lines" >> $@.new
+	@mv $@.new $@
+	@cat $@
 
 $(VIEWS_DIR)/lef_base.log: $(VIEWS_DIR)/cfp.lef $(VIEWS_BASE_DIR)/cfp.lef
 	cmp $^ > $@.new 2>&1 || { echo "views: the LEF differs from the base layout's"; cat $@.new; exit 1; }
