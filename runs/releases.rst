@@ -1,0 +1,28 @@
+Releases
+========
+
+Each release is one commit. From a clean checkout of it, with an empty or
+linked ``build/``, ``make signoff`` rebuilds and signs off that release's
+layout and ``make views`` writes its hand-off views. The record of each
+release gives what was run and what it gave.
+
+======= ========= ================================================================ =======================
+release commit    content                                                          record
+======= ========= ================================================================ =======================
+1.0     e92f25b   first signed-off layout                                          *Release 1.0*
+1.1     95ac7aa   layout of 1.0, views on sign-off's extraction                    *Release 1.1*
+1.2     6319472   SRAM clock gates for power, new layout                           *Release 1.2*
+1.3     9c96a52   ECO 1 on 1.2's routed layout (ring-reset mask on the shadow       *Release 1.3*
+                  valid flag), as a patch to a copy of the RTL
+1.4     61dc3fd   ECO 2 on 1.3's routed layout (handshake after a short core        *Release 1.4*
+                  reset, test-mode mask), as a second patch
+2.0     see its   both ECOs written into ``rtl/``, new layout of the same           *Release 2.0*
+        record    outline, pins and macros, spare cells, chains ordered by clock
+                  gate, 8 ps hold margin
+======= ========= ================================================================ =======================
+
+Releases 1.3 and 1.4 build the base layout of release 1.2 first and then
+their ECO stages. At release 1.3 ``make signoff`` runs two sign-off
+configurations (``cfp``, ``cfp_eco1``), and at 1.4 three (with
+``cfp_eco2``). From release 2.0 on there is one design and one
+configuration.
