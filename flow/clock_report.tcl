@@ -28,15 +28,34 @@ proc arrival {pin side} {
   list $clock [sta::time_sta_ui [$path arrival]] $path
 }
 
+# A spare flop's clock pin is held by a tie cell until an ECO connects it.
+proc tied_clock {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # SINKS
-# Registers on a rising edge, without the SRAMs and without the clock gates,
-# whose own output is a clock.
+# Registers on a rising edge, without the SRAMs, without the clock gates,
+# whose own output is a clock, and without the spare flops.
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "mode\t$::env(CLOCK_MODE)\ncorner\t$::env(CLOCK_CORNER)"
 set unclocked {}
 set sinks {}
 set source {}
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[tied_clock $pin]} {
+    incr spares
+    continue
+  }
   set instance [$pin instance]
   set macro [[[sta::sta_to_db_inst $instance] getMaster] isBlock]
   if {!$macro && [drives_clock $instance]} {
@@ -54,6 +73,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     dict set source $clock [list [lindex [arrival $first_input min] 1] [lindex [arrival $first_input max] 1]]
   }
 }
+puts "clocks: $spares spare flops with a tied clock left out"
 if {[llength $unclocked]} {
   close $report
   error "clocks: [llength $unclocked] register clock pins see no clock, [lrange $unclocked 0 4]"
