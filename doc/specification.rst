@@ -467,12 +467,12 @@ Each TIELO drives 52 inputs, two flop clocks among them, at about 35 fF, which
 the library does not limit. A change that cuts pins off a tie net reroutes
 that net in the same ECO.
 
-On release 2.0's layout there are 78 groups (37 on the grid, 29 filling the
-channels and 12 at the handshake and synchronizers), 1,560 cells with 156
-spare flops, 178.6 um² of cells (0.27% of the die) and 1.2 uW of leakage in
-sign-off's power run, against 2.48 mW for the block. Every handshake and
-synchronizer register has a spare of each type within 16.0 um and a second
-within 16.4 um (run record *Spare cells*).
+On release 2.0's layout there are 80 groups (37 on the grid, 29 filling the
+channels and 14 at the seven handshake and synchronizer clusters), 1,600
+cells with 160 spare flops, 183.1 um² of cells (0.28% of the die) and 1.2 uW
+of leakage in sign-off's power run, against 2.49 mW for the block. Every
+handshake and synchronizer register has a spare of each type within 16.3 um
+and a second within 16.4 um (run record *Spare cells*).
 
 A metal-only change uses them as follows:
 

@@ -30,25 +30,25 @@ that layout (*Design review*, seventh round). Three changes followed:
 Release layout
 --------------
 
-The release layout (run record *Release 2.0*) has 78 groups: 37 on the
-30 um grid, 29 filling channels and strips along the SRAMs, and 12 at the
-six clusters of handshake and synchronizer registers. None had to move more
-than its search allows. ``make check-spares`` on the routed DEF::
+The release layout (run record *Release 2.0*) has 80 groups: 37 on the
+30 um grid, 29 filling channels and strips along the SRAMs, and 14 at the
+seven clusters of handshake and synchronizer registers. None had to move
+further than its search allows. ``make check-spares`` on the routed DEF::
 
-    groups 78
-    cells 1560
-    area_um2 178.55
-    leakage_uw 1.177 of 2480.0 for the block
+    groups 80
+    cells 1600
+    area_um2 183.12
+    leakage_uw 1.207 of 2491.2 for the block
     logic_registers 556 (u_cfg_core. u_cfg_ring. u_core_reset_sync. u_ring_reset_sync.)
-    reach AO32x1_ASAP7_75t_L 16.0 um, worst from u_cfg_ring.segment[5]$_DFFE_PP_; second spare 16.1 um
-    reach OA331x1_ASAP7_75t_L 15.5 um, worst from u_cfg_ring.segment[5]$_DFFE_PP_; second spare 16.0 um
-    reach SDFHx1_ASAP7_75t_R 15.8 um, worst from u_cfg_ring.staging[10]$_DFF_P_; second spare 15.9 um
-    all_registers 20159: nearest group within 13.3 um at the median, 23.3 um at 95%, 30.9 um at most
-    spare cells: PASS, 78 groups, every type within 20.0 um of all 556 registers
+    reach AO32x1_ASAP7_75t_L 15.8 um, worst from u_cfg_ring.segment[7]$_DFFE_PP_; second spare 16.3 um
+    reach OA331x1_ASAP7_75t_L 16.3 um, worst from u_cfg_ring.segment[7]$_DFFE_PP_; second spare 16.4 um
+    reach SDFHx1_ASAP7_75t_R 15.5 um, worst from u_cfg_ring.segment[14]$_DFFE_PP_; second spare 15.7 um
+    all_registers 20159: nearest group within 12.9 um at the median, 22.5 um at 95%, 31.1 um at most
+    spare cells: PASS, 80 groups, every type within 20.0 um of all 556 registers
 
 (three of the twelve reach lines shown). Distances are Manhattan, between
 cell centres. The leakage is sign-off's, from its power run on the same
-layout. The spares take 1,560 of the 83,225 placed cells and are not counted
+layout. The spares take 1,600 of the 83,106 placed cells and are not counted
 in the block's size.
 
 .. table:: Spare cells on the release layout
@@ -56,13 +56,13 @@ in the block's size.
    ============================== ==========================
    figure                         value
    ============================== ==========================
-   groups                         78
-   cells                          1,560 (156 flops)
-   area                           178.6 um², 0.27% of the die
-   leakage                        1.2 uW of 2.48 mW
-   nearest spare of each type     16.0 um at most
+   groups                         80
+   cells                          1,600 (160 flops)
+   area                           183.1 um², 0.28% of the die
+   leakage                        1.2 uW of 2.49 mW
+   nearest spare of each type     16.3 um at most
    second spare of each type      16.4 um at most
-   nearest group, any register    30.9 um at most
+   nearest group, any register    31.1 um at most
    ============================== ==========================
 
 The check was seen to fail on two spoilt inputs: a copy of the DEF with one
