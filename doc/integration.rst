@@ -10,13 +10,9 @@ in *cfp interface*, section Ports.
 
 Release 2.0 is laid out anew with the outline, pins, SRAM places and power
 grid of release 1.2, so the abstract's size, pins and M7 openings are release
-1.2's. Figures that rest on a routed layout, such as clock arrivals, scan
-chain lengths, power and drop and the timing models against sign-off, come
-from the layout of release 1.4 and the views built from it, and the text names
-that release wherever one appears. Release 1.4's layout is release 1.2's
-closing layout (commit ``d5f3e21``) with the cells and wires of the two
-functional ECOs in the configuration path. Its LEF equals release 1.2's
-(release 2.0 figure pending).
+1.2's, and its LEF equals release 1.2's byte for byte. The figures below come
+from the routed layout of release 2.0 and the views built from it, unless
+the text names another release.
 
 Clocks and resets
 =================
@@ -120,16 +116,15 @@ They are bounded inside the block to one ``clk_core`` period.
 The hand-off constraints write each budget as a plain number against its
 clock, with the reference added (inputs) or taken off (outputs). The numbers
 come from the routed layout at each build and are listed in the header of
-both files. For the layout of release 1.4 they are as follows
-(release 2.0 figure pending):
+both files. For the layout of release 2.0 they are as follows:
 
-.. table:: References (ps), release 1.4
+.. table:: References (ps), release 2.0
 
    ========== ===================== ======================
    clock      ``-max``: late, SS    ``-min``: early, FF
    ========== ===================== ======================
-   clk_core   342.5                 176.8
-   ring_clk   173.1                 88.1
+   clk_core   325.2                 173.3
+   ring_clk   168.4                 88.0
    ========== ===================== ======================
 
 One file serves both corners, so setup must be read at SS and hold at FF. At
@@ -141,9 +136,9 @@ two references (166 ps on clk_core, 85 ps on ring_clk). Their ``-max`` delay
 is raised to their ``-min`` delay, which only makes their setup tighter.
 
 Sign-off's own constraints count the same budgets from a reference register
-of each clock and corner. On release 1.4's layout the arrivals of those
-registers lie within 1.2 ps of the references above
-(release 2.0 figure pending).
+of each clock and corner. On release 2.0's layout the arrivals of those
+registers lie within 3.1 ps of the references above (``u_iq_in.s_data[105]``
+at 322.1 ps late at SS).
 
 Clock tree
 ==========
@@ -153,25 +148,24 @@ layout, for each mode and corner, in ``clocks_MODE_CORNER.tsv`` of the views.
 A register's arrival is the midpoint between its early and late arrival, and
 the skew is the spread of those midpoints. The SRAMs and the clock gates are
 counted apart. The shift mode gives exactly the same arrivals as the
-functional mode at both corners, so one table serves both. The figures are
-those of release 1.4's layout, whose clock tree is release 1.2's
-(release 2.0 figure pending).
+functional mode at both corners, so one table serves both. The 160 spare
+flops have a tied clock and are left out.
 
-.. table:: Clock arrival at the registers (ps, functional and shift mode, release 1.4)
+.. table:: Clock arrival at the registers (ps, functional and shift mode, release 2.0)
 
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
    clock      corner registers early mean late mean  mean   min    max    skew  SRAM clock pins
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
-   clk_core   SS     19,954    290.51     342.47     316.49 306.57 333.46 26.89 271.34 to 297.82
-   clk_core   FF     19,954    176.81     205.56     191.18 179.44 206.75 27.31 160.77 to 182.42
-   ring_clk   SS     205       147.52     173.13     160.33 159.29 161.04 1.75
-   ring_clk   FF     205       88.10      102.04     95.07  93.19  97.31  4.12
+   clk_core   SS     19,954    274.37     325.19     299.78 290.24 318.99 28.75 247.82 to 281.63
+   clk_core   FF     19,954    173.30     202.59     187.94 179.08 202.32 23.24 154.68 to 176.47
+   ring_clk   SS     205       143.43     168.36     155.89 154.86 156.91 2.05
+   ring_clk   FF     205       87.99      101.99     94.99  93.37  96.98  3.61
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
 
 The arrivals count from the ideal edge ahead of the port's driving cell
-(``BUFx2_ASAP7_75t_R`` in the constraints). On release 1.4's layout the
-driving cell and the port's wire take 7.5 to 10.3 ps of it at SS and 4.2 to
-5.5 ps at FF on ``clk_core``, and 6.0 to 7.4 ps at SS and 3.0 to 3.7 ps at FF
+(``BUFx2_ASAP7_75t_R`` in the constraints). On release 2.0's layout the
+driving cell and the port's wire take 7.2 to 10.0 ps of it at SS and 4.0 to
+5.3 ps at FF on ``clk_core``, and 3.2 to 4.3 ps at SS and 1.7 to 2.2 ps at FF
 on ``ring_clk``. The top
 replaces them with its own. The SRAM clock pins rest on the SRAM's
 typical-only model, so their figures are estimates.
@@ -182,9 +176,9 @@ SRAM clock gates
 Each SRAM is clocked through a clock gate of its own (``ICGx8DC``, about
 3 um from its clock pin), enabled by the bank's chip enable, so an SRAM sees
 a clock edge only in the cycles in which it is read, written or drained. The
-gates are fed from the block's tree. On release 1.4's layout the SRAM clock
-pins arrive 21 to 51 ps ahead of their lane's registers at SS and 12 to 34 ps
-at FF (release 2.0 figure pending). They are the early end of the clock tree
+gates are fed from the block's tree. On release 2.0's layout the SRAM clock
+pins arrive 18 to 52 ps ahead of the registers' mean at SS and 11 to 33 ps
+at FF. They are the early end of the clock tree
 in the timing models. Nothing at the top depends on the gating. The top sees
 the same ports, clock pin and budgets as without it, and every gate is open in
 shift mode.
@@ -214,7 +208,7 @@ chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the south edge. No
 chain crosses between the clocks. Every flop is on a chain except the four
 flops of the two reset synchronizers.
 
-.. table:: Scan chains (release 1.4)
+.. table:: Scan chains (release 2.0)
 
    ====================== ========== =================================== ======
    chains                 clock      ports                               flops
@@ -225,8 +219,8 @@ flops of the two reset synchronizers.
    16                     ring_clk   ``scan_in[16]``, ``scan_out[16]``   203
    ====================== ========== =================================== ======
 
-On release 1.4 the 17 chains hold 20,155 flops, and a full load takes 1,248
-shift cycles (release 2.0 figure pending).
+On release 2.0 the 17 chains hold 20,155 flops, and a full load takes 1,248
+shift cycles. The 160 spare flops are on no chain.
 Every clock gate, the SRAM gates included, is open while ``scan_en`` is high. In
 shift mode every port except the clocks and resets has a ``-max`` budget of
 3000 ps and a ``-min`` budget of 0. ``scan_in[16]``, ``scan_out[16]`` and the
@@ -296,13 +290,13 @@ each VSS strap 2.5 um from a VDD strap. The static drop was analysed with the
 chip's bumps modelled as 16 um pads at a 50 um pitch for each rail, fed as
 points across each pad on those straps (684 points on VDD, 768 on VSS).
 
-On the bench workload at the typical corner release 1.4 draws 149.9 mW,
+On the bench workload at the typical corner release 2.0 draws 149.9 mW,
 including the allowance of 2.0 mW for each SRAM (183.8 mW before the SRAM
-clock gates of release 1.2). At that power the worst static drop is 1.48%
-(10.4 mV) on VDD and 1.64% (11.5 mV) on VSS of the 0.7 V supply
-(release 2.0 figure pending). The top's own drop adds to the block's, so the
-3% limit (21 mV) covers both levels together, and the top may add at most
-1.52% (10.6 mV) on VDD and 1.36% (9.5 mV) on VSS at the block's straps. The power
+clock gates of release 1.2). At that power the worst static drop is 1.71%
+(12.0 mV) on VDD and 1.50% (10.5 mV) on VSS of the 0.7 V supply. The top's
+own drop adds to the block's, so the 3% limit (21 mV) covers both levels
+together, and the top may add at most 1.29% (9.0 mV) on VDD and 1.50%
+(10.5 mV) on VSS at the block's straps. The power
 and the drop are estimates, because the SRAM model is typical only.
 
 Views
@@ -373,20 +367,20 @@ We allow 15 ps on any figure and 2 ps on the median difference. The views'
 parasitics are sign-off's extraction of the same layout (OpenROAD's, with the
 platform's rules and via resistances), so what is left is the model's own
 abstraction. Each model gives 477 figures. The differences below are those
-of release 1.4's views (release 2.0 figure pending).
+of release 2.0's views.
 
-.. table:: Models against sign-off (ps), release 1.4
+.. table:: Models against sign-off (ps), release 2.0
 
    ====== ================== ================= ===============================
    corner largest difference median difference largest outside the IQ inputs
    ====== ================== ================= ===============================
-   SS     9.1                0.1               9.1 (``ring_load`` setup)
-   FF     6.8                0.1               5.6 (``ring_load`` setup)
+   SS     6.2                0.1               3.8 (``ring_load`` hold)
+   FF     6.1                0.0               4.3 (``ring_load`` setup)
    ====== ================== ================= ===============================
 
-The largest difference at SS is the setup of ``ring_load``, and at FF the
-setup of ``iq_data[93]``, at the end of one of the long IQ input wires. The
-bounds leave about 6 ps above the largest difference, and still catch the
+The largest difference at both corners is the hold of ``iq_data[136]``, at
+the end of one of the long IQ input wires. The bounds leave about 9 ps above
+the largest difference, and still catch the
 faults that a model is prone to: the fast model carrying slow delays (the FF
 model against the SS figures differs by 55.1 ps in the median and 278.5 ps
 at worst), a driving cell counted into the clock arcs, which moves every
@@ -394,8 +388,9 @@ figure alike, or a derate left out or taken twice (5% of a 500 ps arc).
 
 A figure whose worst path in sign-off starts or ends at an SRAM rests on its
 typical-only model and is marked as an estimate. None of the port figures of
-release 1.4's layout does. A figure that sign-off does not give is listed as
-not judged. On release 1.4's layout this is the setup of ``ring_in`` at both
+release 2.0's layout does ("0 estimates" in the views build). A figure that
+sign-off does not give is listed as not judged. On release 2.0's layout this
+is the setup of ``ring_in`` at both
 corners, since no worst path of sign-off starts there. Its hold is judged.
 
 Notes on the timing models

@@ -47,6 +47,7 @@ routed DEF (``--only slack,electrical``, about 15 minutes).
    B         gate, arrival 6 ps   +6.1 ps      +2.2, +20.4  47/266/58        ``wr_word[94]`` to SRAM ``wd_in``
    C         gate, arrival 8 ps   +8.1 ps      +6.5, +17.5  63/327/63        ``wr_word[103]`` to SRAM ``wd_in``
    D         gate, arrival 10 ps  +10.2 ps     +7.3, +14.5  125/450/63       ``wr_word[17]`` to SRAM ``wd_in``
+   2.0       gate, arrival 8 ps   +8.2 ps      +3.8, +12.4  64/251/67        scan hop between two drain gates
    ========= ============= ====== ============ ============ ================ =====================================
 
 Setup and hold are in ps, setup at SS in the func mode. The shift mode's
@@ -59,11 +60,20 @@ Result
 ------
 
 The flow now orders chains by clock gate and repairs hold to 8 ps
-(``flow/config.mk``). That kept sign-off's hold above 3 ps with the largest
-gap seen (3.9 ps) and about 1 ps to spare, for 453 hold buffers against
-release 1.4's 1,031. A margin of 10 ps gained under 1 ps more at sign-off
-for 185 more buffers. The extraction gap itself is not removed: the layout
-tool's extraction options tried (coupling reach and context depth) left its
-total capacitance at 120.0 pF against sign-off's 109.7 pF on the same layout
-(attempt B), so the margin still carries it. The release layout's figures
-are in run record *Release 2.0*.
+(``flow/config.mk``), chosen from the largest gap of attempts A to C
+(3.9 ps). The release layout (row 2.0, with the release's spare mix and
+pins) met hold at sign-off by 3.8 ps in both modes with 382 hold buffers,
+against release 1.4's 0.9 ps and 1,031 buffers. Its worst path is one of the
+260 scan hops from one clock gate to another (lane 2's drain gate to lane
+0's), not an SRAM input. The flow read 8.2 ps there, a gap of 4.4 ps, larger
+than any before, so the 3 ps aim is met with only 0.8 ps to spare. A margin
+of 10 ps gained under 1 ps more at sign-off in attempt D for 185 more
+buffers than 8 ps.
+
+The extraction gap itself is not removed. The layout tool's extraction
+options tried (coupling reach and context depth) left its total capacitance
+at 120.0 pF against sign-off's 109.7 pF on the same layout (attempt B), so
+the margin still carries it. The hops between clock gates could be made
+safe at their cause by ordering each chain's gates so that every hop runs
+from a later gate to an earlier one by more than the derated spread; that
+was not tried.

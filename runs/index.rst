@@ -47,4 +47,9 @@ eco2_benches           bench         n/a       n/a      n/a        n/a        n/
 eco2_mutants           sign-off      n/a       n/a      n/a        n/a        n/a    n/a
 eco2_stage             sign-off      +14.7     0        +0.9       n/a        0      39,687
 release_1_4            sign-off      +14.7     0        +0.9       n/a        0      39,687
+rtl_folded             equivalence   n/a       n/a      n/a        n/a        n/a    n/a
+hold_fast_corner       sign-off      +17.5     0        +6.5       n/a        0      39,825
+spare_cells            sign-off      +12.4     0        +3.8       6 tracks   0      39,802
+release_2_0            sign-off      +12.4     0        +3.8       6 tracks   0      39,802
+releases               n/a           n/a       n/a      n/a        n/a        n/a    n/a
 ====================== ============= ========= ======== ========== ========== ====== ============
