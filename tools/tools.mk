@@ -28,10 +28,12 @@ endif
 # CONTENT STAMPS
 # A stamp holds the hash of its inputs and of the tool's version, and is
 # rewritten only when that hash changes. Targets depend on stamps, never on the
-# inputs' dates, so a fresh checkout or a touched file redoes nothing.
+# inputs' dates, so a fresh checkout or a touched file redoes nothing. The
+# checkout's own path is taken out of what is hashed, so that a second
+# checkout linked to the same build folder finds the same stamps.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(2); } | sha256sum > $@.new
+	@{ sha256sum $(1); $(2); } | sed 's|$(CURDIR)/||g' | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
