@@ -8,6 +8,7 @@ include tools/ci.mk
 include mk/checks.mk
 include mk/benches.mk
 include mk/eco.mk
+include mk/eco3.mk
 include tools/eco.mk
 include tools/release_equiv.mk
 
