@@ -10,6 +10,7 @@ include mk/benches.mk
 include mk/eco.mk
 include mk/eco3.mk
 include tools/eco.mk
+include tools/eco3.mk
 include tools/release_equiv.mk
 
 # The testbench and model rules, and the four-state bench runs, come with the

@@ -8,6 +8,18 @@ ECO3_STAMPS := $(ECO3_DIR)/stamps
 ECO3_RTL_DIR := $(ECO3_DIR)/rtl
 ECO3_RTL_FILES := $(patsubst rtl/%,$(ECO3_RTL_DIR)/%,$(RTL_FILES))
 ECO3_DESIGN := $(ECO3_DIR)/design.json
+ECO3_FLOW_WORK := $(abspath $(ECO3_DIR)/flow)
+ECO3_RESULTS := $(ECO3_FLOW_WORK)/results/asap7/cfp/base
+ECO3_LOGS := $(ECO3_FLOW_WORK)/logs/asap7/cfp/base
+ECO3_ROUTE_DB := $(ECO3_RESULTS)/5_2_route.odb
+ECO3_FINAL_DB := $(ECO3_RESULTS)/6_final.odb
+ECO3_PATCH_DIR := $(ECO3_DIR)/patch
+ECO3_EDITS := $(ECO3_PATCH_DIR)/edits.tcl
+ECO3_SUMMARY := $(ECO3_PATCH_DIR)/summary.json
+ECO3_CHAINS := $(ECO3_PATCH_DIR)/scan_chains.txt
+ECO3_FINAL_DEF := $(ECO3_DIR)/final/cfp.def
+ECO3_FINAL_GDS := $(ECO3_DIR)/final/cfp.gds
+ECO3_OUTLINE_DEF := $(ECO3_DIR)/outline.def
 
 # PATCHED RTL
 .PHONY: eco3-rtl
@@ -36,3 +48,52 @@ $(ECO3_DESIGN): design.json $(ECO3_STAMPS)/rtl.done
 .PHONY: eco3-lint
 eco3-lint: $(ECO3_STAMPS)/rtl.done
 	$(MAKE) --no-print-directory lint CHECK_RTL=$(ECO3_RTL_DIR)
+
+# START
+# Release 2.0's layout as make rebuilds it, checked against the released DEF.
+ECO3_START_SHA256 := eco/release_2_0_def.sha256
+
+$(ECO3_STAMPS)/start.ok: $(FINAL_DEF) $(FINAL_DB) $(ECO3_START_SHA256)
+	@mkdir -p $(@D)
+	sha256sum --check --quiet $(ECO3_START_SHA256) \
+	  || { echo "eco3: $(FINAL_DEF) is not release 2.0's layout"; exit 1; }
+	@touch $@
+
+# SPARE MAPPING
+# The cone in the spare mix (eco/eco3_cone.json) is mapped onto the nearest
+# free spares. eco/spares_used.txt lists the spares that each change took;
+# spares of other changes are never offered, and this change's own lines must
+# match what the mapping picks.
+ECO3_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(ECO3_EDITS) $(ECO3_SUMMARY) $(ECO3_CHAINS) &: $(ECO3_STAMPS)/start.ok eco/spare_eco.py eco/eco3_cone.json eco/spares_used.txt
+	@mkdir -p $(ECO3_PATCH_DIR)
+	python3 eco/spare_eco.py --cone eco/eco3_cone.json --def $(FINAL_DEF) --lef $(ECO3_LEFS) \
+	  --chains $(RESULTS)/scan_chains.txt --used eco/spares_used.txt --eco eco3 \
+	  --tcl $(ECO3_EDITS) --chains-out $(ECO3_CHAINS) --used-out $(ECO3_PATCH_DIR)/spares_used.txt \
+	  --summary $(ECO3_SUMMARY)
+
+.PHONY: eco3-map eco3
+eco3-map: $(ECO3_EDITS)
+
+# LAYOUT
+eco3: $(ECO3_FINAL_DEF) $(ECO3_FINAL_GDS)
+
+$(ECO3_FINAL_DEF): $(ECO3_FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(ECO3_RESULTS)/6_final.def $@
+
+$(ECO3_FINAL_GDS): $(ECO3_FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(ECO3_RESULTS)/6_final.gds $@
+
+# OWN CHECKS ON THE ECO LAYOUT
+# Every own check with the patched RTL in the simulations, and the ECO's
+# netlist, chain list and layout in the others. The spare report leaves out
+# the spares that a change has taken.
+.PHONY: eco3-checks
+eco3-checks: $(ECO3_FINAL_DEF) $(ECO3_OUTLINE_DEF) $(ECO3_STAMPS)/rtl.done $(ECO3_CHAINS)
+	$(MAKE) --no-print-directory -k checks CHECK_DIR=$(ECO3_DIR)/checks CHECK_RTL=$(ECO3_RTL_DIR) \
+	  CHECK_DEF=$(ECO3_FINAL_DEF) CHECK_SPEF=$(ECO3_RESULTS)/6_final.spef CHECK_NETLIST=$(ECO3_RESULTS)/6_final.v \
+	  CHECK_CHAINS=$(ECO3_CHAINS) CHECK_OUTLINE_DEF=$(ECO3_OUTLINE_DEF) CHECK_OUTLINE_NETLIST=$(ECO3_NETLIST) \
+	  SPARE_POWER=build/signoff/cfp_eco3/power/instances.tsv SPARE_USED=eco/spares_used.txt
