@@ -327,7 +327,9 @@ def main():
                "new_nets": new_nets, "changed_nets": changed, "nets_rerouted_predicted": len(changed),
                "cut_pins": {net: [f"{i}/{p}" for i, p in pins] for net, pins in sorted(cut_pins.items())},
                "new_pins": {net: [f"{i}/{p}" for i, p in pins] for net, pins in sorted(new_pins.items())},
-               "spares_of_other_changes": len(taken_elsewhere)}
+               "spares_of_other_changes": len(taken_elsewhere),
+               "new_cells": sorted(picked.values()), "removed_cells": [],
+               "nets_with_new_pins": sorted(new_pins)}
     Path(args.summary).write_text(json.dumps(summary, indent=2) + "\n")
     for row in rows:
         farthest = max((pin["farthest"] for pin in row["pins"].values()), default=0.0)

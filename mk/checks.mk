@@ -90,7 +90,7 @@ check-spares:
 	@test -f $(SPARE_POWER) || { echo "spare cells: FAIL, no sign-off power report $(SPARE_POWER)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/spare_report.py --def $(CHECK_DEF) --lef $(SPARE_LEFS) --mix flow/spare_cells.tcl \
-	  --power $(SPARE_POWER) --out $(CHECK_DIR)/spares.txt
+	  --power $(SPARE_POWER) $(if $(SPARE_USED),--used $(SPARE_USED)) --out $(CHECK_DIR)/spares.txt
 
 # HOLD BUFFERS BY PATH CLASS
 # A report, not a check: scan input, functional and port paths.

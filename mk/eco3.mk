@@ -66,7 +66,12 @@ $(ECO3_STAMPS)/start.ok: $(FINAL_DEF) $(FINAL_DB) $(ECO3_START_SHA256)
 # match what the mapping picks.
 ECO3_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-$(ECO3_EDITS) $(ECO3_SUMMARY) $(ECO3_CHAINS) &: $(ECO3_STAMPS)/start.ok eco/spare_eco.py eco/eco3_cone.json eco/spares_used.txt
+ECO3_MAP_INPUTS := $(FINAL_DEF) $(RESULTS)/scan_chains.txt eco/spare_eco.py eco/eco3_cone.json eco/spares_used.txt
+
+$(ECO3_STAMPS)/map.sha256: $(ECO3_STAMPS)/start.ok FORCE
+	$(call content_stamp,$(ECO3_MAP_INPUTS),true)
+
+$(ECO3_EDITS) $(ECO3_SUMMARY) $(ECO3_CHAINS) &: $(ECO3_STAMPS)/map.sha256
 	@mkdir -p $(ECO3_PATCH_DIR)
 	python3 eco/spare_eco.py --cone eco/eco3_cone.json --def $(FINAL_DEF) --lef $(ECO3_LEFS) \
 	  --chains $(RESULTS)/scan_chains.txt --used eco/spares_used.txt --eco eco3 \
@@ -97,3 +102,25 @@ eco3-checks: $(ECO3_FINAL_DEF) $(ECO3_OUTLINE_DEF) $(ECO3_STAMPS)/rtl.done $(ECO
 	  CHECK_DEF=$(ECO3_FINAL_DEF) CHECK_SPEF=$(ECO3_RESULTS)/6_final.spef CHECK_NETLIST=$(ECO3_RESULTS)/6_final.v \
 	  CHECK_CHAINS=$(ECO3_CHAINS) CHECK_OUTLINE_DEF=$(ECO3_OUTLINE_DEF) CHECK_OUTLINE_NETLIST=$(ECO3_NETLIST) \
 	  SPARE_POWER=build/signoff/cfp_eco3/power/instances.tsv SPARE_USED=eco/spares_used.txt
+
+# HAND-OFF VIEWS OF THE ECO LAYOUT
+# The same rules as the released views, from the ECO's database and sign-off's
+# run on it. The LEF must still be release 1.2's.
+ECO3_VIEWS_DIR := $(ECO3_DIR)/views
+
+.PHONY: eco3-views eco3-two-copies
+eco3-views: $(ECO3_FINAL_DEF) $(ECO3_FINAL_GDS)
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO3_VIEWS_DIR) VIEWS_DB=$(ECO3_FINAL_DB) \
+	  VIEWS_DEF=$(ECO3_FINAL_DEF) VIEWS_GDS=$(ECO3_FINAL_GDS) VIEWS_SIGNOFF=build/signoff/cfp_eco3
+
+eco3-two-copies: eco3-views
+	$(MAKE) --no-print-directory two-copies VIEWS_DIR=$(ECO3_VIEWS_DIR) VIEWS_DB=$(ECO3_FINAL_DB) \
+	  VIEWS_DEF=$(ECO3_FINAL_DEF) VIEWS_GDS=$(ECO3_FINAL_GDS) VIEWS_SIGNOFF=build/signoff/cfp_eco3
+
+# PICTURE OF THE CHANGE
+# The spares taken (red) and the wires of every net that gained a pin.
+.PHONY: eco3-picture
+eco3-picture: $(ECO3_DIR)/eco3_cells.png
+
+$(ECO3_DIR)/eco3_cells.png: $(ECO3_FINAL_DEF) $(ECO3_SUMMARY) eco/picture.py
+	$(PYTHON_EXE) eco/picture.py $(ECO3_FINAL_DEF) $(FINAL_DEF) $(ECO3_SUMMARY) $@ --margin 6

@@ -99,6 +99,7 @@ def main():
     parser.add_argument("--power", help="sign-off's instances.tsv, for the leakage")
     parser.add_argument("--logic", nargs="+", default=["u_cfg_core.", "u_cfg_ring.", "u_core_reset_sync.", "u_ring_reset_sync."])
     parser.add_argument("--reach", type=float, default=20.0, help="um from a register of that logic to a spare of each type")
+    parser.add_argument("--used", help="list of spares taken by metal-only changes (change, spare)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -112,6 +113,17 @@ def main():
 
     sizes, pins = read_lef_sizes(args.lef)
     units, components, nets = read_def(args.def_path)
+
+    used = set()
+    if args.used:
+        with open(args.used) as stream:
+            for line in stream:
+                words = line.split("#", 1)[0].split()
+                if len(words) != 2:
+                    if words:
+                        fail(f"{args.used}: cannot read '{line.strip()}'")
+                    continue
+                used.add(words[1])
 
     groups = defaultdict(list)
     for name, (master, status, x, y, orient) in components.items():
@@ -140,6 +152,12 @@ def main():
                 problems.append(f"{name} is {status}, not FIXED")
             if master not in pins:
                 problems.append(f"{name}: {master} is in no LEF given")
+                continue
+            if name in used:
+                wired = [pin for pin, direction in pins[master].items()
+                         if direction == "OUTPUT" and pin_net.get((name, pin)) is not None]
+                if not wired:
+                    problems.append(f"{name} is listed as used but drives nothing")
                 continue
             for pin, direction in pins[master].items():
                 net = pin_net.get((name, pin))
@@ -171,9 +189,12 @@ def main():
 
     # Reach from the registers of the handshake and synchronizers
     by_type = defaultdict(list)
+    unknown = sorted(used - set(spares))
+    if unknown:
+        fail(f"{len(unknown)} spares of the used list are not in the DEF, such as {unknown[0]}")
     for name in spares:
         master = components[name][0]
-        if not master.startswith("TIE"):
+        if not master.startswith("TIE") and name not in used:
             by_type[master].append(centre(name))
     registers = [name for name, (master, *_rest) in components.items()
                  if REGISTER_MASTER.match(master) and not SPARE.match(name)
@@ -203,6 +224,7 @@ def main():
     lines = [
         f"groups {len(groups)}",
         f"cells {len(spares)}",
+        f"used {len(used)}, left out of the reach",
         f"area_um2 {area:.2f}",
     ]
     if leakage is not None:
