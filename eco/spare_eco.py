@@ -37,7 +37,8 @@ def read_def(path):
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     comps = {}
     body = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", body):
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+(?:\+\s+(?:SOURCE|WEIGHT)\s+\S+\s+)*"
+                             r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", body):
         name, master, status, x, y, orient = match.groups()
         comps[name.replace("\\", "")] = {"master": master, "status": status,
                                          "x": int(x) / units, "y": int(y) / units, "orient": orient}
@@ -286,22 +287,36 @@ def main():
     tcl.append("set ::eco_touched_nets {" + " ".join("{" + net + "}" for net in changed) + "}")
 
     # MAPPING TABLE
+    # For an input, the distance to the net's driver; for an output, to its
+    # nearest and farthest load.
+    def driver_of(net):
+        for inst, pin in layout.nets.get(net, []) + new_pins.get(net, []):
+            if pin in OUTPUT_PINS and inst in comps and (inst, pin) not in set(cut_pins.get(net, [])):
+                return inst
+        return None
+
     rows = []
     for element in cone["gates"] + cone["flops"]:
         spare = picked[element["name"]]
         pins = dict(element["pins"])
         if element in cone["flops"]:
-            pins["CLK"] = clocks[element["name"]]["net"]
+            insertion = next(entry for entry in insertions if entry["flop"] == element["name"])
+            pins.update({"CLK": clocks[element["name"]]["net"], "SI": insertion["link_net"], "SE": insertion["se_net"]})
         reach = {}
         for pin, net in pins.items():
-            others = [inst for inst, _ in layout.nets.get(net, []) if inst in comps and inst != spare]
-            others += [picked[e["name"]] for e in cone["gates"] + cone["flops"]
-                       if net in e["pins"].values() and picked[e["name"]] != spare]
-            if pin == "CLK":
-                others = [clocks[element["name"]]["nearest_sink"]]
-            if others:
-                reach[pin] = {"net": net, "nearest": round(min(layout.distance(spare, inst) for inst in others), 2),
-                              "farthest": round(max(layout.distance(spare, inst) for inst in others), 2)}
+            if pin in OUTPUT_PINS:
+                cut = set(cut_pins.get(net, []))
+                loads = [inst for inst, other in layout.nets.get(net, []) + new_pins.get(net, [])
+                         if inst in comps and inst != spare and (inst, other) not in cut and other not in OUTPUT_PINS]
+                if loads:
+                    reach[pin] = {"net": net, "nearest_load": round(min(layout.distance(spare, inst) for inst in loads), 2),
+                                  "farthest_load": round(max(layout.distance(spare, inst) for inst in loads), 2)}
+            elif pin == "CLK":
+                reach[pin] = {"net": net, "nearest_sink": clocks[element["name"]]["distance"]}
+            else:
+                driver = driver_of(net)
+                if driver:
+                    reach[pin] = {"net": net, "driver": driver, "to_driver": round(layout.distance(spare, driver), 2)}
         rows.append({"element": element["name"], "function": element["function"], "spare": spare,
                      "master": comps[spare]["master"], "place": [round(v, 3) for v in layout.centre(spare)],
                      "pins": reach})
@@ -332,8 +347,9 @@ def main():
                "nets_with_new_pins": sorted(new_pins)}
     Path(args.summary).write_text(json.dumps(summary, indent=2) + "\n")
     for row in rows:
-        farthest = max((pin["farthest"] for pin in row["pins"].values()), default=0.0)
-        print(f"spare_eco: {row['element']:12s} {row['function']:32s} -> {row['spare']:24s} farthest pin {farthest:6.2f} um")
+        worst = max((pin.get("to_driver", pin.get("farthest_load", 0.0)) for pin in row["pins"].values()), default=0.0)
+        print(f"spare_eco: {row['element']:12s} -> {row['spare']:20s} {row['master']:20s} "
+              f"worst driver or load {worst:5.2f} um")
     for insertion in insertions:
         print(f"spare_eco: chain {insertion['chain']} ({insertion['chain_length']} flops): "
               f"{insertion['after']} -> {insertion['spare']} -> {insertion['before']}")
