@@ -23,6 +23,7 @@ module cfp_handshake_tb;
   localparam int RING_EXIT_EDGES = 3;          // the ring leaves reset on the third or fourth edge
   localparam int ANCHOR_RING_CYCLES = 6;
   localparam int TRANSFER_RING_CYCLES = 8;     // from a load to the pending copy
+  localparam int RESET_TRANSFER_RING_CYCLES = 10; // from the later of a load and a core release
   localparam real RING_PERIOD_NS = 20.0;
   localparam longint WATCHDOG_CYCLES = 5000;
   localparam longint MAX_CYCLES = 2000000;
@@ -190,6 +191,15 @@ module cfp_handshake_tb;
   int           first_old = 0;
   int           rhythm_cases = 0;
   string        late_cases = "";
+  int           loads_before_release = 0;
+  int           older_firsts = 0;
+  string        older_cases = "";
+  int           pending_checked = 0;
+  int           slow_pending = 0;
+  int           slow_before_release = 0;
+  realtime      worst_pending_ns = 0;
+  string        worst_pending_case = "";
+  string        slow_cases = "";
 
   // REPORTING
   task automatic finish_run();
@@ -331,6 +341,15 @@ module cfp_handshake_tb;
       edge_ns[i] = edge_ns[i - 1];
     edge_ns[0] = $realtime;
   end
+
+  // PENDING COPY
+  // Every time at which the core's pending copy takes the value that the loadaround run loaded
+  logic [58:0]  pending_watch = '0;
+  realtime      pending_taken_ns [$];
+
+  always @(dut.u_cfg_core.pending)
+    if (live && test_name == "loadaround" && dut.u_cfg_core.pending === pending_watch)
+      pending_taken_ns.push_back($realtime);
 `endif
 
   // WATCHDOG
@@ -532,6 +551,12 @@ module cfp_handshake_tb;
     return e == first_entry ? second_entry : first_entry;
   endfunction
 
+  // The pending copy holds the ensemble length clamped to 8 to 16
+  function automatic logic [58:0] pending_value(input logic [58:0] segment);
+    logic [4:0] length = segment[4:0] < 5'd8 ? 5'd8 : segment[4:0] > 5'd16 ? 5'd16 : segment[4:0];
+    return {segment[58:5], length};
+  endfunction
+
   // PHASE
   task automatic phase_case(input int phase);
     int next_entry = other_entry(held_entry);
@@ -660,9 +685,10 @@ module cfp_handshake_tb;
   // The load edge falls edge_offset ring cycles from the core reset's assertion, moved by step
   // sixteenths of a ring cycle from half a cycle before to half a cycle after. The shift starts
   // lead ring edges after an anchored fetch, which sets where the handshake's round trip stands at
-  // the load. The first group after the reset may run on either configuration. The second starts
-  // at least eight ring cycles after the later of the load edge and the release, and must run on
-  // the load.
+  // the load. The first group after the reset must run on the load if the load edge came before
+  // the release, and may run on either configuration otherwise. The second starts at least ten
+  // ring cycles after the later of the load edge and the release, and must run on the load. With
+  // the probes, the load must also reach the pending copy within those ten ring cycles.
   task automatic load_around_case(input int lead, input int edge_offset, input int step);
     int next_entry = other_entry(held_entry);
     realtime load_ns;
@@ -677,11 +703,17 @@ module cfp_handshake_tb;
     bit ack_before;
     int ack_highs;
     int ack_pairs;
+    realtime anchor_ns;
+    realtime pending_ns;
 
     // The segment shifts on every edge without ring_load, so the load follows the shift at once
     // and the core reset is timed from the start of the shift.
     anchored_core_reset();
     wait_fetch();
+`ifdef CFP_PROBES
+    pending_watch = pending_value(schedule[next_entry].cfg);
+    pending_taken_ns.delete();
+`endif
     repeat (lead + 1) @(negedge ring_clk);
     reset_delay_ns = (SEGMENT_BITS + 1 - edge_offset) * RING_PERIOD_NS - step * RING_PERIOD_NS / AROUND_STEPS;
     fork
@@ -700,7 +732,8 @@ module cfp_handshake_tb;
       end
     join
 
-    ready_ns = (load_ns > core_up_ns ? load_ns : core_up_ns) + TRANSFER_RING_CYCLES * RING_PERIOD_NS;
+    anchor_ns = load_ns > core_up_ns ? load_ns : core_up_ns;
+    ready_ns = anchor_ns + RESET_TRANSFER_RING_CYCLES * RING_PERIOD_NS;
     while ($realtime < ready_ns)
       @(negedge clk_core);
     send_group(next_entry);
@@ -746,6 +779,43 @@ module cfp_handshake_tb;
     else
       fail($sformatf("%s: first group %0d of %0d pixels off the load and %0d off the configuration before it",
                      label, first_mismatches, PIXELS, first_alt_mismatches));
+
+    // A load at a ring edge before the release must reach the first group
+    if (load_ns < core_up_ns) begin
+      loads_before_release++;
+      if (first_outcome == "old") begin
+        older_firsts++;
+        older_cases = {older_cases, $sformatf(" %0d", cases_checked)};
+        fail($sformatf("%s: load %0.2f ring cycles before the release, first group on the configuration before it",
+                       label, (core_up_ns - load_ns) / RING_PERIOD_NS));
+      end
+    end
+
+`ifdef CFP_PROBES
+    pending_ns = -1.0;
+    foreach (pending_taken_ns[i])
+      if (pending_ns < 0 && pending_taken_ns[i] >= anchor_ns)
+        pending_ns = pending_taken_ns[i];
+    pending_checked++;
+    if (pending_ns < 0) begin
+      slow_pending++;
+      slow_cases = {slow_cases, $sformatf(" %0d", cases_checked)};
+      fail($sformatf("%s: load never reached the pending copy after the release", label));
+    end else begin
+      if (pending_ns - anchor_ns > worst_pending_ns) begin
+        worst_pending_ns = pending_ns - anchor_ns;
+        worst_pending_case = label;
+      end
+      if (pending_ns - anchor_ns > RESET_TRANSFER_RING_CYCLES * RING_PERIOD_NS) begin
+        slow_pending++;
+        if (load_ns < core_up_ns)
+          slow_before_release++;
+        slow_cases = {slow_cases, $sformatf(" %0d", cases_checked)};
+        fail($sformatf("%s: load reached the pending copy %0.2f ring cycles after the later of its edge and the release",
+                       label, (pending_ns - anchor_ns) / RING_PERIOD_NS));
+      end
+    end
+`endif
 
     if (second_mismatches != 0) begin
       late_loads++;
@@ -881,7 +951,16 @@ module cfp_handshake_tb;
                first_new, first_old);
       if (late_cases != "")
         $display("late:%s", late_cases);
+      $display("strict: %0d loads before the release, %0d first groups on the configuration before the load",
+               loads_before_release, older_firsts);
+      if (older_cases != "")
+        $display("older:%s", older_cases);
 `ifdef CFP_PROBES
+      $display("pending: %0d loads, %0d later than %0d ring cycles (%0d before the release), worst %0.2f ring cycles (%s)",
+               pending_checked, slow_pending, RESET_TRANSFER_RING_CYCLES, slow_before_release,
+               worst_pending_ns / RING_PERIOD_NS, worst_pending_case);
+      if (slow_cases != "")
+        $display("slow:%s", slow_cases);
       $display("rhythm: %0d of %0d cases", rhythm_cases, cases_checked);
 `endif
       finish_run();

@@ -3,7 +3,15 @@
 # run as sign-off runs them, from zeros and from 16 random starts. The
 # handshake bench's runs follow below, and the four-state runs come with the
 # simulator's make include.
+#
+# BENCH_RTL, BENCH_DESIGN and BENCHES_DIR select another copy of the RTL, the
+# design.json that lists it and a folder of its own, for example a patched
+# copy of an ECO. The design.json must list exactly the files of that copy.
+BENCH_RTL ?= rtl
+BENCH_DESIGN ?= design.json
 BENCHES_DIR ?= build/benches
+BENCH_RTL_FILES := $(patsubst rtl/%,$(BENCH_RTL)/%,$(RTL_FILES))
+BENCH_SOURCES := $(BENCHES_DIR)/sources.sha256
 BENCHES_JOBS := 6
 BENCHES_BUILD_THREADS := 3
 BENCHES_TIMEOUT := 120
@@ -13,25 +21,34 @@ BENCHES_VECTORS := $(wildcard tests/cases/*.hex)
 ORDER_BENCH := benches/cfp_reset_order_tb.sv
 ORDER_RUNS := --extra cfp_reset_order_tb "+test=resetorder" --extra cfp_reset_order_tb "+test=resetorder +seed=2"
 
+# SOURCES
+# Every build in BENCHES_DIR depends on this stamp, so a folder that held
+# another copy of the RTL is rebuilt rather than run on the old binaries.
+$(BENCH_SOURCES): FORCE
+	@python3 -c 'import json, sys; files = json.load(open(sys.argv[1]))["files"]; \
+	  sys.exit(0 if files == sys.argv[2:] else sys.argv[1] + " does not list the files of $(BENCH_RTL)")' \
+	  $(BENCH_DESIGN) $(BENCH_RTL_FILES)
+	$(call content_stamp,$(BENCH_RTL_FILES) $(BENCH_DESIGN),echo $(BENCH_RTL))
+
 # BUILDS
 define bench_verilate
 	@mkdir -p $(@D)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Irtl -j $(BENCHES_BUILD_THREADS) \
-	  --top-module $(1) --Mdir $(@D)/obj_$(1) -o $(abspath $@) $(RTL_FILES) $(BENCHES_MODELS) $(2) \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -I$(BENCH_RTL) -j $(BENCHES_BUILD_THREADS) \
+	  --top-module $(1) --Mdir $(@D)/obj_$(1) -o $(abspath $@) $(BENCH_RTL_FILES) $(BENCHES_MODELS) $(2) \
 	  > $(@D)/build_$(1).log 2>&1 || { tail -20 $(@D)/build_$(1).log; exit 1; }
 endef
 
-$(BENCHES_DIR)/verilator/cfp_tb: $(RTL_FILES) $(BENCHES_MODELS) tb/cfp_tb.sv
+$(BENCHES_DIR)/verilator/cfp_tb: $(BENCH_SOURCES) $(BENCH_RTL_FILES) $(BENCHES_MODELS) tb/cfp_tb.sv
 	$(call bench_verilate,cfp_tb,tb/cfp_tb.sv)
 
-$(BENCHES_DIR)/verilator/cfp_reset_order_tb: $(RTL_FILES) $(BENCHES_MODELS) $(ORDER_BENCH)
+$(BENCHES_DIR)/verilator/cfp_reset_order_tb: $(BENCH_SOURCES) $(BENCH_RTL_FILES) $(BENCHES_MODELS) $(ORDER_BENCH)
 	$(call bench_verilate,cfp_reset_order_tb,$(ORDER_BENCH))
 
 # RUNS
 # Every run is judged as sign-off judges it. A missing binary, a crash or a
 # timeout counts as a failed run, and any failed run fails the target.
 BENCHES_BINARIES := $(BENCHES_DIR)/verilator/cfp_tb $(BENCHES_DIR)/verilator/cfp_reset_order_tb
-BENCHES_RUN = python3 benches/run_benches.py --design design.json $(ORDER_RUNS) \
+BENCHES_RUN = python3 benches/run_benches.py --design $(BENCH_DESIGN) $(ORDER_RUNS) \
   --command '$(BENCHES_DIR)/verilator/{top}' --jobs $(BENCHES_JOBS) --timeout $(BENCHES_TIMEOUT)
 
 .PHONY: benches bench-order bench-random
@@ -65,15 +82,16 @@ HANDSHAKE_VECTORS := tests/cases/iq_pool.hex tests/cases/reset_sched.hex tests/c
 
 # The probes let the bench read the shadow's stability inside the design.
 # Sign-off builds the same bench without them.
-$(HANDSHAKE_SIM): $(RTL_FILES) $(BENCHES_MODELS) $(HANDSHAKE_BENCH)
+$(HANDSHAKE_SIM): $(BENCH_SOURCES) $(BENCH_RTL_FILES) $(BENCHES_MODELS) $(HANDSHAKE_BENCH)
 	@mkdir -p $(@D)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DCFP_PROBES -Irtl -j $(HANDSHAKE_THREADS) \
-	  --top-module cfp_handshake_tb --Mdir $(@D)/obj -o $(abspath $@) $(RTL_FILES) \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DCFP_PROBES -I$(BENCH_RTL) -j $(HANDSHAKE_THREADS) \
+	  --top-module cfp_handshake_tb --Mdir $(@D)/obj -o $(abspath $@) $(BENCH_RTL_FILES) \
 	  $(BENCHES_MODELS) $(HANDSHAKE_BENCH) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 # One run per reset length in $(1), one after the other, of the run that $(2)
 # names, with the plusargs in $(3). A crash, a timeout, a missing summary
 # line, a shadow stability violation or any lost or late load fails the run.
+# Each of the count lines named in $(4) must be present and is printed.
 define handshake_run
 	@status=0; test=$(2); \
 	for cycles in $(1); do \
@@ -87,20 +105,27 @@ define handshake_run
 	  summary=$$(grep -m1 "^$$test: " $$log); \
 	  stability=$$(grep -m1 '^stability: ' $$log); \
 	  verdict=$$(grep -m1 '^BENCH ' $$log); \
+	  missing=""; for name in $(4); do grep -q "^$$name: " $$log || missing="$$missing $$name"; done; \
 	  lost=$$(echo "$$summary" | sed -n 's/.* \([0-9]*\) \(lost\|late\) loads\(, .*\)\{0,1\}$$/\1/p'); \
 	  unstable=$$(echo "$$stability" | sed -n 's/^stability: [0-9]* captures, \([0-9]*\) violations.*/\1/p'); \
 	  if [ $$code -eq 124 ]; then \
 	    echo "$$label: FAIL, timeout after $(HANDSHAKE_TIMEOUT) s ($$log)"; status=1; \
-	  elif [ $$code -ne 0 ] || grep -q '^%Error' $$log || [ -z "$$lost" ] || [ -z "$$unstable" ] || [ -z "$$verdict" ]; then \
+	  elif [ $$code -ne 0 ] || grep -q '^%Error' $$log || [ -z "$$lost" ] || [ -z "$$unstable" ] || [ -z "$$verdict" ] \
+	    || [ -n "$$missing" ]; then \
 	    echo "$$label: FAIL, exit status $$code, no summary or a simulator error ($$log)"; \
 	    tail -5 $$log; status=1; \
 	  elif [ "$$unstable" != 0 ]; then \
-	    echo "$$label: FAIL, $$stability, $$summary ($$log)"; grep -m1 '^ERROR.*stability: ' $$log; status=1; \
+	    echo "$$label: FAIL, $$stability, $$summary ($$log)"; grep -m1 '^ERROR.*stability: ' $$log; \
+	    for name in $(4); do grep -m1 "^$$name: " $$log; done; status=1; \
 	  elif [ "$$verdict" != "BENCH PASS" ]; then \
-	    echo "$$label: FAIL, $$summary ($$log)"; grep -m1 -E '^(lost|late):' $$log; \
+	    echo "$$label: FAIL, $$summary, $$stability ($$log)"; \
+	    for name in $(4); do grep -m1 "^$$name: " $$log; done; \
+	    grep -E '^(lost|late|older|slow):' $$log; grep -m1 '^ERROR' $$log; \
 	    grep -m1 '^rhythm:' $$log; status=1; \
 	  else \
-	    echo "$$label: $$summary, $$stability, $$verdict"; grep -m1 '^rhythm:' $$log || true; \
+	    echo "$$label: $$summary, $$stability, $$verdict"; \
+	    for name in $(4); do grep -m1 "^$$name: " $$log; done; \
+	    grep -m1 '^rhythm:' $$log || true; \
 	  fi; \
 	done; \
 	exit $$status
@@ -114,9 +139,11 @@ handshake-stale: $(HANDSHAKE_SIM) $(HANDSHAKE_VECTORS)
 	$(call handshake_run,$(HANDSHAKE_STALE),staleack)
 
 # LOADS AROUND A CORE RESET
-# The first group after the reset may run on the configuration before the
-# load. The group eight ring cycles later must run on the load. The run's
-# vectors come from the model at build time.
+# A load at a ring edge before the release of the core reset must reach the
+# first group after the reset, and a later load may reach the first group or
+# the next. Every load must reach the core's pending copy within ten ring
+# cycles of the later of its edge and the release, and the group started then
+# must run on it. The run's vectors come from the model at build time.
 HANDSHAKE_CASES := $(HANDSHAKE_DIR)/cases
 LOAD_AROUND_VECTORS := $(addprefix $(HANDSHAKE_CASES)/loadaround_,sched.hex hist.hex out.hex alt.hex)
 
@@ -124,7 +151,7 @@ $(LOAD_AROUND_VECTORS) &: benches/load_around_cases.py model/gen_cases.py model/
 	python3 benches/load_around_cases.py $(HANDSHAKE_CASES)
 
 handshake-around: $(HANDSHAKE_SIM) $(LOAD_AROUND_VECTORS) tests/cases/iq_pool.hex
-	$(call handshake_run,$(HANDSHAKE_SHORT),loadaround,+cases=$(HANDSHAKE_CASES)/)
+	$(call handshake_run,$(HANDSHAKE_SHORT),loadaround,+cases=$(HANDSHAKE_CASES)/,strict pending)
 
 # FETCH RESET
 # Sign-off runs it too, so its vectors are committed in benches/cases, and
@@ -161,3 +188,22 @@ BENCHES_TARGETS := bench-order bench-random bench-unknown handshake handshake-st
 
 benches:
 	$(MAKE) --no-print-directory -k $(BENCHES_TARGETS)
+
+# ECO 3
+# Every run on the patched copy, in a folder of its own.
+.PHONY: eco3-benches
+eco3-benches: eco3-rtl
+	$(MAKE) --no-print-directory -k $(BENCHES_TARGETS) BENCH_RTL=$(ECO3_RTL_DIR) BENCH_DESIGN=$(ECO3_DESIGN) \
+	  BENCHES_DIR=$(ECO3_DIR)/benches
+
+# Each mutant of the patch's new logic is run on a copy of the patched RTL by
+# the handshake bench's runs that its entry names. It is caught by a check
+# that fails on it and passes on the patched copy, or by a load that reaches
+# the pending copy later than on the patched copy. Any mutant that survives
+# fails the target.
+ECO3_MUTANTS := benches/eco3_mutants.json
+
+.PHONY: eco3-mutants
+eco3-mutants: eco3-rtl
+	python3 benches/run_mutants.py --rtl $(ECO3_RTL_DIR) --design $(ECO3_DESIGN) --mutants $(ECO3_MUTANTS) \
+	  --work $(ECO3_DIR)/mutants --jobs $(BENCHES_JOBS)
