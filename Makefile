@@ -39,23 +39,30 @@ route: $(ROUTE_DB)
 final: $(FINAL_DEF) $(FINAL_GDS)
 
 # SIGN-OFF
-# The final layout, sign-off's run on it, the own checks on it and every
-# bench run. Each step runs even when one before it fails, so that every miss
-# of one run is known, and any miss fails the target. Each step is a make of
-# its own, so that make -n lists the steps without running sign-off.
+# Release 2.0's layout and ECO 3 on it, sign-off's run on each, the own checks
+# on the ECO layout, every bench run and the mutants of the new logic on the
+# patched RTL. Each step runs even when one before it fails, so that every
+# miss of one run is known, and any miss fails the target. Each step is a make
+# of its own, so that make -n lists the steps without running sign-off.
 # SIGNOFF_ARGS passes options such as --record or -j to the command.
 SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory final || status=1; \
+	$(MAKE) --no-print-directory eco3 || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k checks CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(RESULTS)/6_final.spef || status=1; \
-	$(MAKE) --no-print-directory -k $(BENCHES_TARGETS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco3 || status=1; \
+	$(MAKE) --no-print-directory -k eco3-checks || status=1; \
+	$(MAKE) --no-print-directory -k eco3-benches || status=1; \
+	$(MAKE) --no-print-directory eco3-mutants || status=1; \
 	exit $$status
 
-.PHONY: signoff-run
+.PHONY: signoff-run signoff-eco3
 signoff-run:
 	signoff run signoff/cfp.toml $(SIGNOFF_ARGS)
+
+signoff-eco3: eco3-rtl
+	signoff run signoff/cfp_eco3.toml $(SIGNOFF_ARGS)
 
 early: $(FLOORPLAN_DEF)
 	signoff run signoff/cfp.toml --early $(FLOORPLAN_DEF)
@@ -64,11 +71,11 @@ clean:
 	rm -rf $(BUILD)
 
 # CI
-# Two lanes run side by side: the function checks, and the flow with the
-# checks on its layout.
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-routed ci-equiv
+# Two lanes run side by side: the function checks on the ECO 3 RTL, and the
+# flow, the checks on its layout and the ECO 3 stage with its frozen check.
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-routed ci-equiv ci-eco3
 CI_FUNCTION_STEPS := ci-function
-CI_FLOW_STEPS := ci-flow ci-early ci-floorplan ci-routed ci-equiv
+CI_FLOW_STEPS := ci-flow ci-early ci-floorplan ci-routed ci-equiv ci-eco3
 CI_DIR := build/ci
 
 define ci_lane
@@ -93,8 +100,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function:
-	signoff run signoff/cfp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+ci-function: eco3-rtl
+	signoff run signoff/cfp_eco3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-flow: $(FINAL_DEF) $(FINAL_GDS)
 
@@ -109,3 +116,6 @@ ci-routed: $(FINAL_DEF)
 	$(MAKE) --no-print-directory check-m7
 
 ci-equiv: $(FINAL_EQUIV)
+
+ci-eco3: $(ECO3_FINAL_DEF) $(ECO3_FINAL_GDS)
+	signoff run signoff/cfp_eco3.toml --only frozen --out build/signoff/ci-eco3
