@@ -24,6 +24,7 @@ module cfp_handshake_tb;
   localparam int ANCHOR_RING_CYCLES = 6;
   localparam int TRANSFER_RING_CYCLES = 8;     // from a load to the pending copy
   localparam int RESET_TRANSFER_RING_CYCLES = 10; // from the later of a load and a core release
+  localparam int FETCH_RING_CYCLES = 10;       // ring reset offsets of the fetch reset run
   localparam real RING_PERIOD_NS = 20.0;
   localparam longint WATCHDOG_CYCLES = 5000;
   localparam longint MAX_CYCLES = 2000000;
@@ -890,8 +891,9 @@ module cfp_handshake_tb;
       disable main;
     end
 
-    // Offsets up to the ring reset's own minimum length after the release
-    offsets = int'($floor(RING_MIN_CYCLES * RING_PERIOD_NS / period_ns)) + 1;
+    // Offsets up to the ring reset's own minimum length after the release. The fetch reset run
+    // goes on to ten ring cycles, past the second round trip that a core reset can take.
+    offsets = int'($floor((fetch_run ? FETCH_RING_CYCLES : RING_MIN_CYCLES) * RING_PERIOD_NS / period_ns)) + 1;
     if (fetch_run)
       $display("test %s: ring reset 0 to %0d cycles after the release of a %0d ring cycle core reset",
                test_name, offsets - 1, CORE_RESET_RING_CYCLES);
