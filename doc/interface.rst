@@ -102,6 +102,15 @@ shadow never changes while the ring sees a request. One round trip of the
 handshake takes about six ``ring_clk`` cycles, so a new value reaches the
 pending copy within eight ``ring_clk`` cycles of its ``ring_load``.
 
+After a core reset, the core takes an acknowledge only once it has seen the
+acknowledge high while its own request was low. Until then an acknowledge can
+answer a request made before the reset, from a shadow frozen since then, so
+the core drops its request without taking the shadow, waits for the
+acknowledge to fall and asks again. The first transfer after a core reset
+therefore takes one or two round trips, and a load reaches the pending copy
+within ten ``ring_clk`` cycles of the later of its ``ring_load`` and the
+core's release.
+
 After a core reset shorter than about two ``ring_clk`` cycles the handshake
 can run with a period of two ring cycles until a ring reset or a longer core
 reset. Every load is still taken whole and in order, but in that rhythm the
@@ -144,6 +153,8 @@ IQ and history ports take no beat.
 After ``core_rst_n`` the core fetches the shadow again. ``iq_ready`` stays low
 until that first transfer completes, so the first group after a reset uses the
 programmed configuration, or the defaults if the shadow is not valid. The
+fetch takes one or two handshake round trips (section Transfer to the core),
+about 120 ns on average and under 200 ns at 50 MHz. The
 transfer needs ``ring_clk`` running. It normally waits for the ring to leave
 reset, but a transfer that completes on an acknowledge raised before a ring
 reset took effect finds the shadow not valid, unless the core sampled the
@@ -170,13 +181,11 @@ are low at one instant.
    ================================== ============================================================================
    C alone                            The core returns to the defaults and fetches the shadow: the programmed
                                       configuration if the shadow is valid, else the defaults. For any length of
-                                      C from its minimum, every ``ring_load`` after C reaches the core within
-                                      eight ``ring_clk`` cycles. After a C shorter than about two ``ring_clk``
-                                      cycles, the first transfer can complete on the acknowledge of a request
-                                      made before C, so a ``ring_load`` in the ring cycle before C or during it
-                                      can reach only the second transfer, and the first group after C then runs
-                                      on the shadow held before that load, or on the defaults if it was not
-                                      valid.
+                                      C from its minimum, a ``ring_load`` at any ``ring_clk`` edge up to and
+                                      including the last one before the release of C reaches the first group
+                                      after C. A later ``ring_load`` reaches the first group or a later one,
+                                      within ten ``ring_clk`` cycles of the later of its edge and the release.
+                                      This holds with ``test_mode`` low.
    R alone                            The core keeps its configuration, unless a transfer in progress completes
                                       from a frozen shadow that holds a newer load, as in section Collisions and
                                       order (ring reset in any cycle of a transfer). The shadow is not valid
@@ -217,9 +226,8 @@ Collisions and order
    ring_load during a transfer        The segment is copied at the ``ring_load`` edge. The copy enters the shadow
                                       once the ring has seen the request fall, and the next transfer takes it. A
                                       second ``ring_load`` before then replaces it.
-   ring_load while the core is in     As during a transfer. The core takes the value at its first transfer after
-   reset                              its reset, or at the second after a reset shorter than about two
-                                      ``ring_clk`` cycles (section Resets, table Reset order).
+   ring_load while the core is in     As during a transfer. The first group after the reset runs on the value
+   reset                              (section Resets, table Reset order).
    core reset in any cycle of a       The core raises its next request only once it sees the acknowledge low. A
    transfer                           transfer cut short is completed or repeated, and the shadow is taken whole.
                                       No later ``ring_load`` is lost, for any core reset from the minimum.

@@ -286,6 +286,19 @@ request. The two sides keep these rules:
   from WAIT_RELEASE only once ``ack_sync`` is low, so the rule costs no cycle.
   After a core reset it keeps the core from taking an acknowledge that is
   still high from a request raised before the reset.
+- After a core reset the core takes an acknowledge only once its flag
+  ``ack_fresh`` is set. The core reset clears the flag, and the core sets it
+  on the first cycle that sees ``ack_sync`` high with ``req`` low. The ring
+  can only drop its acknowledge once it has seen the request low, and the
+  core raises no request while it sees the acknowledge high, so every
+  acknowledge after the flag is set answers a request that the ring saw
+  rise after the reset. An acknowledge that arrives in WAIT_ACK with the flag
+  clear may answer a request made before the reset, from a shadow frozen
+  since then. The core drops ``req`` and returns to IDLE without a capture,
+  sets the flag while it waits for the acknowledge to fall, and asks again.
+  The core cannot tell a fresh acknowledge from a stale one without that
+  round trip, so the first fetch after a core reset takes one or two round
+  trips.
 - The ring (``u_cfg_ring``) loads the staged value into the shadow, and sets
   the shadow-valid flag, on the first ``ring_clk`` edge after one at which it
   sees the request low (``shadow_load = staged & ~req_sync & rst_n``). The
@@ -634,16 +647,20 @@ The further runs of the bench are these:
   ring edges, the load edge is placed from 2.5 ring cycles before the core
   reset's assertion to 2.5 after it, in steps of 1.25 ns. The first group
   after the release must match the new or the old configuration on all 1,536
-  pixels, and a second group, started at least eight ring cycles after the
-  later of the load edge and the release, must run on the load. The run
-  accepts the old configuration for every first group, so it does not judge
-  row C alone of table Reset order in *cfp interface* case by case.
+  pixels, and it must run on the load if the load edge came before the
+  release (row C alone of table Reset order in *cfp interface*). The load
+  must reach the pending copy within ten ring cycles of the later of its
+  edge and the release, and a second group started then must run on it. On
+  release 2.0's RTL the run finds 15, 14 and 9 first groups on the older
+  value at 8, 20 and 40 cycles and fails. On ECO 3's RTL it finds none, and
+  the worst load reaches the pending copy after 9.23 ring cycles.
 - Fetch reset (``+test=fetchreset``). The ring reset is asserted in each
-  ``clk_core`` cycle of the four ring cycles after the release of a core reset
+  ``clk_core`` cycle of the ten ring cycles after the release of a core reset
   of four ring cycles, while or after the core makes its first transfer. The
-  first group may run on the shadow or on the defaults (on the defaults up to
-  offset 75), and the group after a load made once the ring has left reset
-  must run on that load.
+  first group may run on the shadow or on the defaults, and the group after
+  a load made once the ring has left reset must run on that load. On ECO 3's
+  RTL the first group runs on the defaults up to offset 251 and on the shadow
+  from 252 to 294 (on release 2.0's RTL, from offset 76).
 
 On release 1.3's RTL, whose ring loaded the shadow only with the acknowledge
 low, the handshake runs at 8, 20 and 40 cycles lose 14, 26 and 21 loads, the
@@ -707,6 +724,49 @@ clock tree frozen against the starting layout, with the swept cells as the
 only exception, and proves the ECO netlist equivalent to the patched RTL,
 which also catches a false match of the cut.
 
+Metal-only ECOs
+---------------
+
+From release 2.0 on, a change to a released layout is made from its spare
+cells, with no change to the base layers. The change is written as a patch
+to a copy of the RTL and as its cone in the spare mix, in terms of the
+released netlist's nets. A cone that synthesis would build with other types
+is written again in the mix's types (AO32, OA21, INV and so on), and its
+function is proved by sign-off's equivalence check of the ECO netlist
+against the synthesized patched RTL. The stage (``make eco3`` for ECO 3)
+takes these steps:
+
+- The released routed database is rebuilt and its DEF checked against the
+  release's hash.
+- ``eco/spare_eco.py`` maps each gate and flop of the cone onto the nearest
+  free spare of its type, aiming at the centre of the cells it connects to
+  (nets of more than eight pins, such as a reset, are left out of the aim). A
+  spare is free when every input sits on its group's TIELO net and no output
+  is connected. ``eco/spares_used.txt`` lists the spares that each change
+  took. Spares of other changes are never offered, a wired spare missing
+  from the list stops the stage, and the change's own lines must match what
+  the mapping picks.
+- A new flop takes its clock from the root-clock leaf with the nearest sink,
+  and joins the scan chain between the two consecutive flops on root-clock
+  leaves nearest to it, in a chain shorter than the longest, so the shift
+  count stays the same. Its SE comes from the second flop's SE net. The new
+  chain list is written with the layout.
+- The session (``eco/metal_eco.tcl``) cuts each spare pin off its tie net and
+  connects it, and moves the existing pins that the cone names. It stops if
+  any cell's master, place or orientation changed. Incremental global and
+  detailed routing then take up exactly the nets whose pins changed. Their
+  wires are not removed first, since removing them let the router rip up a
+  neighbouring net. Fill, the final report and the GDS follow as in the flow,
+  and fill finds no free site.
+
+The mapping's cone report predicts the nets to be rerouted, and the ECO's
+sign-off configuration sets its goals from it before the layout run: no cell
+added, removed, resized or moved, and no more nets rerouted than predicted.
+Its ``[frozen]`` table keeps the base layers, ports, pins, pin order and
+outline of the starting DEF. Logic that a change makes dead would stay in
+place with its output open and its inputs tied. The stage does not yet
+insert a spare BUFx2 on a hold path, and it remaps no cone by itself.
+
 Releases
 ========
 
@@ -723,9 +783,13 @@ Releases
            for a low acknowledge, the shadow load without    release 1.3 layout*
            the acknowledge term, the mask's test-mode term
            and the lint form of ``reset_seen``
-   2.0     both changes written into the RTL, a new layout
+   2.0     both changes written into the RTL, a new layout   *Release 2.0*, *Spare cells*
            with release 1.2's outline, pins, macros and
            power grid, and spare cells for metal-only ECOs
+   2.1     release 2.0's layout with ECO 3, metal-only from  *Release 2.1*, *ECO 3 on the release
+           five spares: the fresh-acknowledge flag, so that  2.0 layout*
+           a load before a short core reset's release
+           reaches the first group after it
    ======= ================================================= ====================================
 
 Release 1.3 also asked for a core reset of 4 ``ring_clk`` cycles, because a
