@@ -124,3 +124,20 @@ eco3-picture: $(ECO3_DIR)/eco3_cells.png
 
 $(ECO3_DIR)/eco3_cells.png: $(ECO3_FINAL_DEF) $(ECO3_SUMMARY) eco/picture.py
 	$(PYTHON_EXE) eco/picture.py $(ECO3_FINAL_DEF) $(FINAL_DEF) $(ECO3_SUMMARY) $@ --margin 6
+
+# The ECO's timing models against release 2.0's, table by table. The ECO
+# touches no port's path but the scan enable's, so every table must agree
+# within 2 ps (or 2 fF). A copy with one value spoilt must fail.
+.PHONY: eco3-liberty
+eco3-liberty: eco3-views views
+	@for corner in ss ff; do \
+	  python3 scripts/liberty_compare.py $(ECO3_VIEWS_DIR)/cfp_$$corner.lib $(VIEWS_DIR)/cfp_$$corner.lib \
+	    > $(ECO3_VIEWS_DIR)/liberty_release_2_0_$$corner.log 2>&1; status=$$?; \
+	  cat $(ECO3_VIEWS_DIR)/liberty_release_2_0_$$corner.log; test $$status -eq 0 || exit 1; \
+	done
+	@mkdir -p $(ECO3_VIEWS_DIR)/spoilt
+	@sed '0,/values("\([-0-9.]*\)/s//values("1\1/' $(ECO3_VIEWS_DIR)/cfp_ss.lib > $(ECO3_VIEWS_DIR)/spoilt/cfp_ss.lib
+	@if python3 scripts/liberty_compare.py $(ECO3_VIEWS_DIR)/spoilt/cfp_ss.lib $(VIEWS_DIR)/cfp_ss.lib \
+	  > $(ECO3_VIEWS_DIR)/spoilt/liberty_release_2_0.log 2>&1; then \
+	  echo "eco3: the Liberty comparison passed a spoilt copy"; exit 1; fi
+	@tail -1 $(ECO3_VIEWS_DIR)/spoilt/liberty_release_2_0.log
