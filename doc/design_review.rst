@@ -11,7 +11,9 @@ given only the specification and the change, covered the clock gates that
 release 1.2 puts in front of the SRAMs and the lanes' drain registers, and a
 fifth, given the same, covered functional ECO 1 (reset order and random
 start). A sixth, given only the specification, the interface and the change,
-covered functional ECO 2 (the handshake after a core reset). Each row gives
+covered functional ECO 2 (the handshake after a core reset). A seventh
+covered the spare cells of release 2.0, and an eighth the metal-only ECO 3.
+Each row gives
 the failing case, the fix now in the specification and the bench run
 (``+test=NAME``) or flow run that covers it. A run that belongs to a later
 stage of the flow says so.
@@ -445,3 +447,95 @@ scan and hold.
      - low
      - None needed: the span comes from the logic's own spread.
      - by the review's mapping
+
+The eighth round reviewed ECO 3 before its layout run. The reviewer had not
+seen the change before and was given the requirements, the specification,
+the interface, the patch and the planned mapping onto release 2.0's spares,
+which put the request gate on pin B1 of the request flop's OA331. The
+reviewer swept the patched RTL with benches of its own and timed the mapping
+in a static timer on release 2.0's parasitics, without the new wires.
+
+.. list-table:: Eighth review: ECO 3 and its spare mapping
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The planned request gate does nothing in WAIT_ACK, because the OA331's other B inputs carry ``~state[1]``, which is high there. On a stale acknowledge the state returns to IDLE with the request still high, the flag can never set and the core waits for good. A model of that cone hung in 7,611 of 16,680 sweep cases, and its next state of ``req`` differs from the patched RTL in 2 of 64 rows.
+     - high
+     - The request gate drives the OA331's A1 input instead, as ``(~(WAIT_ACK & ack) | ack_fresh) & req``. This is the cone in ``eco/eco3_cone.json``. With it the review's 64-row table and sweep match the patched RTL.
+     - sign-off's equivalence and RTL checks and its gate-level bench runs on the ECO netlist (run record *ECO 3 on the release 2.0 layout*)
+   * - J2
+     - Every core reset can cost a second round trip, since the first acknowledge is dropped unless the core has seen the acknowledge high with its request low. Loads reached the pending copy up to 9.25 ring cycles after the later of their edge and the release, against the eight that the interface gave, and the first capture moved from 54 ns to 117 ns on average (185 ns at worst).
+     - medium
+     - The interface gives ten ring cycles after a core reset and says the first fetch takes one or two round trips (section Transfer to the core). The core cannot tell a fresh acknowledge from a stale one without the extra trip.
+     - ``make eco3-benches``, loads around a short reset: every load within ten ring cycles, worst 9.20, 9.23 and 9.23 at 8, 20 and 40 cycles
+   * - J3
+     - The documents still gave the old outcome, and the loads-around run accepted an older first group, so it would pass on release 2.0 too.
+     - medium
+     - *cfp interface*, table Reset order (row C alone) and the collision row for a ``ring_load`` while the core is in reset, now give the new outcome. The run fails on an older first group after a load before the release.
+     - ``make handshake-around`` on release 2.0's RTL fails with 15, 14 and 9 such groups at 8, 20 and 40 cycles; ``make eco3-benches`` finds none
+   * - J4
+     - On the patched RTL the fetch reset run ended on the defaults at all 118 offsets, so its programmed outcome was no longer exercised.
+     - low
+     - The run's offsets now cover ten ring cycles after the release (295 offsets).
+     - ``make eco3-benches``, fetch reset: 252 on the defaults and 43 programmed, 0 failed
+   * - J5
+     - With ``test_mode`` high the core reset bypasses its synchronizer, and the older first group still occurred in 10 of 10,944 cases (387 on release 2.0).
+     - low
+     - None in the design, since ``test_mode`` is low in use. Row C alone of table Reset order says that it holds with ``test_mode`` low.
+     - review's sweep with ``test_mode`` high
+   * - J6
+     - The two-edge rhythm (sixth round, H9) forms and persists as on release 2.0, after resets of up to 50 cycles, and ends at 58 or more. No load was lost or taken in part.
+     - none
+     - None needed. The clock rule in *cfp interface* still carries it.
+     - review's sweep; loads around a short reset counts it in 27, 59 and 46 of 480 cases (29, 62 and 47 on release 2.0)
+   * - J7
+     - Ring resets in a transfer (3,072 cases) and both resets in either order and overlap (18,000 cases): nothing taken from before a ring reset, no lost or late load.
+     - none
+     - None needed.
+     - review's sweeps; reset-order bench, both runs, and the handshake runs on the patched RTL
+   * - J8
+     - Power-up from unknown values with both resets asserted: no handshake register stays unknown, including ``ack_fresh``.
+     - none
+     - None needed.
+     - ``make eco3-benches``, unknown starts: 14 of 14
+   * - J9
+     - The status bits update in IDLE while the ring may still see the dropped request. This happens only before the first capture after a core reset, while ``iq_ready`` is low, so the sticky flags are still clear.
+     - none
+     - None needed.
+     - by reasoning
+   * - J10
+     - The AO32 of the flag's next state and the OA21 on ``state[1]``'s path match the patched RTL in all 64 rows of reset, state, request, acknowledge and flag.
+     - none
+     - None needed.
+     - review's next-state table; sign-off's equivalence check
+   * - J11
+     - Groups 70 and 71 put every new gate within 4.3 um of its drivers and loads. The flag lies 12.0 and 10.7 um from its two chain neighbours. Each group has one OA21, so the two OA21 come from two groups. After the change the nearest free OA21 to the handshake is 16.2 um away.
+     - none
+     - None for ECO 3. A later change to the handshake that needs an OA21 reaches 16 um or more.
+     - mapping table in run record *ECO 3 on the release 2.0 layout*
+   * - J12
+     - The handshake flops sit in chain 13, the longest, so the flag joins another chain. Its inversion changes that chain's polarity, so the scan shift check fails unless the chain list is written again.
+     - medium
+     - The stage joins the flag to chain 14 (1,247 to 1,248 flops, so the shift count stays 1,248) and writes the new chain list, which goes to integration with the views.
+     - scan shift check on the ECO netlist: passes with the new list, fails with release 2.0's
+   * - J13
+     - Hold at FF without the new wires: +26.0 ps into the flag's scan input and +21.0 ps out of it, at least +38.5 ps on the new functional paths. Setup at SS at least +223.5 ps.
+     - none
+     - None needed.
+     - sign-off on the routed ECO layout: +23.1 ps into the flag's scan input and +28.7 ps out of it at FF, +43.2 ps into its D, and +210.3 ps of setup at SS into ``req`` (run record *ECO 3 on the release 2.0 layout*)
+   * - J14
+     - The flag's clock comes from ``clknet_leaf_95_clk_core``, the FSM's ungated leaf, which grows from 9 to 10 sinks. Its reset term is the buffered net after the synchronizer's test mux. Every SE net near the flag carries the true scan enable.
+     - none
+     - None needed.
+     - review's netlist trace; sign-off's clock checks on the ECO layout
+   * - J15
+     - A metal-only change must reroute the tie nets it cuts, cannot add an antenna diode, must keep off the reserved M7 tracks and must except the spares it uses in the frozen check.
+     - low
+     - Both tie nets are among the rerouted nets. The kit has no antenna rules. The frozen check keeps the base layers (cells and places) and needs no exception for rewired spares.
+     - sign-off's frozen and goals checks, the M7 check on the ECO layout
