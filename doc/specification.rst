@@ -471,9 +471,11 @@ Elsewhere the nearest group lies within about 31 um of every register.
 Each group is placed at the nearest free sites, within 20 um of its centre in
 each direction, and locked. Detailed placement then moves the logic off it.
 The spares and their tie nets are kept from repair and buffer removal. Their
-names start with ``spare_g`` and the group number. A ``[frozen]`` table of a
-later ECO excepts the spares that it uses by name, and the pattern
-``spare_*`` only where a change uses many. The spares do not count toward the
+names start with ``spare_g`` and the group number. ``eco/spares_used.txt``
+lists the spares that each metal-only change has taken, and the spare report
+leaves them out of its reach figures. Sign-off's frozen check of such a
+change keeps the base layers (every cell, its master and its place), so a
+rewired spare needs no exception there. The spares do not count toward the
 block's size. Their outputs are open and their inputs tied, so sign-off's
 structure check finds no constant output on them and needs no entry for them.
 Each TIELO drives 52 inputs, two flop clocks among them, at about 35 fF, which
