@@ -110,11 +110,11 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 # Set from the mapping's cone report before the layout was changed: no cell
 # is added, removed, resized or moved. Seventeen nets gain or lose a pin: the
 # five new ones (the flag's D, QN and true output, and the two gated FSM
-# inputs), six existing nets that now also drive a spare (reset, request
-# true and inverted, acknowledge, state[1], WAIT_ACK with acknowledge), the
-# two FSM nets whose pins moved to the new gates, the clock leaf and scan
-# enable that reach the flag, the chain link that now ends on its SI, and
-# the tie nets of the two spare groups used.
+# inputs), five existing nets that now also drive a spare (reset, request
+# inverted, acknowledge, state[1], WAIT_ACK with acknowledge), the two nets
+# whose FSM pins moved to the new gates and which also drive them (y and the
+# request), the clock leaf and scan enable that reach the flag, the chain
+# link that now ends on its SI, and the tie nets of the two spare groups.
 [[goal]]
 figure = "cells_added"
 max = 0
