@@ -14,6 +14,21 @@ grid of release 1.2, so the abstract's size, pins and M7 openings are release
 from the routed layout of release 2.0 and the views built from it, unless
 the text names another release.
 
+Release 2.1 is release 2.0's layout with ECO 3, a metal-only change made
+from five spare cells. Its cells, places, pins and LEF are release 2.0's, and
+only 17 nets were routed again. For integration it changes three things:
+
+- After a core reset the first configuration fetch can take a second
+  handshake round trip, so ``iq_ready`` rises on average about 60 ns later
+  than on release 2.0 (under 200 ns at 50 MHz, *cfp interface*, section
+  Resets).
+- Scan chain 14 holds the new flag flop: 1,248 flops instead of 1,247, with
+  one more inversion between ``scan_in[14]`` and ``scan_out[14]``. A full
+  load still takes 1,248 shift cycles.
+- Its timing models differ from release 2.0's by at most 0.87 ps at SS and
+  0.56 ps at FF, on the clock-to-output arcs of ``iq_ready``, ``hb_ready``
+  and ``out_valid`` and the setup of ``core_rst_n`` (``make eco3-liberty``).
+
 Clocks and resets
 =================
 
@@ -220,7 +235,11 @@ flops of the two reset synchronizers.
    ====================== ========== =================================== ======
 
 On release 2.0 the 17 chains hold 20,155 flops, and a full load takes 1,248
-shift cycles. The 160 spare flops are on no chain.
+shift cycles. The 160 spare flops are on no chain. On release 2.1 chain 14
+holds 1,248 flops with the flag ``ack_fresh`` (a spare flop, instance
+``spare_g70_sdfhx1_1``) between ``u_persist.hist_avail[0]`` and
+``u_persist.hist_avail[2]``, 20,156 flops in all, and 159 spare flops are on
+no chain.
 Every clock gate, the SRAM gates included, is open while ``scan_en`` is high. In
 shift mode every port except the clocks and resets has a ``-max`` budget of
 3000 ps and a ``-min`` budget of 0. ``scan_in[16]``, ``scan_out[16]`` and the

@@ -137,7 +137,7 @@ release 2.0's DEF in the recording run (run record *Release 2.1*):
 The frozen check found 0 changes to the base layers, ports, pins, pin order
 and outline, and sign-off asked for no exception.
 
-.. table:: Slack at the changed endpoints (ps; release 2.0's release run and the ECO's sign-off)
+.. table:: Slack at the changed endpoints (ps; sign-off's cfp and cfp_eco3 runs of the recording run)
 
    ====================================== ============ ========== ==========
    endpoint                               check        release    ECO 3

@@ -51,5 +51,8 @@ rtl_folded             equivalence   n/a       n/a      n/a        n/a        n/
 hold_fast_corner       sign-off      +17.5     0        +6.5       n/a        0      39,825
 spare_cells            sign-off      +12.4     0        +3.8       6 tracks   0      39,802
 release_2_0            sign-off      +12.4     0        +3.8       6 tracks   0      39,802
+eco3_benches           bench         n/a       n/a      n/a        n/a        n/a    n/a
+eco3_stage             sign-off      +12.4     0        +3.8       n/a        0      39,802
+release_2_1            sign-off      +12.4     0        +3.8       n/a        0      39,802
 releases               n/a           n/a       n/a      n/a        n/a        n/a    n/a
 ====================== ============= ========= ======== ========== ========== ====== ============

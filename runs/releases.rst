@@ -16,13 +16,17 @@ release commit    content                                                       
                   valid flag), as a patch to a copy of the RTL
 1.4     61dc3fd   ECO 2 on 1.3's routed layout (handshake after a short core        *Release 1.4*
                   reset, test-mode mask), as a second patch
-2.0     see its   both ECOs written into ``rtl/``, new layout of the same           *Release 2.0*
-        record    outline, pins and macros, spare cells, chains ordered by clock
+2.0     61087e6   both ECOs written into ``rtl/``, new layout of the same           *Release 2.0*
+                  outline, pins and macros, spare cells, chains ordered by clock
                   gate, 8 ps hold margin
+2.1     see its   ECO 3 on 2.0's routed layout, metal-only from five spare cells    *Release 2.1*
+        record    (fresh-acknowledge flag), as a patch to a copy of ``rtl/``
 ======= ========= ================================================================ =======================
 
 Releases 1.3 and 1.4 build the base layout of release 1.2 first and then
 their ECO stages. At release 1.3 ``make signoff`` runs two sign-off
 configurations (``cfp``, ``cfp_eco1``), and at 1.4 three (with
-``cfp_eco2``). From release 2.0 on there is one design and one
-configuration.
+``cfp_eco2``). Release 2.0 has one design and one configuration. Release
+2.1 keeps ``rtl/`` as release 2.0's, builds release 2.0's layout and then
+ECO 3's metal-only stage on it, and signs off both (``cfp`` and
+``cfp_eco3``).

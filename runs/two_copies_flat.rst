@@ -91,3 +91,22 @@ Release 1.2
 
 The weak top clock and the reading without CRPR were not run again on this
 layout.
+
+Release 2.1
+-----------
+
+``make eco3-two-copies`` on the views of the ECO 3 layout (``make
+eco3-views``, at commit ``ec6d6a6``, views checked against the ECO's trial
+sign-off run with the same DEF), with the default top, again gave the
+block's own figures in both copies::
+
+    two copies: alone cfp ff hold worst 3.8 ps at g_lane[0].u_lane.p01_word[49]$_DFF_P_/SI, endpoints below 0/2/4/6/8/10 ps: 0/0/1/1/7/52
+    two copies: flat u0 ff hold worst 3.8 ps at u0/g_lane[0].u_lane.p01_word[49]$_DFF_P_/SI, endpoints below 0/2/4/6/8/10 ps: 0/0/1/1/7/52
+    two copies: flat u1 ff hold worst 3.8 ps at u1/g_lane[0].u_lane.p01_word[49]$_DFF_P_/SI, endpoints below 0/2/4/6/8/10 ps: 0/0/1/1/7/52
+    two copies: flat u0 ss setup worst 12.4 ps at u0/g_lane[1].u_lane.prod_qq[22]$_DFF_P_/D, endpoints below 0/2/4/6/8/10 ps: 0/0/0/0/0/0
+    two copies: flat u1 ss setup worst 12.4 ps at u1/g_lane[1].u_lane.prod_qq[22]$_DFF_P_/D, endpoints below 0/2/4/6/8/10 ps: 0/0/0/0/0/0
+    two copies: flat clk_core reaches u0 at 21.2 ps (late), slew 5.4 ps
+
+The clock reaches each copy 40.4 ps late at SS. This run was not made on the
+release 2.0 views. The weak top clock and the reading without CRPR were not
+run again.

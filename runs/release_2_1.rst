@@ -1,0 +1,99 @@
+Release 2.1
+===========
+
+Release 2.1 of cfp is release 2.0's layout with ECO 3, the first metal-only
+change, made from five of its spare cells (run record *ECO 3 on the release
+2.0 layout*). ``rtl/`` is release 2.0's and locked, and the change is
+``eco/eco3.patch`` on a copy of it. ``make signoff`` rebuilds release 2.0's
+layout, checks its DEF against the released hash, runs ECO 3's stage on it,
+and signs off both layouts, ``signoff/cfp.toml`` on release 2.0's and
+``signoff/cfp_eco3.toml`` on the ECO's. The locked
+``signoff/cfp_eco3.limits.toml`` gives the same limits as cfp's.
+
+Runs
+----
+
+``make signoff`` ran on a clean checkout of commit ``e9d3c88`` with an empty
+build folder, at 12 cores for sign-off. The commits after it add records,
+notes, the recorded figures, the Liberty comparison target and a corrected
+comment in ``signoff/cfp_eco3.toml``. None changes what the flow, the stage
+or sign-off reads otherwise.
+
+================================================== ======= ==================================================
+Command                                            Result  Verdict line or summary
+================================================== ======= ==================================================
+``make signoff SIGNOFF_ARGS="-j 12 --record"``     exit 0  at ``e9d3c88``: ``SIGNOFF PASS cfp: 28 passed;
+                                                           not applicable: frozen, antenna, rebuilt,
+                                                           levels, faults, record`` and ``SIGNOFF PASS
+                                                           cfp_eco3: 29 passed; not applicable: antenna,
+                                                           rebuilt, levels, faults, record``, then every own
+                                                           check on the ECO layout, every bench run and the
+                                                           new logic's mutants on ECO 3's RTL passed
+                                                           (106 minutes)
+================================================== ======= ==================================================
+
+The release 2.0 DEF that the run rebuilt has the released hash (MD5
+``9508208e...``), and the ECO DEF is the one that the working tree gave, byte
+for byte (MD5 ``7d7e26a4...``).
+
+The own checks on the ECO layout and ECO 3's RTL::
+
+    latency: 58368 pixels, all 35 cycles
+    gates: PASS, ... 69012 seam clock edges all in their write windows and none in 9666 last-frame words at seam addresses
+    xcheck: PASS, iq_ready, hb_ready and out_valid known in 8054 clk_core cycles, ring_out in 268 ring_clk cycles
+    stage fill: PASS, every computing stage of p06 to p35 fills at least 408 ps and every delay stage is a pure delay
+    vt: PASS, SLVT 14718 of 83106 cells, 17.71% (limit 28%)
+    m7: PASS, no shape on a reserved M7 track and no signal on M8 or M9
+    check_fanout: PASS: 472 registers, worst g_lane[5].u_lane.vld_rd_seam[2]$_SDFF_PP0_ with 29 leaf sinks (limit 32)
+    scan_shift: PASS: 17 chains shifted for 1448 cycles, lengths 1247 (13 chains), 1248, 1248, 1246, 203
+    floorplan: 7 passed, 0 failed
+    spare cells: PASS, 80 groups, every type within 20.0 um of all 556 registers
+
+With the five used spares left out, each type is still within 16.6 um of
+every handshake and synchronizer register. The second OA21 is now 19.8 um
+away (16.4 um on release 2.0), since groups 70 and 71 each gave theirs.
+
+The bench runs on ECO 3's RTL: 14 of 14 from zeros, 224 of 224 from 16
+random starts, 14 of 14 from unknown values, the handshake at 8, 20, 40, 58,
+80 and 118 cycles with 0 lost loads of 240 phases each and 0 stability
+violations, stale acknowledge 0 lost of 177 offsets, loads around resets of
+8, 20 and 40 cycles with no older first group after a load before the
+release (0 of 270, 310 and 374) and every load in the pending copy within
+9.23 ring cycles, and fetch reset with 295 offsets (252 on the defaults, 43
+programmed) and none failed. The new logic's mutants: 12 of 12 caught (run
+record *ECO 3, bench runs on the patched RTL*).
+
+Before and after
+----------------
+
+Release 2.0's figures are those of sign-off's cfp run and ECO 3's those of
+its cfp_eco3 run, both in the recording run above.
+
+=============================== ============================================= =============================================
+Figure                          Release 2.0                                   Release 2.1
+=============================== ============================================= =============================================
+Cells added, removed, resized,  n/a                                           0, 0, 0, 0 (sign-off frozen, goals)
+moved
+Nets rerouted                   n/a                                           17, as predicted
+Setup, func SS                  +12.4 ps, ``mul_qq`` to ``prod_qq``           +12.4 ps, the same path
+Setup into ``u_cfg_core.req``   +237.0 ps                                     +210.3 ps
+Setup, shift SS                 +157.0 ps                                     +157.0 ps
+Hold, FF (both modes)           +3.8 ps, scan hop between two drain gates     +3.8 ps, the same path
+Hold into and out of the flag   n/a                                           +23.1 ps into its SI, +28.7 ps out
+Power, sign-off figure          149.9 mW on a 9,797 ns workload               148.7 mW on a 9,917 ns workload
+Workload energy                 1,468.9 nJ                                    1,474.4 nJ
+IR drop VDD / VSS               1.71% / 1.50%                                 1.71% / 1.49%
+Synthesized cells               74,660                                        74,652 (ECO 3's RTL)
+Placed cells                    83,106, 1,600 spares                          83,106, 1,600 spares, 5 used
+Wire length                     722,826 um                                    722,879 um
+Scan chains                     1,246 to 1,248 and 203 flops                  chain 14 1,248 with the flag, shift 1,248
+Coverage, lines / branches      99.1% / 96.6%                                 99.1% / 96.7%
+Mutants, all / control          29 of 30, 20 of 20                            29 of 30, 20 of 20
+Older first group after a       15, 14 and 9 at 8, 20 and 40 cycles           0, 0 and 0
+short core reset
+=============================== ============================================= =============================================
+
+The power figure is lower because the workload run takes 120 ns longer: its
+first fetch after the power-up reset takes a second round trip, and the
+block idles meanwhile. Its energy is 0.4% higher. Sign-off's mutant 21 (a
+seam-buffer write in a group's last frame) survives in both runs, as before.

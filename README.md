@@ -11,107 +11,96 @@ SoC.
 
 ![Layout by unit, spare groups ringed](doc/layout_units.png)
 
-The picture shows the layout of release 2.0 by unit, SRAMs outlined and the
-80 spare-cell groups ringed in green: SRAM rows at the north and south edges,
+The picture shows the layout of release 2.0, whose cells and places release
+2.1 keeps, by unit, SRAMs outlined and the 80 spare-cell groups ringed in green: SRAM rows at the north and south edges,
 the six lanes in the band between them and along the rows, and the back end
 at the east (`make layout-picture`, `flow/layout_units.py`).
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 writes the two functional ECOs of releases 1.3 and 1.4 into
-`rtl/` and lays the block out anew, pin-compatible with release 1.2: the same
-outline, pins and pin order, macro places and orientations, power grid and
-M7 reservation, and a LEF equal to release 1.2's. The function is release
-1.4's: the synthesized netlist of `rtl/` is byte for byte release 1.4's, and
-the equivalence checker proved it against release 1.4's patched RTL with
-`scan_en` and `test_mode` free (`runs/rtl_folded.rst`). The layout carries
-1,600 spare cells in 80 groups for metal-only ECOs (*cfp: blood-flow
-decorrelation processor*, section Spare cells; `runs/spare_cells.rst`). Scan
-chains are ordered by clock gate, which took the scan-input hold buffers
-from 737 to 64, and the flow repairs hold to 8 ps (`runs/hold_fast_corner.rst`).
+Release 2.1 is release 2.0's layout with ECO 3, the first metal-only change.
+After a core reset shorter than about two ring cycles, a `ring_load` made
+before or during the reset used to reach only the second transfer, so the
+first group after the reset could run on the older configuration (*Design
+review*, sixth round, H1). The core now keeps one flag, `ack_fresh`, that
+tells a fresh acknowledge from one of a request made before the reset, and
+takes nothing from the latter. A load at any ring edge before the release now
+reaches the first group after it, and the first fetch after a core reset can
+take a second round trip, so a load reaches the core within ten ring cycles
+of the later of its edge and the release (*cfp interface*, sections Transfer
+to the core and Resets).
 
-Release 2.0 is commit `61087e6`. The figures below are those of sign-off's
-whole run on the layout that `make final` builds from commit `3496ee3`, whose
-flow and sign-off inputs are those of `61087e6` (`runs/release_2_0.rst`).
+The change is built only from five spare cells of release 2.0 (a scan flop,
+an INV, an AO32 and two OA21 of groups 70 and 71). No cell is added, removed,
+resized or moved, fill is unchanged, and incremental routing took up exactly
+the 17 nets whose pins changed. `rtl/` stays release 2.0's and is locked.
+The change is `eco/eco3.patch` on a copy of it, and its cone in the spare mix
+is `eco/eco3_cone.json`, which sign-off proves against the synthesized
+patched RTL (`runs/eco3_stage.rst`, `runs/eco3_benches.rst`).
+
+![ECO 3: the five spares (red) and the new wires](doc/eco3_cells.png)
+
+The figures below are those of sign-off's run on the ECO layout in the
+recording run, `make signoff` on a clean checkout of commit `e9d3c88`, whose
+flow, stage and sign-off inputs are those of the release (`runs/release_2_1.rst`).
 SRAM timing and power rest on the typical-only SRAM model, so every figure
 that involves an SRAM is an estimate.
 
 | target | specification | result | from |
 |---|---|---|---|
+| ECO: cells added, removed, resized, moved | 0 each, set before the layout run | 0, 0, 0, 0 | sign-off frozen, goals |
+| ECO: nets rerouted | at most the 17 that the cone report predicts | 17 | sign-off frozen, goals |
+| ECO: base layers, ports, pins, pin order, outline | unchanged from release 2.0 | 0 changes | sign-off frozen |
+| first group after a short core reset | runs on a load made before the release | 0 older first groups at 8, 20 and 40 cycles (15, 14 and 9 on release 2.0) | `make eco3-benches` |
 | clock | clk_core 680 ps, ring 20 ns, shift 10 ns | met in both modes | sign-off slack |
-| setup, SS with 5% OCV and 20 ps uncertainty | at least 0 | +12.4 ps (func), +157.0 ps (shift) | sign-off slack |
-| hold, SS, TT and FF, 8 ps uncertainty | at least 0, the flow's 3 ps aimed at | +3.8 ps (FF, both modes), on a scan path between two lanes' drain gates | sign-off slack |
-| clock-gating checks | at least 0 | met | sign-off slack |
-| port budgets | IQ 270 ps, history 340 ps, output 310 ps, ring 8 ns | met | sign-off sdc, slack |
-| outline | at most 65,974 um², release 1.2's | 303.912 x 217.080 um (65,973 um²), LEF equal to release 1.2's | sign-off goals, `make views` |
-| size | about 85,000 cells | 74,660 synthesized, 83,106 placed of which 1,600 spares | sign-off size, placement |
-| spare cells | every ECO 1 and ECO 2 gate type, a spare of each within about 20 um of the handshake and synchronizer registers | 80 groups, 183.1 um², 1.2 uW leakage, 16.3 um (second spare 16.4 um) | `make check-spares` |
-| signal layers | M1 to M7, every third M7 track free | met | M7 check, floorplan check, sign-off routing |
+| setup, SS with 5% OCV and 20 ps uncertainty | at least 0 | +12.4 ps (func), +157.0 ps (shift); +210.3 ps into `req` after the change | sign-off slack |
+| hold, SS, TT and FF, 8 ps uncertainty | at least 0, the flow's 3 ps aimed at | +3.8 ps (FF, both modes), release 2.0's path; the new flop +23.1 ps in and +28.7 ps out | sign-off slack |
+| outline, pins | release 1.2's | unchanged, LEF equal to release 1.2's | sign-off frozen, `make eco3-views` |
+| size | about 85,000 cells | 74,652 synthesized, 83,106 placed of which 1,600 spares (5 used) | sign-off size, placement |
+| signal layers | M1 to M7, every third M7 track free | met | M7 check, floorplan check |
 | SLVT share | at most 28% | 17.71% | Vt check |
-| static IR drop | at most 3% a rail, 2.0 mW a SRAM on top | 1.71% VDD, 1.50% VSS | sign-off ir (estimate) |
-| latency | exactly 35 cycles | 35 for all 58,368 pixels of four runs | latency check |
-| stage fill | every computing stage at least 408 ps | met | stage-fill check |
-| fanout | at most 32 sinks | 29 | fanout check |
-| throughput | 256 cycles per ensemble frame | 256 | bench figure `frame_cycles` |
-| scan | 16 chains on clk_core, 1 on ring_clk | all 17 shift, 1,246 to 1,248 and 203 flops | scan shift check |
-| core reset minimum | 8 clk_core cycles | 8 | *cfp interface*, Resets |
-| loads after a core reset | every load reaches the core | 0 lost at 8, 20, 40, 58, 80 and 118 cycles, 0 of 177 stale-acknowledge offsets, no late load around resets of 8, 20 and 40 | `make handshake`, `handshake-stale`, `handshake-around` |
-| reset order, fetch reset | every order and overlap | all pass | reset-order bench, `make fetch-reset` |
-| random and unknown start | every RTL run passes | 224 of 224 from 16 seeds, 14 of 14 from unknown values | `make bench-random`, `bench-unknown` |
-| coverage | 90% of lines and branches | 99.1%, 96.6% | sign-off coverage |
-| mutants | at least 85% (all), 70% (control) | 29 of 30, 20 of 20 | sign-off mutants |
+| static IR drop | at most 3% a rail, 2.0 mW a SRAM on top | 1.71% VDD, 1.49% VSS | sign-off ir (estimate) |
+| latency | exactly 35 cycles | 35 | latency check |
+| scan | 16 chains on clk_core, 1 on ring_clk | all 17 shift, 1,246 to 1,248 and 203 flops, the flag in chain 14 | scan shift check |
+| coverage | 90% of lines and branches | 99.1%, 96.7% | sign-off coverage |
+| mutants | at least 85% (all), 70% (control) | 29 of 30, 20 of 20; the new logic's 12 of 12 | sign-off mutants, `make eco3-mutants` |
 | DRC, LVS | none | 0 router violations, DRC and LVS passed | sign-off routing, drc, lvs |
-| power | estimated 115 mW on the workload | 149.9 mW with the SRAM allowance | sign-off power (estimate) |
-| hold buffers | none planned | 382 (64 scan input, 251 functional, 67 port), 1,031 at release 1.4 | hold census |
+| power | estimated 115 mW on the workload | 148.7 mW with the SRAM allowance, over a workload 120 ns longer than release 2.0's (149.9 mW) | sign-off power (estimate) |
 
 ## Status
 
-Signed off: on a clean checkout with an empty build folder, `make signoff`
-gave `SIGNOFF PASS cfp: 28 passed` and passed every own check and bench run,
-and `signoff run signoff/cfp.toml --release` gave `SIGNOFF PASS cfp: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
-timing in both modes at SS, TT and FF, parasitics, electrical rules, clocks,
-constraints, exceptions, crossings, structure, RTL and netlist equivalence,
-gate simulation, bench, coverage, mutants, power, IR drop, placement, grid,
-macros, routing, DRC, LVS, goals and the recorded figures. `make views`
-passed, with a LEF equal to release 1.2's. `signoff/pending` is empty, and
-`signoff lock` passes. CI (`.ci/run`, which calls `make ci`) passed 6 of 6
-steps in 991 s on a fresh clone of `c486391` with an empty `HOME`, beside a
-sign-off run, and in 1,269 s on one of `3496ee3`.
+Signed off: see `runs/release_2_1.rst` for the recording run, the release
+run and CI. `signoff/pending` is empty, and `signoff lock` passes.
 
 Open or limited:
 
-- The ECO stage (`make eco ECO_PATCH=...`) still makes a base-layer ECO: it
-  copies the new cones with the gates that synthesis picks, places them in
-  gaps and reroutes. It has no mode that maps a cone onto the spare cells,
-  it stops on a patch that adds a flop, and it recognizes spares by name
-  (*Design review*, seventh round, F1 and F7). It has not been run on the
-  release 2.0 layout.
-- The hold of a spare flop joined to a chain is the review's estimate on a
-  trial layout (about 21 ps at FF on one leaf), not a routed result.
-- The flow's extraction reads about 9% more wire capacitance than sign-off's,
-  so the flow's hold is optimistic by up to 4.4 ps. The 8 ps margin carries
-  that gap rather than removing it, and left 0.8 ps above the 3 ps aim.
+- The stage maps a cone that is written in the spare mix. It does not find
+  the difference or remap a synthesized cone onto the mix by itself, and it
+  has no step that puts a spare buffer on a hold path.
+- The first fetch after every core reset can take a second round trip,
+  about 60 ns more on average, because the core cannot tell a fresh
+  acknowledge from a stale one without it.
+- A two-ring-cycle rhythm of the handshake can still form after a short core
+  reset and persist until a longer reset (*Design review*, sixth round, H9,
+  and eighth round, J6). Every load is taken whole and in order.
+- With `test_mode` high the core reset bypasses its synchronizer, and a load
+  before the release can still miss the first group (10 of 10,944 cases in
+  the review's sweep).
+- The loads-around-reset run is not among sign-off's extra benches, since
+  its vectors are written at build time. `make signoff` runs it.
 - Sign-off's mutant 21 survives: a seam-buffer write in the last frame of a
-  group that no port can show, since frame 0 of the next group rewrites the
-  entry first. `make check-gates` catches it through the seam clock gates,
-  but sign-off's mutant count cannot see that check.
-- The configuration capture relies on the clocks: after a short core reset
-  the shadow can change one `ring_clk` cycle after a rising acknowledge, and
-  the core takes it within five `clk_core` cycles and 680 ps, 4.1 ns
-  against 20 ns. The timing constraints cannot express that rule, and the
-  handshake bench checks it in zero-delay runs only.
-- After a core reset of under about two ring cycles, a load made just before
-  or during the reset reaches only the second transfer, and a two-ring-cycle
-  rhythm can persist until a longer reset (*Design review*, sixth round, H1
-  and H9). The loads-around-reset run accepts either value for every first
-  group.
+  group that no port can show. `make check-gates` catches it through the
+  seam clock gates, but sign-off's mutant count cannot see that check.
+- The configuration capture relies on the clocks: the shadow can change one
+  `ring_clk` cycle after a rising acknowledge, and the core takes it within
+  five `clk_core` cycles and 680 ps, 4.1 ns against 20 ns. The timing
+  constraints cannot express that rule.
 - The shadow-stability assertion reads the RTL hierarchy and is built only by
   make. Sign-off builds its mutant benches on a flattened netlist without it.
 - In test mode the ring-reset mask is held open, so both stuck-at faults on
   its synchronizer input are untestable by scan. No ATPG is run.
-- Sign-off counts the extra benches under coverage and mutants only, not at a
-  release; `make signoff` runs them all and fails on any miss.
+- The flow's extraction reads about 9% more wire capacitance than sign-off's,
+  so the flow's hold is optimistic by up to 4.4 ps; the 8 ps margin carries it.
 - The SRAM clock leads spread around their 45 ps target, `vld_drain_bank` is
   not gated, SRAM figures are estimates, and only the R0 and MX orientations
   are allowed.
@@ -126,12 +115,15 @@ Earlier releases and how to rebuild them are listed in `runs/releases.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI, in two lanes side by side: sign-off's function checks with mutants, and the flow through detailed routing with early sign-off of the placed layout and the floorplan, flow, M7 and equivalence checks |
-| `make signoff` | the flow, `signoff run signoff/cfp.toml` (options in `SIGNOFF_ARGS`), every own check and every bench run; any miss fails it |
+| `make ci` | the test command of CI, in two lanes side by side: sign-off's function checks with mutants on ECO 3's RTL, and the flow through detailed routing with early sign-off of the placed layout, the floorplan, flow, M7 and equivalence checks, and the ECO 3 stage with sign-off's frozen check |
+| `make signoff` | release 2.0's layout and ECO 3 on it, `signoff run` of `signoff/cfp.toml` and `signoff/cfp_eco3.toml` (options in `SIGNOFF_ARGS`), the own checks on the ECO layout, every bench run and the new logic's mutants on ECO 3's RTL; any miss fails it |
+| `make eco3`, `make eco3-map` | the metal-only ECO 3 on release 2.0's routed database: hash check, spare mapping, edits, incremental routing, fill, GDS |
+| `make eco3-checks`, `make eco3-benches`, `make eco3-mutants` | the own checks on the ECO layout; every bench run and the new logic's mutants on ECO 3's RTL |
+| `make eco3-views`, `make eco3-liberty`, `make eco3-two-copies` | the hand-off views of the ECO layout, its Liberty against release 2.0's, and the flat timing of two copies |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | synthesis and the layout flow, one stage database each |
 | `make checks` | the own checks on the final layout: latency, clock-gate windows, four-state reset, stage fill, Vt mix, M7 reservation, fanout, scan shift, floorplan and spare cells |
 | `make lint` | Verilator's full warning set over the RTL |
-| `make benches` | every bench run on `rtl/`: release and reset-order runs from zeros, 16 random starts and unknown values, the handshake at six reset lengths, stale acknowledge, loads around a short reset and fetch reset |
+| `make benches` | every bench run on `rtl/` (or the copy that `BENCH_RTL` names): release and reset-order runs from zeros, 16 random starts and unknown values, the handshake at six reset lengths, stale acknowledge, loads around a short reset and fetch reset; on `rtl/` the loads-around run fails, as release 2.0 does not meet ECO 3's outcome |
 | `make bench`, `make bench-NAME` | every testbench run in Verilator, or one |
 | `make model` | the reference model's self-checks and the generated files' checks |
 | `make release-equiv` | the equivalence of the synthesized netlist of `rtl/` with release 1.4's RTL |
