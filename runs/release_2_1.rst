@@ -13,11 +13,15 @@ and signs off both layouts, ``signoff/cfp.toml`` on release 2.0's and
 Runs
 ----
 
-``make signoff`` ran on a clean checkout of commit ``e9d3c88`` with an empty
-build folder, at 12 cores for sign-off. The commits after it add records,
-notes, the recorded figures, the Liberty comparison target and a corrected
-comment in ``signoff/cfp_eco3.toml``. None changes what the flow, the stage
-or sign-off reads otherwise.
+Release 2.1 is commit ``b4aa2b5``. ``make signoff`` ran on a clean checkout
+of commit ``e9d3c88`` with an empty build folder, at 12 cores for sign-off.
+The commits from there to ``b4aa2b5`` add records, notes, the recorded
+figures, the Liberty comparison target and a corrected comment in
+``signoff/cfp_eco3.toml``. None changes what the flow, the stage or sign-off
+reads otherwise. The release run then ran on a clean checkout of ``b4aa2b5``
+with an empty build folder, after ``make eco3`` had rebuilt both layouts
+there, and the views ran in the recording run's checkout, brought to
+``b4aa2b5``, where make found nothing to rebuild.
 
 ================================================== ======= ==================================================
 Command                                            Result  Verdict line or summary
@@ -30,11 +34,25 @@ Command                                            Result  Verdict line or summa
                                                            check on the ECO layout, every bench run and the
                                                            new logic's mutants on ECO 3's RTL passed
                                                            (106 minutes)
+``signoff run signoff/cfp_eco3.toml --release``    exit 0  at ``b4aa2b5``: ``SIGNOFF PASS cfp_eco3: 30
+                                                           passed; not applicable: antenna, rebuilt,
+                                                           levels, faults`` (43 minutes with the rebuild of
+                                                           both layouts)
+``make eco3-liberty``                              exit 0  at ``b4aa2b5``: the views of both layouts written
+                                                           and checked, each check seen to fail on its
+                                                           spoilt copy, both LEFs equal to release 1.2's,
+                                                           the ECO's Liberty within 0.87 ps (SS) and 0.56 ps
+                                                           (FF) of release 2.0's (10 minutes)
+``make eco3-two-copies``                           exit 0  at ``b4aa2b5``: the block's own figures in both
+                                                           copies (13 minutes, run record *Two copies read
+                                                           flat*)
 ================================================== ======= ==================================================
 
 The release 2.0 DEF that the run rebuilt has the released hash (MD5
 ``9508208e...``), and the ECO DEF is the one that the working tree gave, byte
-for byte (MD5 ``7d7e26a4...``).
+for byte (MD5 ``7d7e26a4...``). The release run's clean checkout rebuilt the
+same two DEFs again, and its 96 figures equal the recording run's, all but
+the RTL simulation time.
 
 The own checks on the ECO layout and ECO 3's RTL::
 
@@ -97,3 +115,37 @@ The power figure is lower because the workload run takes 120 ns longer: its
 first fetch after the power-up reset takes a second round trip, and the
 block idles meanwhile. Its energy is 0.4% higher. Sign-off's mutant 21 (a
 seam-buffer write in a group's last frame) survives in both runs, as before.
+
+Views
+-----
+
+``make eco3-liberty`` writes the views of release 2.0's layout (``make
+views``) and of the ECO's (``make eco3-views``), each from its own layout and
+checked against its own sign-off run, and then compares the two Liberty
+models table by table::
+
+    views: LEF equal to release 1.2's, 3992 lines
+    views: LEF equal to the base layout's, 3992 lines
+    liberty ss: PASS, 477 figures, largest difference -6.2 ps, median 0.0 ps, 0 estimates
+    liberty ff: PASS, 477 figures, largest difference -6.1 ps, median 0.0 ps, 0 estimates
+    liberty compare: 157 of 2390 tables differ, worst 0.870
+    liberty compare: 147 of 2390 tables differ, worst 0.560
+    liberty compare: FAIL, 1 tables differ by more than 2.0, such as ('clk_core', 'clk_core/min_pulse_width/rise_constraint')
+
+The last line is the spoilt copy. The largest changes are the early
+clock-to-output arcs of ``iq_ready``, ``hb_ready`` and ``out_valid`` (0.87 ps
+at SS), whose flops share clock leaf 95 with the flag, and the setup of
+``core_rst_n`` (0.73 ps). The SDC of each mode is written and read back
+without a message. The chain list of the ECO layout is
+``build/eco3/patch/scan_chains.txt``.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of ``9d2fd75`` with an empty ``HOME`` printed "7
+passed, 0 failed" in 1,179 s (19 minutes 39 seconds). A gate-level build
+took two cores beside it, and no other run. The function lane runs
+sign-off's lock, design, bench, coverage and mutant checks on ECO 3's RTL,
+and the flow lane the flow through GDS, early sign-off of the placed layout,
+the floorplan, flow, M7 and routed-netlist equivalence checks, and ECO 3's
+stage with sign-off's frozen check.

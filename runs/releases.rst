@@ -19,8 +19,8 @@ release commit    content                                                       
 2.0     61087e6   both ECOs written into ``rtl/``, new layout of the same           *Release 2.0*
                   outline, pins and macros, spare cells, chains ordered by clock
                   gate, 8 ps hold margin
-2.1     see its   ECO 3 on 2.0's routed layout, metal-only from five spare cells    *Release 2.1*
-        record    (fresh-acknowledge flag), as a patch to a copy of ``rtl/``
+2.1     b4aa2b5   ECO 3 on 2.0's routed layout, metal-only from five spare cells    *Release 2.1*
+                  (fresh-acknowledge flag), as a patch to a copy of ``rtl/``
 ======= ========= ================================================================ =======================
 
 Releases 1.3 and 1.4 build the base layout of release 1.2 first and then

@@ -95,10 +95,10 @@ layout.
 Release 2.1
 -----------
 
-``make eco3-two-copies`` on the views of the ECO 3 layout (``make
-eco3-views``, at commit ``ec6d6a6``, views checked against the ECO's trial
-sign-off run with the same DEF), with the default top, again gave the
-block's own figures in both copies::
+``make eco3-two-copies`` on the views of the ECO 3 layout, written by
+``make eco3-views`` at commit ``b4aa2b5`` in the checkout of the release's
+recording run and checked against its cfp_eco3 sign-off, with the default
+top, again gave the block's own figures in both copies (13 minutes)::
 
     two copies: alone cfp ff hold worst 3.8 ps at g_lane[0].u_lane.p01_word[49]$_DFF_P_/SI, endpoints below 0/2/4/6/8/10 ps: 0/0/1/1/7/52
     two copies: flat u0 ff hold worst 3.8 ps at u0/g_lane[0].u_lane.p01_word[49]$_DFF_P_/SI, endpoints below 0/2/4/6/8/10 ps: 0/0/1/1/7/52
@@ -109,4 +109,5 @@ block's own figures in both copies::
 
 The clock reaches each copy 40.4 ps late at SS. This run was not made on the
 release 2.0 views. The weak top clock and the reading without CRPR were not
-run again.
+run again. The same run in the working tree, on views checked against a
+trial sign-off run of the same DEF, gave the same lines.

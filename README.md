@@ -40,9 +40,10 @@ patched RTL (`runs/eco3_stage.rst`, `runs/eco3_benches.rst`).
 
 ![ECO 3: the five spares (red) and the new wires](doc/eco3_cells.png)
 
-The figures below are those of sign-off's run on the ECO layout in the
-recording run, `make signoff` on a clean checkout of commit `e9d3c88`, whose
-flow, stage and sign-off inputs are those of the release (`runs/release_2_1.rst`).
+The figures below are those of the release run on the ECO layout,
+`signoff run signoff/cfp_eco3.toml --release` on a clean checkout of commit
+`b4aa2b5`. Every one of its 96 figures but the simulation time equals the
+recording run's (`runs/release_2_1.rst`).
 SRAM timing and power rest on the typical-only SRAM model, so every figure
 that involves an SRAM is an estimate.
 
@@ -69,8 +70,20 @@ that involves an SRAM is an estimate.
 
 ## Status
 
-Signed off: see `runs/release_2_1.rst` for the recording run, the release
-run and CI. `signoff/pending` is empty, and `signoff lock` passes.
+Release 2.1 is commit `b4aa2b5`. Signed off: on a clean checkout with an
+empty build folder, `make signoff` gave `SIGNOFF PASS cfp: 28 passed` and
+`SIGNOFF PASS cfp_eco3: 29 passed` and passed every own check on the ECO
+layout, every bench run and the new logic's mutants on ECO 3's RTL.
+`signoff run signoff/cfp_eco3.toml --release` at `b4aa2b5` gave `SIGNOFF
+PASS cfp_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults`,
+with the frozen layout and its goals, timing in both modes at SS, TT and FF,
+RTL and netlist equivalence, gate simulation, benches, coverage, mutants,
+power, IR drop, routing, DRC, LVS and the recorded figures. The views of the
+ECO layout have release 1.2's LEF, and their Liberty is within 0.87 ps of
+release 2.0's (`make eco3-liberty`). `signoff/pending` is empty, and `signoff
+lock` passes. CI (`.ci/run`, which calls `make ci`) passed 7 of 7 steps in
+1,179 s on a fresh clone of `9d2fd75` with an empty `HOME`
+(`runs/release_2_1.rst`).
 
 Open or limited:
 
