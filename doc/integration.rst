@@ -80,7 +80,8 @@ A ``ring_load`` pulse, one ``ring_clk`` cycle high, copies bits 58 to 0 of
 the segment into a staging register on the way to the core, and loads the
 status into bits 68 to 59, which the following shifts bring out. A new value
 reaches the core's pending copy within eight ``ring_clk`` cycles of its
-``ring_load``.
+``ring_load``, or on release 2.1 within ten of the later of the load and a
+core reset's release.
 
 .. table:: Ring ports (south edge)
 

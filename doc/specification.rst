@@ -572,9 +572,11 @@ three random starts and from all ones.
    stale acknowledge          a core reset of 8 cycles at each of 177 offsets of one round
                               trip after a load under the acknowledge, no lost load and no
                               stability miss
-   loads around a short reset a core reset of 8, 20 and 40 cycles, 480 cases each, no load
-                              later than eight ``ring_clk`` cycles
-   fetch reset                a ring reset at each of 118 offsets of the first fetch after a
+   loads around a short reset a core reset of 8, 20 and 40 cycles, 480 cases each, every load
+                              before the release in the first group after it and no load
+                              later than ten ``ring_clk`` cycles after the later of its
+                              edge and the release
+   fetch reset                a ring reset at each of 295 offsets of the first fetch after a
                               core reset, every offset as the interface allows
    ========================== ================================================================
 
