@@ -55,7 +55,7 @@ def read_def(path):
     return comps, nets
 
 
-# HELPERS
+# LAYOUT ACCESS
 class Layout:
     def __init__(self, comps, nets, sizes):
         self.comps = comps
