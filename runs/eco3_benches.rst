@@ -95,6 +95,19 @@ text is missing from the file stops it.
 Not run
 -------
 
+- The strict run was not made in full on the ECO netlist. A zero-delay
+  gate-level build of the bench on the routed netlist (cell models written
+  from the kit's Liberty functions, 20 ps on flop outputs, 17 minutes to
+  build) ran about one case in two minutes and was stopped after 13 of 480
+  cases at each length. In those 39 cases, loads 2.5 to 1.8 ring cycles
+  before the reset's assertion, every first group ran on the load. The
+  bench's check of ``iq_ready``, ``hb_ready`` and ``out_valid`` at the
+  instant of core reset assertion fired in every case there, since the
+  models delay the reset synchronizer's output by 20 ps. The ECO netlist's
+  function rests on sign-off's equivalence check against the synthesized
+  patched RTL and on its gate-level runs of the release bench, not on this
+  run. Neither the build nor the models are committed.
+
 - The loads-around run is not one of sign-off's extra benches, since its
   vectors are written by the model at build time. ``make signoff`` runs it
   through ``make eco3-benches`` and ``make eco3-mutants``.

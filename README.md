@@ -90,6 +90,10 @@ Open or limited:
 - The stage maps a cone that is written in the spare mix. It does not find
   the difference or remap a synthesized cone onto the mix by itself, and it
   has no step that puts a spare buffer on a hold path.
+- The strict loads-around run was made on the patched RTL only. On the ECO
+  netlist a zero-delay gate-level run was too slow (13 of 480 cases a length
+  in half an hour) and was stopped; the netlist rests on sign-off's
+  equivalence check and gate-level runs of the release bench.
 - The first fetch after every core reset can take a second round trip,
   about 60 ns more on average, because the core cannot tell a fresh
   acknowledge from a stale one without it.
