@@ -21,7 +21,10 @@ figures, the Liberty comparison target and a corrected comment in
 reads otherwise. The release run then ran on a clean checkout of ``b4aa2b5``
 with an empty build folder, after ``make eco3`` had rebuilt both layouts
 there, and the views ran in the recording run's checkout, brought to
-``b4aa2b5``, where make found nothing to rebuild.
+``b4aa2b5``, where make found nothing to rebuild. The commits after
+``b4aa2b5`` add records and notes and rename one comment in
+``eco/spare_eco.py``, which makes the mapping run again with the same
+edits.
 
 ================================================== ======= ==================================================
 Command                                            Result  Verdict line or summary
