@@ -40,10 +40,11 @@ patched RTL (`runs/eco3_stage.rst`, `runs/eco3_benches.rst`).
 
 ![ECO 3: the five spares (red) and the new wires](doc/eco3_cells.png)
 
-The figures below are those of the release run on the ECO layout,
+The sign-off figures below are those of the release run on the ECO layout,
 `signoff run signoff/cfp_eco3.toml --release` on a clean checkout of commit
 `b4aa2b5`. Every one of its 96 figures but the simulation time equals the
-recording run's (`runs/release_2_1.rst`).
+recording run's. The own checks and bench figures are those of the recording
+run, `make signoff` on a clean checkout of `e9d3c88` (`runs/release_2_1.rst`).
 SRAM timing and power rest on the typical-only SRAM model, so every figure
 that involves an SRAM is an estimate.
 
