@@ -146,8 +146,10 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of ``9d2fd75`` with an empty ``HOME`` printed "7
-passed, 0 failed" in 1,179 s (19 minutes 39 seconds). A gate-level build
-took two cores beside it, and no other run. The function lane runs
+passed, 0 failed" in 1,179 s (19 minutes 39 seconds), with a gate-level
+build on two cores beside it. On a fresh clone of ``f287ff9``, on an
+otherwise idle machine, it printed the same in 1,090 s (18 minutes 10
+seconds). The function lane runs
 sign-off's lock, design, bench, coverage and mutant checks on ECO 3's RTL,
 and the flow lane the flow through GDS, early sign-off of the placed layout,
 the floorplan, flow, M7 and routed-netlist equivalence checks, and ECO 3's
