@@ -141,3 +141,35 @@ eco3-liberty: eco3-views views
 	  > $(ECO3_VIEWS_DIR)/spoilt/liberty_release_2_0.log 2>&1; then \
 	  echo "eco3: the Liberty comparison passed a spoilt copy"; exit 1; fi
 	@tail -1 $(ECO3_VIEWS_DIR)/spoilt/liberty_release_2_0.log
+
+# LOADS AROUND A SHORT RESET ON THE ECO NETLIST
+# The handshake bench's loads-around run on the routed ECO netlist, with
+# zero-delay models of the kit's cells written from their Liberty functions.
+# The bench's probes need the RTL hierarchy, so only its port checks run:
+# the first group after a load before the release, and the group after it.
+ECO3_NETLIST_BENCH := $(ECO3_DIR)/netlist_bench
+ECO3_CELL_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
+
+$(ECO3_NETLIST_BENCH)/cells.sv: $(ECO3_FINAL_DB) scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $(ECO3_RESULTS)/6_final.v --liberty $(ECO3_CELL_LIBERTY) -o $@
+
+$(ECO3_NETLIST_BENCH)/cfp_handshake_tb: $(ECO3_NETLIST_BENCH)/cells.sv $(HANDSHAKE_BENCH) $(BENCHES_MODELS)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 8 --x-assign fast \
+	  --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+	  --top-module cfp_handshake_tb --Mdir $(@D)/obj -o $(abspath $@) $(ECO3_RESULTS)/6_final.v $< \
+	  tb/models/fakeram_256x128.sv $(HANDSHAKE_BENCH) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+.PHONY: eco3-netlist-around
+eco3-netlist-around: $(ECO3_NETLIST_BENCH)/cfp_handshake_tb $(LOAD_AROUND_VECTORS) tests/cases/iq_pool.hex
+	@for cycles in $(HANDSHAKE_SHORT); do \
+	  ( $< +test=loadaround +core_reset=$$cycles +cases=$(HANDSHAKE_CASES)/ > $(ECO3_NETLIST_BENCH)/loadaround_$$cycles.log 2>&1; \
+	    echo "exit $$?" >> $(ECO3_NETLIST_BENCH)/loadaround_$$cycles.log ) & \
+	done; wait
+	@status=0; for cycles in $(HANDSHAKE_SHORT); do \
+	  log=$(ECO3_NETLIST_BENCH)/loadaround_$$cycles.log; \
+	  summary=$$(grep -m1 '^loadaround: ' $$log); strict=$$(grep -m1 '^strict: ' $$log); \
+	  if grep -qx 'exit 0' $$log && grep -qx 'BENCH PASS' $$log && [ -n "$$summary" ] && [ -n "$$strict" ]; then \
+	    echo "netlist loadaround, core reset $$cycles: $$summary; $$strict"; \
+	  else echo "netlist loadaround, core reset $$cycles: FAIL ($$log)"; tail -5 $$log; status=1; fi; \
+	done; exit $$status
