@@ -82,7 +82,9 @@ violations, stale acknowledge 0 lost of 177 offsets, loads around resets of
 release (0 of 270, 310 and 374) and every load in the pending copy within
 9.23 ring cycles, and fetch reset with 295 offsets (252 on the defaults, 43
 programmed) and none failed. The new logic's mutants: 12 of 12 caught (run
-record *ECO 3, bench runs on the patched RTL*).
+record *ECO 3, bench runs on the patched RTL*). After the release, the
+loads-around run on the ECO netlist (``make eco3-netlist-around``, at
+``767bb40``) found no older first group at 8, 20 and 40 cycles either.
 
 Before and after
 ----------------

@@ -53,7 +53,7 @@ that involves an SRAM is an estimate.
 | ECO: cells added, removed, resized, moved | 0 each, set before the layout run | 0, 0, 0, 0 | sign-off frozen, goals |
 | ECO: nets rerouted | at most the 17 that the cone report predicts | 17 | sign-off frozen, goals |
 | ECO: base layers, ports, pins, pin order, outline | unchanged from release 2.0 | 0 changes | sign-off frozen |
-| first group after a short core reset | runs on a load made before the release | 0 older first groups at 8, 20 and 40 cycles (15, 14 and 9 on release 2.0) | `make eco3-benches` |
+| first group after a short core reset | runs on a load made before the release | 0 older first groups at 8, 20 and 40 cycles on the patched RTL and on the ECO netlist (15, 14 and 9 on release 2.0) | `make eco3-benches`, `make eco3-netlist-around` |
 | clock | clk_core 680 ps, ring 20 ns, shift 10 ns | met in both modes | sign-off slack |
 | setup, SS with 5% OCV and 20 ps uncertainty | at least 0 | +12.4 ps (func), +157.0 ps (shift); +210.3 ps into `req` after the change | sign-off slack |
 | hold, SS, TT and FF, 8 ps uncertainty | at least 0, the flow's 3 ps aimed at | +3.8 ps (FF, both modes), release 2.0's path; the new flop +23.1 ps in and +28.7 ps out | sign-off slack |
@@ -91,10 +91,9 @@ Open or limited:
 - The stage maps a cone that is written in the spare mix. It does not find
   the difference or remap a synthesized cone onto the mix by itself, and it
   has no step that puts a spare buffer on a hold path.
-- The strict loads-around run was made on the patched RTL only. On the ECO
-  netlist a zero-delay gate-level run was too slow (13 of 480 cases a length
-  in half an hour) and was stopped; the netlist rests on sign-off's
-  equivalence check and gate-level runs of the release bench.
+- The strict loads-around run on the ECO netlist (`make eco3-netlist-around`,
+  0 older first groups at 8, 20 and 40 cycles) takes about 40 minutes a length
+  and is not part of `make signoff` or CI. It checks the ports only.
 - The first fetch after every core reset can take a second round trip,
   about 60 ns more on average, because the core cannot tell a fresh
   acknowledge from a stale one without it.
