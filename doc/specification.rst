@@ -733,11 +733,31 @@ Metal-only ECOs
 
 From release 2.0 on, a change to a released layout is made from its spare
 cells, with no change to the base layers. The change is written as a patch
-to a copy of the RTL and as its cone in the spare mix, in terms of the
-released netlist's nets. A cone that synthesis would build with other types
-is written again in the mix's types (AO32, OA21, INV and so on), and its
-function is proved by sign-off's equivalence check of the ECO netlist
-against the synthesized patched RTL. The stage (``make eco3`` for ECO 3)
+to a copy of the RTL, and its cone in the spare mix, in terms of the
+released netlist's nets, comes from one of two sources:
+
+- written by hand (``eco/eco3_cone.json`` for ECO 3, the released form);
+- derived from synthesis by ``eco/derive_cone.py`` (``make eco3-derive``).
+  It evaluates the synthesized netlist of the patched RTL and the released
+  routed layout on the same 4,096 random words, with every register, SRAM
+  output and input port as a free variable and ``scan_en`` and
+  ``test_mode`` at 0. A register whose next state differs, or that is new
+  and has a load, takes a new data cone. Each net of that cone whose
+  function, or its complement, the layout already carries is taken from the
+  layout, after a comparison over every value of its support (up to 20
+  variables) confirms it; among equal nets it takes the one driven nearest
+  the changed registers. The rest of the cone is broken into AND, OR, XOR
+  and NOT and covered by cuts of up to six leaves, each matched by its truth
+  table onto one spare type, with pins on leaves, on complements (free where
+  the layout has the complement, else a spare INV) or on a tie, and the
+  output inverted by a spare INV where needed. The fewest spares win. The
+  data pin of each changed register moves to its new cone, and logic of the
+  layout that the move leaves without a load gets its inputs tied to the
+  nearest group's tie-low net and keeps its output open.
+
+Either cone's function is proved by sign-off's equivalence check of the ECO
+netlist against the synthesized patched RTL. The stage (``make eco3`` for
+ECO 3, ``make eco3-derived`` for the derived cone in a folder of its own)
 takes these steps:
 
 - The released routed database is rebuilt and its DEF checked against the
@@ -746,7 +766,8 @@ takes these steps:
   free spare of its type, aiming at the centre of the cells it connects to
   (nets of more than eight pins, such as a reset, are left out of the aim). A
   spare is free when every input sits on its group's TIELO net and no output
-  is connected. ``eco/spares_used.txt`` lists the spares that each change
+  is connected. A pin tied low stays on its group's tie-low net; a pin tied
+  high takes a new net from the group's spare TIEHI, which is then used. ``eco/spares_used.txt`` lists the spares that each change
   took. Spares of other changes are never offered, a wired spare missing
   from the list stops the stage, and the change's own lines must match what
   the mapping picks.
@@ -767,9 +788,12 @@ The mapping's cone report predicts the nets to be rerouted, and the ECO's
 sign-off configuration sets its goals from it before the layout run: no cell
 added, removed, resized or moved, and no more nets rerouted than predicted.
 Its ``[frozen]`` table keeps the base layers, ports, pins, pin order and
-outline of the starting DEF. Logic that a change makes dead would stay in
-place with its output open and its inputs tied. The stage does not yet
-insert a spare BUFx2 on a hold path, and it remaps no cone by itself.
+outline of the starting DEF. On ECO 3 the derived cone takes 10 spare
+gates, a TIEHI and the flop, and 35 rerouted nets, against the hand-written
+cone's 4 gates, the flop and 17 nets, since synthesis rebuilds the FSM's
+next-state logic where the hand-written cone gates two existing nets
+(*ECO 3 derived from synthesis*). Release 2.1 keeps the hand-written cone.
+The stage does not yet insert a spare BUFx2 on a hold path.
 
 Releases
 ========

@@ -2,9 +2,12 @@
 """Map a metal-only change onto the spare cells of a routed layout.
 
 Reads the change's cone (gates in the spare mix, new flops, pins that move
-to new nets), the start DEF, the scan chain list and the committed list of
-used spares. Writes the database edits, the new chain list, the updated list
-of used spares and a summary with the mapping table and the nets to reroute.
+to new nets, pins of logic left dead that are tied low), the start DEF, the
+scan chain list and the committed list of used spares. A gate's pin at
+"@tielo" stays on its group's tie-low net, one at "@tiehi" takes a net from
+its group's spare TIEHI. Writes the database edits, the new chain list, the
+updated list of used spares and a summary with the mapping table and the nets
+to reroute.
 """
 import argparse
 import gzip
@@ -266,6 +269,30 @@ def main():
         if old:
             cut_pins.setdefault(old, []).append((inst, pin))
 
+    # Ties: a pin at "@tielo" stays on its group's tie-low net; one at
+    # "@tiehi" goes to a net from its group's spare TIEHI, which is then used.
+    def group_of(inst):
+        return re.match(r"(spare_g\d+)_", inst).group(1)
+
+    def low_net(group):
+        net = layout.pin_net.get((group + "_tielo", "L"))
+        if net is None:
+            sys.exit(f"spare_eco: {group} has no tie-low net")
+        return net
+
+    tie_highs = {}
+
+    def high_net(group):
+        if group not in tie_highs:
+            candidates = [inst for inst in free.get("TIEHIx1_ASAP7_75t_R", []) + free.get("TIEHIx1_ASAP7_75t_L", [])
+                          if group_of(inst) == group and inst not in picked.values()]
+            if not candidates:
+                sys.exit(f"spare_eco: {group} has no free TIEHI")
+            picked[f"{group}_tiehi"] = candidates[0]
+            tie_highs[group] = f"{group}_high"
+            connect(candidates[0], "H", tie_highs[group])
+        return tie_highs[group]
+
     for element in cone["gates"] + cone["flops"]:
         spare = picked[element["name"]]
         pins = dict(element["pins"])
@@ -275,12 +302,27 @@ def main():
             pins["SI"] = insertion["link_net"]
             pins["SE"] = insertion["se_net"]
         for pin, net in pins.items():
+            if net == "@tielo":
+                net = low_net(group_of(spare))
+            elif net == "@tiehi":
+                net = high_net(group_of(spare))
             connect(spare, pin, net)
     for insertion in insertions:
         qn = next(e for e in cone["flops"] if e["name"] == insertion["flop"])["pins"]["QN"]
         connect(insertion["before"], "SI", qn)
     for move in cone["moves"]:
         connect(move["inst"], move["pin"], move["to"])
+    # Logic that the change leaves without a load: inputs to the nearest
+    # group's tie-low net, output left open
+    tied = []
+    groups = sorted({inst[:-len("_tielo")] for inst in comps if re.fullmatch(r"spare_g\d+_tielo", inst)})
+    for tie in cone.get("ties", []):
+        if layout.pin_net.get((tie["inst"], tie["pin"])) != tie["from"]:
+            sys.exit(f"spare_eco: pin {tie['inst']}/{tie['pin']} is not on {tie['from']}")
+        group = min(groups, key=lambda name: (layout.distance(tie["inst"], name + "_tielo"), name))
+        connect(tie["inst"], tie["pin"], low_net(group))
+        tied.append({"pin": f"{tie['inst']}/{tie['pin']}", "from": tie["from"], "to": low_net(group),
+                     "distance": round(layout.distance(tie["inst"], group + "_tielo"), 2)})
 
     new_nets = sorted(net for net in new_pins if net not in nets)
     changed = sorted(set(new_pins) | set(cut_pins))
@@ -345,6 +387,8 @@ def main():
                "spares_of_other_changes": len(taken_elsewhere),
                "new_cells": sorted(picked.values()), "removed_cells": [],
                "nets_with_new_pins": sorted(new_pins)}
+    if tied:
+        summary["tied_pins"] = tied
     Path(args.summary).write_text(json.dumps(summary, indent=2) + "\n")
     for row in rows:
         worst = max((pin.get("to_driver", pin.get("farthest_load", 0.0)) for pin in row["pins"].values()), default=0.0)
