@@ -9,9 +9,10 @@ include mk/checks.mk
 include mk/benches.mk
 include mk/eco.mk
 include mk/eco3.mk
-include mk/eco3_derived.mk
 include tools/eco.mk
 include tools/eco3.mk
+# after both ECO 3 files, whose paths it reads
+include mk/eco3_derived.mk
 include tools/eco3_derived.mk
 include tools/release_equiv.mk
 

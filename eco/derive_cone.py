@@ -525,6 +525,8 @@ def main():
     parser.add_argument("--prefix", required=True, help="prefix of new nets and elements")
     parser.add_argument("--cone", required=True, help="cone written for eco/spare_eco.py")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--ignore-output", action="append", default=[],
+                        help="prefix of outputs left out of the check of the edited layout (scan outputs)")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     random.seed(args.seed)
@@ -537,6 +539,9 @@ def main():
     variables = {}
     synth = read_verilog(args.synth)
     layout, comps, nets, port_nets = read_layout(args.def_path)
+    # The DEF names every pin; only the inputs are free variables
+    layout.ports &= synth.ports
+    port_nets = {net: port for net, port in port_nets.items() if port in synth.ports}
     old = Evaluator(layout, cells, variables, constants, port_nets)
     problems = []
 
@@ -615,6 +620,19 @@ def main():
             if old.next_state(name) != next_new:
                 changed.append(key)
                 break
+    # Clock gates and latches: the derivation replaces register data only, so a
+    # change to a gate's enable, or a gate that one side lacks, stops it
+    for name, (master, pins) in synth.insts.items():
+        cell = cells.get(master)
+        if cell is None or not cell.sequential or cell.state:
+            continue
+        if name not in layout.insts:
+            problems.append(f"clock gate or latch {name} is not in the layout")
+            continue
+        old_pins = layout.insts[name][1]
+        for pin in cell.inputs:
+            if pin != "CLK" and pin in pins and new.value(pins[pin]) != old.value(old_pins.get(pin, "")):
+                problems.append(f"input {pin} of clock gate or latch {name} changes")
     removed = sorted(set(old_registers) - set(new_registers) - set(aliases.values()))
     if problems:
         sys.exit("derive_cone: " + "\n  ".join(problems))
@@ -935,6 +953,11 @@ def main():
                       and pin in cells[comps[inst]["master"]].inputs}
     for move in moves:
         loads[move["from"]].discard((move["inst"], move["pin"]))
+    # The cone's own inputs are loads too
+    for element in gates + flops:
+        for pin, net in element["pins"].items():
+            if net in loads and pin not in ("Y", "QN"):
+                loads[net].add((element["name"], pin))
     ports_out = {net for net, connections in nets.items() for inst, pin in connections if inst == "PIN"}
     queue = [move["from"] for move in moves]
     while queue:
@@ -953,6 +976,59 @@ def main():
                 ties.append({"inst": inst, "pin": pin, "from": pins[pin]})
                 loads[pins[pin]].discard((inst, pin))
                 queue.append(pins[pin])
+
+    # CHECK OF THE EDITED LAYOUT
+    # The layout with the cone applied, evaluated on the same words: every
+    # register's next state and every output must equal the synthesized
+    # netlist's. Ties become constants; the new flop takes its register's
+    # state variable, with scan held off.
+    edited = Netlist()
+    edited.ports = set(layout.ports)
+    for name, (master, pins) in layout.insts.items():
+        edited.add(name, master, dict(pins))
+
+    def constant(net):
+        return {"@tielo": "1'b0", "@tiehi": "1'b1"}.get(net, net)
+    for gate in gates:
+        edited.add(f"{gate['name']}$gate", gate["master"], {pin: constant(net) for pin, net in gate["pins"].items()})
+    for flop in flops:
+        pins = {pin: constant(net) for pin, net in flop["pins"].items()}
+        pins.update({"SE": "1'b0", "SI": "1'b0", "CLK": "1'b0"})
+        edited.add(f"{flop['function']}$eco", flop["master"], pins)
+    for move in moves:
+        edited.insts[move["inst"]][1][move["pin"]] = move["to"]
+    for tie in ties:
+        edited.insts[tie["inst"]][1][tie["pin"]] = "1'b0"
+    check = Evaluator(edited, cells, variables, constants, port_nets)
+    check_registers = registers(check)
+    mismatches = []
+    for key, names in sorted(new_registers.items()):
+        if key in unobserved or key in aliases:
+            continue
+        if key not in check_registers:
+            mismatches.append(f"register {key} is missing from the edited layout")
+            continue
+        expected = new.next_state(names[0])
+        for name in check_registers[key]:
+            if check.next_state(name) != expected:
+                mismatches.append(f"next state of {name}")
+    outputs = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            if inst == "PIN" and pin in synth.outputs and not pin.startswith(tuple(args.ignore_output or ["\0"])):
+                outputs[pin] = net
+    for port, net in sorted(outputs.items()):
+        if check.value(net) != new.value(port):
+            mismatches.append(f"output {port}")
+    left_out = {port for port in synth.outputs if args.ignore_output and port.startswith(tuple(args.ignore_output))}
+    if set(synth.outputs) - set(outputs) - left_out:
+        mismatches.append(f"{len(set(synth.outputs) - set(outputs) - left_out)} outputs of the synthesized netlist "
+                          "have no net in the layout")
+    if mismatches:
+        sys.exit(f"derive_cone: the edited layout differs from the synthesized netlist at {len(mismatches)} points, "
+                 f"such as {'; '.join(mismatches[:5])}")
+    checked = (f"derive_cone: edited layout equal to the synthesized netlist on the random words at "
+               f"{sum(len(names) for names in check_registers.values())} registers and {len(outputs)} outputs")
 
     # Order for placement: gates with placed inputs first
     placed = set(cone_nets) | {move["from"] for move in moves}
@@ -980,15 +1056,17 @@ def main():
               "synthesized_cone_cells": len(new_nodes), "nets_taken_from_layout": len(confirm),
               "matches_confirmed_exactly": len(confirm) - len(unconfirmed),
               "matches_too_wide_to_confirm": unconfirmed,
-              "spare_gates": len(gates), "spare_flops": len(flops),
+              "spare_gates": len(gates), "spare_flops": len(flops), "pins_moved": len(moves),
               "spare_types": sorted({gate["master"] for gate in gates}),
-              "dead_gates": dead_gates, "undriven_nets_seen": sorted(new.free_nets | old.free_nets)[:20]}
+              "dead_gates": dead_gates,
+              "edited_layout_check": "equal on the random words at every register and output", "undriven_nets_seen": sorted(new.free_nets | old.free_nets)[:20]}
     Path(args.report).write_text(json.dumps(report, indent=2) + "\n")
     print(f"derive_cone: changed {', '.join(changed) or 'none'}; new {', '.join(added) or 'none'}")
     print(f"derive_cone: synthesized cone {len(new_nodes)} cells; {len(confirm)} nets taken from the layout, "
           f"{len(confirm) - len(unconfirmed)} of them confirmed over their whole support")
     print(f"derive_cone: {len(gates)} spare gates ({', '.join(sorted(gate['master'] for gate in gates))}), "
           f"{len(flops)} spare flops, {len(moves)} pins moved, {len(dead_gates)} gates left dead")
+    print(checked)
 
 
 if __name__ == "__main__":
