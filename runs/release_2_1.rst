@@ -156,3 +156,14 @@ sign-off's lock, design, bench, coverage and mutant checks on ECO 3's RTL,
 and the flow lane the flow through GDS, early sign-off of the placed layout,
 the floorplan, flow, M7 and routed-netlist equivalence checks, and ECO 3's
 stage with sign-off's frozen check.
+
+The landing check of ``5a069e0`` stopped after 321 s: the mutant check ended
+with ``OSError(28, 'No space left on device')`` and the flow with ``[ERROR
+ODB-0172] cannot write the database``. The machine's disk was full of the
+build folders of earlier release and recording runs. Once they were removed
+(92 GB free), ``.ci/run`` on a fresh clone of ``5a069e0`` with an empty
+``HOME`` printed "7 passed, 0 failed" in 1,277 s (21 minutes 17 seconds),
+with single-core analysis scripts beside it. ``.ci/run`` now stops at once
+when the build folder or ``TMPDIR`` has under 15 GB free (a whole run leaves
+5.4 GB in ``build/``); with ``CI_MIN_FREE_GB=100000`` it printed "not enough
+free disk at .: 82 GB, 100000 GB needed" and "0 passed, 1 failed".

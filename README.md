@@ -88,9 +88,13 @@ machine, and in 1,179 s on one of `9d2fd75` (`runs/release_2_1.rst`).
 
 Open or limited:
 
-- The stage maps a cone that is written in the spare mix. It does not find
-  the difference or remap a synthesized cone onto the mix by itself, and it
-  has no step that puts a spare buffer on a hold path.
+- The released cone of ECO 3 is written by hand in the spare mix. The stage
+  can also derive a cone from synthesis and cover it with the mix (`make
+  eco3-derived`), but on ECO 3 that cone takes 10 spare gates, a TIEHI and
+  the flop and reroutes 35 nets, against the hand-written 4 gates, the flop
+  and 17 nets, since it replaces whole register data cones and looks for no
+  smaller patch inside them (`runs/eco3_derived.rst`). The stage has no step
+  that puts a spare buffer on a hold path.
 - The strict loads-around run on the ECO netlist (`make eco3-netlist-around`,
   0 older first groups at 8, 20 and 40 cycles) takes about 40 minutes a length
   and is not part of `make signoff` or CI. It checks the ports only.
@@ -136,6 +140,8 @@ Earlier releases and how to rebuild them are listed in `runs/releases.rst`.
 | `make signoff` | release 2.0's layout and ECO 3 on it, `signoff run` of `signoff/cfp.toml` and `signoff/cfp_eco3.toml` (options in `SIGNOFF_ARGS`), the own checks on the ECO layout, every bench run and the new logic's mutants on ECO 3's RTL; any miss fails it |
 | `make eco3`, `make eco3-map` | the metal-only ECO 3 on release 2.0's routed database: hash check, spare mapping, edits, incremental routing, fill, GDS |
 | `make eco3-checks`, `make eco3-benches`, `make eco3-mutants` | the own checks on the ECO layout; every bench run and the new logic's mutants on ECO 3's RTL |
+| `make eco3-derive`, `make eco3-derived`, `make eco3-derived-signoff` | ECO 3's cone derived from synthesis and covered with the spare mix, then mapped, routed and proved equal to release 2.1's netlist in `build/eco3_derived`, and a part of sign-off on that layout (not the release's form) |
+| `make derive-check` | the same derivation, mapping, routing and proof on a second change that is never released (`eco/derive_check.patch`, a saturating ring load counter) |
 | `make eco3-views`, `make eco3-liberty`, `make eco3-two-copies` | the hand-off views of the ECO layout, its Liberty against release 2.0's, and the flat timing of two copies |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | synthesis and the layout flow, one stage database each |
 | `make checks` | the own checks on the final layout: latency, clock-gate windows, four-state reset, stage fill, Vt mix, M7 reservation, fanout, scan shift, floorplan and spare cells |
