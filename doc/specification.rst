@@ -753,7 +753,11 @@ released netlist's nets, comes from one of two sources:
   output inverted by a spare INV where needed. The fewest spares win. The
   data pin of each changed register moves to its new cone, and logic of the
   layout that the move leaves without a load gets its inputs tied to the
-  nearest group's tie-low net and keeps its output open.
+  nearest group's tie-low net and keeps its output open. Before the cone is
+  written, the layout with the cone applied is evaluated on the same words,
+  and every register's next state and every output but ``scan_out`` must
+  equal the synthesized netlist's. A change to a clock gate's enable stops
+  the derivation, which replaces register data only.
 
 Either cone's function is proved by sign-off's equivalence check of the ECO
 netlist against the synthesized patched RTL. The stage (``make eco3`` for
