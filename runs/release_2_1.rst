@@ -166,4 +166,6 @@ build folders of earlier release and recording runs. Once they were removed
 with single-core analysis scripts beside it. ``.ci/run`` now stops at once
 when the build folder or ``TMPDIR`` has under 15 GB free (a whole run leaves
 5.4 GB in ``build/``); with ``CI_MIN_FREE_GB=100000`` it printed "not enough
-free disk at .: 82 GB, 100000 GB needed" and "0 passed, 1 failed".
+free disk at .: 82 GB, 100000 GB needed" and "0 passed, 1 failed". On a fresh clone of ``c0e442b``, which adds the disk check
+and the derived cone's targets, ``.ci/run`` printed "7 passed, 0 failed" in
+1,147 s (19 minutes 7 seconds) on an otherwise idle machine.
