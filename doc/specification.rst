@@ -746,12 +746,21 @@ released netlist's nets, comes from one of two sources:
   function, or its complement, the layout already carries is taken from the
   layout, after a comparison over every value of its support (up to 20
   variables) confirms it; among equal nets it takes the one driven nearest
-  the changed registers. The rest of the cone is broken into AND, OR, XOR
+  the changed registers. A changed register first gets the search for one
+  spare gate on one input pin of its existing data cone, on a gate that
+  reaches no other register or port: the pin's value is forced to 0 and to 1
+  to find the words where it matters, the old cone must already give the new
+  next state on the others, and the gate takes the pin's net and up to two
+  more (the new cone's leaves, the old cone's nets, the new flops' outputs)
+  so that its truth table, known on the words that matter, matches a spare
+  type. The cheapest such gate wins. Where none is found, the register's
+  whole new data cone is built: it is broken into AND, OR, XOR
   and NOT and covered by cuts of up to six leaves, each matched by its truth
   table onto one spare type, with pins on leaves, on complements (free where
   the layout has the complement, else a spare INV) or on a tie, and the
-  output inverted by a spare INV where needed. The fewest spares win. The
-  data pin of each changed register moves to its new cone, and logic of the
+  output inverted by a spare INV where needed. The fewest spares win, and at
+  equal cost an inverter on an input, which later gates can share, beats one
+  on the output. The data pin of such a register moves to its new cone, and logic of the
   layout that the move leaves without a load gets its inputs tied to the
   nearest group's tie-low net and keeps its output open. Before the cone is
   written, the layout with the cone applied is evaluated on the same words,
@@ -792,10 +801,9 @@ The mapping's cone report predicts the nets to be rerouted, and the ECO's
 sign-off configuration sets its goals from it before the layout run: no cell
 added, removed, resized or moved, and no more nets rerouted than predicted.
 Its ``[frozen]`` table keeps the base layers, ports, pins, pin order and
-outline of the starting DEF. On ECO 3 the derived cone takes 10 spare
-gates, a TIEHI and the flop, and 35 rerouted nets, against the hand-written
-cone's 4 gates, the flop and 17 nets, since synthesis rebuilds the FSM's
-next-state logic where the hand-written cone gates two existing nets
+outline of the starting DEF. On ECO 3 the derived cone takes 4 spare gates
+(INV, AO32 and two AO21 on existing pins) and the flop, and 16 rerouted
+nets, against the hand-written cone's 4 gates, the flop and 17 nets
 (*ECO 3 derived from synthesis*). Release 2.1 keeps the hand-written cone.
 The stage does not yet insert a spare BUFx2 on a hold path.
 
