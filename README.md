@@ -89,11 +89,13 @@ machine, and in 1,090 s on one of `f287ff9` (`runs/release_2_1.rst`).
 Open or limited:
 
 - The released cone of ECO 3 is written by hand in the spare mix. The stage
-  can also derive a cone from synthesis and cover it with the mix (`make
-  eco3-derived`), but on ECO 3 that cone takes 10 spare gates, a TIEHI and
-  the flop and reroutes 35 nets, against the hand-written 4 gates, the flop
-  and 17 nets, since it replaces whole register data cones and looks for no
-  smaller patch inside them (`runs/eco3_derived.rst`). The stage has no step
+  can now derive a cone from synthesis and map it onto the mix (`make
+  eco3-derived`): on ECO 3 it gives 4 spare gates and the flop on 16 nets,
+  as small as the hand-written cone, proved equal to release 2.1's netlist
+  and passing six of sign-off's checks, but it was not taken through a
+  release run (`runs/eco3_derived.rst`). The derivation handles register
+  data only (a changed clock-gate enable stops it), and neither it nor
+  `make derive-check` is part of `make signoff` or CI. The stage has no step
   that puts a spare buffer on a hold path.
 - The strict loads-around run on the ECO netlist (`make eco3-netlist-around`,
   0 older first groups at 8, 20 and 40 cycles) takes about 40 minutes a length
