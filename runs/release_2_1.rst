@@ -168,4 +168,5 @@ when the build folder or ``TMPDIR`` has under 15 GB free (a whole run leaves
 5.4 GB in ``build/``); with ``CI_MIN_FREE_GB=100000`` it printed "not enough
 free disk at .: 82 GB, 100000 GB needed" and "0 passed, 1 failed". On a fresh clone of ``c0e442b``, which adds the disk check
 and the derived cone's targets, ``.ci/run`` printed "7 passed, 0 failed" in
-1,147 s (19 minutes 7 seconds) on an otherwise idle machine.
+1,147 s (19 minutes 7 seconds) on an otherwise idle machine. On a fresh clone of ``b70f7ef``, which adds the derivation's search for
+one gate on one pin, it printed the same in 1,223 s (20 minutes 23 seconds).

@@ -83,8 +83,8 @@ power, IR drop, routing, DRC, LVS and the recorded figures. The views of the
 ECO layout have release 1.2's LEF, and their Liberty is within 0.87 ps of
 release 2.0's (`make eco3-liberty`). `signoff/pending` is empty, and `signoff
 lock` passes. CI (`.ci/run`, which calls `make ci`) passed 7 of 7 steps in
-1,147 s on a fresh clone of `c0e442b` with an empty `HOME` on an idle
-machine, and in 1,090 s on one of `f287ff9` (`runs/release_2_1.rst`).
+1,223 s on a fresh clone of `b70f7ef` with an empty `HOME` on an idle
+machine, and in 1,147 s on one of `c0e442b` (`runs/release_2_1.rst`).
 
 Open or limited:
 
