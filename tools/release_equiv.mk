@@ -1,21 +1,21 @@
-# EQUIVALENCE WITH RELEASE 1.4
-# Release 1.4's RTL is release 1.2's rtl/ with the two ECO patches, all taken
+# EQUIVALENCE WITH RELEASE 2.1
+# Release 2.1's RTL is release 2.0's rtl/ with the ECO 3 patch, both taken
 # from the release commit. The synthesized netlist of rtl/ is proved against
-# it with scan_en and test_mode free, so that the test-mode term of the ring
-# reset mask is compared too.
-RELEASE_1_4_COMMIT := 61dc3fd
+# it with scan_en and test_mode free, so that the test-mode paths are compared
+# too.
+RELEASE_2_1_COMMIT := b4aa2b5
 RELEASE_EQUIV_DIR := $(BUILD)/release_equiv
 RELEASE_EQUIV_PASS := $(RELEASE_EQUIV_DIR)/pass
-RELEASE_RTL_FILES = $(patsubst rtl/%,$(RELEASE_EQUIV_DIR)/release_1_4/rtl/%,$(RTL_FILES))
+RELEASE_RTL_FILES = $(patsubst rtl/%,$(RELEASE_EQUIV_DIR)/release_2_1/rtl/%,$(RTL_FILES))
 
 .PHONY: release-equiv
 release-equiv: $(RELEASE_EQUIV_PASS)
 
 $(RELEASE_EQUIV_PASS): $(NETLIST)
 	rm -rf $(RELEASE_EQUIV_DIR)
-	mkdir -p $(RELEASE_EQUIV_DIR)/release_1_4 $(RELEASE_EQUIV_DIR)/in
-	git archive $(RELEASE_1_4_COMMIT) rtl eco/rtl.patch eco2/rtl.patch | tar -x -C $(RELEASE_EQUIV_DIR)/release_1_4
-	cd $(RELEASE_EQUIV_DIR)/release_1_4 && patch -p0 -s < eco/rtl.patch && patch -p0 -s < eco2/rtl.patch
+	mkdir -p $(RELEASE_EQUIV_DIR)/release_2_1 $(RELEASE_EQUIV_DIR)/in
+	git archive $(RELEASE_2_1_COMMIT) rtl eco/eco3.patch | tar -x -C $(RELEASE_EQUIV_DIR)/release_2_1
+	cd $(RELEASE_EQUIV_DIR)/release_2_1 && patch -p0 -s < eco/eco3.patch
 	gatesyn ref --top cfp $(addprefix --lib ,$(SLOW_LIBS)) -o $(RELEASE_EQUIV_DIR)/in/release.v \
 	  --findings $(RELEASE_EQUIV_DIR)/in/release.found $(RELEASE_RTL_FILES) > $(RELEASE_EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(RELEASE_EQUIV_DIR)/ref.log; exit 1; }

@@ -42,7 +42,7 @@ FORCE:
 
 # SYNTHESIS
 $(STAMPS)/synth.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) constraints/cfp_func.sdc tools/synth.tcl,gatesyn --version)
+	$(call content_stamp,$(RTL_FILES) constraints/cfp_func.sdc tools/synth.tcl,gatesyn --version; echo CORE_PERIOD=$(CORE_PERIOD))
 
 $(NETLIST): $(STAMPS)/synth.sha256
 	@mkdir -p $(SYNTH_DIR)
@@ -108,7 +108,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_INPUTS := $(filter-out flow/views.tcl flow/clock_report.tcl flow/two_copies.tcl flow/layout_units.py flow/picture.tcl constraints/cfp_views.sdc,$(sort $(wildcard constraints/*.sdc flow/*.mk flow/*.tcl flow/*.py tools/hooks/*.tcl)))
 
 $(STAMPS)/flow.sha256: $(NETLIST) FORCE
-	$(call content_stamp,$(NETLIST) $(FLOW_INPUTS),laypnr --version; echo '$(FLOW)')
+	$(call content_stamp,$(NETLIST) $(FLOW_INPUTS),laypnr --version; echo '$(FLOW)'; echo CORE_PERIOD=$(CORE_PERIOD))
 
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/flow.sha256
 	rm -rf $(FLOW_WORK)
