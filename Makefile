@@ -3,17 +3,17 @@
 .PHONY: all synth equiv floorplan place cts route final signoff early bench model clean
 all: final
 
+# SPEED GRADE
+# clk_core period (ps) that synthesis and the flow build the layout for; every
+# constraint file reads it from the environment.
+export CORE_PERIOD := 680
+
 include tools/tools.mk
 include tools/ci.mk
 include mk/checks.mk
 include mk/benches.mk
-include mk/eco.mk
-include mk/eco3.mk
-include tools/eco.mk
-include tools/eco3.mk
-# after both ECO 3 files, whose paths it reads
-include mk/eco3_derived.mk
-include tools/eco3_derived.mk
+include mk/metal_eco.mk
+include tools/metal_eco.mk
 include tools/release_equiv.mk
 
 # The testbench and model rules, and the four-state bench runs, come with the
@@ -42,43 +42,42 @@ route: $(ROUTE_DB)
 final: $(FINAL_DEF) $(FINAL_GDS)
 
 # SIGN-OFF
-# Release 2.0's layout and ECO 3 on it, sign-off's run on each, the own checks
-# on the ECO layout, every bench run and the mutants of the new logic on the
-# patched RTL. Each step runs even when one before it fails, so that every
-# miss of one run is known, and any miss fails the target. Each step is a make
-# of its own, so that make -n lists the steps without running sign-off.
+# The layout, sign-off's run at each speed grade on it, the own checks on the
+# layout, every bench run and the mutants of the handshake's fresh-acknowledge
+# flag. Each step runs even when one before it fails, so that every miss of
+# one run is known, and any miss fails the target. Each step is a make of its
+# own, so that make -n lists the steps without running sign-off.
 # SIGNOFF_ARGS passes options such as --record or -j to the command.
 SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory final || status=1; \
-	$(MAKE) --no-print-directory eco3 || status=1; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory signoff-eco3 || status=1; \
-	$(MAKE) --no-print-directory -k eco3-checks || status=1; \
-	$(MAKE) --no-print-directory -k eco3-benches || status=1; \
-	$(MAKE) --no-print-directory eco3-mutants || status=1; \
+	$(MAKE) --no-print-directory signoff-1600 || status=1; \
+	$(MAKE) --no-print-directory signoff-1470 || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k benches || status=1; \
+	$(MAKE) --no-print-directory handshake-mutants || status=1; \
 	exit $$status
 
-.PHONY: signoff-run signoff-eco3
-signoff-run:
+.PHONY: signoff-1600 signoff-1470
+signoff-1600:
+	signoff run signoff/cfp_1600.toml $(SIGNOFF_ARGS)
+
+signoff-1470:
 	signoff run signoff/cfp.toml $(SIGNOFF_ARGS)
 
-signoff-eco3: eco3-rtl
-	signoff run signoff/cfp_eco3.toml $(SIGNOFF_ARGS)
-
 early: $(FLOORPLAN_DEF)
-	signoff run signoff/cfp.toml --early $(FLOORPLAN_DEF)
+	signoff run signoff/cfp_1600.toml --early $(FLOORPLAN_DEF)
 
 clean:
 	rm -rf $(BUILD)
 
 # CI
-# Two lanes run side by side: the function checks on the ECO 3 RTL, and the
-# flow, the checks on its layout and the ECO 3 stage with its frozen check.
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-routed ci-equiv ci-eco3
+# Two lanes run side by side: sign-off's function checks, and the flow at the
+# 1.6 GHz grade with the checks on its layout.
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-routed ci-equiv
 CI_FUNCTION_STEPS := ci-function
-CI_FLOW_STEPS := ci-flow ci-early ci-floorplan ci-routed ci-equiv ci-eco3
+CI_FLOW_STEPS := ci-flow ci-early ci-floorplan ci-routed ci-equiv
 CI_DIR := build/ci
 
 define ci_lane
@@ -103,13 +102,13 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function: eco3-rtl
-	signoff run signoff/cfp_eco3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+ci-function:
+	signoff run signoff/cfp_1600.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-flow: $(FINAL_DEF) $(FINAL_GDS)
 
 ci-early: $(PLACE_DEF)
-	signoff run signoff/cfp.toml --early $(PLACE_DEF) --out build/signoff/ci-early
+	signoff run signoff/cfp_1600.toml --early $(PLACE_DEF) --out build/signoff/ci-early
 
 ci-floorplan: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py $(PLACE_DEF) --netlist $(NETLIST)
@@ -119,6 +118,3 @@ ci-routed: $(FINAL_DEF)
 	$(MAKE) --no-print-directory check-m7
 
 ci-equiv: $(FINAL_EQUIV)
-
-ci-eco3: $(ECO3_FINAL_DEF) $(ECO3_FINAL_GDS)
-	signoff run signoff/cfp_eco3.toml --only frozen --out build/signoff/ci-eco3

@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name clk_core -period 680 [get_ports clk_core]
+# CORE_PERIOD gives the speed grade's clk_core period in ps: 625 for the
+# 1.6 GHz grade that the layout is built for, 680 for the 1.47 GHz grade.
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name ring_clk -period 20000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 20 [all_clocks]
@@ -77,11 +80,11 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[16]}]
 # ring_clk cycle before its qualifier moves. Bounding every such path to one
 # clk_core period keeps the spread between a bus and its qualifier under the
 # latency of the synchronizer, so the bus has settled before it is sampled.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks ring_clk]
 # The crossing has no phase relation, so hold between the domains is not defined.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks ring_clk]
 # Same bound and reason as above, from the ring into the core.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_core]
 # The crossing has no phase relation, so hold between the domains is not defined.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_core]
 
@@ -89,11 +92,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_core]
 # The reset is asserted asynchronously and released through a two-stage
 # synchronizer, so it has no input delay. One clk_core period keeps its wire to
 # both stages short enough that an assertion reaches them within the same cycle.
-set_max_delay 680 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Release is retimed by the synchronizer, so the port has no hold requirement.
 set_false_path -hold -from [get_ports core_rst_n]
 # Same bound and reason as core_rst_n. The ring period would allow far more,
 # but the same short wire is kept so that a stray route shows.
-set_max_delay 680 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # Release is retimed by the synchronizer, so the port has no hold requirement.
 set_false_path -hold -from [get_ports ring_rst_n]

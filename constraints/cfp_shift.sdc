@@ -49,23 +49,23 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # CLOCK CROSSINGS
 # No scan chain crosses between the domains, and the functional crossings keep
-# the bound of the functional mode (one clk_core period of 680 ps), so the same
+# the bound of the functional mode (one clk_core period of the grade), so the same
 # wires meet it in both modes.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks ring_clk]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks ring_clk]
 # The two tester clocks come from separate trees with no balanced phase, so hold between them is not defined.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks ring_clk]
 # Same bound and reason as above, from the ring into the core.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_core]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_core]
 # The two tester clocks come from separate trees with no balanced phase, so hold between them is not defined.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_core]
 
 # ASYNCHRONOUS RESETS
 # Same bound as in functional mode: the resets stay asynchronous in shift and
 # are released through their synchronizers, which are off the chains.
-set_max_delay 680 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_ports core_rst_n]
 # Release is retimed by the synchronizer, so the port has no hold requirement.
 set_false_path -hold -from [get_ports core_rst_n]
 # Same bound and reason as core_rst_n.
-set_max_delay 680 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_ports ring_rst_n]
 # Release is retimed by the synchronizer, so the port has no hold requirement.
 set_false_path -hold -from [get_ports ring_rst_n]

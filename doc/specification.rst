@@ -656,14 +656,15 @@ The further runs of the bench are these:
   must reach the pending copy within ten ring cycles of the later of its
   edge and the release, and a second group started then must run on it. On
   release 2.0's RTL the run finds 15, 14 and 9 first groups on the older
-  value at 8, 20 and 40 cycles and fails. On ECO 3's RTL it finds none, and
+  value at 8, 20 and 40 cycles and fails. On the RTL with the fresh-acknowledge
+  flag (release 2.1 on) it finds none, and
   the worst load reaches the pending copy after 9.23 ring cycles.
 - Fetch reset (``+test=fetchreset``). The ring reset is asserted in each
   ``clk_core`` cycle of the ten ring cycles after the release of a core reset
   of four ring cycles, while or after the core makes its first transfer. The
   first group may run on the shadow or on the defaults, and the group after
-  a load made once the ring has left reset must run on that load. On ECO 3's
-  RTL the first group runs on the defaults up to offset 251 and on the shadow
+  a load made once the ring has left reset must run on that load. On the RTL
+  with the fresh-acknowledge flag the first group runs on the defaults up to offset 251 and on the shadow
   from 252 to 294 (on release 2.0's RTL, from offset 76).
 
 On release 1.3's RTL, whose ring loaded the shadow only with the acknowledge
@@ -697,81 +698,41 @@ wider than the first estimate because the netlist is larger than planned.
 From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test, recorded in its commit message.
 
-Functional ECOs
+Metal-only ECOs
 ===============
 
-A functional change to a released layout can be made as an ECO, so that
-nothing the change does not need is moved or rerouted. The change is written
-as a patch to a copy of the RTL. The ECO stage starts from the released
-routed database, which the flow rebuilds and checks against the release's DEF
-hash, and takes these steps:
+A functional change to a released layout is made from its spare cells, with
+no change to the base layers. The change is written as a patch to a copy of
+``rtl/`` (``make eco ECO_PATCH=FILE ECO_START_SHA256=FILE ECO_NAME=NAME``),
+and its cone in the spare mix, in terms of the released netlist's nets, is
+derived from synthesis by ``eco/derive_cone.py``:
 
-- The patched copy is synthesized with the released script, and each
-  register's next state, and each clock gate's enable, is compared with the
-  released netlist's. A plain netlist difference says nothing, because the
-  optimizer groups the rest of the logic differently.
-- Each register that differs takes its new cone from the patched netlist. The
-  cone is cut wherever the layout already carries the same signal, found by
-  simulating both netlists on the same random values, and gates that lose
-  every load are swept. A clock gate's new enable is patched at the gate's
-  input.
-- Every released cell is locked, and each new cell takes the filler run
-  nearest to its connections. The nets that gained or lost a pin lose their
-  wires and are routed again by incremental global and detailed routing.
-  Fill, the final report and the GDS follow as in the flow.
+- The synthesized netlist of the patched RTL and the released routed layout
+  are evaluated on the same 4,096 random words, with every register, SRAM
+  output and input port as a free variable and ``scan_en`` and ``test_mode``
+  at 0. A register whose next state differs, or that is new and has a load,
+  takes a new data cone.
+- Each net of that cone whose function, or its complement, the layout
+  already carries is taken from the layout, after a comparison over every
+  value of its support (up to 20 variables) confirms it. Among equal nets it
+  takes the one driven nearest the changed registers.
+- A changed register first gets the search for one spare gate on one input
+  pin of its existing data cone, on a gate that reaches no other register or
+  port. The pin's value is forced to 0 and to 1 to find the words where it
+  matters, the old cone must already give the new next state on the others,
+  and the gate takes the pin's net and up to two more so that its truth
+  table matches a spare type. The cheapest such gate wins.
+- Where none is found, the register's whole new data cone is broken into
+  AND, OR, XOR and NOT and covered by cuts of up to six leaves, each matched
+  by its truth table onto one spare type. The data pin moves to the new
+  cone, and logic that the move leaves without a load gets its inputs tied
+  to the nearest group's tie-low net.
+- Before the cone is written, the layout with the cone applied is evaluated
+  on the same words, and every register's next state and every output but
+  ``scan_out`` must equal the synthesized netlist's. A change to a clock
+  gate's enable stops the derivation, which replaces register data only.
 
-The stage stops on a patch that adds a flop, since it does not stitch new
-flops into the scan chains. The ECO's targets (cells added, removed, resized
-and moved, nets rerouted) are set from the synthesized difference before the
-layout run. Its sign-off keeps ports, pins, pin order, outline, placement and
-clock tree frozen against the starting layout, with the swept cells as the
-only exception, and proves the ECO netlist equivalent to the patched RTL,
-which also catches a false match of the cut.
-
-Metal-only ECOs
----------------
-
-From release 2.0 on, a change to a released layout is made from its spare
-cells, with no change to the base layers. The change is written as a patch
-to a copy of the RTL, and its cone in the spare mix, in terms of the
-released netlist's nets, comes from one of two sources:
-
-- written by hand (``eco/eco3_cone.json`` for ECO 3, the released form);
-- derived from synthesis by ``eco/derive_cone.py`` (``make eco3-derive``).
-  It evaluates the synthesized netlist of the patched RTL and the released
-  routed layout on the same 4,096 random words, with every register, SRAM
-  output and input port as a free variable and ``scan_en`` and
-  ``test_mode`` at 0. A register whose next state differs, or that is new
-  and has a load, takes a new data cone. Each net of that cone whose
-  function, or its complement, the layout already carries is taken from the
-  layout, after a comparison over every value of its support (up to 20
-  variables) confirms it; among equal nets it takes the one driven nearest
-  the changed registers. A changed register first gets the search for one
-  spare gate on one input pin of its existing data cone, on a gate that
-  reaches no other register or port: the pin's value is forced to 0 and to 1
-  to find the words where it matters, the old cone must already give the new
-  next state on the others, and the gate takes the pin's net and up to two
-  more (the new cone's leaves, the old cone's nets, the new flops' outputs)
-  so that its truth table, known on the words that matter, matches a spare
-  type. The cheapest such gate wins. Where none is found, the register's
-  whole new data cone is built: it is broken into AND, OR, XOR
-  and NOT and covered by cuts of up to six leaves, each matched by its truth
-  table onto one spare type, with pins on leaves, on complements (free where
-  the layout has the complement, else a spare INV) or on a tie, and the
-  output inverted by a spare INV where needed. The fewest spares win, and at
-  equal cost an inverter on an input, which later gates can share, beats one
-  on the output. The data pin of such a register moves to its new cone, and logic of the
-  layout that the move leaves without a load gets its inputs tied to the
-  nearest group's tie-low net and keeps its output open. Before the cone is
-  written, the layout with the cone applied is evaluated on the same words,
-  and every register's next state and every output but ``scan_out`` must
-  equal the synthesized netlist's. A change to a clock gate's enable stops
-  the derivation, which replaces register data only.
-
-Either cone's function is proved by sign-off's equivalence check of the ECO
-netlist against the synthesized patched RTL. The stage (``make eco3`` for
-ECO 3, ``make eco3-derived`` for the derived cone in a folder of its own)
-takes these steps:
+The stage then takes these steps:
 
 - The released routed database is rebuilt and its DEF checked against the
   release's hash.
@@ -779,11 +740,11 @@ takes these steps:
   free spare of its type, aiming at the centre of the cells it connects to
   (nets of more than eight pins, such as a reset, are left out of the aim). A
   spare is free when every input sits on its group's TIELO net and no output
-  is connected. A pin tied low stays on its group's tie-low net; a pin tied
-  high takes a new net from the group's spare TIEHI, which is then used. ``eco/spares_used.txt`` lists the spares that each change
-  took. Spares of other changes are never offered, a wired spare missing
-  from the list stops the stage, and the change's own lines must match what
-  the mapping picks.
+  is connected. A pin tied high takes a new net from the group's spare
+  TIEHI. ``eco/spares_used.txt`` lists the spares that each change on the
+  layout took. Spares of other changes are never offered, a wired spare
+  missing from the list stops the stage, and the change's own lines must
+  match what the mapping picks.
 - A new flop takes its clock from the root-clock leaf with the nearest sink,
   and joins the scan chain between the two consecutive flops on root-clock
   leaves nearest to it, in a chain shorter than the longest, so the shift
@@ -794,18 +755,16 @@ takes these steps:
   any cell's master, place or orientation changed. Incremental global and
   detailed routing then take up exactly the nets whose pins changed. Their
   wires are not removed first, since removing them let the router rip up a
-  neighbouring net. Fill, the final report and the GDS follow as in the flow,
-  and fill finds no free site.
+  neighbouring net. Fill, the final report and the GDS follow as in the flow.
+- The routed netlist is proved equivalent to the patched netlist after the
+  reset, with ``scan_out`` left out.
 
 The mapping's cone report predicts the nets to be rerouted, and the ECO's
 sign-off configuration sets its goals from it before the layout run: no cell
 added, removed, resized or moved, and no more nets rerouted than predicted.
 Its ``[frozen]`` table keeps the base layers, ports, pins, pin order and
-outline of the starting DEF. On ECO 3 the derived cone takes 4 spare gates
-(INV, AO32 and two AO21 on existing pins) and the flop, and 16 rerouted
-nets, against the hand-written cone's 4 gates, the flop and 17 nets
-(*ECO 3 derived from synthesis*). Release 2.1 keeps the hand-written cone.
-The stage does not yet insert a spare BUFx2 on a hold path.
+outline of the starting DEF. The stage does not yet insert a spare BUFx2 on
+a hold path.
 
 Releases
 ========
@@ -844,4 +803,7 @@ runs on the patched RTL*.
 
 The RTL of release 2.0 synthesizes to release 1.4's ECO 2 netlist byte for
 byte, and that netlist was proved equivalent to release 1.4's patched RTL, so
-the function is release 1.4's.
+the function is release 1.4's. ECO 3 is written into ``rtl/`` in the same way:
+the RTL synthesizes to release 2.1's ECO 3 netlist byte for byte, and its
+netlist is proved equivalent to release 2.1's patched RTL (*ECO 3 written
+into the RTL*).

@@ -189,21 +189,46 @@ BENCHES_TARGETS := bench-order bench-random bench-unknown handshake handshake-st
 benches:
 	$(MAKE) --no-print-directory -k $(BENCHES_TARGETS)
 
-# ECO 3
-# Every run on the patched copy, in a folder of its own.
-.PHONY: eco3-benches
-eco3-benches: eco3-rtl
-	$(MAKE) --no-print-directory -k $(BENCHES_TARGETS) BENCH_RTL=$(ECO3_RTL_DIR) BENCH_DESIGN=$(ECO3_DESIGN) \
-	  BENCHES_DIR=$(ECO3_DIR)/benches
+# MUTANTS OF THE FRESH-ACKNOWLEDGE FLAG
+# Each mutant of the flag's logic in the core's handshake is run on a copy of
+# rtl/ by the handshake bench's runs that its entry names. It is caught by a
+# check that fails on it and passes on rtl/, or by a load that reaches the
+# pending copy later than on rtl/. Any mutant that survives fails the target.
+HANDSHAKE_MUTANTS := benches/handshake_mutants.json
 
-# Each mutant of the patch's new logic is run on a copy of the patched RTL by
-# the handshake bench's runs that its entry names. It is caught by a check
-# that fails on it and passes on the patched copy, or by a load that reaches
-# the pending copy later than on the patched copy. Any mutant that survives
-# fails the target.
-ECO3_MUTANTS := benches/eco3_mutants.json
+.PHONY: handshake-mutants
+handshake-mutants:
+	python3 benches/run_mutants.py --rtl rtl --design design.json --mutants $(HANDSHAKE_MUTANTS) \
+	  --work $(BENCHES_DIR)/mutants --jobs $(BENCHES_JOBS)
 
-.PHONY: eco3-mutants
-eco3-mutants: eco3-rtl
-	python3 benches/run_mutants.py --rtl $(ECO3_RTL_DIR) --design $(ECO3_DESIGN) --mutants $(ECO3_MUTANTS) \
-	  --work $(ECO3_DIR)/mutants --jobs $(BENCHES_JOBS)
+# LOADS AROUND A SHORT RESET ON THE ROUTED NETLIST
+# The handshake bench's loads-around run on the routed netlist, with
+# zero-delay models of the kit's cells written from their Liberty functions.
+# The bench's probes need the RTL hierarchy, so only its port checks run:
+# the first group after a load before the release, and the group after it.
+NETLIST_BENCH := $(BUILD)/netlist_bench
+CELL_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
+
+$(NETLIST_BENCH)/cells.sv: $(FINAL_DB) scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $(RESULTS)/6_final.v --liberty $(CELL_LIBERTY) -o $@
+
+$(NETLIST_BENCH)/cfp_handshake_tb: $(NETLIST_BENCH)/cells.sv $(HANDSHAKE_BENCH) $(BENCHES_MODELS)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 8 --x-assign fast \
+	  --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+	  --top-module cfp_handshake_tb --Mdir $(@D)/obj -o $(abspath $@) $(RESULTS)/6_final.v $< \
+	  tb/models/fakeram_256x128.sv $(HANDSHAKE_BENCH) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+.PHONY: netlist-around
+netlist-around: $(NETLIST_BENCH)/cfp_handshake_tb $(LOAD_AROUND_VECTORS) tests/cases/iq_pool.hex
+	@for cycles in $(HANDSHAKE_SHORT); do \
+	  ( $< +test=loadaround +core_reset=$$cycles +cases=$(HANDSHAKE_CASES)/ > $(NETLIST_BENCH)/loadaround_$$cycles.log 2>&1; \
+	    echo "exit $$?" >> $(NETLIST_BENCH)/loadaround_$$cycles.log ) & \
+	done; wait
+	@status=0; for cycles in $(HANDSHAKE_SHORT); do \
+	  log=$(NETLIST_BENCH)/loadaround_$$cycles.log; \
+	  summary=$$(grep -m1 '^loadaround: ' $$log); strict=$$(grep -m1 '^strict: ' $$log); \
+	  if grep -qx 'exit 0' $$log && grep -qx 'BENCH PASS' $$log && [ -n "$$summary" ] && [ -n "$$strict" ]; then \
+	    echo "netlist loadaround, core reset $$cycles: $$summary; $$strict"; \
+	  else echo "netlist loadaround, core reset $$cycles: FAIL ($$log)"; tail -5 $$log; status=1; fi; \
+	done; exit $$status

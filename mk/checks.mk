@@ -50,9 +50,17 @@ check-xreset:
 	python3 scripts/check_xreset.py --simulator "$(CHECK_SIM)" --rtl $(CHECK_RTL) --out $(CHECK_DIR)/xcheck
 
 # STAGE FILL
-check-stage-fill:
+# At the period of each speed grade, so the bar is 375 ps at 625 ps and
+# 408 ps at 680 ps.
+STAGE_FILL_PERIODS := 625 680
+
+.PHONY: $(addprefix check-stage-fill-,$(STAGE_FILL_PERIODS))
+check-stage-fill: $(addprefix check-stage-fill-,$(STAGE_FILL_PERIODS))
+
+$(addprefix check-stage-fill-,$(STAGE_FILL_PERIODS)): check-stage-fill-%:
 	@test -n "$(CHECK_DEF)" || { echo "stage fill: FAIL, no layout under build/cfp"; exit 1; }
-	python3 scripts/check_stage_fill.py $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --out $(CHECK_DIR)/stage_fill
+	CORE_PERIOD=$* python3 scripts/check_stage_fill.py $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	  --out $(CHECK_DIR)/stage_fill_$*
 
 # VT MIX
 check-vt:
@@ -83,7 +91,7 @@ check-outline: $(CHECK_OUTLINE_DEF)
 # every register of the handshake and the reset synchronizers. The leakage
 # comes from sign-off's power run on the same layout.
 SPARE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef SL_1x_220121a.lef)
-SPARE_POWER ?= build/signoff/cfp/power/instances.tsv
+SPARE_POWER ?= build/signoff/cfp_1600/power/instances.tsv
 
 check-spares:
 	@test -n "$(CHECK_DEF)" || { echo "spare cells: FAIL, no layout under build/cfp"; exit 1; }

@@ -55,5 +55,6 @@ eco3_benches           bench         n/a       n/a      n/a        n/a        n/
 eco3_stage             sign-off      +12.4     0        +3.8       n/a        0      39,802
 release_2_1            sign-off      +12.4     0        +3.8       n/a        0      39,802
 eco3_derived           sign-off      +12.4     0        +3.8       n/a        0      n/a
+eco3_folded            equivalence   n/a       n/a      n/a        n/a        n/a    n/a
 releases               n/a           n/a       n/a      n/a        n/a        n/a    n/a
 ====================== ============= ========= ======== ========== ========== ====== ============

@@ -30,3 +30,11 @@ configurations (``cfp``, ``cfp_eco1``), and at 1.4 three (with
 2.1 keeps ``rtl/`` as release 2.0's, builds release 2.0's layout and then
 ECO 3's metal-only stage on it, and signs off both (``cfp`` and
 ``cfp_eco3``).
+
+To rebuild release 2.1, check out ``b4aa2b5`` into a clean folder with an
+empty or linked ``build/`` and run ``make signoff``: it builds release 2.0's
+layout, checks its DEF against ``eco/release_2_0_def.sha256``, runs ECO 3's
+stage and signs off both configurations. ``make eco3-views`` then writes the
+ECO layout's hand-off views. The later commits no longer hold ECO 3's stage,
+because ECO 3 is part of ``rtl/`` from release 3.0 on (*ECO 3 written into
+the RTL*).

@@ -19,10 +19,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/cfp_func.sdc"]
+vars = { CORE_PERIOD = "680" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cfp_shift.sdc"]
+vars = { CORE_PERIOD = "680" }
 
 # RESET ORDER AND HANDSHAKE
 # The handshake runs cover every core reset length of make handshake, the

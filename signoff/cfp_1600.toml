@@ -1,9 +1,9 @@
-include = ["signoff/cfp_eco3.limits.toml", "flow/power_sources.toml"]
-design = "build/eco3/design.json"
+include = ["signoff/cfp_1600.limits.toml", "flow/power_sources.toml"]
+design = "design.json"
 patience = 3
 
 [vars]
-build = "build/eco3"
+build = "build/cfp"
 
 [files]
 synth = "$build/synth/cfp.v"
@@ -19,10 +19,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/cfp_func.sdc"]
+vars = { CORE_PERIOD = "625" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cfp_shift.sdc"]
+vars = { CORE_PERIOD = "625" }
 
 # RESET ORDER AND HANDSHAKE
 # The handshake runs cover every core reset length of make handshake, the
@@ -98,39 +100,3 @@ output_ns = [0.0, 0.01]
 # every output open, so the structure check finds no constant output on them,
 # and an [[allow]] entry that names them fails as matching nothing (seen on
 # the first layout with spares). Their tie nets are the only nets they touch.
-
-# FROZEN LAYOUT
-# ECO 3 is metal-only on release 2.0's layout as make rebuilds it (its DEF
-# hash is checked before the change). Used spares are rewired in place.
-[frozen]
-start = "build/cfp/final/cfp.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-
-# ECO TARGETS
-# Set from the mapping's cone report before the layout was changed: no cell
-# is added, removed, resized or moved. Seventeen nets gain or lose a pin: the
-# five new ones (the flag's D, QN and true output, and the two gated FSM
-# inputs), five existing nets that now also drive a spare (reset, request
-# inverted, acknowledge, state[1], WAIT_ACK with acknowledge), the two nets
-# whose FSM pins moved to the new gates and which also drive them (y and the
-# request), the clock leaf and scan enable that reach the flag, the chain
-# link that now ends on its SI, and the tie nets of the two spare groups.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 17

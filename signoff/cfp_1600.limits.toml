@@ -16,7 +16,7 @@ fakeram_256x128 = 2.0           # each SRAM macro
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 0.68                # 1.47 GHz
+period_ns = 0.625               # 1.6 GHz speed grade
 uncertainty_ns = [0.008, 0.020]
 
 [[timing.clock]]
