@@ -135,3 +135,25 @@ $(TWO_COPIES_DIR)/%.tsv: $(TWO_COPIES_DIR)/top.v $(VIEWS_DIR)/cfp.spef $(VIEWS_D
 	  $(subst VIEWS_LIBS=,TWO_COPIES_LIBS=,$(call views_libs,$(lastword $(subst _, ,$*)))) \
 	  sta -no_splash -exit flow/two_copies.tcl > $(@:.tsv=.log) 2>&1 \
 	  || { grep -v "^Warning" $(@:.tsv=.log) | tail -5; rm -f $@; exit 1; }
+
+# PATHS BY UNIT AND STAGE
+# A report, not a check: every endpoint below +30 ps at SS on sign-off's
+# parasitics, summed by unit and end stage, with what limits the worst paths
+# of each unit. PATHS_SIGNOFF names the sign-off run whose parasitics and
+# endpoint slacks it reads.
+PATHS_SIGNOFF ?= build/signoff/cfp_1600
+PATHS_DIR ?= $(BUILD)/paths
+PATHS_NETLIST ?= $(RESULTS)/6_final.v
+
+.PHONY: paths
+paths:
+	@test -f $(PATHS_SIGNOFF)/parasitics/SS.spef || { echo "paths: FAIL, no sign-off parasitics in $(PATHS_SIGNOFF)"; exit 1; }
+	@test -f $(PATHS_NETLIST) || { echo "paths: FAIL, no routed netlist $(PATHS_NETLIST)"; exit 1; }
+	@mkdir -p $(PATHS_DIR)
+	PATHS_LIBS="$(FINAL_LIBS)" PATHS_NETLIST=$(abspath $(PATHS_NETLIST)) PATHS_SDC=$(abspath constraints/cfp_func.sdc) \
+	  PATHS_SPEF=$(abspath $(PATHS_SIGNOFF)/parasitics/SS.spef) PATHS_SLACK_MAX=30 \
+	  PATHS_JSON=$(abspath $(PATHS_DIR)/setup_ss.json) \
+	  sta -no_splash -exit flow/path_report.tcl > $(PATHS_DIR)/sta.log 2>&1 || { tail -5 $(PATHS_DIR)/sta.log; exit 1; }
+	python3 scripts/path_summary.py $(PATHS_DIR)/setup_ss.json --endpoints $(PATHS_SIGNOFF)/timing/func/SS/sta.tsv \
+	  > $(PATHS_DIR)/summary.txt || { cat $(PATHS_DIR)/summary.txt; exit 1; }
+	@cat $(PATHS_DIR)/summary.txt
