@@ -56,7 +56,7 @@ eco3_stage             sign-off      +12.4     0        +3.8       n/a        0 
 release_2_1            sign-off      +12.4     0        +3.8       n/a        0      39,802
 eco3_derived           sign-off      +12.4     0        +3.8       n/a        0      n/a
 eco3_folded            equivalence   n/a       n/a      n/a        n/a        n/a    n/a
-extraction_correlation extraction       -42.9     n/a      +7.2       n/a        n/a    n/a
+extraction_correlation extraction    -42.9     n/a      +7.2       n/a        n/a    n/a
 slvt_share             Vt census     n/a       n/a      n/a        n/a        n/a    n/a
 speed_grade_start      sign-off      -42.6     -17,010  +3.8       n/a        0      39,802
 releases               n/a           n/a       n/a      n/a        n/a        n/a    n/a
