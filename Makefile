@@ -6,7 +6,7 @@ all: final
 # SPEED GRADE
 # clk_core period (ps) that synthesis and the flow build the layout for; every
 # constraint file reads it from the environment.
-export CORE_PERIOD := 680
+export CORE_PERIOD := 625
 
 include tools/tools.mk
 include tools/ci.mk
@@ -82,19 +82,23 @@ CI_DIR := build/ci
 
 define ci_lane
 	for step in $(2); do \
-	  echo "=== $$step"; \
+	  echo "=== $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then echo "+++ $$step: passed"; \
 	  else echo "--- $$step: FAILED"; fi; \
+	  echo "time $$step: $$(( $$(date +%s) - start )) s"; \
 	done > $(CI_DIR)/$(1).log 2>&1
 endef
 
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
+	@date +%s > $(CI_DIR)/start
 	@{ $(call ci_lane,function,$(CI_FUNCTION_STEPS)); } & \
 	{ $(call ci_lane,flow,$(CI_FLOW_STEPS)); } & \
 	wait
 	@cat $(CI_DIR)/function.log $(CI_DIR)/flow.log
+	@grep -h '^time ' $(CI_DIR)/function.log $(CI_DIR)/flow.log
+	@echo "ci time: $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"
 	@passed=$$(cat $(CI_DIR)/*.log | grep -c '^+++ ci-[a-z0-9-]*: passed$$'); \
 	failed=$$(cat $(CI_DIR)/*.log | grep -c '^--- ci-[a-z0-9-]*: FAILED$$'); \
 	expected=$(words $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS)); \

@@ -19,7 +19,7 @@ both 1. ``out_`` has no ready.
    ================ ===== ========== ======= ===========================================================
    port             dir   width      edge    meaning
    ================ ===== ========== ======= ===========================================================
-   ``clk_core``     in    1          south   core clock, 680 ps
+   ``clk_core``     in    1          south   core clock, 625 or 680 ps
    ``core_rst_n``   in    1          south   core reset, active low, asserted asynchronously
    ``iq_valid``     in    1          west    a sample beat is offered
    ``iq_first``     in    1          west    the beat is frame 0, pixel 0 of a group
@@ -115,8 +115,8 @@ After a core reset shorter than about two ``ring_clk`` cycles the handshake
 can run with a period of two ring cycles until a ring reset or a longer core
 reset. Every load is still taken whole and in order, but in that rhythm the
 shadow can change one ``ring_clk`` cycle after a rising acknowledge. The core
-takes the shadow within five ``clk_core`` cycles of the rise, plus the 680 ps
-that the crossing's paths may take. The ``ring_clk`` period must therefore
+takes the shadow within five ``clk_core`` cycles of the rise, plus the one
+``clk_core`` period that the crossing's paths may take. The ``ring_clk`` period must therefore
 stay well above that time, as it does at 20 ns against 4.1 ns. The
 eight-cycle figure above rests on the same rule.
 

@@ -10,8 +10,9 @@ in range, applies persistence against the pixel's history and blends the result
 into B-mode. The SoC carries two instances, one for each half of the probe
 aperture.
 
-The block is one flat level in ASAP7 at 1.47 GHz (``clk_core``, 680 ps), with
-18 single-port 256x128 SRAMs (``fakeram_256x128``) and about 85,000 standard
+The block is one flat level in ASAP7. One layout serves two speed grades of
+``clk_core``: 1.6 GHz (625 ps), for which it is built, and 1.47 GHz (680 ps).
+It has 18 single-port 256x128 SRAMs (``fakeram_256x128``) and about 85,000 standard
 cells. The sizing parameter ``LANES`` (planned 6, accepted 3 to 6) sets the
 number of beam lanes. The Python model (``model/cfp_model.py``) is the
 reference for every arithmetic rule below. Ports, registers, resets and the
@@ -196,8 +197,8 @@ and B-mode that far ahead. The back end never stalls.
 
 Pipeline registers from the window on carry their stage number
 (``p12_mag``). Every computing stage from the normalizer to the output must
-use at least 60% of the period (408 ps) on its worst routed path at the slow
-corner and still close at 680 ps. Look-ahead and pad stages are pure delays
+use at least 60% of the period on its worst routed path at the slow corner
+(375 ps at 625 ps, 408 ps at 680 ps) and still close at 625 ps. Look-ahead and pad stages are pure delays
 and are exempt. The split above is a first one. The stage-fill check on the
 routed design decides the final counts, and the pad stages keep the total
 at 35.
@@ -208,7 +209,7 @@ Clocks, resets and configuration
 Clocks
 ------
 
-``clk_core`` (680 ps) drives everything except the ring segment, which runs on
+``clk_core`` (625 ps at the 1.6 GHz grade, 680 ps at 1.47 GHz) drives everything except the ring segment, which runs on
 ``ring_clk`` (20 ns, asynchronous). In the shift mode both clocks come from
 the tester at 10 ns with ``scan_en`` and ``test_mode`` high. Clock gates sit
 behind ``cfp_clock_gate`` (ICG with its test enable on ``scan_en``). We gate
@@ -334,7 +335,8 @@ the WAIT_ACK exit and the CAPTURE edge, about 3.4 ns). Because the core
 requests only on a low acknowledge, the same bound holds for an acknowledge
 that arrives just after a core reset. The capture is therefore whole only
 while the ``ring_clk`` period exceeds five ``clk_core`` periods, plus the
-680 ps bound of the crossing paths, by a wide margin. At 20 ns about 16 ns
+one-period bound of the crossing paths, by a wide margin (3.4 ns at 680 ps,
+3.1 ns at 625 ps). At 20 ns about 16 ns
 remain. The condition is stated in *cfp interface*, section Transfer to the
 core. The timing constraints cannot express it, and the handshake bench checks
 it in zero-delay runs only (section Configuration handshake).

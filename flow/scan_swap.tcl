@@ -42,6 +42,13 @@ foreach inst [$block getInsts] {
     }
     continue
   }
+  # The floorplan's repair swaps Vt with ideal clocks and no wires, and it
+  # leaves most flops RVT, whose clock-to-output at SS is about 33 ps longer
+  # than LVT's on every path they start. Flops are LVT by intent, so an RVT
+  # flop returns to LVT here, and an SLVT one stays.
+  if { $vt == "R" } {
+    set vt L
+  }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   if { $scan_master == "NULL" } {
     error "scan swap: SDFHx${drive}_ASAP7_75t_$vt is not loaded"
