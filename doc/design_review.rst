@@ -13,6 +13,7 @@ fifth, given the same, covered functional ECO 1 (reset order and random
 start). A sixth, given only the specification, the interface and the change,
 covered functional ECO 2 (the handshake after a core reset). A seventh
 covered the spare cells of release 2.0, and an eighth the metal-only ECO 3.
+A ninth covered the plan for the 1.6 GHz grade on release 2.1's RTL.
 Each row gives
 the failing case, the fix now in the specification and the bench run
 (``+test=NAME``) or flow run that covers it. A run that belongs to a later
@@ -539,3 +540,98 @@ in a static timer on release 2.0's parasitics, without the new wires.
      - low
      - Both tie nets are among the rerouted nets. The kit has no antenna rules. The frozen check keeps the base layers (cells and places) and needs no exception for rewired spares.
      - sign-off's frozen and goals checks, the M7 check on the ECO layout
+
+The ninth round reviewed the plan for the 1.6 GHz grade (run record *Release
+2.1 at 625 ps*) before the RTL decision. The reviewer was given the
+requirements, the specification, the interface, that run record, sign-off's
+endpoint tables of release 2.1 at 625 ps and of the two flow attempts, and
+the routed layouts of both attempts. Every figure below was recounted from
+those tables or from the project's own checks on the attempts' layouts and
+netlists (Vt, fanout, hold census, and the stage-fill check at 680 ps on both attempts).
+Attempt 2's sign-off timing finished during the round and is used here.
+Sign-off's other checks were not run on either attempt.
+
+.. list-table:: Ninth review: the 1.6 GHz grade
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The plan tests the normalizer split against 375 ps only, and neither attempt was checked for stage fill. One layout serves both grades and a path's delay does not depend on the period, so the 1.47 GHz grade's 408 ps bar is the one that binds. On attempt 1 every computing stage passes 408 ps, the shortest being p08 at 485.4 ps (71.4% of 680 ps). Its normalizer stages fill 485 to 554 ps, not the 530 to 600 ps quoted, which are release 2.1's. On attempt 2 the shortest is p07 at 476.6 ps (70.1%). A split stage would still fall under 280 ps, so the decision stands.
+     - low
+     - The plan gives 408 ps as the binding bar and quotes the fill of the chosen layout. The stage-fill check runs at both periods on that layout before the RTL decision is final.
+     - ``make check-stage-fill`` (625 and 680); the review's runs at 680 ps pass on both attempts
+   * - K2
+     - The plan does not mention the 1.47 GHz grade. On the same layout, setup at 680 ps is setup at 625 ps plus 55 ps, and hold does not change, because the crossing and reset bounds only grow to 680 ps. Attempt 2 should therefore give about +71 ps of setup at 680 ps, but this has not been run.
+     - low
+     - The plan states that both grades are signed off on one layout and that the 680 ps run is part of the decision.
+     - ``make signoff-1470`` on attempt 2's layout, still to be run
+   * - K3
+     - The plan says that attempt 1 closed setup and hold at 625 ps and bases the RTL decision on it. However, both attempts were run in sign-off with ``--only slack,electrical``. Crossings, clocks (tree slew, port skew), power, IR, grid, routing, DRC, LVS, equivalence and the gate-level benches were not run at 625 ps on either attempt.
+     - medium
+     - The run record states which checks ran. The RTL stays as release 2.1's only after a full sign-off of attempt 2's layout at both grades.
+     - ``make signoff`` on attempt 2's layout, still to be run
+   * - K4
+     - Power and IR at the faster clock are not in the plan. Dynamic power rises by 680/625, that is 8.8%. Release 2.1 drew 148.7 mW in sign-off at 680 ps with a drop of 1.71% and 1.50%, which scales to about 159 mW and 1.8% at 625 ps against 3%, with the further 36 mW of the SRAMs held fixed. Attempt 1's 8,900 extra SLVT cells (23,614 against 14,718) add leakage on top of this.
+     - low
+     - The plan records power and static drop at 625 ps and marks them as estimates, because the SRAM model is typical only.
+     - sign-off's power and IR checks in ``make signoff-1600`` on attempt 2, still to be run
+   * - K5
+     - The SRAM figures rest on the typical-only view, but the plan does not mark them as estimates. These are the read path (+94.6 ps on attempt 1, +90.6 ps on attempt 2) and the worst hold of both attempts at FF, which is at an SRAM data pin (``wr_word[109]`` into ``u_bank1.u_ram/wd_in[109]`` at +6.7 ps, and ``wd_in[15]`` at +5.8 ps). The SRAM inputs are clocked 45 ps early, and at 625 ps they are tighter than the read path. The plan leaves them out (``addr_in`` at +38.4 ps on release 2.1, +91.2 ps on attempt 1 and +88.6 ps on attempt 2).
+     - medium
+     - The SRAM row gives both sides and marks every SRAM figure as an estimate. The hold column names the SRAM pin.
+     - sign-off's setup at SS and hold at FF (estimates). A real SRAM model is covered by reasoning only.
+   * - K6
+     - Clock-gate enables at 625 ps: the worst is +33.5 ps on release 2.1 (bank gate from ``wr_addr[1]``), +62.1 ps on attempt 1 (seam gate) and +57.9 ps on attempt 2 (bank gate from ``in_addr[2]``).
+     - none
+     - None needed.
+     - sign-off's setup at SS
+   * - K7
+     - Several figures are misquoted. The lanes' stages are said to close within 4 ps of each other, but the quoted +15.4 to +28.2 ps span 12.8 ps. Only prod, mul and sum lie within 3.6 ps of each other, so the decision still holds. The worst path of attempt 1 starts at ``be_active[30]``, not ``[29]`` (that is release 2.1's). The +60.8 ps on ``hb_ready`` is attempt 1's, while release 2.1 at 625 ps has +30.3 ps. The ``iq_data`` +0.7 ps comes from the flow's timer, and sign-off gives +1.1 ps. Attempt 2's setup and hold are promised "below" but never given.
+     - low
+     - Correct the figures. Add attempt 2: setup +16.4 ps at SS (``p05_pix`` to ``p06_sr``), hold +24.7 ps at SS and +5.8 ps at FF, worst output ``hb_ready`` +78.3 ps, worst input ``hb_data[16]`` +31.9 ps.
+     - review's recount of sign-off's endpoint tables
+   * - K8
+     - Hold does not depend on the period. Release 2.1 keeps +3.8 ps at FF and +20.9 ps at SS at both periods. Attempt 1 gives +6.7 ps and +24.3 ps, and attempt 2 gives +5.8 ps and +24.7 ps. Hold in the shift mode is the same at FF.
+     - none
+     - None needed.
+     - sign-off's hold checks, func and shift, SS and FF
+   * - K9
+     - The crossing and reset bounds follow one ``clk_core`` period, 625 ps. The worst crossing is +355.1 ps on release 2.1, +378.3 ps on attempt 1 and +381.7 ps on attempt 2. In the shift mode ``core_rst_n`` reaches its registers with +108.0 ps and +112.1 ps to spare. The five-period capture bound (3.1 ns) stays far under the 20 ns ring period.
+     - none
+     - None needed.
+     - sign-off's slack checks; its crossings check is part of K3
+   * - K10
+     - Attempt 2 changes every flop's master at the scan swap and raises the hold buffers on scan inputs from 77 to 199. Sign-off times the shift mode, but neither attempt had a shift simulation through every chain.
+     - low
+     - Run the scan shift check on attempt 2's netlist before it is chosen.
+     - ``make check-scan`` on attempt 2, still to be run
+   * - K11
+     - The port budgets stay in picoseconds. The worst input is +1.1 ps on release 2.1, +17.7 ps on attempt 1 and +31.9 ps on attempt 2. The worst output is +30.3, +60.8 and +78.3 ps. At 680 ps each of these gains 55 ps. Port-register skew on release 2.1 at 625 ps is 18.7 ps against 30 ps.
+     - none
+     - None needed.
+     - sign-off's port slack and clock checks (the latter on attempt 2 as part of K3)
+   * - K12
+     - Attempt 1 leaves 0.92 points of the SLVT budget (23,614 of 87,201 cells), about 800 cells for any later repair or ECO. Attempt 2 uses 19.68% (16,933 of 86,023) and keeps 19,611 flops LVT, as the specification's floorplan asks. Only its 164 spare flops stay RVT.
+     - none
+     - None needed. Attempt 2 is the right base.
+     - ``make check-vt``
+   * - K13
+     - The RTL does not change, so the latency from the drain-bank read to the output stays at exactly 35 cycles. Clones and hold buffers add no register stage.
+     - none
+     - None needed.
+     - ``make check-latency``; sign-off's gate-level benches (part of K3)
+   * - K14
+     - D stays 6 and the seam buffer 6 words, so the rule that every write of frame n below address 256-D lands before the first read of frame n+1 is unchanged. A seventh lane stage would also need D = 7 and a seventh seam word in every lane.
+     - none
+     - None needed.
+     - by reasoning; ``gaps`` bench
+   * - K15
+     - Register fanout: on both attempts the check covers 515 registers, and the worst is the ``vld_rd_seam[3]`` clones with 29 leaf sinks against 32. The ``vld_drain_bank`` clone to ``p01_word`` has +68.3 ps on attempt 1.
+     - none
+     - None needed.
+     - ``make check-fanout``

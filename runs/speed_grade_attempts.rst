@@ -55,7 +55,7 @@ too (run record *Routed extraction against sign-off's*).
 Every computing stage from p06 to p31 fills 77.0% to 90.6% of 625 ps on the
 flow's parasitics (``make check-stage-fill``), so no stage could be split
 without falling under the 375 ps bar. The lanes' four arithmetic stages
-close within 4 ps of each other, and the worst path is now in persistence.
+close within 13 ps of each other on attempt 1, and its worst path is in persistence.
 Attempt 2 is the layout that goes on to sign-off.
 
 Not checked

@@ -55,7 +55,7 @@ By unit: lanes 951 endpoints and -13.05 ns, normalizer 146 and -2.46 ns,
 persistence 35 and -0.55 ns, contrast 30 and -0.58 ns, sigma filter 18 and
 -0.37 ns. No input or output port, no SRAM pin, no clock-gate enable and no
 crossing misses; the tightest port path is ``iq_data`` into the IQ input
-register at +0.7 ps, a one-cell path behind the port's 270 ps budget.
+register at +1.1 ps, a one-cell path behind the port's 270 ps budget.
 
 .. table:: Setup slack of every endpoint at 625 ps (sign-off, func SS, 42,912 endpoints)
 
@@ -149,8 +149,9 @@ was judged on sign-off's timing of its routed layout.
    extraction as sign-off's
    ============================ =========== ======== ======== ======== =======
 
-Attempt 1 closed setup and hold at 625 ps with every stage as it is, and
-spent the Vt budget to do it (27.08% SLVT against 28%): the lanes took 5,500
+Attempt 1 closed setup and hold at 625 ps with every stage as it is, in
+sign-off's slack and electrical checks (the only ones run on the attempts),
+and spent the Vt budget to do it (27.08% SLVT against 28%): the lanes took 5,500
 more SLVT cells and the normalizer 1,600. Attempt 2 is aimed at the launch
 flops that the report names. The flops now stay LVT after the floorplan's
 repair (``flow/scan_swap.tcl``), and the routed repair reads capacitance as
@@ -165,31 +166,38 @@ fills 77.0% to 90.6% of 625 ps (``make check-stage-fill``), so 481 to 567 ps.
    area               finding                                                decision
    ================== ====================================================== ==========================================
    lanes              2.1's worst path is ``mul_qq`` to ``prod_qq``. At      D stays 6 and the seam buffer 6 words.
-                      625 ps the four arithmetic stages close within 4 ps    A seventh stage would split only the join
+                      625 ps the four arithmetic stages close within 13 ps   A seventh stage would split only the join
                       of each other (prod +15.4, mul +18.9, sum +18.9, wr    of the nibble products, leave the other
                       +28.2 ps, attempt 1), so no one stage limits.          three stages as loaded and cost about 570
                                                                              flops a lane (3,400 in all, 17% more
                                                                              flops and their clock power).
-   SRAM read path     218 ps access and the route to ``rd_word``: +94.6 ps   None.
-                      at 625 ps (attempt 1).
-   normalizer         ``p16_rc``/``p16_mag`` to ``p17_prod`` at +17.4 ps;    None. Every stage fills 530 to 600 ps, so
-                      the other stages close with more.                      splitting one would leave two stages
-                                                                             under the 375 ps stage-fill bar. The pad
-                                                                             stages 32 to 34 stay pad, and the total
-                                                                             stays 35.
+   SRAM paths         218 ps access and the route to ``rd_word``: +94.6 ps   None. Every SRAM figure is an estimate,
+                      (attempt 1) and +90.6 ps (attempt 2). The inputs,      because the SRAM's timing view is
+                      clocked 45 ps early, are tighter: ``addr_in`` +38.4    typical only.
+                      ps on 2.1 at 625 ps, +91.2 and +88.6 ps on the
+                      attempts. The worst hold of both attempts is at an
+                      SRAM write-data pin (+6.7 and +5.8 ps at FF).
+   normalizer         ``p16_rc``/``p16_mag`` to ``p17_prod`` at +17.4 ps;    None. Every computing stage fills 477 to
+                      the other stages close with more.                      567 ps on attempt 2, so splitting one
+                                                                             would leave two stages under 300 ps,
+                                                                             far below the 408 ps bar of the 680 ps
+                                                                             grade, which binds on one layout. The
+                                                                             pad stages 32 to 34 stay pad, and the
+                                                                             total stays 35.
    contrast           ``p20_slope`` to ``p21_product`` at +16.0 ps.          None, for the same reason.
    sigma              ``p26_sum`` to ``p27_f`` at +22.3 ps.                  None, for the same reason.
-   persistence, blend ``be_active`` to ``p29_hist_base`` at +14.6 ps, the    None. The path is the persistence
-                      worst path of attempt 1.                               multiply behind the group's configuration
+   persistence, blend ``be_active[30]`` to ``p29_hist_base`` at +14.6 ps,    None. The path is the persistence
+                      the worst path of attempt 1.                           multiply behind the group's configuration
                                                                              word, which is held for the whole drain.
    rotation, frame    ``rot_*`` reach the lanes through the lanes' input     None. Register cloning keeps every
    index, valid       registers with over 450 ps to spare;                   clone under the fanout limit (29 of 32).
    fanout             ``vld_drain_bank`` clones to ``p01_word`` at +68 ps.
    ports              The port budgets stay in picoseconds, so the           None.
                       register side of each port path gets 55 ps less.
-                      Worst output at 625 ps: ``hb_ready`` +60.8 ps;
-                      worst input: ``iq_data`` at +0.7 ps on 2.1, a
-                      one-cell path.
+                      Worst output at 625 ps: ``hb_ready`` +30.3 ps on
+                      2.1, +60.8 and +78.3 ps on the attempts; worst
+                      input ``iq_data`` +1.1 ps on 2.1, ``hb_data[16]``
+                      +31.9 ps on attempt 2.
    launch flops       18,425 of 20,155 flops RVT after the floorplan's       Attempt 2: flops return to LVT at the
                       repair, 33 ps slower from clock to output than LVT.    scan swap.
    extraction         The flow read 9.2% more capacitance than sign-off.     Routed repair with the setting of run
@@ -200,4 +208,10 @@ fills 77.0% to 90.6% of 625 ps (``make check-stage-fill``), so 481 to 567 ps.
 The RTL therefore stays as release 2.1's, with ECO 3 written in. A deeper
 lane or a split back-end stage would be made only if the layout from
 attempt 2 missed 625 ps, and a stage-fill miss would then be listed rather
-than padded.
+than padded. Both grades are signed off on attempt 2's layout: on one layout
+setup at 680 ps is setup at 625 ps plus 55 ps and hold does not change, and
+the stage-fill bar of 408 ps at 680 ps is the one that binds. The full
+sign-off of both grades, the own checks and the benches on that layout are
+in the run record *Release 3.0*. The ninth review round (*Design review*,
+rows K1 to K15) found no fault in the decisions and asked for the full runs
+and for the figures corrected above.
