@@ -145,8 +145,8 @@ $(FLOORPLAN_DEF): $(FLOORPLAN_DB)
 
 # HAND-OFF VIEWS
 # Every view is taken from one routed layout: VIEWS_DB, with the DEF and GDS
-# written from it (VIEWS_DEF, VIEWS_GDS), and sign-off's run on that DEF
-# (VIEWS_SIGNOFF). The released views come from the base layout. Each
+# written from it (VIEWS_DEF, VIEWS_GDS), and sign-off's 1.6 GHz run on that
+# DEF (VIEWS_SIGNOFF). The released views come from the base layout. Each
 # Liberty is written by a session of its own with one corner's libraries. The
 # checks of the views run on spoilt copies too, and the build stops if one of
 # them passes there.
@@ -154,7 +154,7 @@ VIEWS_DIR ?= $(BUILD)/views
 VIEWS_DB ?= $(FINAL_DB)
 VIEWS_DEF ?= $(FINAL_DEF)
 VIEWS_GDS ?= $(FINAL_GDS)
-VIEWS_SIGNOFF ?= build/signoff/cfp
+VIEWS_SIGNOFF ?= build/signoff/cfp_1600
 VIEWS_THREADS := 2
 VIEWS_LAYPNR := VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
   laypnr -threads $(VIEWS_THREADS) -exit -no_splash
@@ -169,15 +169,21 @@ views_libs = VIEWS_LIBS="$$($(VIEWS_PLATFORM_LIBS) print-$(VIEWS_LIBS_$(1)) prin
 VIEWS_TOLERANCE := 15
 VIEWS_MEDIAN := 2
 
+# Speed grades, by clk_core frequency, with the period (ps) of each
+VIEWS_GRADES := 1600 1470
+VIEWS_PERIOD_1600 := 625
+VIEWS_PERIOD_1470 := 680
+
 VIEWS_MODES := func shift
 VIEWS_CORNERS := ss ff
+VIEWS_HANDOFF := $(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES),$(grade)_$(mode)))
 VIEWS_FILES := cfp.gds cfp.lef cfp.v cfp.spef $(foreach corner,$(VIEWS_CORNERS),cfp_$(corner).lib) \
-  $(foreach mode,$(VIEWS_MODES),cfp_$(mode).sdc)
+  $(foreach handoff,$(VIEWS_HANDOFF),cfp_$(handoff).sdc)
 VIEWS_REPORTS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),clocks_$(mode)_$(corner).tsv)) \
   $(foreach corner,$(VIEWS_CORNERS),signoff_reference_$(corner).tsv) \
-  abstract_m7.log spef_check.log $(foreach mode,$(VIEWS_MODES),sdc_check_$(mode).log) \
+  abstract_m7.log spef_check.log $(foreach handoff,$(VIEWS_HANDOFF),sdc_check_$(handoff).log) \
   $(foreach corner,$(VIEWS_CORNERS),liberty_$(corner).log) \
-  $(addprefix spoilt/,abstract_m7.log spef_check.log sdc_check.log liberty.log clocks.log)
+  $(addprefix spoilt/,abstract_m7.log spef_check.log sdc_check.log sdc_period.log liberty.log clocks.log)
 
 # The block stays pin-compatible with release 1.2, so its LEF must be release
 # 1.2's. An ECO keeps the block's abstract, so views taken from an ECO's
@@ -254,24 +260,40 @@ $(VIEWS_DIR)/clocks_%.tsv: $(VIEWS_DIR)/cfp.spef flow/clock_report.tcl $(foreach
 	  || { tail -5 $(@:.tsv=.log); exit 1; }
 
 # CONSTRAINTS
-# The port budgets count from the clock arrivals of this layout.
-$(VIEWS_DIR)/cfp_%.sdc: constraints/cfp_%.sdc $(VIEWS_DIR)/clocks_%_ss.tsv $(VIEWS_DIR)/clocks_%_ff.tsv \
+# One file for each grade and mode, named cfp_GRADE_MODE, with the grade's
+# period written in. The port budgets count from the clock arrivals of this
+# layout, which do not depend on the period.
+define views_handoff_sdc
+$(VIEWS_DIR)/cfp_$(1)_%.sdc: constraints/cfp_%.sdc $(VIEWS_DIR)/clocks_%_ss.tsv $(VIEWS_DIR)/clocks_%_ff.tsv \
     $(VIEWS_DIR)/cfp.v scripts/write_views_sdc.py
-	python3 scripts/write_views_sdc.py $< --netlist $(VIEWS_DIR)/cfp.v --slow $(VIEWS_DIR)/clocks_$*_ss.tsv \
-	  --fast $(VIEWS_DIR)/clocks_$*_ff.tsv --layout $(VIEWS_DB) -o $@
+	python3 scripts/write_views_sdc.py $$< --period $(VIEWS_PERIOD_$(1)) --netlist $(VIEWS_DIR)/cfp.v \
+	  --slow $(VIEWS_DIR)/clocks_$$*_ss.tsv --fast $(VIEWS_DIR)/clocks_$$*_ff.tsv --layout $(VIEWS_DB) -o $$@
+endef
+$(foreach grade,$(VIEWS_GRADES),$(eval $(call views_handoff_sdc,$(grade))))
+
+# The checks run without CORE_PERIOD, so a hand-off file that still reads it fails.
+VIEWS_STA_ALONE := env -u CORE_PERIOD $(VIEWS_STA)
 
 $(VIEWS_DIR)/sdc_check_%.log: $(VIEWS_DIR)/cfp_%.sdc $(VIEWS_DIR)/cfp.v flow/views.tcl
 	VIEWS_STEP=sdc_check VIEWS_CHECK_SDC=$(abspath $<) $(call views_libs,ss) \
-	  $(VIEWS_STA) flow/views.tcl > $@.new 2>&1 \
+	  $(VIEWS_STA_ALONE) flow/views.tcl > $@.new 2>&1 \
 	  || { grep -v "^Warning 1212" $@.new | tail -8; exit 1; }
 	@mv $@.new $@
 	@grep "^views:" $@
 
 # TIMING MODELS
-# The fakeram model is typical only, so both corners read the same file.
-$(VIEWS_DIR)/cfp_%.lib: $(VIEWS_DIR)/cfp.spef $(VIEWS_DIR)/cfp_func.sdc constraints/cfp_views.sdc flow/views.tcl
+# One set of models serves both grades, written from the functional
+# constraints of the layout's own grade. No figure in them depends on the
+# clk_core period: laypnr leaves the crossing bounds out of a model (they end
+# at a clock), the reset bounds do not enter the reset pins' setup arcs, and
+# the minimum period is the layout's own. Models written from the 1.6 GHz and
+# the 1.47 GHz constraints are equal byte for byte at both corners. The
+# fakeram model is typical only, so both corners read the same file.
+VIEWS_MODEL_SDC := $(VIEWS_DIR)/cfp_1600_func.sdc
+
+$(VIEWS_DIR)/cfp_%.lib: $(VIEWS_DIR)/cfp.spef $(VIEWS_MODEL_SDC) constraints/cfp_views.sdc flow/views.tcl
 	VIEWS_STEP=timing VIEWS_CORNER=$* VIEWS_SDC=$(abspath constraints/cfp_views.sdc) \
-	  VIEWS_HANDOFF_SDC=$(abspath $(VIEWS_DIR)/cfp_func.sdc) $(call views_libs,$*) \
+	  VIEWS_HANDOFF_SDC=$(abspath $(VIEWS_MODEL_SDC)) $(call views_libs,$*) \
 	  $(VIEWS_LAYPNR) flow/views.tcl > $(VIEWS_DIR)/timing_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
 
@@ -290,16 +312,16 @@ $(VIEWS_DIR)/spef_check.log: $(VIEWS_DIR)/cfp.spef scripts/check_views_spef.py $
 $(VIEWS_SIGNOFF)/report.json:
 	@echo "views: no sign-off run in $(VIEWS_SIGNOFF); run it on $(VIEWS_DEF) or set VIEWS_SIGNOFF"; exit 1
 
-$(VIEWS_DIR)/signoff_reference_%.tsv: $(VIEWS_DIR)/cfp.spef $(VIEWS_DIR)/cfp_func.sdc flow/views.tcl \
+$(VIEWS_DIR)/signoff_reference_%.tsv: $(VIEWS_DIR)/cfp.spef $(VIEWS_MODEL_SDC) flow/views.tcl \
     $(VIEWS_SIGNOFF)/report.json
-	VIEWS_STEP=signoff_reference VIEWS_SDC=$(abspath $(VIEWS_DIR)/cfp_func.sdc) VIEWS_REFERENCE=$(abspath $@) \
+	VIEWS_STEP=signoff_reference VIEWS_SDC=$(abspath $(VIEWS_MODEL_SDC)) VIEWS_REFERENCE=$(abspath $@) \
 	  VIEWS_SIGNOFF_TSV=$(abspath $(VIEWS_SIGNOFF))/timing/func/$(subst ss,SS,$(subst ff,FF,$*))/sta.tsv \
 	  $(call views_libs,$*) $(VIEWS_LAYPNR) flow/views.tcl > $(@:.tsv=.log) 2>&1 \
 	  || { tail -5 $(@:.tsv=.log); exit 1; }
 
-$(VIEWS_DIR)/liberty_%.log: $(VIEWS_DIR)/cfp_%.lib $(VIEWS_DIR)/cfp.lef $(VIEWS_DIR)/cfp_func.sdc \
+$(VIEWS_DIR)/liberty_%.log: $(VIEWS_DIR)/cfp_%.lib $(VIEWS_DIR)/cfp.lef $(VIEWS_MODEL_SDC) \
     $(VIEWS_DIR)/signoff_reference_%.tsv flow/views.tcl scripts/check_views_liberty.py
-	VIEWS_STEP=liberty_check VIEWS_CORNER=$* VIEWS_HANDOFF_SDC=$(abspath $(VIEWS_DIR)/cfp_func.sdc) \
+	VIEWS_STEP=liberty_check VIEWS_CORNER=$* VIEWS_HANDOFF_SDC=$(abspath $(VIEWS_MODEL_SDC)) \
 	  $(call views_libs,$*) $(VIEWS_STA) flow/views.tcl > $(VIEWS_DIR)/liberty_figures_$*.log 2>&1 \
 	  || { grep -v "^Warning 1212" $(VIEWS_DIR)/liberty_figures_$*.log | tail -5; exit 1; }
 	python3 scripts/check_views_liberty.py $(VIEWS_DIR)/liberty_figures_$*.tsv --corner $* \
@@ -312,8 +334,9 @@ $(VIEWS_DIR)/liberty_%.log: $(VIEWS_DIR)/cfp_%.lib $(VIEWS_DIR)/cfp.lef $(VIEWS_
 # CHECKS ON SPOILT VIEWS
 # Each must fail, for the reason shown by the line that grep finds: one
 # reserved track blocked at mid-height, one net's capacitance 1% off, a port
-# name that matches nothing, the fast model held against the slow corner's
-# figures, and a stopped clock.
+# name that matches nothing, a hand-off file that reads CORE_PERIOD, the
+# source written with no period and a source without CORE_PERIOD given one,
+# the fast model held against the slow corner's figures, and a stopped clock.
 $(VIEWS_DIR)/spoilt/abstract_m7.log: $(VIEWS_DIR)/cfp.lef $(VIEWS_DEF) scripts/check_abstract_m7.py
 	@mkdir -p $(@D)
 	sed '/^  OBS/,/^  END/ s/^\( *LAYER M7 ;\)$$/\1\n     RECT  19.200 100.000 19.232 101.000 ;/' $< > $(@D)/cfp.lef
@@ -321,12 +344,32 @@ $(VIEWS_DIR)/spoilt/abstract_m7.log: $(VIEWS_DIR)/cfp.lef $(VIEWS_DEF) scripts/c
 	grep "track at x = 19.216 blocked" $@.new
 	@mv $@.new $@
 
-$(VIEWS_DIR)/spoilt/sdc_check.log: $(VIEWS_DIR)/cfp_func.sdc $(VIEWS_DIR)/cfp.v flow/views.tcl
+$(VIEWS_DIR)/spoilt/sdc_check.log: $(VIEWS_DIR)/cfp_1600_func.sdc $(VIEWS_DIR)/cfp.v flow/views.tcl
 	@mkdir -p $(@D)
 	sed 's/\[get_ports iq_ready\]/[get_ports iq_redy]/' $< > $(@D)/misspelt.sdc
 	! VIEWS_STEP=sdc_check VIEWS_CHECK_SDC=$(abspath $(@D))/misspelt.sdc $(call views_libs,ss) \
-	  $(VIEWS_STA) flow/views.tcl > $@.new 2>&1
+	  $(VIEWS_STA_ALONE) flow/views.tcl > $@.new 2>&1
 	grep "port 'iq_redy' not found" $@.new
+	@mv $@.new $@
+
+$(VIEWS_DIR)/spoilt/sdc_period.log: $(VIEWS_DIR)/cfp_1600_func.sdc $(VIEWS_DIR)/cfp.v flow/views.tcl \
+    constraints/cfp_func.sdc scripts/write_views_sdc.py
+	@mkdir -p $(@D)
+	sed 's/-period $(VIEWS_PERIOD_1600) /-period $$::env(CORE_PERIOD) /' $< > $(@D)/period_read.sdc
+	grep -q 'env(CORE_PERIOD)' $(@D)/period_read.sdc
+	! VIEWS_STEP=sdc_check VIEWS_CHECK_SDC=$(abspath $(@D))/period_read.sdc $(call views_libs,ss) \
+	  $(VIEWS_STA_ALONE) flow/views.tcl > $@.new 2>&1
+	grep "no such variable" $@.new
+	! python3 scripts/write_views_sdc.py constraints/cfp_func.sdc --netlist $(VIEWS_DIR)/cfp.v \
+	  --slow $(VIEWS_DIR)/clocks_func_ss.tsv --fast $(VIEWS_DIR)/clocks_func_ff.tsv --layout $(VIEWS_DB) \
+	  -o $(@D)/no_period.sdc >> $@.new
+	grep "reads CORE_PERIOD, but no --period is given" $@.new
+	sed 's/$$::env(CORE_PERIOD)/$(VIEWS_PERIOD_1600)/' constraints/cfp_func.sdc > $(@D)/fixed_period.sdc
+	! grep -q 'env(CORE_PERIOD)' $(@D)/fixed_period.sdc
+	! python3 scripts/write_views_sdc.py $(@D)/fixed_period.sdc --period $(VIEWS_PERIOD_1600) \
+	  --netlist $(VIEWS_DIR)/cfp.v --slow $(VIEWS_DIR)/clocks_func_ss.tsv --fast $(VIEWS_DIR)/clocks_func_ff.tsv \
+	  --layout $(VIEWS_DB) -o $(@D)/period_twice.sdc >> $@.new
+	grep "reads no CORE_PERIOD" $@.new
 	@mv $@.new $@
 
 $(VIEWS_DIR)/spoilt/liberty.log: $(VIEWS_DIR)/liberty_ss.log $(VIEWS_DIR)/liberty_ff.log
