@@ -59,12 +59,25 @@ signoff:
 	$(MAKE) --no-print-directory handshake-mutants || status=1; \
 	exit $$status
 
+# design.json gives clk_core at the 1.6 GHz grade's 625 ps. The 1.47 GHz
+# configuration reads a copy at 680 ps, because the bench runs and sign-off's
+# power run take the first clock's period from it, and the power run must run
+# at the SDC's period.
+DESIGN_1470 := $(BUILD)/design_1470.json
+
+$(DESIGN_1470): design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  clock = design["clocks"][0]; assert clock["port"] == "clk_core", clock; \
+	  clock["period_ns"] = clock["target_ns"] = 0.68; json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
+
 .PHONY: signoff-1600 signoff-1470
 signoff-1600:
 	signoff run signoff/cfp_1600.toml $(SIGNOFF_ARGS)
 
-signoff-1470:
+signoff-1470: $(DESIGN_1470)
 	signoff run signoff/cfp.toml $(SIGNOFF_ARGS)
+
 
 early: $(FLOORPLAN_DEF)
 	signoff run signoff/cfp_1600.toml --early $(FLOORPLAN_DEF)

@@ -20,7 +20,7 @@
   ],
   "inc": ["rtl"],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.68, "target_ns": 0.68},
+    {"port": "clk_core", "period_ns": 0.625, "target_ns": 0.625},
     {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},

@@ -127,10 +127,10 @@ $(TWO_COPIES_DIR)/top.v: $(VIEWS_DIR)/cfp.v scripts/two_copies_top.py
 	@mkdir -p $(@D)
 	python3 scripts/two_copies_top.py $< --clock-buffer $(TWO_COPIES_CLOCK_BUFFER) -o $@
 
-$(TWO_COPIES_DIR)/%.tsv: $(TWO_COPIES_DIR)/top.v $(VIEWS_DIR)/cfp.spef $(VIEWS_DIR)/cfp_func.sdc flow/two_copies.tcl
+$(TWO_COPIES_DIR)/%.tsv: $(TWO_COPIES_DIR)/top.v $(VIEWS_DIR)/cfp.spef $(VIEWS_DIR)/cfp_1600_func.sdc flow/two_copies.tcl
 	TWO_COPIES_READING=$(firstword $(subst _, ,$*)) TWO_COPIES_CORNER=$(lastword $(subst _, ,$*)) \
 	  TWO_COPIES_NETLIST=$(abspath $(VIEWS_DIR)/cfp.v) TWO_COPIES_TOP=$(abspath $<) \
-	  TWO_COPIES_SPEF=$(abspath $(VIEWS_DIR)/cfp.spef) TWO_COPIES_SDC=$(abspath $(VIEWS_DIR)/cfp_func.sdc) \
+	  TWO_COPIES_SPEF=$(abspath $(VIEWS_DIR)/cfp.spef) TWO_COPIES_SDC=$(abspath $(VIEWS_DIR)/cfp_1600_func.sdc) \
 	  TWO_COPIES_CLOCK_LOAD=$(TWO_COPIES_CLOCK_LOAD) TWO_COPIES_CRPR=$(TWO_COPIES_CRPR) TWO_COPIES_REPORT=$(abspath $@) \
 	  $(subst VIEWS_LIBS=,TWO_COPIES_LIBS=,$(call views_libs,$(lastword $(subst _, ,$*)))) \
 	  sta -no_splash -exit flow/two_copies.tcl > $(@:.tsv=.log) 2>&1 \

@@ -1,5 +1,5 @@
 include = ["signoff/cfp.limits.toml", "flow/power_sources.toml"]
-design = "design.json"
+design = "build/cfp/design_1470.json"
 patience = 3
 
 [vars]
