@@ -454,7 +454,10 @@ seen the change before and was given the requirements, the specification,
 the interface, the patch and the planned mapping onto release 2.0's spares,
 which put the request gate on pin B1 of the request flop's OA331. The
 reviewer swept the patched RTL with benches of its own and timed the mapping
-in a static timer on release 2.0's parasitics, without the new wires.
+in a static timer on release 2.0's parasitics, without the new wires. The
+make targets named in its rows are those of release 2.1 (commit
+``b4aa2b5``). From release 3.0 on the change is part of ``rtl/``, and the same
+runs are ``make benches`` and ``make handshake-mutants``.
 
 .. list-table:: Eighth review: ECO 3 and its spare mapping
    :header-rows: 1

@@ -21,6 +21,9 @@ release commit    content                                                       
                   gate, 8 ps hold margin
 2.1     b4aa2b5   ECO 3 on 2.0's routed layout, metal-only from five spare cells    *Release 2.1*
                   (fresh-acknowledge flag), as a patch to a copy of ``rtl/``
+3.0     9fb5fb8   ECO 3 written into ``rtl/``, new layout of the same slot built     *Release 3.0*
+                  for 1.6 GHz (625 ps) and signed off at 1.47 GHz (680 ps) too,
+                  every flop LVT
 ======= ========= ================================================================ =======================
 
 Releases 1.3 and 1.4 build the base layout of release 1.2 first and then
@@ -38,3 +41,9 @@ stage and signs off both configurations. ``make eco3-views`` then writes the
 ECO layout's hand-off views. The later commits no longer hold ECO 3's stage,
 because ECO 3 is part of ``rtl/`` from release 3.0 on (*ECO 3 written into
 the RTL*).
+
+Release 3.0 has one layout and two sign-off configurations on it,
+``cfp_1600`` at 625 ps and ``cfp`` at 680 ps, both run by ``make signoff``.
+Its ``rtl/`` carries ECO 3, so the ECO 3 stage of release 2.1 is gone, and
+the metal-only stage is parameterized for a change on release 3.0's layout
+(*cfp specification*, section Metal-only ECOs).
