@@ -60,5 +60,6 @@ extraction_correlation extraction    -42.9     n/a      +7.2       n/a        n/
 slvt_share             Vt census     n/a       n/a      n/a        n/a        n/a    n/a
 speed_grade_start      sign-off      -42.6     -17,010  +3.8       n/a        0      39,802
 speed_grade_attempts   sign-off      +16.4     0        +5.8       n/a        n/a    n/a
+release_3_0            sign-off      +16.4     0        +5.8       n/a        0      39,830
 releases               n/a           n/a       n/a      n/a        n/a        n/a    n/a
 ====================== ============= ========= ======== ========== ========== ====== ============
