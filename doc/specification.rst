@@ -335,8 +335,8 @@ the WAIT_ACK exit and the CAPTURE edge, about 3.4 ns). Because the core
 requests only on a low acknowledge, the same bound holds for an acknowledge
 that arrives just after a core reset. The capture is therefore whole only
 while the ``ring_clk`` period exceeds five ``clk_core`` periods, plus the
-one-period bound of the crossing paths, by a wide margin (3.4 ns at 680 ps,
-3.1 ns at 625 ps). At 20 ns about 16 ns
+one-period bound of the crossing paths, by a wide margin (4.1 ns in all at 680 ps,
+3.8 ns at 625 ps). At 20 ns about 16 ns
 remain. The condition is stated in *cfp interface*, section Transfer to the
 core. The timing constraints cannot express it, and the handshake bench checks
 it in zero-delay runs only (section Configuration handshake).
@@ -484,12 +484,13 @@ Each TIELO drives 52 inputs, two flop clocks among them, at about 35 fF, which
 the library does not limit. A change that cuts pins off a tie net reroutes
 that net in the same ECO.
 
-On release 2.0's layout there are 80 groups (37 on the grid, 29 filling the
-channels and 14 at the seven handshake and synchronizer clusters), 1,600
-cells with 160 spare flops, 183.1 um² of cells (0.28% of the die) and 1.2 uW
-of leakage in sign-off's power run, against 2.49 mW for the block. Every
-handshake and synchronizer register has a spare of each type within 16.3 um
-and a second within 16.4 um (run record *Spare cells*).
+On release 3.0's layout there are 82 groups (37 on the grid, 29 filling the
+channels and 16 at the handshake and synchronizer clusters), 1,640 cells
+with 164 spare flops, about 188 um² of cells (0.28% of the die) and 1.2 uW
+of leakage in sign-off's power run at 625 ps, against 2.56 mW for the block.
+Every type has a spare within 20 um of each of the 557 handshake and
+synchronizer registers (``make check-spares``). Release 2.0 had 80 groups
+(run record *Spare cells*).
 
 A metal-only change uses them as follows:
 
@@ -791,6 +792,10 @@ Releases
            five spares: the fresh-acknowledge flag, so that  2.0 layout*
            a load before a short core reset's release
            reaches the first group after it
+   3.0     ECO 3 written into the RTL, a new layout of the   *Release 3.0*, *Release 2.1 at
+           same outline, pins and macros built for the 1.6   625 ps*, *Flow attempts at 625 ps*
+           GHz grade (625 ps) and signed off at 1.47 GHz
+           (680 ps) too, every flop LVT
    ======= ================================================= ====================================
 
 Release 1.3 also asked for a core reset of 4 ``ring_clk`` cycles, because a
