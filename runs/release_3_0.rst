@@ -170,8 +170,11 @@ Not checked
   them. The other windows were not checked by that deck.
 - The SRAM figures rest on its typical-only model and are estimates, the
   worst hold of both grades (an SRAM write-data pin at FF) among them.
-- The loads-around run on the routed netlist (``make netlist-around``) was
-  not run on this layout. The metal-only ECO stage had no run on it either.
+- The metal-only ECO stage had no run on this layout. The loads-around run
+  on its routed netlist (``make netlist-around``, port checks only, about 32
+  minutes) ran after the release commit and passed: at 8, 20 and 40 cycles,
+  480 cases each, 0 late loads, and 0 first groups on the older
+  configuration after 270, 311 and 373 loads before the release.
 - The views' FF model check fails on the ``ring_load`` hold (above), and its
   spoilt-model input was checked by hand to fail, not by the build, which
   stops at the first failure.
