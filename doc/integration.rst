@@ -4,30 +4,20 @@ cfp integration
 
 The cfp block is hardened flat on ASAP7, with its 18 SRAMs (fakeram
 ``fakeram_256x128``) inside, and is placed at the top as one macro clocked by
-``clk_core`` at 680 ps and ``ring_clk`` at 20 ns. The SoC holds two copies,
-one for each half of the probe aperture. Its ports and their edges are given
-in *cfp interface*, section Ports.
+``clk_core`` and ``ring_clk``. ``clk_core`` runs at 625 ps for the 1.6 GHz
+speed grade and at 680 ps for the 1.47 GHz grade, and ``ring_clk`` at 20 ns
+in both. The SoC holds two copies, one for each half of the probe aperture.
+Its ports and their edges are given in *cfp interface*, section Ports.
 
-Release 2.0 is laid out anew with the outline, pins, SRAM places and power
+Release 3.0 is laid out anew with the outline, pins, SRAM places and power
 grid of release 1.2, so the abstract's size, pins and M7 openings are release
-1.2's, and its LEF equals release 1.2's byte for byte. The figures below come
-from the routed layout of release 2.0 and the views built from it, unless
-the text names another release.
-
-Release 2.1 is release 2.0's layout with ECO 3, a metal-only change made
-from five spare cells. Its cells, places, pins and LEF are release 2.0's, and
-only 17 nets were routed again. For integration it changes three things:
-
-- After a core reset the first configuration fetch can take a second
-  handshake round trip, so ``iq_ready`` rises on average about 60 ns later
-  than on release 2.0 (under 200 ns at 50 MHz, *cfp interface*, section
-  Resets).
-- Scan chain 14 holds the new flag flop: 1,248 flops instead of 1,247, with
-  one more inversion between ``scan_in[14]`` and ``scan_out[14]``. A full
-  load still takes 1,248 shift cycles.
-- Its timing models differ from release 2.0's by at most 0.87 ps at SS and
-  0.56 ps at FF, on the clock-to-output arcs of ``iq_ready``, ``hb_ready``
-  and ``out_valid`` and the setup of ``core_rst_n`` (``make eco3-liberty``).
+1.2's, and its LEF equals release 1.2's byte for byte. The layout is built for
+the 1.6 GHz grade and signed off on the same layout at 1.47 GHz as well. Its
+function is release 2.1's. The core's fresh-acknowledge flag
+(``u_cfg_core.ack_fresh``) is part of the design and sits on a scan chain
+like any other flop, and no spare cell is in use. The figures below come from
+the routed layout of release 3.0 and the views built from it, at 625 ps where
+the period matters, unless the text names another release.
 
 Clocks and resets
 =================
@@ -51,14 +41,19 @@ Clocks and resets
 - At power-up both resets are asserted. After that they may be asserted and
   released in any order and with any overlap. The outcome of each order is in
   *cfp interface*, section Resets.
-- The ``ring_clk`` period must stay well above five ``clk_core`` periods and
-  the crossing's 680 ps (20 ns against 4.1 ns). After a short core reset the
+- The ``ring_clk`` period must stay well above five ``clk_core`` periods plus
+  the crossing's bound of one ``clk_core`` period, which comes to 3.8 ns at
+  625 ps and 4.1 ns at 680 ps, against 20 ns. After a short core reset the
   shadow can change one ``ring_clk`` cycle after a rising acknowledge, and the
   core takes it within that time of the rise (*cfp interface*, section
   Transfer to the core).
 - ``iq_ready``, ``hb_ready`` and ``out_valid`` fall as soon as ``core_rst_n``
   is asserted, without waiting for a clock edge, and stay low until the core
   has left reset.
+- After a core reset ``iq_ready`` stays low until the core's first
+  configuration fetch, which takes one or two handshake round trips (about
+  120 ns on average and under 200 ns at 50 MHz, *cfp interface*, section
+  Resets).
 - When ``core_rst_n`` is asserted, the frame-memory controller must restart
   its history stream with the group that begins at the first ``iq_first``
   beat taken after the reset. The clutter filter and the controller share the
@@ -80,8 +75,8 @@ A ``ring_load`` pulse, one ``ring_clk`` cycle high, copies bits 58 to 0 of
 the segment into a staging register on the way to the core, and loads the
 status into bits 68 to 59, which the following shifts bring out. A new value
 reaches the core's pending copy within eight ``ring_clk`` cycles of its
-``ring_load``, or on release 2.1 within ten of the later of the load and a
-core reset's release.
+``ring_load``. The first value after a core reset arrives within ten cycles
+of the later of its load and the reset's release.
 
 .. table:: Ring ports (south edge)
 
@@ -126,35 +121,39 @@ so we count the ``-max`` budgets from the mean late arrival at SS and the
    ``scan_en``, ``test_mode``                   clk_core   held          held          3000
    ============================================ ========== ============= ============= ==============
 
-Every ``-min`` budget in shift mode is 0 as well. The resets have no budget.
-They are bounded inside the block to one ``clk_core`` period.
+The budgets are the same in picoseconds at both speed grades. The 55 ps
+that the 1.6 GHz grade takes off the period come out of the block's own
+share. Every ``-min`` budget in shift mode is 0 as well. The resets have no
+budget. They are bounded inside the block to one ``clk_core`` period of the
+grade.
 
 The hand-off constraints write each budget as a plain number against its
 clock, with the reference added (inputs) or taken off (outputs). The numbers
 come from the routed layout at each build and are listed in the header of
-both files. For the layout of release 2.0 they are as follows:
+every file. They do not depend on the period, so the files of the two grades
+carry the same ones. For the layout of release 3.0 they are as follows:
 
-.. table:: References (ps), release 2.0
+.. table:: References (ps), release 3.0
 
    ========== ===================== ======================
    clock      ``-max``: late, SS    ``-min``: early, FF
    ========== ===================== ======================
-   clk_core   325.2                 173.3
-   ring_clk   168.4                 88.0
+   clk_core   357.0                 182.7
+   ring_clk   200.3                 102.2
    ========== ===================== ======================
 
-One file serves both corners, so setup must be read at SS and hold at FF. At
+Each file serves both corners, so setup must be read at SS and hold at FF. At
 the other corner a budget lies off its reference by the difference of the
-corners' means (on clk_core 114 ps for ``-min`` at SS and 137 ps for ``-max``
+corners' means (on clk_core 122 ps for ``-min`` at SS and 145 ps for ``-max``
 at FF), and a run at SS shows false hold misses at the inputs. In functional
 mode the scan outputs have a budget narrower than the distance between the
-two references (166 ps on clk_core, 85 ps on ring_clk). Their ``-max`` delay
+two references (174 ps on clk_core, 98 ps on ring_clk). Their ``-max`` delay
 is raised to their ``-min`` delay, which only makes their setup tighter.
 
 Sign-off's own constraints count the same budgets from a reference register
-of each clock and corner. On release 2.0's layout the arrivals of those
-registers lie within 3.1 ps of the references above (``u_iq_in.s_data[105]``
-at 322.1 ps late at SS).
+of each clock and corner. On release 3.0's layout the arrivals of those
+registers lie within 2.1 ps of the references above
+(``g_lane[3].u_lane.rd_word[97]`` at 358.1 ps late at SS).
 
 Clock tree
 ==========
@@ -164,40 +163,39 @@ layout, for each mode and corner, in ``clocks_MODE_CORNER.tsv`` of the views.
 A register's arrival is the midpoint between its early and late arrival, and
 the skew is the spread of those midpoints. The SRAMs and the clock gates are
 counted apart. The shift mode gives exactly the same arrivals as the
-functional mode at both corners, so one table serves both. The 160 spare
-flops have a tied clock and are left out.
+functional mode at both corners, so one table serves both. The arrivals do
+not depend on the period either, so the table holds for both grades. The 164
+spare flops have a tied clock and are left out.
 
-.. table:: Clock arrival at the registers (ps, functional and shift mode, release 2.0)
+.. table:: Clock arrival at the registers (ps, functional and shift mode, release 3.0)
 
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
    clock      corner registers early mean late mean  mean   min    max    skew  SRAM clock pins
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
-   clk_core   SS     19,954    274.37     325.19     299.78 290.24 318.99 28.75 247.82 to 281.63
-   clk_core   FF     19,954    173.30     202.59     187.94 179.08 202.32 23.24 154.68 to 176.47
-   ring_clk   SS     205       143.43     168.36     155.89 154.86 156.91 2.05
-   ring_clk   FF     205       87.99      101.99     94.99  93.37  96.98  3.61
+   clk_core   SS     19,998    304.47     356.96     330.72 321.13 349.61 28.48 283.17 to 300.77
+   clk_core   FF     19,998    182.70     211.64     197.17 188.09 214.10 26.01 163.23 to 183.26
+   ring_clk   SS     205       171.94     200.35     186.15 184.24 188.18 3.94
+   ring_clk   FF     205       102.20     117.58     109.89 107.62 112.84 5.22
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
 
 The arrivals count from the ideal edge ahead of the port's driving cell
-(``BUFx2_ASAP7_75t_R`` in the constraints). On release 2.0's layout the
-driving cell and the port's wire take 7.2 to 10.0 ps of it at SS and 4.0 to
-5.3 ps at FF on ``clk_core``, and 3.2 to 4.3 ps at SS and 1.7 to 2.2 ps at FF
-on ``ring_clk``. The top
-replaces them with its own. The SRAM clock pins rest on the SRAM's
-typical-only model, so their figures are estimates.
+(``BUFx2_ASAP7_75t_R`` in the constraints). On release 3.0's layout the
+driving cell and the port's wire take 13.4 to 16.8 ps of it at SS and 7.0 to
+8.5 ps at FF on ``clk_core``, and 10.2 to 12.1 ps at SS and 5.1 to 6.0 ps at
+FF on ``ring_clk``. The top replaces them with its own. The SRAM clock pins
+rest on the SRAM's typical-only model, so their figures are estimates.
 
 SRAM clock gates
 ----------------
 
-Each SRAM is clocked through a clock gate of its own (``ICGx8DC``, about
-3 um from its clock pin), enabled by the bank's chip enable, so an SRAM sees
+Each SRAM is clocked through a clock gate of its own (``ICGx8DC``, 2 to
+5 um from its clock pin), enabled by the bank's chip enable, so an SRAM sees
 a clock edge only in the cycles in which it is read, written or drained. The
-gates are fed from the block's tree. On release 2.0's layout the SRAM clock
-pins arrive 18 to 52 ps ahead of the registers' mean at SS and 11 to 33 ps
-at FF. They are the early end of the clock tree
-in the timing models. Nothing at the top depends on the gating. The top sees
-the same ports, clock pin and budgets as without it, and every gate is open in
-shift mode.
+gates are fed from the block's tree. On release 3.0's layout the SRAM clock
+pins arrive 30 to 48 ps ahead of the registers' mean at SS and 14 to 34 ps
+at FF. They are the early end of the clock tree in the timing models.
+Nothing at the top depends on the gating. The top sees the same ports, clock
+pin and budgets as without it, and every gate is open in shift mode.
 
 Timing the two copies at the top
 --------------------------------
@@ -212,8 +210,15 @@ alone, to 0.01 ps, also with the top clock arriving 37 ps later and with a
 block's own tree cost 23.7 ps of hold and 45.6 ps of setup, and 13,489
 register endpoints read a hold miss at FF that the block does not have
 (run record *Two copies read flat*, built by ``make two-copies``). These
-readings were made on release 1.1. On release 1.2 the default top again gave
-the block's own figures, +0.9 ps of hold at FF and +14.7 ps of setup at SS.
+readings were made on release 1.1.
+
+On release 3.0, under the 1.6 GHz constraints, the default top again gives
+both copies the block's own figures to 0.01 ps, +5.8 ps of hold at FF and
++16.4 ps of setup at SS, as sign-off gives for the block alone. The top's
+clock buffer brings ``clk_core`` to each copy 40.4 ps late at SS and 21.2 ps
+at FF. The worst hold ends at an SRAM's write data
+(``g_lane[4].u_lane.u_bank1.u_ram/wd_in[15]``), so it rests on the SRAM's
+typical-only model.
 
 Scan chains
 ===========
@@ -224,29 +229,27 @@ chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the south edge. No
 chain crosses between the clocks. Every flop is on a chain except the four
 flops of the two reset synchronizers.
 
-.. table:: Scan chains (release 2.0)
+.. table:: Scan chains (release 3.0)
 
    ====================== ========== =================================== ======
    chains                 clock      ports                               flops
    ====================== ========== =================================== ======
-   0 to 12, 14            clk_core   ``scan_in[i]``, ``scan_out[i]``     1,247
-   13                     clk_core   ``scan_in[13]``, ``scan_out[13]``   1,248
-   15                     clk_core   ``scan_in[15]``, ``scan_out[15]``   1,246
+   0 to 10, 13            clk_core   ``scan_in[i]``, ``scan_out[i]``     1,250
+   11, 12, 14, 15         clk_core   ``scan_in[i]``, ``scan_out[i]``     1,249
    16                     ring_clk   ``scan_in[16]``, ``scan_out[16]``   203
    ====================== ========== =================================== ======
 
-On release 2.0 the 17 chains hold 20,155 flops, and a full load takes 1,248
-shift cycles. The 160 spare flops are on no chain. On release 2.1 chain 14
-holds 1,248 flops with the flag ``ack_fresh`` (a spare flop, instance
-``spare_g70_sdfhx1_1``) between ``u_persist.hist_avail[0]`` and
-``u_persist.hist_avail[2]``, 20,156 flops in all, and 159 spare flops are on
-no chain.
-Every clock gate, the SRAM gates included, is open while ``scan_en`` is high. In
-shift mode every port except the clocks and resets has a ``-max`` budget of
-3000 ps and a ``-min`` budget of 0. ``scan_in[16]``, ``scan_out[16]`` and the
-ring ports count against ``ring_clk``, every other port against
-``clk_core``. The crossings between the clocks keep their functional bound of
-680 ps.
+The 17 chains hold 20,199 flops, and a full load takes 1,250 shift cycles.
+The flag ``u_cfg_core.ack_fresh`` is an ordinary flop of chain 13. The 164
+spare flops, two in each of the 82 spare groups (1,640 spare cells in all),
+are on no chain.
+
+Every clock gate, the SRAM gates included, is open while ``scan_en`` is
+high. In shift mode every port except the clocks and resets has a ``-max``
+budget of 3000 ps and a ``-min`` budget of 0. ``scan_in[16]``,
+``scan_out[16]`` and the ring ports count against ``ring_clk``, every other
+port against ``clk_core``. The crossings between the clocks keep their
+functional bound of one ``clk_core`` period of the grade (625 ps or 680 ps).
 
 Floorplan constraints on the top
 ================================
@@ -306,18 +309,20 @@ Power
 
 The block's power pins are its M9 straps, 59 for each of VDD and VSS,
 1.5 um wide at a 5 um pitch and running from y = 3.231 to 213.849 um, with
-each VSS strap 2.5 um from a VDD strap. The static drop was analysed with the
+each VSS strap 2.5 um from a VDD strap. The static drop is analysed with the
 chip's bumps modelled as 16 um pads at a 50 um pitch for each rail, fed as
 points across each pad on those straps (684 points on VDD, 768 on VSS).
 
-On the bench workload at the typical corner release 2.0 draws 149.9 mW,
-including the allowance of 2.0 mW for each SRAM (183.8 mW before the SRAM
-clock gates of release 1.2). At that power the worst static drop is 1.71%
-(12.0 mV) on VDD and 1.50% (10.5 mV) on VSS of the 0.7 V supply. The top's
-own drop adds to the block's, so the 3% limit (21 mV) covers both levels
-together, and the top may add at most 1.29% (9.0 mV) on VDD and 1.50%
-(10.5 mV) on VSS at the block's straps. The power
-and the drop are estimates, because the SRAM model is typical only.
+On the bench workload at the typical corner, with the allowance of 2.0 mW
+for each SRAM, release 3.0 draws 161.7 mW at 625 ps and 152.2 mW at 680 ps.
+At 625 ps the worst static drop is 1.61% on VDD and on VSS of the 0.7 V
+supply (11.3 and 11.2 mV), which leaves the top about 9.7 mV on each rail;
+at 680 ps it is 1.49% and 1.48%.
+
+The top's own drop adds to the block's, so the 3% limit (21 mV) covers both
+levels together. The top may add at most the difference between 21 mV and
+the block's own drop on each rail at the block's straps. The power and the
+drop are estimates, because the SRAM model is typical only.
 
 Views
 =====
@@ -325,42 +330,59 @@ Views
 All views of a release come from one routed layout. ``make views`` builds
 them from the final stage of the layout flow by default. The make variables
 ``VIEWS_DB``, ``VIEWS_DEF`` and ``VIEWS_GDS`` point it at another database
-with its DEF and GDS, and ``VIEWS_SIGNOFF`` at sign-off's run on that DEF.
+with its DEF and GDS, and ``VIEWS_SIGNOFF`` at sign-off's 1.6 GHz run on that
+DEF.
 
 .. table:: Hand-off views
 
-   ================== ==========================================================
-   file               contents
-   ================== ==========================================================
-   ``cfp.gds``        layout of the block with the standard cells and SRAMs
-   ``cfp.lef``        abstract: die size, signal pins on M4 and M5, VDD and VSS
-                      on M9, every layer in use blocked but for the M7 openings
-   ``cfp_ss.lib``     timing model at the slow corner (SS, 0.63 V, 100 C)
-   ``cfp_ff.lib``     timing model at the fast corner (FF, 0.77 V, 0 C)
-   ``cfp.v``          routed netlist, without fillers, decaps and taps
-   ``cfp.spef``       parasitics of the routed layout, the same extraction that
-                      sign-off reads
-   ``cfp_func.sdc``   functional constraints, with plain port delays
-   ``cfp_shift.sdc``  scan shift constraints, with plain port delays
-   ================== ==========================================================
+   ======================= ==========================================================
+   file                    contents
+   ======================= ==========================================================
+   ``cfp.gds``             layout of the block with the standard cells and SRAMs
+   ``cfp.lef``             abstract: die size, signal pins on M4 and M5, VDD and VSS
+                           on M9, every layer in use blocked but for the M7 openings
+   ``cfp_ss.lib``          timing model at the slow corner (SS, 0.63 V, 100 C),
+                           for both grades
+   ``cfp_ff.lib``          timing model at the fast corner (FF, 0.77 V, 0 C),
+                           for both grades
+   ``cfp.v``               routed netlist, without fillers, decaps and taps
+   ``cfp.spef``            parasitics of the routed layout, the same extraction that
+                           sign-off reads
+   ``cfp_1600_func.sdc``   functional constraints at 1.6 GHz (``clk_core`` 625 ps)
+   ``cfp_1600_shift.sdc``  scan shift constraints of the 1.6 GHz grade
+   ``cfp_1470_func.sdc``   functional constraints at 1.47 GHz (``clk_core`` 680 ps)
+   ``cfp_1470_shift.sdc``  scan shift constraints of the 1.47 GHz grade
+   ======================= ==========================================================
 
-Both constraint files are generated from the constraints that sign-off
+The four constraint files are generated from the constraints that sign-off
 reads, whose port delays count from a reference register. They write each
 delay as a number, keep every exception with its comment, and need nothing
-but the netlist and the libraries of the cells and the SRAM.
+but the netlist and the libraries of the cells and the SRAM. The grade's
+``clk_core`` period is written into each file, in the clock and in every
+bound of one period (the crossings and the resets), and the files of the two
+grades differ in nothing else. The shift files clock both domains at 10 ns,
+so the grade only sets their crossing and reset bounds.
+
+One pair of timing models serves both grades. It is written from the 625 ps
+functional constraints. Written from the 680 ps ones, both models come out
+the same byte for byte, because the models leave out the exceptions that end
+at a clock (the crossing bounds) and no figure in them depends on the
+period.
 
 Checks of the build
 -------------------
 
 The build checks the views before it ends, and stops at the first failure:
 
+- The abstract equals release 1.2's byte for byte.
 - The abstract has the die's size and a pin with a shape for every port.
 - Every reserved track is open in the abstract over the whole height, read
   back from the written LEF, and M7 elsewhere and M1 to M6 stay blocked.
 - The parasitics match sign-off's SS extraction of the same DEF, net by net,
   within 0.1% in capacitance and in resistance.
 - Each constraint file reads in OpenSTA with the views' netlist without a
-  single message, and defines both clocks.
+  single message, and defines both clocks. The check runs with no period
+  given from outside, so a file that still asks for one fails.
 - Each model has the abstract's ports, with ``clk_core`` and ``ring_clk`` as
   clock pins, and its figures match sign-off's for the same layout (below).
 - The clock report finds a clock at every register.
@@ -368,13 +390,14 @@ The build checks the views before it ends, and stops at the first failure:
 Each check is also run on a spoilt input, and the build fails if it passes
 there: an abstract with one reserved track blocked for 1 um at mid-height,
 parasitics with one net's capacitance raised by 1%, constraints with a
-misspelt port, the FF model held against the SS figures,
-and constraints that stop ``clk_core``.
+misspelt port, constraints that read the period instead of carrying it, the
+FF model held against the SS figures, and constraints that stop
+``clk_core``.
 
 Models against sign-off
 -----------------------
 
-Each model is put into a top with the same port names, under the hand-off
+Each model is put into a top with the same port names, under the 1.6 GHz
 functional constraints, so the top sees the drivers, loads and derates that
 sign-off used. Its figures are the clock-to-output of every ``out_``,
 ``iq_ready``, ``hb_ready`` and ``ring_out`` port (early and late), and the
@@ -386,32 +409,45 @@ register.
 We allow 15 ps on any figure and 2 ps on the median difference. The views'
 parasitics are sign-off's extraction of the same layout (OpenROAD's, with the
 platform's rules and via resistances), so what is left is the model's own
-abstraction. Each model gives 477 figures. The differences below are those
-of release 2.0's views.
+abstraction. Each model gives 478 figures. The differences below are those
+of release 3.0's views, against sign-off's run at 625 ps on the same layout.
 
-.. table:: Models against sign-off (ps), release 2.0
+.. table:: Models against sign-off (ps), release 3.0
 
-   ====== ================== ================= ===============================
-   corner largest difference median difference largest outside the IQ inputs
-   ====== ================== ================= ===============================
-   SS     6.2                0.1               3.8 (``ring_load`` hold)
-   FF     6.1                0.0               4.3 (``ring_load`` setup)
-   ====== ================== ================= ===============================
+   ====== ====== ================== ========== ================================ ============
+   corner judged largest difference median     largest outside the IQ inputs    result
+   ====== ====== ================== ========== ================================ ============
+   SS     476    5.9                0.1        1.3 (``ring_load`` setup)        pass
+   FF     477    71.0               0.3        71.0 (``ring_load`` hold)        fail, one
+                                                                                figure
+   ====== ====== ================== ========== ================================ ============
 
-The largest difference at both corners is the hold of ``iq_data[136]``, at
-the end of one of the long IQ input wires. The bounds leave about 9 ps above
-the largest difference, and still catch the
-faults that a model is prone to: the fast model carrying slow delays (the FF
-model against the SS figures differs by 55.1 ps in the median and 278.5 ps
-at worst), a driving cell counted into the clock arcs, which moves every
-figure alike, or a derate left out or taken twice (5% of a 500 ps arc).
+The FF check fails on one figure, the hold of ``ring_load``, which the model
+gives as 46.0 ps and sign-off's figures as -25.0 ps. This is a known miss of
+the check, not a fault of the model. Sign-off's report gives only the
+endpoint of worst slack at each port, and for ``ring_load`` at FF that is the
+enable of the ring's staging clock gate
+(``u_cfg_ring.u_staging_gate.u_icg/ENA``, hold slack 117 ps). The gate's
+clock runs ahead of the segment flops that set the model's 46.0 ps, so the
+figure derived from the gate is lower. The model's figure is the stricter of
+the two, and the top can use it as it stands. The views build of release 3.0
+ends on this one failure, which we list here as a miss of the check.
+
+Apart from that figure the largest differences are the setups of IQ inputs
+(``iq_data[18]``, 5.9 ps at SS, and ``iq_data[145]``, 6.2 ps at FF), and
+outside the IQ inputs the largest at FF is 1.2 ps (``ring_load`` setup). The
+bounds leave about 9 ps above those differences, and still catch the faults
+that a model is prone to: the fast model carrying slow delays (the FF model
+against the SS figures differs by 68.3 ps in the median and 242.8 ps at
+worst), a driving cell counted into the clock arcs, which moves every figure
+alike, or a derate left out or taken twice (5% of a 500 ps arc).
 
 A figure whose worst path in sign-off starts or ends at an SRAM rests on its
 typical-only model and is marked as an estimate. None of the port figures of
-release 2.0's layout does ("0 estimates" in the views build). A figure that
-sign-off does not give is listed as not judged. On release 2.0's layout this
-is the setup of ``ring_in`` at both
-corners, since no worst path of sign-off starts there. Its hold is judged.
+release 3.0's layout does ("0 estimates" in the views build). A figure that
+sign-off does not give is listed as not judged. On release 3.0's layout this
+is the setup of ``ring_in`` at both corners and the hold of ``ring_load`` at
+SS, since no worst path of sign-off starts or ends there.
 
 Notes on the timing models
 --------------------------
@@ -420,7 +456,7 @@ Notes on the timing models
   both corners in one session the fast model would carry the slow
   clock-to-output and hide hold misses at the top.
 - No driving cell is counted into the models. Both are written from the
-  hand-off functional constraints with their ``set_driving_cell`` lines left
+  1.6 GHz functional constraints with their ``set_driving_cell`` lines left
   out, so the top must time the drivers of the ports, ``clk_core`` included,
   with its own cells and wires.
 - The clock tree of the block is inside the model (``min_clock_tree_path``
@@ -459,5 +495,5 @@ What the views leave out
 - In OpenSTA the kit's clock gate passes no clock while its ``SE`` pin is
   held at 1, which shift mode does. Read with the kit's own Liberty, the
   shift constraints left 36,245 endpoints unconstrained on release 1.1.
-  Sign-off times shift mode with a copy of the sequential libraries whose clock gate arcs
-  carry no ``when`` condition, and the top must do the same.
+  Sign-off times shift mode with a copy of the sequential libraries whose
+  clock gate arcs carry no ``when`` condition, and the top must do the same.
