@@ -53,7 +53,8 @@ passed` (not applicable: frozen, antenna, rebuilt, levels, faults). `signoff
 lock` passes and `signoff/pending` is empty. CI (`.ci/run`, which calls
 `make ci`) printed "6 passed, 0 failed" and "ci time: 766 s" on a fresh
 clone of `1c86377` with an empty `HOME`, the flow at 625 ps through detailed
-routing and GDS taking 302 s of it.
+routing and GDS taking 302 s of it, and "6 passed, 0 failed" in 939 s on
+one of `a64ec6f`.
 
 The pipeline is release 2.1's: the paths of release 2.1 at 625 ps showed a
 layout sized for 680 ps rather than a stage too deep, and the flow closed
