@@ -24,6 +24,9 @@ Clocks and resets
 
 - ``clk_core`` and ``ring_clk`` must both run while either reset is asserted,
   because every flop except the two reset synchronizers resets synchronously.
+- ``ring_clk`` may stop outside reset, and a transfer waits for it.
+  ``clk_core`` must not stop while ``ring_clk`` runs, because the capture of
+  the shadow rests on the clock ratio.
 - Port budgets count from the mean clock arrival at the block's registers
   (section Port budgets). The top balances its own clock to that point.
 

@@ -84,7 +84,7 @@ the staging register, and bits 68 to 59 take the status.
    [59]     underrun           0         read only: a history underrun happened since core reset
    [60]     ``iq_first`` error 0         read only: an ``iq_first`` came early or was missing
    [68:61]  load count         0         read only: ``ring_load`` pulses since ring reset, this one
-                                         included
+                                         included, modulo 256
    ======== ================== ========= ==========================================================
 
 The defaults are those of the core's copies after a core reset. The segment
@@ -125,7 +125,8 @@ eight-cycle figure above rests on the same rule.
 - The back-end fields of a group are the pending values at its first accepted
   beat, and hold for all pixels of that group, whenever they leave.
 - The status bits are those that the core sent with its last request before
-  the ``ring_load`` edge.
+  the ``ring_load`` edge, except on the first edge after a ring reset
+  (section Resets).
 
 Resets
 ======
@@ -140,10 +141,15 @@ Resets
                                                      history FIFO and drain queue empty, the sticky status
                                                      clears. ``iq_ready``, ``hb_ready`` and ``out_valid``
                                                      are low from assertion until the logic has left reset.
+                                                     ``hb_ready`` rises on the first edge after that, and
+                                                     ``iq_ready`` waits for the fetch (below).
    ``ring_rst_n``   4 ``ring_clk`` cycles, with      The segment, staging register, handshake, load count
                     ``ring_clk`` running             and shadow-valid flag clear. The shadow bits keep
                                                      their value but are not used until the next
-                                                     ``ring_load``. The core keeps its configuration.
+                                                     ``ring_load``. The core keeps its configuration. The
+                                                     ring's copy of the status clears as well, so a
+                                                     ``ring_load`` on the first edge after the ring leaves
+                                                     reset reads both status bits as 0.
    ================ ================================ ======================================================
 
 Each domain leaves reset on the third or fourth edge of its clock after the
@@ -155,8 +161,9 @@ until that first transfer completes, so the first group after a reset uses the
 programmed configuration, or the defaults if the shadow is not valid. The
 fetch takes one or two handshake round trips (section Transfer to the core),
 about 120 ns on average and under 200 ns at 50 MHz. The
-transfer needs ``ring_clk`` running. It normally waits for the ring to leave
-reset, but a transfer that completes on an acknowledge raised before a ring
+transfer needs ``ring_clk`` running and waits while it is stopped (*cfp
+integration*, section Clocks and resets). It normally waits for the ring to
+leave reset, but a transfer that completes on an acknowledge raised before a ring
 reset took effect finds the shadow not valid, unless the core sampled the
 flag just before the pin fell, so ``iq_ready`` can rise while ``ring_rst_n``
 is still low. The block then takes beats and
@@ -221,7 +228,11 @@ Collisions and order
    seam                               buffer and read from it by the next frame. No SRAM access collides, for any
                                       pattern of input bubbles.
    drain bank and write bank at a     A group's first beat waits (``iq_ready`` low) until no running or waiting
-   group seam                         drain uses a bank of the new pair and fewer than two groups wait to drain.
+   group seam                         drain uses a bank of the new pair and fewer than two groups wait to drain. A
+                                      drain uses its bank until its last read, and the waiting first beat is taken
+                                      two cycles after that read. If the last beat of the running group is offered
+                                      after a bubble while this wait holds, it waits too, because it could carry
+                                      ``iq_first``.
    back-pressure at a group boundary  As above. With full-rate history and N ≥ LANES the wait never occurs.
    ring_load during a transfer        The segment is copied at the ``ring_load`` edge. The copy enters the shadow
                                       once the ring has seen the request fall, and the next transfer takes it. A
@@ -239,17 +250,20 @@ Collisions and order
    overlap                            defaults until the first transfer after a ``ring_load`` that follows the
                                       release of the ring reset (section Resets, table Reset order).
    ``iq_first`` missing at a group    The beat is discarded, the ``iq_first`` error bit sets, and beats are
-   start                              discarded until one carries ``iq_first``. They are counted as if a group
-                                      of the pending ensemble length were running. Every full N x 256 beats
-                                      counts as a lost group, for which LANES x 256 history beats are taken in
-                                      its place in the order and dropped. A partial count takes no history, so
+   start                              discarded until one carries ``iq_first``. They are counted in groups of the
+                                      ensemble length pending at the first discarded beat. Every full N x 256
+                                      beats counts as a lost group, for which LANES x 256 history beats are taken
+                                      in its place in the order and dropped. A partial count takes no history, so
                                       the surplus frames of a longer group are simply discarded.
    ``iq_first`` early (inside a       The running group is abandoned and the error bit sets. This beat starts a
    group)                             new group. The abandoned group outputs nothing, but LANES x 256 history
                                       beats are still taken for it, in its place in the order, and dropped.
    history underrun                   A pixel whose history has not arrived uses history 0 and B-mode 0, and the
                                       underrun bit sets. The late beat is taken and dropped when it arrives, so
-                                      later pixels stay aligned.
+                                      later pixels stay aligned. A pixel's history has arrived if its beat was
+                                      taken at least 10 cycles before the pixel leaves. The history of a discarded
+                                      group is due as if its pixels left, and a late beat for it also sets the
+                                      underrun bit.
    history ahead of the drain         ``hb_ready`` falls when the 64 entries of the FIFO, counting a beat
                                       taken in the same cycle, are full.
    ================================== ============================================================================
@@ -273,12 +287,15 @@ cycle in which the held beat is taken, as cycle 0:
 A drain that waits behind another starts two cycles after the last pixel of
 that drain has left, or would have left for a discarded group. With its
 history already in the FIFO, a drain's first pixel leaves 38 cycles after it
-starts. The held beat therefore starts four cycles after the last pixel of the
-drain ahead of the waiting group, and 36 cycles before the first pixel of a
-complete waiting group.
+starts. A drain that does not wait starts 11 cycles after the last beat of its
+group, so with its history in the FIFO its first pixel leaves 49 cycles after
+that beat. The held beat therefore starts four cycles after the last pixel of
+the drain ahead of the waiting group, and 36 cycles before the first pixel of
+a complete waiting group.
 
 An ``iq_first`` offered in place of the last beat of a group also meets the
 group-seam rule above, so ``iq_ready`` is already low in cycle 1 and nothing is
 taken behind the held beat. ``iq_ready`` then rises in the cycle in which the
 held beat starts when the waiting group was discarded, and one cycle later when
-it is a complete group.
+it is a complete group. After a bubble such a beat waits at the port instead,
+and is taken in the cycle in which it starts.

@@ -162,14 +162,15 @@ The drain queue holds up to two finished groups. An entry starts when the back
 end is empty and, for a real group, its bank is complete. The back-end
 configuration of that group is loaded at the start. Each lane is read as one
 burst of 256 consecutive cycles, because the output of pixel p depends on
-pixels p-4 to p+4 at fixed offsets. A burst starts when the previous one has
-ended and the history FIFO can supply its first 32 values.
+pixels p-4 to p+4 at fixed offsets. A burst starts two cycles after the last
+read of the previous one at the earliest, once the history FIFO can supply its
+first 32 values, so one idle cycle separates the lanes at the output.
 
-With ensemble N ≥ LANES, the LANES x 256 drain cycles fit in the next group's
-N x 256 input cycles with a margin of (N - LANES) x 256 cycles, 512 at
-LANES = 6 and N = 8. The start of a drain waits for the back end to empty (at
-most 35 cycles) and for the last write of the group (D cycles), both well
-inside that margin. The sustained rate is therefore one sample per lane per
+A drain takes LANES x 257 - 1 cycles from its first read to its last. With
+ensemble N ≥ LANES these fit in the next group's N x 256 input cycles with a
+margin of N x 256 - LANES x 257 + 1 cycles, 507 at LANES = 6 and N = 8. The
+start of a drain waits for the back end to empty (at most 35 cycles) and for
+the last write of the group (D cycles), both well inside that margin. The sustained rate is therefore one sample per lane per
 cycle, 256 cycles per ensemble frame.
 
 The latency from the drain-bank read edge to the output port is exactly 35
