@@ -1,6 +1,7 @@
 # BENCHES ON THE RTL
-# The release bench's runs of design.json and the reset-order runs, built and
-# run as sign-off runs them, from zeros and from 16 random starts. The
+# The release bench's runs of design.json, the reset-order runs and the
+# history FIFO run, built and run as sign-off runs them, from zeros and from
+# 16 random starts. The
 # handshake bench's runs follow below, and the four-state runs come with the
 # simulator's make include.
 #
@@ -20,6 +21,8 @@ BENCHES_MODELS := $(sort $(wildcard tb/models/*.sv))
 BENCHES_VECTORS := $(wildcard tests/cases/*.hex)
 ORDER_BENCH := benches/cfp_reset_order_tb.sv
 ORDER_RUNS := --extra cfp_reset_order_tb "+test=resetorder" --extra cfp_reset_order_tb "+test=resetorder +seed=2"
+HISTORY_BENCH := benches/cfp_history_fifo_tb.sv
+HISTORY_RUNS := --extra cfp_history_fifo_tb "+test=histfull"
 
 # SOURCES
 # Every build in BENCHES_DIR depends on this stamp, so a folder that held
@@ -44,11 +47,15 @@ $(BENCHES_DIR)/verilator/cfp_tb: $(BENCH_SOURCES) $(BENCH_RTL_FILES) $(BENCHES_M
 $(BENCHES_DIR)/verilator/cfp_reset_order_tb: $(BENCH_SOURCES) $(BENCH_RTL_FILES) $(BENCHES_MODELS) $(ORDER_BENCH)
 	$(call bench_verilate,cfp_reset_order_tb,$(ORDER_BENCH))
 
+$(BENCHES_DIR)/verilator/cfp_history_fifo_tb: $(BENCH_SOURCES) $(BENCH_RTL_FILES) $(BENCHES_MODELS) $(HISTORY_BENCH)
+	$(call bench_verilate,cfp_history_fifo_tb,$(HISTORY_BENCH))
+
 # RUNS
 # Every run is judged as sign-off judges it. A missing binary, a crash or a
 # timeout counts as a failed run, and any failed run fails the target.
-BENCHES_BINARIES := $(BENCHES_DIR)/verilator/cfp_tb $(BENCHES_DIR)/verilator/cfp_reset_order_tb
-BENCHES_RUN = python3 benches/run_benches.py --design $(BENCH_DESIGN) $(ORDER_RUNS) \
+BENCHES_BINARIES := $(BENCHES_DIR)/verilator/cfp_tb $(BENCHES_DIR)/verilator/cfp_reset_order_tb \
+  $(BENCHES_DIR)/verilator/cfp_history_fifo_tb
+BENCHES_RUN = python3 benches/run_benches.py --design $(BENCH_DESIGN) $(ORDER_RUNS) $(HISTORY_RUNS) \
   --command '$(BENCHES_DIR)/verilator/{top}' --jobs $(BENCHES_JOBS) --timeout $(BENCHES_TIMEOUT)
 
 .PHONY: benches bench-order bench-random

@@ -29,14 +29,17 @@ module cfp_persist (
   // INPUT REGISTER
   // The port goes straight into flops, and the FIFO works from the beat held
   // here one cycle later.
+  logic        taken;
   logic        in_valid;
   logic [17:0] in_data;
+
+  assign taken = hb_valid & hb_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= hb_valid & hb_ready;
+      in_valid <= taken;
     end
   end
 
@@ -103,10 +106,10 @@ module cfp_persist (
   end
 
   // A beat taken at the port is written one cycle later, so hb_ready stays
-  // high only while the entries after this edge leave room for a beat still
-  // in the input register and one more.
+  // high only while the entries after this edge leave room for the beat taken
+  // in this cycle, if one was, and one more.
   always_comb begin
-    unique case ({write, hb_ready})
+    unique case ({write, taken})
       2'b00: ready_next = read | (stored <= 7'd63);
       2'b11: ready_next = read ? (stored <= 7'd62) : (stored <= 7'd61);
       default: ready_next = read ? (stored <= 7'd63) : (stored <= 7'd62);

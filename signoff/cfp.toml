@@ -26,7 +26,7 @@ name = "shift"
 sdc = ["constraints/cfp_shift.sdc"]
 vars = { CORE_PERIOD = "680" }
 
-# RESET ORDER AND HANDSHAKE
+# RESET ORDER, HISTORY FIFO AND HANDSHAKE
 # The handshake runs cover every core reset length of make handshake, the
 # stale acknowledge and the ring reset during the first fetch. The fetchreset
 # vectors are committed with their generator (benches/fetch_reset_cases.py).
@@ -34,6 +34,11 @@ vars = { CORE_PERIOD = "680" }
 top = "cfp_reset_order_tb"
 files = ["benches/cfp_reset_order_tb.sv"]
 plusargs = ["+test=resetorder", "+test=resetorder +seed=2"]
+
+[[extra_bench]]
+top = "cfp_history_fifo_tb"
+files = ["benches/cfp_history_fifo_tb.sv"]
+plusargs = ["+test=histfull"]
 
 [[extra_bench]]
 top = "cfp_handshake_tb"
