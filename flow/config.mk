@@ -84,6 +84,12 @@ export SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 8
 # The flow passes its own hold margin to the routing stage under this name.
 export CFP_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# The routed repair extracts as sign-off does, but the final report extracts
+# with the default engine, which reads the worst setup paths up to 6.9 ps
+# slower (run record *Routed extraction against sign-off's*). The repair
+# therefore aims this far above zero, so that the final report of a layout
+# that sign-off passes also reads setup met (ps).
+export CFP_SETUP_MARGIN = 7
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(CFP_FLOW)/pre_global_route.tcl
