@@ -53,3 +53,51 @@ tools-present:
 	@for tool in gatesyn laypnr eqcheck poppy; do \
 	  command -v $$tool > /dev/null || { echo "missing command: $$tool"; exit 1; }; \
 	done
+
+# SUPPLY CONNECTIONS OF THE ROUTED DATABASE
+# check_power_grid only sees the instances on a net, so a pin taken off its
+# net passes it, and flow/supply_check.tcl also walks every supply pin. The
+# verdict comes from the report and the session's log alone, so a session
+# that stops, times out or writes a line that scripts/check_supply.py cannot
+# read fails the step.
+SUPPLY_DB ?= $(FINAL_DB)
+SUPPLY_DIR ?= $(BUILD)/supply
+SUPPLY_SRAMS := 18
+SUPPLY_THREADS := 2
+SUPPLY_TIMEOUT := 600
+
+.PHONY: supply-check
+supply-check: $(SUPPLY_DB) flow/supply_check.tcl scripts/check_supply.py
+	rm -rf $(SUPPLY_DIR)
+	mkdir -p $(SUPPLY_DIR)
+	SUPPLY_DB=$(abspath $(SUPPLY_DB)) SUPPLY_DIR=$(abspath $(SUPPLY_DIR)) SUPPLY_REPORT=$(abspath $(SUPPLY_DIR))/supply.rpt \
+	  timeout $(SUPPLY_TIMEOUT) laypnr -threads $(SUPPLY_THREADS) -exit -no_splash flow/supply_check.tcl \
+	  > $(SUPPLY_DIR)/supply.log 2>&1 \
+	  || { status=$$?; tail -5 $(SUPPLY_DIR)/supply.log; echo "supply: FAIL, laypnr ended with status $$status"; exit 1; }
+	python3 scripts/check_supply.py $(SUPPLY_DIR)/supply.rpt --srams $(SUPPLY_SRAMS)
+	@for net in VDD VSS; do \
+	  grep -q "^\[INFO PSM-0040\] All shapes on net $$net are connected\.$$" $(SUPPLY_DIR)/supply.log \
+	    || { echo "supply: FAIL, the log does not show the $$net grid connected"; exit 1; }; \
+	done
+
+# SPOILT DATABASES
+# Copies of the routed database, each of which must fail the check for the
+# reason that grep finds: the first SRAM's VDD or VSS pin taken off its net,
+# and the only via of one VDD or VSS rail segment removed. Each copy is
+# deleted once checked.
+SUPPLY_SPOILT_DIR := $(BUILD)/spoilt/supply
+SUPPLY_SPOILS := pin_VDD pin_VSS split_VDD split_VSS
+SUPPLY_SPOILT := $(foreach spoil,$(SUPPLY_SPOILS),$(SUPPLY_SPOILT_DIR)/$(spoil).log)
+supply_reason_pin = supply pins of sram off their net
+supply_reason_split = grid broken
+
+$(SUPPLY_SPOILT_DIR)/%.log: $(FINAL_DB) flow/supply_spoil.tcl flow/supply_check.tcl scripts/check_supply.py FORCE
+	@mkdir -p $(@D)
+	SUPPLY_DB=$(abspath $(FINAL_DB)) SPOIL=$(word 1,$(subst _, ,$*)) SPOIL_NET=$(word 2,$(subst _, ,$*)) \
+	  SPOIL_DB=$(abspath $(@D))/$*.odb laypnr -threads $(SUPPLY_THREADS) -exit -no_splash flow/supply_spoil.tcl \
+	  > $(@D)/$*_spoil.log 2>&1 || { tail -5 $(@D)/$*_spoil.log; exit 1; }
+	grep "^spoilt:" $(@D)/$*_spoil.log > $@.new
+	! $(MAKE) --no-print-directory supply-check SUPPLY_DB=$(@D)/$*.odb SUPPLY_DIR=$(@D)/$* >> $@.new 2>&1
+	rm $(@D)/$*.odb
+	grep "$(supply_reason_$(word 1,$(subst _, ,$*)))" $@.new
+	@mv $@.new $@

@@ -105,7 +105,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-FLOW_INPUTS := $(filter-out flow/views.tcl flow/clock_report.tcl flow/two_copies.tcl flow/path_report.tcl flow/layout_units.py flow/picture.tcl constraints/cfp_views.sdc,$(sort $(wildcard constraints/*.sdc flow/*.mk flow/*.tcl flow/*.py tools/hooks/*.tcl)))
+FLOW_INPUTS := $(filter-out flow/views.tcl flow/clock_report.tcl flow/two_copies.tcl flow/path_report.tcl flow/layout_units.py flow/picture.tcl flow/supply_check.tcl flow/supply_spoil.tcl constraints/cfp_views.sdc,$(sort $(wildcard constraints/*.sdc flow/*.mk flow/*.tcl flow/*.py tools/hooks/*.tcl)))
 
 $(STAMPS)/flow.sha256: $(NETLIST) FORCE
 	$(call content_stamp,$(NETLIST) $(FLOW_INPUTS),laypnr --version; echo '$(FLOW)'; echo CORE_PERIOD=$(CORE_PERIOD))
