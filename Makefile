@@ -88,9 +88,9 @@ clean:
 # CI
 # Two lanes run side by side: sign-off's function checks, and the flow at the
 # 1.6 GHz grade with the checks on its layout.
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-routed ci-equiv
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-routed ci-supply ci-equiv ci-scan
 CI_FUNCTION_STEPS := ci-function
-CI_FLOW_STEPS := ci-flow ci-early ci-floorplan ci-routed ci-equiv
+CI_FLOW_STEPS := ci-flow ci-early ci-floorplan ci-routed ci-supply ci-equiv ci-scan
 CI_DIR := build/ci
 
 define ci_lane
@@ -134,4 +134,15 @@ ci-routed: $(FINAL_DEF)
 	python3 scripts/check_flow.py --logs $(FLOW_WORK)/logs/asap7/cfp/base --def $(FINAL_DEF)
 	$(MAKE) --no-print-directory check-m7
 
+ci-supply: supply-check
+
 ci-equiv: $(FINAL_EQUIV)
+
+ci-scan: $(FINAL_DB)
+	$(MAKE) --no-print-directory check-scan
+
+# CHECKS ON SPOILT INPUTS
+# Every spoilt input must fail its check. The target is not part of make ci,
+# because each spoilt chain takes a full scan shift run (8 to 10 minutes).
+.PHONY: ci-checks-spoilt
+ci-checks-spoilt: $(SUPPLY_SPOILT) $(SCAN_SPOILT)

@@ -82,6 +82,32 @@ check-scan:
 	@test -f $(CHECK_NETLIST) || { echo "scan: FAIL, no final netlist"; exit 1; }
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) --models tb/models --work $(CHECK_DIR)/scan
 
+# SPOILT CHAINS
+# Each must fail with mismatches on chain 0: the chain list with the middle
+# flop of chain 0 left out (and the length field one less), and the routed
+# netlist with that flop's scan input tied low. The simulation's own files
+# are deleted once checked.
+SCAN_SPOILT_DIR := $(BUILD)/spoilt/scan
+SCAN_SPOILT := $(SCAN_SPOILT_DIR)/drop.log $(SCAN_SPOILT_DIR)/retie.log
+
+$(SCAN_SPOILT_DIR)/drop.log: $(FINAL_DB) scripts/spoil_scan.py scripts/scan_shift.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/spoil_scan.py drop $(CHECK_CHAINS) -o $(@D)/drop_chains.txt > $@.new
+	! $(MAKE) --no-print-directory check-scan CHECK_CHAINS=$(@D)/drop_chains.txt CHECK_DIR=$(@D)/drop >> $@.new 2>&1
+	rm -rf $(@D)/drop
+	grep -m1 "^mismatch: chain 0 " $@.new
+	grep "did not shift cleanly" $@.new
+	@mv $@.new $@
+
+$(SCAN_SPOILT_DIR)/retie.log: $(FINAL_DB) scripts/spoil_scan.py scripts/scan_shift.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/spoil_scan.py retie $(CHECK_CHAINS) --netlist $(CHECK_NETLIST) -o $(@D)/retie.v > $@.new
+	! $(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(@D)/retie.v CHECK_DIR=$(@D)/retie >> $@.new 2>&1
+	rm -rf $(@D)/retie $(@D)/retie.v
+	grep -m1 "^mismatch: chain 0 " $@.new
+	grep "did not shift cleanly" $@.new
+	@mv $@.new $@
+
 # OUTLINE, UTILIZATION, PINS AND MACROS
 check-outline: $(CHECK_OUTLINE_DEF)
 	python3 scripts/check_floorplan.py $(CHECK_OUTLINE_DEF) --netlist $(CHECK_OUTLINE_NETLIST)
