@@ -84,11 +84,11 @@ check-scan:
 
 # SPOILT CHAINS
 # Each must fail with mismatches on chain 0: the chain list with the middle
-# flop of chain 0 left out (and the length field one less), and the routed
-# netlist with that flop's scan input tied low. The simulation's own files
-# are deleted once checked.
+# flop of chain 0 left out (and the length field one less), the list with
+# that flop and the next one swapped, and the routed netlist with that flop's
+# scan input tied low. The simulation's own files are deleted once checked.
 SCAN_SPOILT_DIR := $(BUILD)/spoilt/scan
-SCAN_SPOILT := $(SCAN_SPOILT_DIR)/drop.log $(SCAN_SPOILT_DIR)/retie.log
+SCAN_SPOILT := $(SCAN_SPOILT_DIR)/drop.log $(SCAN_SPOILT_DIR)/swap.log $(SCAN_SPOILT_DIR)/retie.log
 
 $(SCAN_SPOILT_DIR)/drop.log: $(FINAL_DB) scripts/spoil_scan.py scripts/scan_shift.py FORCE
 	@mkdir -p $(@D)
@@ -96,6 +96,15 @@ $(SCAN_SPOILT_DIR)/drop.log: $(FINAL_DB) scripts/spoil_scan.py scripts/scan_shif
 	! $(MAKE) --no-print-directory check-scan CHECK_CHAINS=$(@D)/drop_chains.txt CHECK_DIR=$(@D)/drop >> $@.new 2>&1
 	rm -rf $(@D)/drop
 	grep -m1 "^mismatch: chain 0 " $@.new
+	grep "did not shift cleanly" $@.new
+	@mv $@.new $@
+
+$(SCAN_SPOILT_DIR)/swap.log: $(FINAL_DB) scripts/spoil_scan.py scripts/scan_shift.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/spoil_scan.py swap $(CHECK_CHAINS) -o $(@D)/swap_chains.txt > $@.new
+	! $(MAKE) --no-print-directory check-scan CHECK_CHAINS=$(@D)/swap_chains.txt CHECK_DIR=$(@D)/swap >> $@.new 2>&1
+	rm -rf $(@D)/swap
+	grep -m1 "^order: chain 0 " $@.new
 	grep "did not shift cleanly" $@.new
 	@mv $@.new $@
 

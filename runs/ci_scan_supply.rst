@@ -20,10 +20,14 @@ of the netlist. It then holds ``scan_en`` and ``test_mode`` high, runs both
 clocks and shifts a random pattern into all 17 chains for 1,450 cycles, 200
 more than the longest chain. From the cycle equal to its length, each
 ``scan_out`` bit must give the bit that entered the chain that many cycles
-before, inverted once for each flop, since the chains run through QN. An X
-counts as a mismatch, and the step passes only with none::
+before, inverted once for each flop, since the chains run through QN. In
+each of the last 16 cycles, the QN of every listed flop must also show the
+bit that entered its chain one cycle for each flop ahead of it, so a list
+whose order differs from the stitching fails too. An X counts as a
+mismatch, and the step passes only with none of either kind::
 
     scan shift: 0 mismatches
+    scan order: 0 mismatches over 16 cycles
     scan_shift: PASS: 17 chains shifted for 1450 cycles, lengths 1250, 1250, 1250, 1250, 1250, 1250, 1250, 1250, 1250, 1250, 1250, 1249, 1249, 1250, 1249, 1249, 203
 
 The step took 478 s alone and 606 s in CI, where it is the longest step. The
@@ -87,6 +91,7 @@ deleted once checked.
 Spoilt input                                            Check        Result
 ======================================================= ============ ===============================================
 flop 626 left out of chain 0 (length 1,249)             scan shift   fails, 106 mismatches
+flops 626 and 627 of chain 0 swapped in the list        scan order   fails, both flops in 8 of 16 cycles
 scan input of flop 626 tied low in the netlist          scan shift   fails, 105 mismatches
 SRAM VDD pin taken off VDD                              supply       fails, 1 SRAM pin off its net
 SRAM VSS pin taken off VSS                              supply       fails, 1 SRAM pin off its net
@@ -97,6 +102,7 @@ only M2 to M3 via of one VSS rail segment removed       supply       fails, VSS 
 Some of the lines::
 
     mismatch: chain 0 cycle 1249 expected 1 got x
+    order: chain 0 flop 625 cycle 1435 expected 1 got 0
     scan_shift: FAIL: 17 chains did not shift cleanly
     supply: off sram: g_lane\[0\].u_lane.u_bank0.u_ram VDD on none
     supply: 1 supply pins of sram off their net
@@ -136,14 +142,13 @@ the machine.
 Unchecked
 ---------
 
-- The shift check does not read the order of the list. With flops 626 and
-  627 of chain 0 swapped in the list it passed with 0 mismatches, since both
-  still hold a flop and the chain keeps its length (``scripts/spoil_scan.py
-  swap``, then ``make check-scan`` with ``CHECK_CHAINS`` on the copy). A
-  tester fed that list would load the two flops with each other's values.
-  Probing each listed
-  flop's output at the end of the shift, or tracing each scan input back to
-  the flop before it, would catch it. We have not added either.
+- The first form of the shift check did not read the order of the list:
+  with flops 626 and 627 of chain 0 swapped in the list it passed with 0
+  mismatches, since the chain kept its length. The order check above was
+  added for that, and the swapped list is now one of the spoilt inputs.
+  Two listed flops that hold the same bit in all 16 sampled cycles would
+  still pass; with the fixed random pattern that has a chance of 1 in
+  65,536 for a given pair.
 - Capture, and the shift at speed, are not simulated.
 - The supply check is one of connection only. Drop, current density and the
   number of cuts in a via are not looked at.

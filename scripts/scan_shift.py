@@ -17,6 +17,7 @@ CELL_FILES = [
 VT_TAGS = ["R", "L", "SL"]
 PERIOD_NS = 10
 EXTRA_CYCLES = 200
+ORDER_CYCLES = 16
 PASS_LINE = "SCAN SHIFT PASS"
 
 
@@ -108,14 +109,40 @@ def testbench(path, top, ports, chains, cycles):
         f"  always #{PERIOD_NS / 2} ring_clk = ~ring_clk;",
         f"  integer length [0:{count - 1}];",
         f"  reg [{count - 1}:0] pattern [0:{cycles}];",
-        "  integer cycle, chain, errors, reported, seed;",
+        "  integer cycle, chain, errors, reported, seed, order_errors;",
         "  reg expected;",
+        "",
+        "  // FLOPS IN LIST ORDER",
+        "  // Flop k of a chain holds the bit that entered k + 1 edges ago, and its QN",
+        "  // shows it inverted k + 1 times, since every hop goes from QN to SI.",
+        "  task order_error(input integer chain_index, input integer position, input reg got, input reg want);",
+        "    begin",
+        "      order_errors = order_errors + 1;",
+        "      if (order_errors <= 20)",
+        '        $display("order: chain %0d flop %0d cycle %0d expected %b got %b", chain_index, position, cycle,'
+        " want, got);",
+        "    end",
+        "  endtask",
+        "",
+        "  task check_order;",
+        "    begin",
+    ]
+    for chain in chains:
+        for position, flop in enumerate(chain["flops"]):
+            want = f"(pattern[cycle - {position + 1}][{chain['index']}] ^ 1'b{(position + 1) % 2})"
+            lines.append(f"      if (dut.\\{flop} .QN !== {want}) "
+                         f"order_error({chain['index']}, {position}, dut.\\{flop} .QN, {want});")
+    lines += [
+        "    end",
+        "  endtask",
+        "",
         "  initial begin",
         "    scan_en = 1;",
         "    test_mode = 1;",
         "    core_rst_n = 1;",
         "    ring_rst_n = 1;",
         "    errors = 0;",
+        "    order_errors = 0;",
         "    reported = 0;",
         "    seed = 1;",
     ]
@@ -139,10 +166,12 @@ def testbench(path, top, ports, chains, cycles):
         "          end",
         "        end",
         "      end",
+        f"      if (cycle > {cycles - ORDER_CYCLES}) check_order;",
         "      scan_in = pattern[cycle];",
         "    end",
         '    $display("scan shift: %0d mismatches", errors);',
-        f'    if (errors == 0) $display("{PASS_LINE}");',
+        f'    $display("scan order: %0d mismatches over {ORDER_CYCLES} cycles", order_errors);',
+        f'    if (errors == 0 && order_errors == 0) $display("{PASS_LINE}");',
         "    $finish;",
         "  end",
         "endmodule",
@@ -231,7 +260,7 @@ def main():
         fail("simulation timed out")
     output = result.stdout.splitlines()
     for line in output:
-        if line.startswith(("mismatch", "scan shift")):
+        if line.startswith(("mismatch", "order", "scan shift", "scan order")):
             print(line)
     if result.returncode != 0 or PASS_LINE not in output:
         print(result.stderr[-2000:])
