@@ -485,9 +485,9 @@ Each TIELO drives 52 inputs, two flop clocks among them, at about 35 fF, which
 the library does not limit. A change that cuts pins off a tie net reroutes
 that net in the same ECO.
 
-On release 3.0's layout there are 82 groups (37 on the grid, 29 filling the
-channels and 16 at the handshake and synchronizer clusters), 1,640 cells
-with 164 spare flops, about 188 um² of cells (0.28% of the die) and 1.2 uW
+On release 3.1's layout there are 80 groups (37 on the grid, 29 filling the
+channels and 14 at the handshake and synchronizer clusters), 1,600 cells
+with 160 spare flops, about 183 um² of cells (0.28% of the die) and 1.2 uW
 of leakage in sign-off's power run at 625 ps, against 2.56 mW for the block.
 Every type has a spare within 20 um of each of the 557 handshake and
 synchronizer registers (``make check-spares``). Release 2.0 had 80 groups
@@ -797,6 +797,8 @@ Releases
            same outline, pins and macros built for the 1.6   625 ps*, *Flow attempts at 625 ps*
            GHz grade (625 ps) and signed off at 1.47 GHz
            (680 ps) too, every flop LVT
+   3.1     ``hb_ready`` decided on the beat taken, a new     *Release 3.1*
+           layout of the same slot at both grades
    ======= ================================================= ====================================
 
 Release 1.3 also asked for a core reset of 4 ``ring_clk`` cycles, because a

@@ -61,6 +61,7 @@ slvt_share             Vt census     n/a       n/a      n/a        n/a        n/
 speed_grade_start      sign-off      -42.6     -17,010  +3.8       n/a        0      39,802
 speed_grade_attempts   sign-off      +16.4     0        +5.8       n/a        n/a    n/a
 release_3_0            sign-off      +16.4     0        +5.8       n/a        0      39,830
+release_3_1            sign-off      +12.7     0        +7.3       n/a        0      39,820
 releases               n/a           n/a       n/a      n/a        n/a        n/a    n/a
 ci_scan_supply         final         n/a       n/a      n/a        n/a        n/a    n/a
 ====================== ============= ========= ======== ========== ========== ====== ============

@@ -42,8 +42,10 @@ ECO layout's hand-off views. The later commits no longer hold ECO 3's stage,
 because ECO 3 is part of ``rtl/`` from release 3.0 on (*ECO 3 written into
 the RTL*).
 
-Release 3.0 has one layout and two sign-off configurations on it,
-``cfp_1600`` at 625 ps and ``cfp`` at 680 ps, both run by ``make signoff``.
-Its ``rtl/`` carries ECO 3, so the ECO 3 stage of release 2.1 is gone, and
-the metal-only stage is parameterized for a change on release 3.0's layout
-(*cfp specification*, section Metal-only ECOs).
+Releases 3.0 and 3.1 each have one layout and two sign-off configurations
+on it, ``cfp_1600`` at 625 ps and ``cfp`` at 680 ps, both run by ``make
+signoff``. Their ``rtl/`` carries ECO 3, so the ECO 3 stage of release 2.1
+is gone. The metal-only stage (``make eco``, *cfp specification*, section
+Metal-only ECOs) takes the hash of the released DEF that a change goes on.
+It is not part of ``make signoff`` or CI, and in its present form it has not
+run on a released layout; its ECO 3 form ran at ``b4aa2b5``.
