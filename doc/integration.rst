@@ -9,15 +9,16 @@ speed grade and at 680 ps for the 1.47 GHz grade, and ``ring_clk`` at 20 ns
 in both. The SoC holds two copies, one for each half of the probe aperture.
 Its ports and their edges are given in *cfp interface*, section Ports.
 
-Release 3.0 is laid out anew with the outline, pins, SRAM places and power
+Release 3.1 is laid out anew with the outline, pins, SRAM places and power
 grid of release 1.2, so the abstract's size, pins and M7 openings are release
 1.2's, and its LEF equals release 1.2's byte for byte. The layout is built for
 the 1.6 GHz grade and signed off on the same layout at 1.47 GHz as well. Its
-function is release 2.1's. The core's fresh-acknowledge flag
-(``u_cfg_core.ack_fresh``) is part of the design and sits on a scan chain
-like any other flop, and no spare cell is in use. The figures below come from
-the routed layout of release 3.0 and the views built from it, at 625 ps where
-the period matters, unless the text names another release.
+function is release 2.1's with ``hb_ready`` decided on the beat taken. The
+core's fresh-acknowledge flag (``u_cfg_core.ack_fresh``) is part of the
+design and sits on a scan chain like any other flop, and no spare cell is in
+use. The figures below come from the routed layout of release 3.1 and the
+views built from it, at 625 ps where the period matters, unless the text
+names another release.
 
 Clocks and resets
 =================
@@ -134,29 +135,29 @@ The hand-off constraints write each budget as a plain number against its
 clock, with the reference added (inputs) or taken off (outputs). The numbers
 come from the routed layout at each build and are listed in the header of
 every file. They do not depend on the period, so the files of the two grades
-carry the same ones. For the layout of release 3.0 they are as follows:
+carry the same ones. For the layout of release 3.1 they are as follows:
 
-.. table:: References (ps), release 3.0
+.. table:: References (ps), release 3.1
 
    ========== ===================== ======================
    clock      ``-max``: late, SS    ``-min``: early, FF
    ========== ===================== ======================
-   clk_core   357.0                 182.7
-   ring_clk   200.3                 102.2
+   clk_core   353.0                 181.9
+   ring_clk   189.6                 99.5
    ========== ===================== ======================
 
 Each file serves both corners, so setup must be read at SS and hold at FF. At
 the other corner a budget lies off its reference by the difference of the
-corners' means (on clk_core 122 ps for ``-min`` at SS and 145 ps for ``-max``
+corners' means (on clk_core 119 ps for ``-min`` at SS and 142 ps for ``-max``
 at FF), and a run at SS shows false hold misses at the inputs. In functional
 mode the scan outputs have a budget narrower than the distance between the
-two references (174 ps on clk_core, 98 ps on ring_clk). Their ``-max`` delay
+two references (171 ps on clk_core, 90 ps on ring_clk). Their ``-max`` delay
 is raised to their ``-min`` delay, which only makes their setup tighter.
 
 Sign-off's own constraints count the same budgets from a reference register
-of each clock and corner. On release 3.0's layout the arrivals of those
-registers lie within 2.1 ps of the references above
-(``g_lane[3].u_lane.rd_word[97]`` at 358.1 ps late at SS).
+of each clock and corner. On release 3.1's layout the arrivals of those
+registers lie within 1.2 ps of the references above
+(``u_cfg_ring.staging[8]`` at 98.3 ps early at FF).
 
 Clock tree
 ==========
@@ -167,24 +168,24 @@ A register's arrival is the midpoint between its early and late arrival, and
 the skew is the spread of those midpoints. The SRAMs and the clock gates are
 counted apart. The shift mode gives exactly the same arrivals as the
 functional mode at both corners, so one table serves both. The arrivals do
-not depend on the period either, so the table holds for both grades. The 164
+not depend on the period either, so the table holds for both grades. The 160
 spare flops have a tied clock and are left out.
 
-.. table:: Clock arrival at the registers (ps, functional and shift mode, release 3.0)
+.. table:: Clock arrival at the registers (ps, functional and shift mode, release 3.1)
 
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
    clock      corner registers early mean late mean  mean   min    max    skew  SRAM clock pins
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
-   clk_core   SS     19,998    304.47     356.96     330.72 321.13 349.61 28.48 283.17 to 300.77
-   clk_core   FF     19,998    182.70     211.64     197.17 188.09 214.10 26.01 163.23 to 183.26
-   ring_clk   SS     205       171.94     200.35     186.15 184.24 188.18 3.94
-   ring_clk   FF     205       102.20     117.58     109.89 107.62 112.84 5.22
+   clk_core   SS     19,998    300.36     352.97     326.67 316.68 343.28 26.60 280.73 to 306.48
+   clk_core   FF     19,998    181.86     210.80     196.33 186.33 209.72 23.39 170.53 to 183.62
+   ring_clk   SS     205       163.66     189.63     176.65 174.32 178.83 4.51
+   ring_clk   FF     205       99.52      114.26     106.89 104.65 109.35 4.70
    ========== ====== ========= ========== ========== ====== ====== ====== ===== ==================
 
 The arrivals count from the ideal edge ahead of the port's driving cell
-(``BUFx2_ASAP7_75t_R`` in the constraints). On release 3.0's layout the
-driving cell and the port's wire take 13.4 to 16.8 ps of it at SS and 7.0 to
-8.5 ps at FF on ``clk_core``, and 10.2 to 12.1 ps at SS and 5.1 to 6.0 ps at
+(``BUFx2_ASAP7_75t_R`` in the constraints). On release 3.1's layout the
+driving cell and the port's wire take 7.3 to 10.1 ps of it at SS and 4.1 to
+5.4 ps at FF on ``clk_core``, and 4.6 to 5.9 ps at SS and 2.4 to 2.9 ps at
 FF on ``ring_clk``. The top replaces them with its own. The SRAM clock pins
 rest on the SRAM's typical-only model, so their figures are estimates.
 
@@ -194,8 +195,8 @@ SRAM clock gates
 Each SRAM is clocked through a clock gate of its own (``ICGx8DC``, 2 to
 5 um from its clock pin), enabled by the bank's chip enable, so an SRAM sees
 a clock edge only in the cycles in which it is read, written or drained. The
-gates are fed from the block's tree. On release 3.0's layout the SRAM clock
-pins arrive 30 to 48 ps ahead of the registers' mean at SS and 14 to 34 ps
+gates are fed from the block's tree. On release 3.1's layout the SRAM clock
+pins arrive 20 to 46 ps ahead of the registers' mean at SS and 13 to 26 ps
 at FF. They are the early end of the clock tree in the timing models.
 Nothing at the top depends on the gating. The top sees the same ports, clock
 pin and budgets as without it, and every gate is open in shift mode.
@@ -215,13 +216,12 @@ register endpoints read a hold miss at FF that the block does not have
 (run record *Two copies read flat*, built by ``make two-copies``). These
 readings were made on release 1.1.
 
-On release 3.0, under the 1.6 GHz constraints, the default top again gives
-both copies the block's own figures to 0.01 ps, +5.8 ps of hold at FF and
-+16.4 ps of setup at SS, as sign-off gives for the block alone. The top's
+On release 3.1, under the 1.6 GHz constraints, the default top again gives
+both copies the block's own figures to 0.1 ps, +7.3 ps of hold at FF and
++12.7 ps of setup at SS, as sign-off gives for the block alone. The top's
 clock buffer brings ``clk_core`` to each copy 40.4 ps late at SS and 21.2 ps
-at FF. The worst hold ends at an SRAM's write data
-(``g_lane[4].u_lane.u_bank1.u_ram/wd_in[15]``), so it rests on the SRAM's
-typical-only model.
+at FF. The worst hold ends at a scan input (``u_iq_in.in_data[84]``, SI)
+and the worst setup at ``u_persist.p29_hist_base[9]``.
 
 Scan chains
 ===========
@@ -232,7 +232,7 @@ chains, each from ``scan_in[i]`` to ``scan_out[i]`` on the south edge. No
 chain crosses between the clocks. Every flop is on a chain except the four
 flops of the two reset synchronizers.
 
-.. table:: Scan chains (release 3.0)
+.. table:: Scan chains (release 3.1)
 
    ====================== ========== =================================== ======
    chains                 clock      ports                               flops
@@ -243,8 +243,8 @@ flops of the two reset synchronizers.
    ====================== ========== =================================== ======
 
 The 17 chains hold 20,199 flops, and a full load takes 1,250 shift cycles.
-The flag ``u_cfg_core.ack_fresh`` is an ordinary flop of chain 13. The 164
-spare flops, two in each of the 82 spare groups (1,640 spare cells in all),
+The flag ``u_cfg_core.ack_fresh`` is an ordinary flop of chain 13. The 160
+spare flops, two in each of the 80 spare groups (1,600 spare cells in all),
 are on no chain.
 
 Every clock gate, the SRAM gates included, is open while ``scan_en`` is
@@ -317,10 +317,10 @@ chip's bumps modelled as 16 um pads at a 50 um pitch for each rail, fed as
 points across each pad on those straps (684 points on VDD, 768 on VSS).
 
 On the bench workload at the typical corner, with the allowance of 2.0 mW
-for each SRAM, release 3.0 draws 161.7 mW at 625 ps and 152.2 mW at 680 ps.
-At 625 ps the worst static drop is 1.61% on VDD and on VSS of the 0.7 V
-supply (11.3 and 11.2 mV), which leaves the top about 9.7 mV on each rail;
-at 680 ps it is 1.49% and 1.48%.
+for each SRAM, release 3.1 draws 161.3 mW at 625 ps and 151.8 mW at 680 ps.
+At 625 ps the worst static drop is 1.65% on VDD and 2.10% on VSS of the
+0.7 V supply (11.5 and 14.7 mV), which leaves the top about 9.5 mV on VDD
+and 6.3 mV on VSS; at 680 ps it is 1.52% and 1.94%.
 
 The top's own drop adds to the block's, so the 3% limit (21 mV) covers both
 levels together. The top may add at most the difference between 21 mV and
@@ -413,33 +413,30 @@ We allow 15 ps on any figure and 2 ps on the median difference. The views'
 parasitics are sign-off's extraction of the same layout (OpenROAD's, with the
 platform's rules and via resistances), so what is left is the model's own
 abstraction. Each model gives 478 figures. The differences below are those
-of release 3.0's views, against sign-off's run at 625 ps on the same layout.
+of release 3.1's views, against sign-off's run at 625 ps on the same layout.
 
-.. table:: Models against sign-off (ps), release 3.0
+.. table:: Models against sign-off (ps), release 3.1
 
    ====== ====== ================== ========== ================================ ============
    corner judged largest difference median     largest outside the IQ inputs    result
    ====== ====== ================== ========== ================================ ============
-   SS     476    5.9                0.1        1.3 (``ring_load`` setup)        pass
-   FF     477    71.0               0.3        71.0 (``ring_load`` hold)        fail, one
-                                                                                figure
+   SS     476    5.5                0.0        5.5 (``ring_load`` hold)         pass
+   FF     477    5.2                0.1        4.9 (``ring_load`` setup)        pass
    ====== ====== ================== ========== ================================ ============
 
-The FF check fails on one figure, the hold of ``ring_load``, which the model
-gives as 46.0 ps and sign-off's figures as -25.0 ps. This is a known miss of
-the check, not a fault of the model. Sign-off's report gives only the
-endpoint of worst slack at each port, and for ``ring_load`` at FF that is the
-enable of the ring's staging clock gate
-(``u_cfg_ring.u_staging_gate.u_icg/ENA``, hold slack 117 ps). The gate's
-clock runs ahead of the segment flops that set the model's 46.0 ps, so the
-figure derived from the gate is lower. The model's figure is the stricter of
-the two, and the top can use it as it stands. The views build of release 3.0
-ends on this one failure, which we list here as a miss of the check.
+Sign-off's report gives only the endpoint of worst slack at each port, so
+each of its figures stands for one register of the port. Where that
+register's clock runs well ahead of or behind the one that sets the model's
+figure, the two differ by that gap, and the check fails although the model
+is right. On release 3.0 this happened to the hold of ``ring_load`` at FF,
+whose worst endpoint there was the enable of the ring's staging clock gate
+(46.0 ps in the model against -25.0 ps derived from sign-off). On release
+3.1 the worst endpoint is a segment flop, and the two figures agree within
+0.1 ps at FF.
 
-Apart from that figure the largest differences are the setups of IQ inputs
-(``iq_data[18]``, 5.9 ps at SS, and ``iq_data[145]``, 6.2 ps at FF), and
-outside the IQ inputs the largest at FF is 1.2 ps (``ring_load`` setup). The
-bounds leave about 9 ps above those differences, and still catch the faults
+The largest differences are the setups of IQ inputs (``iq_data[171]``,
+5.1 ps at SS, and ``iq_data[131]``, 5.2 ps at FF) and the ``ring_load``
+figures above. The bounds leave about 9 ps above those differences, and still catch the faults
 that a model is prone to: the fast model carrying slow delays (the FF model
 against the SS figures differs by 68.3 ps in the median and 242.8 ps at
 worst), a driving cell counted into the clock arcs, which moves every figure
@@ -447,9 +444,9 @@ alike, or a derate left out or taken twice (5% of a 500 ps arc).
 
 A figure whose worst path in sign-off starts or ends at an SRAM rests on its
 typical-only model and is marked as an estimate. None of the port figures of
-release 3.0's layout does ("0 estimates" in the views build). A figure that
-sign-off does not give is listed as not judged. On release 3.0's layout this
-is the setup of ``ring_in`` at both corners and the hold of ``ring_load`` at
+release 3.1's layout does ("0 estimates" in the views build). A figure that
+sign-off does not give is listed as not judged. On release 3.1's layout this
+is the setup of ``ring_in`` at both corners and the hold of ``iq_valid`` at
 SS, since no worst path of sign-off starts or ends there.
 
 Notes on the timing models
