@@ -30,7 +30,8 @@ mismatch, and the step passes only with none of either kind::
     scan order: 0 mismatches over 16 cycles
     scan_shift: PASS: 17 chains shifted for 1450 cycles, lengths 1250, 1250, 1250, 1250, 1250, 1250, 1250, 1250, 1250, 1250, 1250, 1249, 1249, 1250, 1249, 1249, 203
 
-The step took 478 s alone and 606 s in CI, where it is the longest step. The
+The step took 478 s alone and 515 s in CI on release 3.1, where it is the
+longest step with the function lane. The
 compile takes about 20 s, and the rest goes into the run. Its cost grows as
 the chains fill. Each shift cycle gives every flop that already holds a value
 a new one, and the whole logic behind those flops is evaluated again, in four
@@ -56,23 +57,23 @@ The session reads the routed database and checks three things:
 ``scripts/check_supply.py`` reads each line of the report, and the step
 fails on a missing report, a report without its last line, a line it cannot
 read, a session that ends with an error or runs past 600 s, and a count of
-SRAMs other than 18. The routed layout gave:
+SRAMs other than 18. The routed layout of release 3.1 gave:
 
 =================================== ========= ===========
 Instances                           Count     Supply pins
 =================================== ========= ===========
 SRAMs (``fakeram_256x128``)         18        36
-standard cells                      84,352    168,704
+standard cells                      84,297    168,594
 tie cells outside the spare groups  31        62
-spare cells                         1,640     3,280
+spare cells                         1,600     3,200
 tap cells                           10,656    21,312
-fill cells                          119,159   238,318
-all                                 215,856   431,712
+fill cells                          118,844   237,688
+all                                 215,446   430,892
 =================================== ========= ===========
 
 ::
 
-    supply: PASS, VDD and VSS grids connected, every supply pin of 215856 instances on its net (18 sram, 84352 cell, 31 tie, 1640 spare, 10656 tap, 119159 fill)
+    supply: PASS, VDD and VSS grids connected, every supply pin of 215446 instances on its net (18 sram, 84297 cell, 31 tie, 1600 spare, 10656 tap, 118844 fill)
 
 The step takes 2 s.
 
@@ -80,8 +81,9 @@ Spoilt inputs
 -------------
 
 ``make ci-checks-spoilt`` writes each spoilt input, runs the check on it and
-passes only when the check fails for the expected reason. The chain spoils
-touch flop 626 of 1,250 in chain 0 (``g_lane[3].u_lane.mul_q2[1][8]$_DFF_P_``).
+passes only when the check fails for the expected reason. The figures below
+are those of its run on release 3.1's layout. The chain spoils touch flop 626
+of 1,250 in chain 0 (``g_lane[3].u_lane.mul_iq[2][1]$_DFF_P_``).
 The database spoils take the first SRAM by name
 (``g_lane[0].u_lane.u_bank0.u_ram``) and the first rail segment, in the
 database's order, that is held by a single via stack. Each database copy is
@@ -90,13 +92,13 @@ deleted once checked.
 ======================================================= ============ ===============================================
 Spoilt input                                            Check        Result
 ======================================================= ============ ===============================================
-flop 626 left out of chain 0 (length 1,249)             scan shift   fails, 106 mismatches
+flop 626 left out of chain 0 (length 1,249)             scan shift   fails, 106 mismatches (and 4,827 in order)
 flops 626 and 627 of chain 0 swapped in the list        scan order   fails, both flops in 8 of 16 cycles
-scan input of flop 626 tied low in the netlist          scan shift   fails, 105 mismatches
+scan input of flop 626 tied low in the netlist          scan shift   fails, 105 mismatches (and 5,114 in order)
 SRAM VDD pin taken off VDD                              supply       fails, 1 SRAM pin off its net
 SRAM VSS pin taken off VSS                              supply       fails, 1 SRAM pin off its net
-only M2 to M3 via of one VDD rail segment removed       supply       fails, VDD grid broken, 24 faults
-only M2 to M3 via of one VSS rail segment removed       supply       fails, VSS grid broken, 11 faults
+only M2 to M3 via of one VDD rail segment removed       supply       fails, VDD grid broken, 34 faults
+only M2 to M3 via of one VSS rail segment removed       supply       fails, VSS grid broken, 13 faults
 ======================================================= ============ ===============================================
 
 Some of the lines::
@@ -106,38 +108,40 @@ Some of the lines::
     scan_shift: FAIL: 17 chains did not shift cleanly
     supply: off sram: g_lane\[0\].u_lane.u_bank0.u_ram VDD on none
     supply: 1 supply pins of sram off their net
-    supply: net VDD: POWER, 215855 pins, 1 ports, 215856 instances
+    supply: net VDD: POWER, 215445 pins, 1 ports, 215446 instances
     spoilt: M2 to M3 via of VDD at (188.628, 213.570) um removed, the only one on the rail from x = 183.546 to 189.432 um
-    supply: VDD grid broken, 24 faults
+    supply: VDD grid broken, 34 faults
 
 With a pin taken off its net, both grid checks still passed, because the
 SRAM is no longer on the net that they look at. Only the walk over the pins
-caught it. The VDD cut left the rail (M1 and M2) and the 22 instances on
-it without supply. The target took 548 s and, on the layout of the CI run below, 605 s with
-``-j2``, almost all of it in the two shift runs, so it is not part of ``make
-ci``.
+caught it. The VDD cut leaves the rail (M1 and M2) and the instances on it
+without supply. On release 3.1's layout the target took 1,133 s with
+``-j2``, almost all of it in the three shift runs, beside a sign-off run, so
+it is not part of ``make ci``.
 
 CI
 --
 
-==================== ======================== ==================
-Step                 Before (``a64ec6f``)     After
-==================== ======================== ==================
-``ci-function``      passed                   passed, 403 s
-``ci-flow``          passed                   passed, 304 s
-``ci-early``         passed                   passed, 179 s
+==================== ======================== ========================
+Step                 Before (``a64ec6f``)     After (``d3f8c43``)
+==================== ======================== ========================
+``ci-function``      passed                   passed, 514 s
+``ci-flow``          passed                   passed, 384 s
+``ci-early``         passed                   passed, 223 s
 ``ci-floorplan``     passed                   passed, 3 s
-``ci-routed``        passed                   passed, 25 s
+``ci-routed``        passed                   passed, 26 s
 ``ci-supply``        none                     passed, 2 s
-``ci-equiv``         passed                   passed, 130 s
-``ci-scan``          none                     passed, 606 s
+``ci-equiv``         passed                   passed, 142 s
+``ci-scan``          none                     passed, 515 s
 result               6 passed, 0 failed       8 passed, 0 failed
-``ci time``          939 s                    1,249 s
-==================== ======================== ==================
+``ci time``          939 s                    1,295 s
+==================== ======================== ========================
 
-The run after the change was ``.ci/run`` with an empty ``HOME`` on a worktree
-with an empty build folder, while bench compiles of another checkout shared
-the machine.
+The run after the change was ``.ci/run`` with an empty ``HOME`` on a fresh
+clone of ``d3f8c43`` (release 3.1 and its integration notes) with an empty
+build folder, while a release run of sign-off shared the machine for most of
+it. A first run with the first form of the scan check, on release 3.0's RTL,
+gave 8 passed, 0 failed in 1,249 s.
 
 Unchecked
 ---------

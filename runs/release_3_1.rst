@@ -1,7 +1,8 @@
 Release 3.1
 ===========
 
-Release 3.1 of cfp mends ``hb_ready`` of the history FIFO. It is a new
+Release 3.1 of cfp is commit ``072318e``. It mends ``hb_ready`` of the
+history FIFO and is a new
 layout of release 3.0's slot (outline, pins, pin order, macro places, power
 grid and M7 reservation, and a LEF equal to release 1.2's), from the same
 flow except for the routed repair's setup margin, and is signed off at
@@ -89,23 +90,36 @@ Runs
 ----
 
 ``make signoff`` ran on a clean checkout of commit ``4c7bdb3`` with an empty
-build folder, in 4,839 s, and exited 0. The commits from there to the
-release change the CI checks, records and documents, which the flow does not
-read.
+build folder, in 4,839 s, and exited 0. The commits from there to
+``072318e`` change the CI checks, records and documents, which the flow does
+not read. The release runs then ran in a clean checkout of ``072318e`` with
+an empty build folder, after ``make final``, one after the other, at 12
+cores. The views and the two copies ran on the recording run's checkout,
+whose layout is the same byte for byte.
 
-.. table:: The recording run
+.. table:: The recording run and the release runs
 
-   ============================================ ===============================================
-   step                                         result
-   ============================================ ===============================================
-   ``signoff run signoff/cfp_1600.toml``        ``SIGNOFF PASS cfp_1600: 28 passed`` (not
-                                                applicable: frozen, antenna, rebuilt, levels,
-                                                faults, record)
-   ``signoff run signoff/cfp.toml``             ``SIGNOFF PASS cfp: 28 passed`` (the same)
-   own checks (``make checks``)                 every one passed (below)
-   bench runs (``make benches``)                every run passed (below)
-   ``make handshake-mutants``                   12 of 12 caught, 3 listed as equivalent
-   ============================================ ===============================================
+   ================================================== ============================================================
+   step                                               result
+   ================================================== ============================================================
+   ``signoff run signoff/cfp_1600.toml``              ``SIGNOFF PASS cfp_1600: 28 passed`` (not applicable:
+                                                      frozen, antenna, rebuilt, levels, faults, record)
+   ``signoff run signoff/cfp.toml``                   ``SIGNOFF PASS cfp: 28 passed`` (the same)
+   own checks (``make checks``)                       every one passed (below)
+   bench runs (``make benches``)                      every run passed (below)
+   ``make handshake-mutants``                         12 of 12 caught, 3 listed as equivalent
+   ``make final`` at ``072318e``                      the layout again in 169 s, DEF byte for byte the
+                                                      recording run's
+   ``signoff run signoff/cfp_1600.toml --release``    ``SIGNOFF PASS cfp_1600: 29 passed`` (not applicable:
+                                                      frozen, antenna, rebuilt, levels, faults; 1,293 s)
+   ``signoff run signoff/cfp.toml --release``         ``SIGNOFF PASS cfp: 29 passed`` (the same, 1,385 s)
+   ``make views``                                     exit 0: every view written and checked, the LEF equal to
+                                                      release 1.2's, the SPEF equal to sign-off's, the SS and FF
+                                                      models within 5.5 and 5.2 ps of sign-off, the four SDC files
+                                                      read back, every spoilt input failed (226 s)
+   ``make two-copies``                                exit 0: +12.7 ps of setup (SS) and +7.3 ps of hold (FF) in
+                                                      both copies (497 s)
+   ================================================== ============================================================
 
 Before and after
 ----------------

@@ -24,6 +24,8 @@ release commit    content                                                       
 3.0     9fb5fb8   ECO 3 written into ``rtl/``, new layout of the same slot built     *Release 3.0*
                   for 1.6 GHz (625 ps) and signed off at 1.47 GHz (680 ps) too,
                   every flop LVT
+3.1     072318e   ``hb_ready`` decided on the beat taken, new layout of the same   *Release 3.1*
+                  slot at both grades, routed repair to 7 ps of setup
 ======= ========= ================================================================ =======================
 
 Releases 1.3 and 1.4 build the base layout of release 1.2 first and then
