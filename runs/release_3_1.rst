@@ -201,11 +201,14 @@ Not checked
 - The SRAM figures rest on its typical-only model and are estimates.
 - The metal-only ECO stage had no run on this layout, and none on release
   3.0's.
-- The four-state bench runs (from unknown values) do not include the history
-  FIFO run; it runs from zeros and 16 random starts.
-- The loads-around run on the routed netlist (``make netlist-around``) was
-  not run on this layout. The change does not touch the configuration
-  handshake.
+- The recording run's four-state bench runs (from unknown values) did not
+  include the history FIFO run. ``make bench-unknown`` runs it since the
+  release: 15 of 15 runs pass on ``rtl/``, and on release 3.0's RTL the
+  history FIFO run fails (``BENCH FAIL (64 errors)``).
+- The loads-around run on the routed netlist (``make netlist-around``, port
+  checks only, 2,531 s) ran after the release commit and passed: at 8, 20
+  and 40 cycles, 480 cases each, 0 late loads, and 0 first groups on the
+  older configuration after 270, 311 and 373 loads before the release.
 - Each layout was built once at a fixed thread count. How far a change that
   should not matter moves the hold buffers, the SLVT count or the IR drop
   was not measured.

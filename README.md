@@ -109,10 +109,11 @@ Open or limited:
   count; `make check-gates` catches it. The shadow-stability assertion is
   outside sign-off's mutant benches. No ATPG is run, scan capture is not
   simulated, and the ring-reset mask's input is untestable by scan.
-- The loads-around run on the routed netlist (`make netlist-around`) checks
-  the ports only, takes about half an hour, is not part of `make signoff` or
-  CI, and last ran on release 3.0 (0 late loads). The configuration capture
-  rests on the clock ratio, which the constraints cannot express.
+- The loads-around run on the routed netlist (`make netlist-around`, 0 late
+  loads and 0 older first groups at 8, 20 and 40 cycles on 3.1) checks the
+  ports only, takes about 40 minutes and is not part of `make signoff` or
+  CI. The configuration capture rests on the clock ratio, which the
+  constraints cannot express.
 - Two limits of the specification look wrong and are kept as written: the
   scan ports have budgets in the shift mode only while sign-off's func mode
   asks for an entry (recorded as [0.0, 0.01]), and `[power.macro_mw]` adds
