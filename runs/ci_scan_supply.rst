@@ -157,5 +157,6 @@ Unchecked
 - The supply check is one of connection only. Drop, current density and the
   number of cuts in a via are not looked at.
 - 1,595 of the 2,304 VDD rail segments and 1,600 of the 2,311 VSS ones,
-  those in the SRAM channels, reach the grid through a single via stack.
+  those in the SRAM channels, reach the grid through a single via stack
+  (counted on the layout of the first CI run).
   That is not a fault that the check looks for, and the split spoils use it.

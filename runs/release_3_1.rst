@@ -154,11 +154,11 @@ Both columns are the recording runs' figures.
    =============================== ================================ ================================
 
 The worst static drop is on VSS at (43.8, 82.6) um, at clock buffers at the
-west end of a row beside an SRAM column (``clkbuf_leaf_23``), one of the
-short rail segments in the SRAM channels that reach the grid through a
-single via stack (run record *Scan chains and supply connections in CI*).
-It is within the 3% limit, and its rise from release 3.0 was not analysed
-further.
+west end of a row beside an SRAM column (``clkbuf_leaf_23``). Rail segments
+in the SRAM channels reach the grid through a single via stack (run record
+*Scan chains and supply connections in CI*), but whether that one does was
+not checked. The drop is within the 3% limit, and its rise from release 3.0
+was not analysed.
 
 Own checks
 ----------

@@ -54,7 +54,9 @@ passed` and `SIGNOFF PASS cfp: 29 passed` (not applicable: frozen, antenna,
 rebuilt, levels, faults). `signoff lock` passes and `signoff/pending` is
 empty. CI (`.ci/run`, which calls `make ci`) printed "8 passed, 0 failed"
 and "ci time: 1295 s" on a fresh clone of `d3f8c43` with an empty `HOME`,
-the scan shift taking 515 s of it.
+the scan shift taking 515 s of it, and "8 passed, 0 failed" in 1172 s on one
+of `a3d0c53`. The commits after `072318e` change documents and records, and
+add the history FIFO run to the four-state bench runs.
 
 Release 3.1 mends `hb_ready`, which alternated with 63 entries in the
 history FIFO and no beat offered, because its next state counted a high
@@ -94,10 +96,11 @@ Open or limited:
   routed repair's 7 ps setup margin covers.
 - 942 hold buffers, 217 of them on scan inputs and 150 on ports.
 - The static drop rose from 1.61% (release 3.0) to 2.10% on VSS at 625 ps,
-  at clock buffers on a short rail beside an SRAM column that reaches the
-  grid through one via stack. It is within the 3% limit; the cause was not
-  analysed further. 1,595 of 2,304 VDD and 1,600 of 2,311 VSS rail segments,
-  those in the SRAM channels, reach the grid through a single via stack.
+  at clock buffers at the west end of a row beside an SRAM column. It is
+  within the 3% limit, and the cause was not analysed. The rail segments in
+  the SRAM channels reach the grid through a single via stack (1,595 of
+  2,304 on VDD and 1,600 of 2,311 on VSS, counted on the first CI layout of
+  the new checks, whose grid is the same).
 - `iq_ready` after a held first beat alternates while no beat is offered, as
   the interface specifies (section Held first beat) and the release bench
   checks, so it was left as it is.
